@@ -1,0 +1,621 @@
+Interface
+=========
+
+Chinook-ADCCAL sits between the 64-way interleaved ADC and the DSP. This note gives
+what is seen at the ports of ``adccal_top`` and ``adccal_part`` and in the
+configuration registers, cycle by cycle where it matters, so that the design can be
+verified from it. Sizes and the pipeline are derived in the specification.
+
+Conventions
+-----------
+
+* Every sample, coefficient and reference word is two's complement.
+* Sample ``s`` of a ck_adc cycle (0 to 63, in time order) is taken by group
+  ``g = s mod 4``, sub-converter ``k = s div 4``. Partition ``u_part<g>`` serves group
+  ``g`` and corrects sub-converter ``k`` in its lane ``k``.
+* ``GAIN_WIDTH`` is 6. It is a constant of the package ``adccal_pkg``, and the
+  partitions take no parameter.
+* The top's phase counter numbers the ck_adc edges 0 to 3. A ck_div4 edge is the
+  ck_adc edge at which the counter moves to 0. A ck_div2 edge is one at which it
+  moves to 0 or 2. Every divided edge is a ck_adc edge, and all five instances share
+  one phase.
+* "Edge" below means a rising edge of the named clock. A signal "in cycle n" is the
+  value that the edge ending cycle n samples.
+
+Pin orders
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - bits
+     - content
+   * - ``adc_data[511:0]``
+     - ``[128*g + 8*k +: 8]``
+     - group ``g``, sub-converter ``k``
+   * - ``dsp_data[1023:0]``
+     - ``[256*g + 128*h + 8*k +: 8]``
+     - group ``g``, sub-converter ``k``, earlier (``h`` = 0) or later (``h`` = 1)
+       ck_adc cycle of the ck_div2 cycle
+   * - partition ``adc_data[127:0]``
+     - ``[8*k +: 8]``
+     - sub-converter ``k`` of its group
+   * - partition ``corr_data[255:0]``
+     - ``[128*h + 8*k +: 8]``
+     - as ``dsp_data``, for its group
+   * - ``scan_in[35:0]``, ``scan_out[35:0]``
+     - ``[8*g + i]``, ``[32 + j]``
+     - chain ``i`` of partition ``g``, chain ``j`` of the top
+
+On the south edge the ``adc_data`` pins run west to east in bit order, so that each
+partition's 128 bits lie under it. On the north edge the ``dsp_data`` pins do the same
+over their partitions.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``ck_adc``
+     - in
+     - 1
+     -
+     - southwest corner
+     - ADC clock, 888.9 ps
+   * - ``ck_scan``
+     - in
+     - 1
+     -
+     - west
+     - scan shift clock, 10 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - west
+     - reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - west
+     - selects ck_scan, opens the divider gates, holds the forwarded clocks low
+   * - ``scan_en``
+     - in
+     - 1
+     - ck_scan
+     - west
+     - shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 36
+     - ck_scan
+     - west
+     - scan chains
+   * - ``adc_data``
+     - in
+     - 512
+     - ck_adc
+     - south
+     - 64 samples a cycle
+   * - ``ref_valid``
+     - in
+     - 1
+     - ck_adc
+     - west
+     - a reference word is on ``ref_data``
+   * - ``ref_first``
+     - in
+     - 1
+     - ck_adc
+     - west
+     - the word sampled position 0 (read with ``ref_valid``)
+   * - ``ref_data``
+     - in
+     - 10
+     - ck_adc
+     - west
+     - reference word, full scale equal to a sample's times 4
+   * - ``dsp_data``
+     - out
+     - 1024
+     - ck_div2
+     - north
+     - 128 corrected samples a ck_div2 cycle
+   * - ``div_sync``
+     - out
+     - 1
+     - ck_adc
+     - north
+     - high in the ck_adc cycle that follows a ck_div4 edge
+   * - ``trim_clk``
+     - out
+     - 1
+     - ck_div4
+     - south
+     - forwarded ck_div4, low while ``test_mode`` is 1
+   * - ``trim_data``
+     - out
+     - 4
+     - ck_div4
+     - south
+     - serial trim frames, one lane a group
+   * - ``trim_load``
+     - out
+     - 4
+     - ck_div4
+     - south
+     - high with the last bit of a frame, low while ``test_mode`` is 1
+   * - ``cfg_clk``
+     - out
+     - 1
+     - ck_div4
+     - east
+     - forwarded ck_div4, low while ``test_mode`` is 1
+   * - ``cfg_in_valid``, ``cfg_in_data``
+     - in
+     - 1, 32
+     - ck_div4
+     - east
+     - request words
+   * - ``cfg_in_ready``
+     - out
+     - 1
+     - ck_div4
+     - east
+     - request taken when valid and ready are both 1 at an edge
+   * - ``cfg_out_valid``, ``cfg_out_data``
+     - out
+     - 1, 32
+     - ck_div4
+     - east
+     - response words
+   * - ``cfg_out_ready``
+     - in
+     - 1
+     - ck_div4
+     - east
+     - response taken when valid and ready are both 1 at an edge
+
+Every port on ck_div4 is launched and sampled at ck_div4 edges, and its partner times
+it from ``cfg_clk`` or ``trim_clk``. Port budgets, drivers and loads are in the
+specification's constraints section.
+
+Partition ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``ck_adc``
+     - in
+     - 1
+     -
+     - the partition's only clock pin
+   * - ``sync_rst_n``
+     - in
+     - 1
+     - ck_adc
+     - reset, active low, from the top's reset register
+   * - ``sync_phase``
+     - in
+     - 1
+     - ck_adc
+     - phase pulse from the top (see Clocks and phase)
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - static, ck_scan
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - ck_scan
+     - scan chains, outputs 0 in the RTL until stitched
+   * - ``adc_data``
+     - in
+     - 128
+     - ck_adc
+     - the group's 16 samples
+   * - ``corr_data``
+     - out
+     - 256
+     - ck_div2
+     - 32 corrected samples a ck_div2 cycle
+   * - ``upd_valid``, ``upd_lane``
+     - in
+     - 1, 4
+     - ck_div4
+     - one LMS update for lane ``upd_lane``
+   * - ``upd_err_neg``, ``upd_err_zero``
+     - in
+     - 1, 1
+     - ck_div4
+     - error ``e`` below zero, error taken as zero
+   * - ``upd_slope_neg``, ``upd_slope_zero``
+     - in
+     - 1, 1
+     - ck_div4
+     - slope below zero, slope zero
+   * - ``upd_sample_neg``, ``upd_sample_zero``
+     - in
+     - 1, 1
+     - ck_div4
+     - sample below zero, sample zero
+   * - ``reg_valid``, ``reg_write``
+     - in
+     - 1, 1
+     - ck_div4
+     - one register access, write when ``reg_write`` is 1
+   * - ``reg_addr``, ``reg_wdata``
+     - in
+     - 8, 16
+     - ck_div4
+     - address and write data
+   * - ``reg_rvalid``, ``reg_rdata``
+     - out
+     - 1, 16
+     - ck_div4
+     - read data
+   * - ``skew_valid``, ``skew_lane``, ``skew_trim``
+     - out
+     - 1, 4, 6
+     - ck_div4
+     - a new skew trim for lane ``skew_lane``
+   * - ``skew_busy``
+     - in
+     - 16
+     - ck_div4
+     - the writer holds an unsent trim of that lane
+
+Sample path
+-----------
+
+The partition captures ``adc_data`` at every ck_adc edge. A sample captured at an edge
+where the phase counter moves to 0 or 2 is the earlier half (``h`` = 0) of a ck_div2
+cycle and leaves on ``corr_data`` 6 edges later. A sample captured at an edge where
+the counter moves to 1 or 3 is the later half (``h`` = 1) and leaves 5 edges later.
+Both leave at the same ck_div2 edge, and ``corr_data`` changes only at ck_div2 edges.
+``dsp_data`` is ``corr_data`` of the four partitions, through buffers.
+
+Each lane computes
+
+.. code-block:: none
+
+   d = x - offset                                   9-bit signed
+   y = sat8((d * (2**F + gain) + 2**(F-1)) >>> F)    F = GAIN_WIDTH + 2
+
+where ``x`` is the sample, ``>>>`` shifts right arithmetically and ``sat8`` clamps to
+-128..127. ``offset`` and ``gain`` are the lane's coefficient registers as they stand at
+the edge that captured ``x`` (the register is read one edge after capture for
+``offset`` and two edges after for ``gain``, and a change of the register is counted
+from the first sample that uses both new values).
+
+The latency figure ``adc_to_dsp_cycles`` counts ck_adc edges from the edge that
+captures a sample on ``adc_data`` to the first edge at which it can be captured from
+``dsp_data``. It is 7 for ``h`` = 0 and 6 for ``h`` = 1, in every partition.
+
+Calibration
+-----------
+
+Reference words
+^^^^^^^^^^^^^^^
+
+A word is taken at every ck_adc edge where ``ref_valid`` is 1. Its position ``p`` is 0
+when ``ref_first`` is 1, and otherwise one more than the previous word's, modulo 64.
+The cycle in which the word's instant was sampled is anchored at each ``ref_first``:
+
+* the instant's cycle of a ``ref_first`` word is its capture edge minus
+  ``REF_LATENCY``;
+* every later word's cycle is the previous word's plus 16, or plus 17 when ``p`` wraps
+  from 63 to 0.
+
+Arrival times of later words are not used, so a conversion delay that is not a whole
+number of cycles does not move the instant. The sample of position ``p`` is group
+``p mod 4``, sub-converter ``p div 4`` of that cycle. Its neighbours ``p - 1`` and
+``p + 1`` are position 63 of the previous cycle for ``p`` = 0, and position 0 of the
+next cycle for ``p`` = 63.
+
+A word is used only when all of these hold at its capture edge:
+
+* ``CTRL.FREEZE`` is 0;
+* a ``ref_first`` word has been captured since the last reset of either kind and the
+  last write of ``REF_LATENCY``;
+* more than ``REF_LATENCY + 12`` ck_adc cycles have passed since the capture of the
+  most recent such ``ref_first`` word, which itself is never used.
+
+Signs
+^^^^^
+
+For a used word ``r`` at position ``p`` with corrected samples ``y[p-1]``, ``y[p]``,
+``y[p+1]`` (the samples as they left on ``dsp_data``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - negative flag
+     - zero flag
+   * - error ``e = r - 4*y[p]``
+     - ``e < 0``
+     - ``e == 0``, or ``y[p]`` is 127 or -128
+   * - slope ``y[p+1] - y[p-1]``
+     - below 0
+     - equal to 0
+   * - sample ``y[p]``
+     - below 0
+     - equal to 0
+
+The aligner sends one update to partition ``p mod 4`` with ``upd_lane = p div 4``.
+Updates to one partition come at least 4 ck_div4 cycles apart.
+
+LMS updates
+^^^^^^^^^^^
+
+Each coefficient is the top bits of a saturating accumulator with 15 more fraction
+bits. The step of class ``c`` is ``2**MU_c`` accumulator LSBs (``MU_c`` = 15 is one
+coefficient LSB). An update moves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - condition
+     - move
+   * - offset
+     - not ``err_zero``
+     - ``+step`` if ``err_neg``, else ``-step`` (offset -= mu sign(e))
+   * - gain
+     - not ``err_zero``, not ``sample_zero``
+     - ``+step`` if ``err_neg == sample_neg``, else ``-step``
+   * - skew
+     - not ``err_zero``, not ``slope_zero``, lane not busy
+     - ``+step`` if ``err_neg == slope_neg``, else ``-step``
+
+An accumulator that would pass its largest or smallest value stays there. A skew lane
+is busy from the cycle in which the partition sends its trim on ``skew_valid`` until
+``skew_busy`` for it has been seen high and then low. A positive trim delays the
+sub-converter's sampling instant, which with the skew move above drives the skew
+error to zero.
+
+Timing of one update in the partition: ``upd_*`` is sampled at ck_div4 edge ``n``;
+the accumulators hold the result after edge ``n + 1``; the lane's ck_adc coefficient
+register loads it at the first ck_adc edge after ``n + 1``; ``skew_valid`` is high in
+the cycle after edge ``n + 1`` when the skew coefficient changed. The figure
+``ref_to_coef_cycles`` counts ck_div4 cycles, rounded up, from the edge that captured
+the reference word to the capture edge of the first sample corrected with the new
+offset or gain. It is at most 10.
+
+Trim frames
+^^^^^^^^^^^
+
+The trim writer keeps a copy and a pending bit for each of the 64 sub-channels. A
+``skew_valid`` from partition ``g`` writes the copy of ``(g, skew_lane)`` and sets its
+pending bit. Each group has its own serial lane, ``trim_data[g]`` and
+``trim_load[g]``, which sends pending trims round-robin from the sub-converter after
+the one last sent. A frame takes 10 ck_div4 cycles: the sub-converter number
+``k[3:0]`` then the trim ``t[5:0]``, most significant bit first, one bit a cycle.
+``trim_load[g]`` is high with the tenth bit, and the ADC applies the last ten bits at
+the ``trim_clk`` edge that samples it. The pending bit clears when the frame starts,
+and ``skew_busy[k]`` of partition ``g`` is high while the bit is set or the frame is on
+the wire. Frames may follow each other without a gap.
+
+The figure ``trim_to_adc_cycles`` counts ck_div4 cycles from the edge that captured
+the reference word to the ``trim_clk`` edge that applies the resulting trim. With at
+most one other trim of the group pending it is at most 28.
+
+Configuration
+-------------
+
+Requests and responses
+^^^^^^^^^^^^^^^^^^^^^^
+
+Each request is one word on ``cfg_in_data``, and each gives exactly one response word
+on ``cfg_out_data``, in request order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - request
+     - response
+   * - ``[31:30]``
+     - ``OP``: 1 write, 2 read; 0 and 3 are refused
+     - ``OP`` of the request
+   * - ``[29]``
+     - ignored
+     - ``ERR``: the request was refused and changed nothing
+   * - ``[28]``
+     - ignored
+     - 0
+   * - ``[27:24]``
+     - ``TARGET``: 0 to 3 partition, 4 every partition (write only), 8 top
+     - ``TARGET`` of the request
+   * - ``[23:16]``
+     - ``ADDR``
+     - ``ADDR`` of the request
+   * - ``[15:0]``
+     - write data
+     - read data, 0 for a write or a refused request
+
+A request is refused for an unknown ``OP`` or ``TARGET``, a read of target 4, an
+address that the map below lacks, a write to a read-only register, or a value out of
+its range. The decoder takes one request at a time and holds two responses.
+``cfg_in_ready`` is 0 while a request is in progress, while both response slots are
+full, and in reset. With ``cfg_out_ready`` held at 1, a response is valid within 8
+ck_div4 cycles of its request.
+
+Top registers (target 8)
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - addr
+     - name
+     - bits
+     - access
+     - reset
+     - function
+   * - 0x00
+     - ``ID``
+     - 15:0
+     - RO
+     - 0xAC01
+     - block identity
+   * - 0x01
+     - ``CTRL``
+     - 0 ``FREEZE``
+     - RW
+     - 1
+     - 1 stops new reference words at the aligner's input
+   * -
+     -
+     - 1 ``CAL_RESET``
+     - W1
+     - 0
+     - writing 1 resets the calibration state for one ck_div4 cycle; reads 0
+   * - 0x02
+     - ``REF_LATENCY``
+     - 7:0
+     - RW
+     - 0
+     - ck_adc cycles from a sample's capture to its reference word's, 0 to 203
+   * - 0x03
+     - ``STATUS``
+     - 0 ``ALIGNED``
+     - RO
+     - 0
+     - the wait after ``ref_first`` is over and words can be used
+   * -
+     -
+     - 1 ``TRIM_BUSY``
+     - RO
+     - 1
+     - some trim is pending or on the wire
+
+Partition registers (targets 0 to 3, and 4 for writes)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - addr
+     - name
+     - bits
+     - access
+     - reset
+     - function
+   * - 0x00 + k
+     - ``OFFSET[k]``
+     - 5:0
+     - RW
+     - 0
+     - offset coefficient of lane ``k``, read sign-extended
+   * - 0x10 + k
+     - ``GAIN[k]``
+     - GAIN_WIDTH-1:0
+     - RW
+     - 0
+     - gain coefficient of lane ``k``, in units of ``2**-F``, read sign-extended
+   * - 0x20 + k
+     - ``SKEW[k]``
+     - 5:0
+     - RW
+     - 0
+     - skew trim of lane ``k``, read sign-extended
+   * - 0x30
+     - ``MU``
+     - 3:0, 7:4, 11:8
+     - RW
+     - 0x0999
+     - step exponents for offset, gain and skew
+   * - 0x31
+     - ``CAL_CMD``
+     - 0
+     - W1
+     - 0
+     - calibration reset, written by the decoder for ``CTRL.CAL_RESET``
+
+A write of a coefficient sets its accumulator to the value with zero fraction. A write
+of ``SKEW[k]`` sends ``skew_valid`` for lane ``k`` whether or not the value changed.
+On the partition bus a request is sampled at ck_div4 edge ``n``; a write takes effect
+at edge ``n + 1``, and a read returns ``reg_rvalid`` and ``reg_rdata`` in the cycle
+after edge ``n + 1``.
+
+Requests that meet
+^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - register write to a partition in the cycle in which an LMS update is applied
+     - the write takes effect and that update is dropped whole
+   * - register read of a coefficient in the cycle in which an update moves it
+     - the value before the update
+   * - calibration reset while an update is in the aligner or the partition's input
+       stage
+     - the update is dropped
+   * - reference word while ``FREEZE`` is 1, in either reset, or inside the wait
+     - counted for position and cycle, not used
+   * - ``cfg_out_ready`` held at 0
+     - two responses queue, then ``cfg_in_ready`` stays 0 and no request is lost
+   * - ``skew_valid`` for a sub-channel whose frame is on the wire
+     - the frame completes with the old value, and the new one is sent after it
+   * - calibration reset while a frame is on the wire
+     - the frame is cut short without ``trim_load``, and every sub-channel is sent
+       again
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - cause
+     - what it does
+   * - ``rst_n``
+     - pin low for at least 2 ck_adc cycles (1.78 ns)
+     - every register to its reset value, coefficients and accumulators to 0, every
+       trim copy to 0 and pending, so that the ADC's delay lines are sent 0
+   * - calibration reset
+     - write of 1 to ``CTRL.CAL_RESET``
+     - accumulator fractions to 0 with the coefficients kept, the aligner's pipeline
+       and wait cleared, the trim writer's frames stopped and all 64 trims marked
+       pending with their copies kept
+
+``rst_n`` is synchronized to ck_adc in the top. The internal reset follows it within 3
+ck_adc edges, lasts at least 8 ck_adc cycles after the synchronized ``rst_n`` rises,
+and ends at a ck_div4 edge. The phase counters and the dividers run through reset, so
+each domain sees at least two of its own edges in reset. While in reset,
+``cfg_in_ready``, ``cfg_out_valid`` and ``trim_load`` are 0. ``dsp_data`` carries
+samples corrected with zero coefficients from the ck_div2 edge after reset ends.
+Every port accepts a transfer in the first cycle after its reset ends.
+
+Clocks and phase
+----------------
+
+The top's master phase counter drives ``sync_phase``. Each instance, the top's own
+included, registers ``sync_rst_n`` and ``sync_phase`` once at its input. Its phase
+counter loads 0 at an edge where the registered ``sync_phase`` is 1 and otherwise
+counts up, so that all five counters hold the same value at every edge. ``div_sync``
+is high in the ck_adc cycle that follows each ck_div4 edge.
+
+In shift mode (``test_mode`` = 1, ``scan_en`` = 1) ck_scan drives every register, the
+divider gates are open and the forwarded clocks and ``trim_load`` are low.
