@@ -41,7 +41,7 @@ Pin orders
    * - partition ``adc_data[127:0]``
      - ``[8*k +: 8]``
      - sub-converter ``k`` of its group
-   * - partition ``corr_data[255:0]``
+   * - partition ``corr_data[255:0]``, ``buf_data[255:0]``
      - ``[128*h + 8*k +: 8]``
      - as ``dsp_data``, for its group
    * - ``scan_in[35:0]``, ``scan_out[35:0]``
@@ -234,7 +234,13 @@ Partition ports
      - out
      - 256
      - ck_div2
-     - 32 corrected samples a ck_div2 cycle
+     - 32 corrected samples a ck_div2 cycle, north edge, to ``dsp_data``
+   * - ``buf_data``
+     - out
+     - 256
+     - ck_div2
+     - the same samples from the same registers, west edge, to the group's buffer
+       macros
    * - ``upd_valid``, ``upd_lane``
      - in
      - 1, 4
@@ -289,7 +295,10 @@ where the phase counter moves to 0 or 2 is the earlier half (``h`` = 0) of a ck_
 cycle and leaves on ``corr_data`` 6 edges later. A sample captured at an edge where
 the counter moves to 1 or 3 is the later half (``h`` = 1) and leaves 5 edges later.
 Both leave at the same ck_div2 edge, and ``corr_data`` changes only at ck_div2 edges.
-``dsp_data`` is ``corr_data`` of the four partitions, through buffers.
+``dsp_data`` is ``corr_data`` of the four partitions, through buffers. ``buf_data``
+equals ``corr_data`` at every moment. It leaves by the west edge so that the 256 write
+bits of each group reach its macros over the macro column, and the north channel
+carries only the DSP bits and the register and update buses.
 
 Each lane computes
 

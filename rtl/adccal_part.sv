@@ -14,6 +14,7 @@ module adccal_part
   // SAMPLES
   input  logic [127:0] adc_data,
   output logic [255:0] corr_data,
+  output logic [255:0] buf_data,
 
   // LMS UPDATES FROM THE ALIGNER
   input  logic         upd_valid,
