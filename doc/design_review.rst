@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began. Each finding
+below was shown with a concrete failing case. Findings 1 to 12 came from the first
+review and 13 to 16 from a second reading of the plan. Every fix is in the
+specification, and its resolution at the ports is fixed in the interface
+specification. The last column names the testbench run (by its ``+test`` name), the
+project script or the sign-off check that must show the fault is gone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 8 34 21
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - The offset loop ran away. The lane subtracts the offset, so adding
+       ``mu * sign(e)`` moves it the wrong way. With an ADC offset of +3 LSB and an
+       input of 10 LSB, ``y`` is 13 and the reference 40, so ``e`` is -12 and the
+       coefficient walks to -32.
+     - high
+     - Each class has its update written out with the reason for its sign:
+       ``offset -= mu * sign(e)``, gain and skew as in the specification.
+     - converge
+   * - 2
+     - The skew trim could not be in use within 10 ck_div4 cycles, and one serial
+       line for all trims fell behind. A 12-bit frame every 12 cycles against one
+       update every 4 left trims waiting up to 768 cycles, and the loop overshot into
+       a limit cycle of several codes.
+     - high
+     - The 10-cycle limit applies to offset and gain. The trim path has its own
+       figure of 28 cycles. One serial lane per group with 10-bit frames keeps up with
+       one update every 16 cycles, and a lane takes no skew step while its trim is
+       pending.
+     - workload, trims, converge
+   * - 3
+     - The skew product was not named. ``sign(y) * sign(slope)`` has zero mean for
+       any skew with a stationary input, so the loop does not converge.
+     - medium
+     - The skew moves by ``sign(e) * sign(y[p+1] - y[p-1])``, with the error taken
+       against the reference channel.
+     - converge
+   * - 4
+     - Freezing by clock gate lost writes and resets and could repeat updates. A
+       coefficient written while frozen was lost, a calibration reset while frozen did
+       nothing, an update held valid at a gated input was added at every edge, and a
+       gated position counter sent later updates to the wrong lanes.
+     - high
+     - Freezing stops new words at the aligner's input. A gate closes only after its
+       pipeline drains, and its enable includes either reset and any register access.
+       The reference capture and position counter are not gated.
+     - freeze, registers, cal_reset
+   * - 5
+     - The divided clocks were planned 100 ps behind ck_adc (550 against 650 ps). The
+       coefficient and gearbox crossings used the whole 100 ps skew limit before any
+       spread, and 256 gearbox bits needed hold padding.
+     - high
+     - All three domains share one insertion target through an always-open leaf gate
+       of the divider's cell. The nominal offset between domains is at most 20 ps.
+     - skew and insertion script, slow and fast corners
+   * - 6
+     - The divided domains never saw reset. With the phase counters held at 0 in
+       reset, no divided edge arrived, and the decoder, trim writer, aligner,
+       accumulators and write pointer left reset unknown.
+     - high
+     - The counters keep running in reset and ``sync_phase`` keeps them in step. The
+       reset ends at a ck_div4 edge after at least two edges of every domain, and the
+       shortest ``rst_n`` pulse is stated.
+     - four-state reset simulation, divider phase simulation, reset
+   * - 7
+     - The aligner read rows not written since reset and positions not yet known.
+       With ``REF_LATENCY`` 180 written 40 cycles after reset, the first words read
+       unwritten rows and put X into an accumulator for good. Without ``ref_first``
+       the position was arbitrary and the gains walked down.
+     - medium
+     - No word is used until ``ref_first`` has been seen since the last reset and
+       ``REF_LATENCY`` plus 12 cycles have passed. A write of ``REF_LATENCY`` restarts
+       the wait.
+     - ref_first, latency0, four-state reset simulation
+   * - 8
+     - Positive overload drove offsets down and gains up. With the input clipped,
+       ``y`` of 127 against a reference of 511 gave ``e`` of +3 on every word, while
+       negative overload gave 0, so nothing pulled back.
+     - medium
+     - The error is flagged zero when ``y[p]`` is at +127 or -128.
+     - overload
+   * - 9
+     - The forwarded clocks had no arrival target. A ``cfg_clk`` leaving 350 ps before
+       the mean register arrival moved the partner's data 350 ps early, which the 0 ps
+       minimum delay hid. In shift, ``trim_clk`` forwarded ck_scan while ``trim_load``
+       toggled with the chains.
+     - medium
+     - ``cfg_clk`` and ``trim_clk`` are ck_div4 tree sinks within 30 ps of the mean
+       register arrival. Both and ``trim_load`` are held low while ``test_mode`` is 1.
+     - skew and insertion script (pin arrival), scan shift simulation
+   * - 10
+     - The partition's timing views fold ck_div2 and ck_div4 onto the ``ck_adc`` pin,
+       so the top timed ``corr_data`` as launched at every ck_adc edge and
+       ``dsp_data`` missed its 890 ps budget by construction.
+     - high
+     - A two-cycle setup from ck_adc to ck_div2 on ``corr_data`` to ``dsp_data``
+       (and on ``buf_data`` to the macros), resting on the rule that these outputs
+       change only at ck_div2 edges, which the testbench asserts. Flat timing is the
+       reference for boundary paths.
+     - flat timing, top sign-off timing, workload
+   * - 11
+     - Clocking the buffer 50 ps early to cover the macro's hold broke both limits.
+       It added to the 80 ps spread (130 ps of skew), and at the fast corner the offset shrank to about 25 ps while
+       the macro's derated hold plus uncertainty was 63 ps, so all 1,024 write bits
+       failed hold by about 18 ps.
+     - medium
+     - The macros' write clock is balanced to the partitions' ck_div2, and one delay
+       cell per write bit is budgeted in the macro pin channels.
+     - flat timing (fast-corner hold on the write paths), skew and insertion script
+   * - 12
+     - The top could not reach 52% utilization. A full-width band of 33.6 um macros
+       above the partitions left it between 43 and 50% for any outline.
+     - medium
+     - Each group's macros stand in a column beside its partition.
+     - utilization script on the placed top
+   * - 13
+     - After ``rst_n`` the ADC kept its converged skew trims while the calibrator's
+       copies read 0, since no frame is sent while the writer is in reset. The delay
+       line later jumped many steps in live traffic.
+     - high
+     - ``rst_n`` sets every trim copy to 0 and pending, so zeros are sent before any
+       skew step. A register write of a trim always sends a frame.
+     - reset, trims
+   * - 14
+     - The 4 um north channel could not carry ``corr_data`` to the buffer macros.
+       It has about 145 horizontal tracks on M4 and M6 against about 310 wires at
+       partition 1.
+     - high
+     - A second output ``buf_data`` from the same registers leaves the partition's
+       west edge and runs over the macro column into its pin channel. The north
+       channel keeps the DSP bits and the buses.
+     - top global route overflow, floorplan check
+   * - 15
+     - A calibration reset that cleared the accumulators made the live offset and
+       gain jump at the next update, by 12 or 13 LSB.
+     - medium
+     - A calibration reset clears only the fractions and keeps the coefficients.
+       Only ``rst_n`` clears them.
+     - cal_reset
+   * - 16
+     - One fixed ``REF_LATENCY`` picked the wrong cycle for part of the positions when
+       the conversion delay was not a whole number of cycles. With 100.5 cycles,
+       positions 33 to 63 were compared with samples 64 positions away.
+     - high
+     - ``REF_LATENCY`` anchors the instant only at each ``ref_first``, and later words
+       advance by 16 or 17 cycles.
+     - latency203 with a fractional delay

@@ -1,0 +1,9 @@
+Chinook-ADCCAL
+==============
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   design_review
