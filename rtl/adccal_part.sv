@@ -41,4 +41,133 @@ module adccal_part
   input  logic [15:0]  skew_busy
 );
 
+  logic                               rst;
+  logic                               sync_phase_q;
+  logic                               ck_leaf;
+  logic                               ck_div2;
+  logic                               ck_div4;
+  logic [1:0]                         phase;
+  logic [LANES*SAMPLE_WIDTH-1:0]      lane_data;
+  logic [2*LANES*SAMPLE_WIDTH-1:0]    gearbox_word;
+  logic [LANES-1:0][OFFSET_WIDTH-1:0] offset_coef;
+  logic [LANES-1:0][GAIN_WIDTH-1:0]   gain_coef;
+  logic [LANES-1:0][SKEW_WIDTH-1:0]   skew_coef;
+  logic                               write_any;
+  logic                               write_offset;
+  logic                               write_gain;
+  logic                               write_skew;
+  logic [3:0]                         write_lane;
+  logic [3*MU_WIDTH-1:0]              write_data;
+  logic                               cal_reset;
+  logic [MU_WIDTH-1:0]                mu_offset;
+  logic [MU_WIDTH-1:0]                mu_gain;
+  logic [MU_WIDTH-1:0]                mu_skew;
+
+  // RESET AND PHASE INPUTS
+  always_ff @(posedge ck_adc) begin
+    rst <= ~sync_rst_n;
+    sync_phase_q <= sync_phase;
+  end
+
+  // DIVIDER
+  clock_divider u_divider (
+    .ck_adc     (ck_adc),
+    .sync_phase (sync_phase_q),
+    .test_mode  (test_mode),
+    .ck_leaf    (ck_leaf),
+    .ck_div2    (ck_div2),
+    .ck_div4    (ck_div4),
+    .phase      (phase)
+  );
+
+  // CORRECTION LANES
+  for (genvar k = 0; k < LANES; k++) begin : lane_gen
+    correction_lane u_lane (
+      .ck        (ck_leaf),
+      .sample    (adc_data[SAMPLE_WIDTH*k +: SAMPLE_WIDTH]),
+      .offset    (offset_coef[k]),
+      .gain      (gain_coef[k]),
+      .corrected (lane_data[SAMPLE_WIDTH*k +: SAMPLE_WIDTH])
+    );
+  end
+
+  // GEARBOX
+  gearbox u_gearbox (
+    .ck_leaf   (ck_leaf),
+    .ck_div2   (ck_div2),
+    .lane_data (lane_data),
+    .word      (gearbox_word)
+  );
+
+  assign corr_data = gearbox_word;
+  assign buf_data = gearbox_word;
+
+  // LMS BANK
+  lms_bank u_lms (
+    .ck_div4         (ck_div4),
+    .scan_en         (scan_en),
+    .rst             (rst),
+    .upd_valid       (upd_valid),
+    .upd_lane        (upd_lane),
+    .upd_err_neg     (upd_err_neg),
+    .upd_err_zero    (upd_err_zero),
+    .upd_slope_neg   (upd_slope_neg),
+    .upd_slope_zero  (upd_slope_zero),
+    .upd_sample_neg  (upd_sample_neg),
+    .upd_sample_zero (upd_sample_zero),
+    .write_any       (write_any),
+    .write_offset    (write_offset),
+    .write_gain      (write_gain),
+    .write_skew      (write_skew),
+    .write_lane      (write_lane),
+    .write_data      (write_data),
+    .cal_reset       (cal_reset),
+    .mu_offset       (mu_offset),
+    .mu_gain         (mu_gain),
+    .mu_skew         (mu_skew),
+    .offset_coef     (offset_coef),
+    .gain_coef       (gain_coef),
+    .skew_coef       (skew_coef),
+    .skew_valid      (skew_valid),
+    .skew_lane       (skew_lane),
+    .skew_trim       (skew_trim),
+    .skew_busy       (skew_busy)
+  );
+
+  // REGISTERS
+  part_regs u_regs (
+    .ck_div4      (ck_div4),
+    .rst          (rst),
+    .reg_valid    (reg_valid),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_rvalid   (reg_rvalid),
+    .reg_rdata    (reg_rdata),
+    .offset_coef  (offset_coef),
+    .gain_coef    (gain_coef),
+    .skew_coef    (skew_coef),
+    .write_any    (write_any),
+    .write_offset (write_offset),
+    .write_gain   (write_gain),
+    .write_skew   (write_skew),
+    .write_lane   (write_lane),
+    .write_data   (write_data),
+    .cal_reset    (cal_reset),
+    .mu_offset    (mu_offset),
+    .mu_gain      (mu_gain),
+    .mu_skew      (mu_skew)
+  );
+
+  // SCAN
+  // The chains are stitched after placement, so the RTL leaves scan_in open.
+  assign scan_out = '0;
+
+  // ASSERTIONS
+  // corr_data may change only in the ck_adc cycle after a ck_div2 edge. The top's
+  // two-cycle setup from corr_data to dsp_data rests on this.
+  corr_data_stable: assert property (
+    @(posedge ck_leaf) disable iff (rst) phase[0] |-> $stable(corr_data)
+  );
+
 endmodule
