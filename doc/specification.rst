@@ -5,16 +5,15 @@ Chinook-ADCCAL corrects the offset, gain and sampling-time mismatch of a 64-way
 interleaved 8-bit ADC running at 72 GS/s. Every ck_adc cycle it takes 64 samples,
 corrects each with the coefficients of its sub-converter and passes the stream to the
 DSP as 128 samples per ck_div2 cycle. In the background it compares each reference
-word with the corrected sample of the same instant and moves that sub-converter's
-coefficients by sign-sign LMS. Offset and gain are applied in the correction lanes.
+word with the corrected sample of the same instant and moves the coefficients of that
+sub-converter by sign-sign LMS. Offset and gain are applied in the correction lanes.
 Skew is corrected in the ADC itself, through trim words that a serial writer sends to
 its delay lines.
 
 Ports, pin orders, registers, packet format and cycle rules are given in the interface
-specification and are not repeated here. This note explains the structure behind
-them and derives the sizes, budgets, floorplan and clocking. Cell counts, areas and
-delays below are planned estimates. Synthesis and layout set the final figures, and
-the runs record gives them with the run that measured them.
+specification and are not repeated here. Cell counts, areas and delays below are
+planned estimates. Synthesis and layout set the final figures, and the runs record
+gives them with the run that measured them.
 
 Design
 ------
@@ -24,106 +23,79 @@ Levels
 
 The design is hardened in two levels.
 
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - instances
-     - contents
-     - planned cells
-   * - ``adccal_part``
-     - 4, ``u_part0`` to ``u_part3`` for groups 0 to 3
-     - 16 correction lanes, 2:1 gearbox, LMS bank for 16 sub-channels, dividers
-     - 23,000 each
-   * - ``adccal_top``
-     - 1
-     - the four partitions, alignment buffer (16 macros), aligner, trim writer,
-       configuration decoder, clock root, reset, dividers
-     - 14,000 own
+=============== ============================ ============================================ =============
+level           instances                    contents                                     planned cells
+=============== ============================ ============================================ =============
+``adccal_part`` 4 (``u_part0`` to            16 correction lanes, 2:1 gearbox, LMS bank   23,000 each
+                ``u_part3``, groups 0 to 3)  for 16 sub-channels, dividers
+``adccal_top``  1                            four partitions, alignment buffer (16        14,000 own
+                                             macros), aligner, trim writer, decoder,
+                                             clock root, reset, dividers
+=============== ============================ ============================================ =============
 
 The partition is one hardened block placed four times. It takes no parameter and no
-group index, so everything that differs between groups is decided in the top: which
-pins feed it, which macros its samples go to and which register target reaches it.
+group index, so everything that differs between groups is decided in the top: the pins
+that feed it, the macros its samples go to and the register target that reaches it.
 
 Data flow
 ^^^^^^^^^
 
-The ADC has four track-and-hold groups, interleaved by four, each of 16
-sub-converters. Sample numbering follows the interface specification, section
-Conventions. Partition ``g`` receives the 16 samples of group ``g`` on its south edge
-and corrects sub-converter ``k`` in lane ``k``. We chose the ADC and DSP pin orders so
-that each partition's 128 input bits lie directly below it and its 256 output bits
-directly above it, and no sample crosses another partition.
+The ADC has four track-and-hold groups, interleaved by four, of 16 sub-converters
+each. Samples are numbered as in the interface specification, section Conventions.
+Partition ``g`` receives the 16 samples of group ``g`` on its south edge and corrects
+sub-converter ``k`` in lane ``k``. We chose the ADC and DSP pin orders so that the 128
+input bits of a partition lie directly below it and its 256 output bits directly
+above it. No sample crosses another partition.
 
 The reference converter samples every 1,025th instant. Because 1,025 is 16 times 64
 plus one, each word lands one position later than the one before and 16 cycles later,
 or 17 when the position wraps from 63 to 0. A sweep of the 64 positions takes 1,025
-ck_adc cycles (911 ns). This is the reference-channel arrangement of "Digital
-background calibration of subsampling time-interleaved ADCs", Section II, where the
-reference rate must be co-prime with the number of channels so that it visits each of
-them in turn.
+ck_adc cycles (911 ns). This is the reference channel of "Digital background
+calibration of subsampling time-interleaved ADCs", Section II, whose rate must be
+co-prime with the number of channels so that it meets each of them in turn.
 
 We use these units throughout:
 
-* samples and the offset in sample LSBs, the reference word in quarter LSBs (same full
-  scale, two more bits);
-* the gain in units of ``2**-F``, with ``F = GAIN_WIDTH + 2``;
-* accumulators with 15 fraction bits below each coefficient;
+* samples and offsets in sample LSBs, and reference words in quarter LSBs (same full
+  scale with two more bits)
+* gains in units of ``2**-F``, with ``F = GAIN_WIDTH + 2``
+* accumulators with 15 fraction bits below each coefficient
 * latencies in ck_adc cycles on the sample path and in ck_div4 cycles on the
-  calibration path.
+  calibration path
 
 Sample path
 -----------
 
 Each lane subtracts the offset, multiplies by one plus the gain, rounds and saturates
 to 8 bits, as written in the interface specification, section Sample path. The offset
-is 6 bits. ``GAIN_WIDTH`` is planned at 6 and may be 5 to 8. It is the parameter that
-moves the size most, because it sets the multiplier in all 64 lanes.
+has 6 bits. ``GAIN_WIDTH`` is planned at 6 and may be 5 to 8. It moves the size more
+than any other parameter, because it sets the multiplier in all 64 lanes.
 
-The lane is pipelined for one ck_adc period per stage. The gearbox holds the earlier
-cycle's 16 samples for one cycle and loads 32 samples into its output register at each
-ck_div2 edge. ``corr_data`` and ``buf_data`` are driven by that one register.
+The lane takes one ck_adc period per stage. The gearbox holds the earlier cycle's 16
+samples for one cycle and loads 32 samples into its output register at each ck_div2
+edge. That one register drives both ``corr_data`` and ``buf_data``.
 
-.. list-table::
-   :header-rows: 1
+============================================== ============= ===========
+stage                                          earlier half  later half
+============================================== ============= ===========
+capture at the input flops                     0             0
+subtract offset                                1             1
+multiply                                       2             2
+add unit gain and round                        3             3
+saturate                                       4             4
+gearbox hold                                   5
+gearbox output on ``corr_data``, ``buf_data``  6             5
+captured from ``dsp_data``                     7             6
+============================================== ============= ===========
 
-   * - stage
-     - edge after capture, earlier half
-     - edge after capture, later half
-   * - capture at the partition's input flops
-     - 0
-     - 0
-   * - subtract offset
-     - 1
-     - 1
-   * - multiply
-     - 2
-     - 2
-   * - add unit gain and round
-     - 3
-     - 3
-   * - saturate
-     - 4
-     - 4
-   * - gearbox hold
-     - 5
-     -
-   * - gearbox output on ``corr_data`` and ``buf_data``
-     - 6
-     - 5
-   * - captured from ``dsp_data``
-     - 7
-     - 6
+The table counts ck_adc edges after capture. The latency is at most 7 cycles against
+the specification's limit of 12, and is the same in every partition because all five
+dividers share one phase. The testbench measures it in the workload run.
 
-The latency is at most 7 ck_adc cycles against the specification's limit of 12. It
-is the same in every partition because all five dividers share one phase. The
-testbench measures it in the workload run.
-
-The hand-over from the saturate stage to the gearbox's output register goes from
-ck_adc to ck_div2 inside one partition. It is a one-period path, which the shared
-insertion target of the three domains keeps free of skew between them. The move of a
-coefficient from the ck_div4 bank into a lane's ck_adc register is likewise one
-period.
+Two paths in the partition go from one domain to another within a ck_adc period. The
+saturate stage feeds the gearbox output register on ck_div2, and the coefficient moves
+from the ck_div4 bank into a lane register on ck_adc. The shared insertion target of
+the three domains keeps both free of skew between the domains.
 
 Calibration path
 ----------------
@@ -131,123 +103,107 @@ Calibration path
 Alignment buffer
 ^^^^^^^^^^^^^^^^
 
-The buffer holds the corrected stream so that the aligner can find the sample that
-coincides with a reference word up to 203 cycles (180 ns) after it was taken. It
-consists of 16 ``fakeregfile_128x64`` macros, each behind the two-clock wrapper
+The buffer holds the corrected stream long enough for the aligner to find the sample
+that coincides with a reference word returned up to 203 cycles (about 180 ns) later.
+It consists of 16 ``fakeregfile_128x64`` macros, each behind the two-clock wrapper
 ``sram_128x64_2clk``. The write port runs on the top's ck_div2 and takes one row of
-each macro at every ck_div2 edge. The read port runs on the top's ck_div4.
+every macro at each ck_div2 edge. The read port runs on the top's ck_div4.
 
-Macro ``4*g + m`` holds bits ``[64*m +: 64]`` of partition ``g``'s ``buf_data``. With
-the pin order that gives:
+Macro ``4*g + m`` holds bits ``[64*m +: 64]`` of ``buf_data`` from partition ``g``.
+With the pin order this places the samples as follows.
 
-.. list-table::
-   :header-rows: 1
-
-   * - ``m``
-     - half of the ck_div2 cycle
-     - sub-converters
-   * - 0
-     - earlier
-     - 0 to 7
-   * - 1
-     - earlier
-     - 8 to 15
-   * - 2
-     - later
-     - 0 to 7
-   * - 3
-     - later
-     - 8 to 15
+=== ========================== ================
+m   half of the ck_div2 cycle  sub-converters
+=== ========================== ================
+0   earlier                    0 to 7
+1   earlier                    8 to 15
+2   later                      0 to 7
+3   later                      8 to 15
+=== ========================== ================
 
 Row ``r`` holds ck_div2 cycle ``r`` modulo 128, so the buffer keeps 256 ck_adc cycles
 (227.6 ns). With ``REF_LATENCY`` at 203 the aligner reads a row about 215 cycles after
-the instant, while the row is overwritten 256 cycles after it was written. That leaves
-about 40 cycles of margin, which covers the aligner's wait and pipeline.
+the instant, and the row is overwritten 256 cycles after it was written. The margin of
+about 40 cycles covers the aligner's wait and pipeline.
 
 Aligner
 ^^^^^^^
 
-The aligner takes each reference word at ck_adc, gives it a position and an instant,
-and passes it to ck_div4. The rules for position and instant are in the interface
-specification, section Reference words. The instant is anchored only at a
-``ref_first`` word, from its capture edge and ``REF_LATENCY``, and every later word
-advances it by 16 or 17 cycles. We do not derive each word's instant from its own
-arrival, because a conversion delay that is not a whole number of cycles moves the
-arrival edge by one cycle for part of the positions. With a delay of 100.5 cycles,
-positions 33 to 63 would be compared with samples 64 positions away.
+The aligner captures each reference word on ck_adc, gives it a position and an
+instant, and hands it to ck_div4. The rules are in the interface specification,
+section Reference words. The instant is anchored only at a ``ref_first`` word, from
+its capture edge and ``REF_LATENCY``, and every later word advances it by 16 or 17
+cycles. We do not take each word's instant from its own arrival, because a conversion
+delay that is not a whole number of cycles moves the arrival edge by one cycle for
+part of the positions. With a delay of 100.5 cycles, positions 33 to 63 would be
+compared with samples 64 positions away.
 
-The wait after ``ref_first`` makes sure every row that the aligner reads was written
+The wait after ``ref_first`` makes sure that every row the aligner reads was written
 after the last reset. The 12 cycles beyond ``REF_LATENCY`` cover the sample path into
 the buffer for the latest neighbour, which is position 0 of the next cycle. A write of
 ``REF_LATENCY`` restarts the wait, because the old anchor no longer holds.
 
-Samples ``p - 1``, ``p`` and ``p + 1`` belong to three different groups. Their three
-macros are therefore read in the same ck_div4 cycle, each group with its own read
-address, since the neighbours of positions 0 and 63 lie in the adjacent cycle and may
-be in another row. A byte select beside each group's macros returns 8 bits to the
-aligner. The aligner then forms three signs, each with a zero flag:
+Samples ``p - 1``, ``p`` and ``p + 1`` belong to three different groups, so their
+macros are read in the same ck_div4 cycle. Each group has its own read address,
+because the neighbours of positions 0 and 63 lie in the adjacent cycle and may be in
+another row. A byte select beside each group's macros returns 8 bits to the aligner,
+which forms three signs, each with a zero flag:
 
-* the error ``e = ref - 4*y[p]``, against the reference channel;
-* the slope ``y[p+1] - y[p-1]``, a three-tap derivative;
-* the sample ``y[p]``.
+* the error ``e = ref - 4*y[p]`` against the reference channel
+* the slope ``y[p+1] - y[p-1]``, a three-tap derivative
+* the sample ``y[p]``
 
 The error against a reference channel and the three-tap derivative follow "Digital
-background calibration of subsampling time-interleaved ADCs", Section II. That section
-also notes that the derivative is taken from samples of other channels with their own
-errors, which is a second-order effect. Taking only the sign of the derivative from the
-two neighbours is the method of "A low-complexity digital background calibration of
-sample-time error in time-interleaved A/D converters", Section 2. We compare against
-the reference rather than correlating neighbouring sub-channels, because
-cross-correlation estimators lose the skew for inputs with tones at multiples of the
-sub-channel rate, as shown in "Estimation techniques for timing mismatch in
-Time-interleaved Analog-to-Digital Converters: Limitations and solutions", Section II.
+background calibration of subsampling time-interleaved ADCs", Section II. The same
+section notes that the derivative comes from channels with errors of their own, which
+is a second-order effect. Taking only a sign for the derivative from the two
+neighbouring sub-converters follows "A low-complexity digital background calibration
+of sample-time error in time-interleaved A/D converters", Section 2. We compare against
+the reference rather than correlate neighbouring sub-channels, because
+cross-correlation estimators lose the skew for inputs with tones at multiples of half
+the sub-channel rate ("Estimation techniques for timing mismatch in Time-interleaved
+Analog-to-Digital Converters: Limitations and solutions", Section II).
 
 Each used word gives one update to partition ``p mod 4`` for lane ``p div 4``. A
-partition sees one update for every four words, that is every 16 or 17 ck_div4 cycles
-in steady operation.
+partition thus sees one update for every four words, every 16 or 17 ck_div4 cycles in
+steady operation.
 
 LMS update
 ^^^^^^^^^^
 
 Each class moves by a step of ``2**MU`` accumulator LSBs when none of the signs it
-uses is zero. The coefficient is the accumulator's top bits.
+uses is zero. The coefficient is the top bits of its accumulator.
 
-.. list-table::
-   :header-rows: 1
+======= ======================================== =============================================
+class   update                                   reason for the sign
+======= ======================================== =============================================
+offset  ``offset -= mu * sign(e)``               The lane subtracts the offset. A coefficient
+                                                 that is too small leaves ``y`` too large and
+                                                 ``e`` negative, and the coefficient must grow.
+gain    ``gain += mu * sign(e) * sign(y)``       With too much gain ``|y|`` is too large, so
+                                                 ``e`` and ``y`` differ in sign and the gain
+                                                 falls.
+skew    ``skew += mu * sign(e) * sign(slope)``   A positive trim delays the sampling instant,
+                                                 as derived below.
+======= ======================================== =============================================
 
-   * - class
-     - update
-     - reason for the sign
-   * - offset
-     - ``offset -= mu * sign(e)``
-     - The lane subtracts the offset, so a coefficient that is too small leaves
-       ``y`` too large and ``e`` negative, and the coefficient must grow.
-   * - gain
-     - ``gain += mu * sign(e) * sign(y)``
-     - With too much total gain, ``|y|`` is too large and ``e`` has the opposite
-       sign of ``y``. The product is then negative and the gain falls.
-   * - skew
-     - ``skew += mu * sign(e) * sign(slope)``
-     - A positive trim delays the sampling instant (derived below).
+Let a sub-converter sample ``dt`` late. Its sample is ``y[p] ≈ x + dt * x'`` while the
+reference took ``4 * x`` at the true instant, so ``e ≈ -4 * dt * x'``. The slope has
+the sign of ``x'``, which gives ``sign(e) * sign(slope) = -sign(dt)``. A late sample
+therefore lowers the trim, which moves the sampling instant earlier, and an early
+sample raises it. The loop drives ``dt`` to zero.
 
-For the skew, let the sub-converter sample ``dt`` late. Then
-``y[p] ≈ x + dt * x'`` while the reference took ``4 * x`` at the true instant, so
-``e ≈ -4 * dt * x'``. The slope has the sign of ``x'``, and therefore
-``sign(e) * sign(slope) = -sign(dt)``. A late sample makes the trim decrease, which
-advances the sampling instant, and an early one makes it increase. The loop drives
-``dt`` to zero.
-
-The product ``sign(y) * sign(slope)`` would not do for the skew, since its mean is zero
-for any skew with a stationary input. The error against the reference is what carries
-the skew.
+The product ``sign(y) * sign(slope)`` would not serve for the skew, because its mean is
+zero for any skew with a stationary input. The skew is carried by the error against
+the reference.
 
 Zero flags
 ^^^^^^^^^^
 
 A zero sign gives no step to any class that uses it. The error is also flagged zero
-when ``y[p]`` is at +127 or -128. A clipped sample gives an error of one sign only. At
-positive overload ``y`` is 127 while the reference reaches 511, so ``e`` is +3 on
-every word, and at negative overload both saturate and ``e`` is 0. Without the flag a
+when ``y[p]`` is at +127 or -128, because a clipped sample gives an error of one sign
+only. At positive overload ``y`` is 127 while the reference reaches 511, so ``e`` is +3
+on every word. At negative overload both saturate and ``e`` is 0. Without the flag a
 long overload would pull the offsets down and the gains up with nothing to pull them
 back.
 
@@ -256,21 +212,20 @@ Skew trims
 
 When the top bits of a skew accumulator change, the partition sends the new trim on
 ``skew_*``. While a lane's trim is pending or on the wire (``skew_busy``), its bank
-takes no skew step. This keeps the loop from integrating over samples taken with a
-trim that has not yet reached the ADC.
+takes no skew step. The loop then never integrates over samples taken with a trim that
+has not reached the ADC.
 
 The trim writer keeps a copy and a pending bit for each of the 64 sub-channels and has
-one serial lane per group. It sends the pending trims of its group round-robin, as
-frames of 4 address bits and 6 trim bits, whose format is in the interface
-specification, section Trim frames. One lane per group keeps up: a group receives one
-update every 16 or 17 ck_div4 cycles, and a frame takes 10, so a lane is busy at most
-two thirds of the time in steady operation and trims do not queue.
+one serial lane per group. It sends the pending trims of each group round-robin, in
+10-bit frames of 4 address and 6 trim bits (interface specification, section Trim
+frames). One lane per group keeps up with the updates. A group receives one update
+every 16 or 17 ck_div4 cycles and a frame takes 10, so the lane is busy less than two
+thirds of the time in steady operation and trims do not queue.
 
-A reset by ``rst_n`` sets every copy to 0 and pending, so that the writer first sends
-zeros to every delay line. Without this, the ADC would keep its converged trims while
-the calibrator's copies read 0, and the first skew step would move a delay line by
-many codes in live traffic. A register write of a skew trim always sends a frame for
-the same reason.
+A reset by ``rst_n`` sets every copy to 0 and pending, so the writer first sends zeros
+to every delay line. Otherwise the ADC would keep its converged trims while the copies
+read 0, and the first skew step would move a delay line by many codes in live traffic.
+For the same reason a register write of a skew trim always sends a frame.
 
 Calibration latency
 ^^^^^^^^^^^^^^^^^^^
@@ -278,50 +233,34 @@ Calibration latency
 The pipeline is planned as below, counted in ck_div4 cycles from the ck_adc edge that
 captures the reference word.
 
-.. list-table::
-   :header-rows: 1
-
-   * - step
-     - cycles
-     - total
-   * - hand-over to ck_div4 and instant arithmetic
-     - 1
-     - 1
-   * - wait for the neighbour's row, short ``REF_LATENCY`` only
-     - 0 to 2
-     - 1 to 3
-   * - three macro reads
-     - 1
-     - 2 to 4
-   * - byte select and signs
-     - 1
-     - 3 to 5
-   * - update into the partition's input stage
-     - 1
-     - 4 to 6
-   * - accumulate
-     - 1
-     - 5 to 7
-   * - coefficient into the lane register, rounded up
-     - 1
-     - 6 to 8
+=========================================================== ======== ========
+step                                                        cycles   total
+=========================================================== ======== ========
+hand-over to ck_div4 and instant arithmetic                 1        1
+wait for the neighbour's row (short ``REF_LATENCY`` only)   0 to 2   1 to 3
+three macro reads                                           1        2 to 4
+byte select and signs                                       1        3 to 5
+update into the partition's input stage                     1        4 to 6
+accumulate                                                  1        5 to 7
+coefficient into the lane register, rounded up              1        6 to 8
+=========================================================== ======== ========
 
 Offset and gain are in use within 8 ck_div4 cycles, against the specification's limit
-of 10. The testbench reports the largest figure in the workload run.
+of 10. The testbench reports the largest figure seen in the workload run.
 
-The skew trim cannot meet that limit, because its frame alone takes 10 cycles. Its own
-figure is derived from the same table:
+The skew trim cannot meet that limit, because its frame alone takes 10 cycles. We
+derive its own figure from the same table:
 
-* the skew accumulator holds the new value at most 7 cycles after the capture, and the
-  writer's copy and pending bit are set one cycle later, at 8;
-* with at most one other trim of the group pending, that frame may have started in the
-  same cycle and occupies the lane for 10 cycles, so ours starts by 18;
-* our frame's tenth bit leaves at 27 and the ADC applies the trim at the ``trim_clk``
-  edge that samples it, at 28.
+* The skew accumulator holds the new value at most 7 cycles after the capture, and the
+  writer sets the copy and pending bit one cycle later, at 8.
+* With at most one other trim of the group pending, that frame may start in the same
+  cycle and holds the lane for 10 cycles, so ours starts by 18.
+* Our tenth bit leaves at 27, and the ADC applies the trim at the ``trim_clk`` edge
+  that samples it, at 28.
 
-The trim is in use at most 28 ck_div4 cycles after the reference word is captured,
-with at most one other trim of its group pending. The testbench measures it in the
-trims run.
+A skew trim is therefore in use at most 28 ck_div4 cycles after its reference word is
+captured, with at most one other trim of its group pending. The testbench measures it
+in the trims run.
 
 Clocking and resets
 -------------------
@@ -329,83 +268,58 @@ Clocking and resets
 Clocks
 ^^^^^^
 
-.. list-table::
-   :header-rows: 1
+=========== ======================================= ========== ==============================
+clock       source                                  period     drives
+=========== ======================================= ========== ==============================
+``ck_adc``  top pin at the southwest corner         888.9 ps   input and reference capture,
+                                                               lanes, phase counters
+``ck_div2`` clock gate on ck_adc in each instance   1,777.8 ps gearbox output, buffer write
+``ck_div4`` second clock gate of the same divider   3,555.6 ps aligner, buffer read, LMS banks,
+                                                               trim writer, decoder
+``ck_scan`` top pin on the west edge                10 ns      scan shift only
+=========== ======================================= ========== ==============================
 
-   * - clock
-     - source
-     - period
-     - drives
-   * - ``ck_adc``
-     - top pin at the southwest corner
-     - 888.9 ps
-     - input capture, lanes, reference capture, phase counters
-   * - ``ck_div2``
-     - clock gate on ck_adc, in the top and in each partition
-     - 1,777.8 ps
-     - gearbox output, buffer write
-   * - ``ck_div4``
-     - second clock gate of the same divider
-     - 3,555.6 ps
-     - aligner, buffer read, LMS banks, trim writer, decoder, forwarded clocks
-   * - ``ck_scan``
-     - top pin on the west edge
-     - 10 ns
-     - scan shift only
-
-Every instance has its own divider at its clock entry. A 2-bit phase counter on
-ck_adc drives the enables of two integrated clock gates, so every divided edge is a
-ck_adc edge delayed by one gate. The ck_adc leaves pass a third gate of the same cell,
-always enabled. All three domains then carry the same cell at the same point and share
-one insertion target. The SDC defines ck_div2 and ck_div4 as generated clocks on the
-gate outputs with ``-edges``.
+Each of the five instances has its own divider at its clock entry. A 2-bit phase
+counter on ck_adc drives the enables of two integrated clock gates, so every divided
+edge is a ck_adc edge delayed by one gate. The ck_adc leaves pass a third gate of the
+same cell, always enabled. All three domains then carry the same cell at the same
+point and share one insertion target. The SDC defines ck_div2 and ck_div4 as
+generated clocks on the gate outputs with ``-edges``.
 
 The five counters must agree at every edge. The top's master counter sends
-``sync_phase`` to every instance, and each instance, the top's own divider included,
-registers it once at its input. Equal register stages give equal delays, so all five
-counters load 0 at the same edge and count together from then on.
+``sync_phase`` to every instance, and each instance, the top included, registers it
+once at its input. Equal register stages give equal delays, so all five counters load
+0 at the same edge and count together from then on.
 
 Modes
 ^^^^^
 
-.. list-table::
-   :header-rows: 1
+========= ============= =========== ====================== ====================== ==========================
+mode      ``test_mode`` ``scan_en`` clock at the registers dividers               ``trim_clk``, ``cfg_clk``,
+                                                                                  ``trim_load``
+========= ============= =========== ====================== ====================== ==========================
+``func``  0             0           ck_adc, ck_div2,       counting               running
+                                    ck_div4
+``shift`` 1             1           ck_scan                gates open,            held low
+                                                           counters held
+========= ============= =========== ====================== ====================== ==========================
 
-   * - mode
-     - ``test_mode``
-     - ``scan_en``
-     - clock at every register
-     - dividers
-     - ``trim_clk``, ``trim_load``, ``cfg_clk``
-   * - ``func``
-     - 0
-     - 0
-     - ck_adc, ck_div2 or ck_div4
-     - counting
-     - running
-   * - ``shift``
-     - 1
-     - 1
-     - ck_scan
-     - gates open, counters held
-     - held low
-
-A clock mux next to the corner pin passes ck_scan into the same tree when
-``test_mode`` is 1. The select is static during test, so the mux needs no glitch
-protection. The divider gates are forced open through their test enable, which makes
-shift timing a single clock at every register. The forwarded clocks and ``trim_load``
-are held low in shift so that the ADC's delay lines never load scan data.
+A clock mux next to the corner pin passes ck_scan into the same tree while
+``test_mode`` is 1. Its select is static during test, so it needs no glitch-free
+switch. The divider gates are forced open through their test enable, which makes shift
+timing a single clock at every register. The forwarded clocks and ``trim_load`` are
+held low in shift so that the ADC's delay lines never load scan data.
 
 The design is full scan, with 8 chains in each partition and 4 in the top. Flops are
-swapped to scan flops after the floorplan and the chains are ordered by placement.
+swapped to scan flops after the floorplan, and the chains are ordered by placement.
 
 Forwarded clocks
 ^^^^^^^^^^^^^^^^
 
 ``cfg_clk`` and ``trim_clk`` are sinks of the top's ck_div4 tree. Their arrival at the
 pin must lie within 30 ps of the mean ck_div4 register arrival. The partner times the
-configuration link and the trims from these pins, and the port budgets count from the
-mean register arrival, so the two must agree for the budgets to hold as written.
+configuration link and the trims from these pins, while the port budgets count from
+the mean register arrival, and the budgets hold as written only if the two agree.
 
 Resets
 ^^^^^^
@@ -413,26 +327,26 @@ Resets
 ``rst_n`` is asynchronous at the pin. The top synchronizes it to ck_adc and
 distributes it as a synchronous reset, because the ASAP7 scan flops have no
 asynchronous reset. Each instance registers ``sync_rst_n`` once at its input, in step
-with ``sync_phase``, so all five see the same reset edge relative to their own
-dividers. The exact rules are in the interface specification, section Resets.
+with ``sync_phase``, so all five see the reset at the same point of their dividers.
+The rules seen at the ports are in the interface specification, section Resets.
 
 The shortest ``rst_n`` pulse is 2 ck_adc cycles. A pulse of that length spans at
 least two ck_adc edges, and at most one of them can fall in the synchronizer's
-metastable window, so at least one samples it low. From there the internal reset is
-held for at least 8 ck_adc cycles after the synchronized ``rst_n`` rises and ends at a
-ck_div4 edge. The phase counters
-and gates keep running in reset, so 8 ck_adc cycles hold at least two ck_div4 edges,
-four ck_div2 edges and eight ck_adc edges. Every domain therefore sees at least two of
-its own edges in reset, which a synchronous reset needs to clear its registers.
+metastable window, so at least one samples it low. The internal reset is then held for
+at least 8 ck_adc cycles after the synchronized ``rst_n`` rises and ends at a ck_div4
+edge. The phase counters and gates keep running in reset, so those 8 cycles hold at
+least two ck_div4 edges, four ck_div2 edges and eight ck_adc edges. Every domain
+therefore sees at least two of its own edges in reset, which its synchronous reset
+needs.
 
-The two kinds of reset act as follows:
+The two kinds of reset differ in what they keep.
 
-* ``rst_n`` clears the whole design: registers, coefficients and accumulators go to
+* ``rst_n`` clears the whole design. Registers, coefficients and accumulators go to
   their reset values, and every trim copy goes to 0 and pending.
 * The calibration reset, written through ``CTRL.CAL_RESET``, clears the accumulator
-  fractions, the aligner's pipeline and wait, and the trim writer's frames, and marks
-  all 64 trims pending. The coefficients and the trim copies are kept, so the sample
-  path keeps running with the values last reached and the live output does not jump.
+  fractions, the aligner's pipeline and wait and the trim writer's frames, and marks
+  all 64 trims pending. Coefficients and trim copies are kept, so the sample path runs
+  on with the values last reached and the live output does not jump.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -441,10 +355,10 @@ Clock gating
 
 The accumulators and the aligner are clock gated, since they idle while calibration is
 frozen. Freezing stops new reference words at the aligner's input. A gate closes only
-once the pipeline behind it has drained, and its enable also includes either reset and
-any register access to its bank, so that a write, a read or a reset while frozen takes
-effect. The reference capture and the position counter are never gated, because a
-gated counter would send updates to the wrong lanes after the freeze ends.
+once the pipeline behind it has drained. Its enable also includes either reset and any
+register access to its bank, so that a write, a read or a reset while frozen takes
+effect. The reference capture and the position counter are not gated, because a gated
+counter would send updates to the wrong lanes after the freeze ends.
 
 Functional gates and divider gates are ICG cells behind the wrapper ``clock_gate``.
 Functional gates take their test enable from ``scan_en`` and divider gates from
@@ -459,123 +373,85 @@ Ports
 
 Port budgets count from the mean clock arrival at the registers.
 
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - clock
-     - input delay
-     - output delay
-   * - ``adc_data``
-     - ck_adc
-     - 320 ps
-     -
-   * - ``ref_valid``, ``ref_first``, ``ref_data``
-     - ck_adc
-     - 400 ps
-     -
-   * - ``dsp_data``
-     - ck_div2
-     -
-     - 890 ps
-   * - ``div_sync``
-     - ck_adc
-     -
-     - 440 ps
-   * - ``cfg_in_*``, ``cfg_out_*``, ``trim_data``, ``trim_load``
-     - ck_div4
-     - 1,900 ps
-     - 1,900 ps
-   * - ``scan_in``, ``scan_en``, ``scan_out`` in shift
-     - ck_scan
-     - 5 ns
-     - 5 ns
+========================================================== ======== ========== ==========
+ports                                                      clock    input      output
+========================================================== ======== ========== ==========
+``adc_data``                                               ck_adc   320 ps
+``ref_valid``, ``ref_first``, ``ref_data``                 ck_adc   400 ps
+``dsp_data``                                               ck_div2             890 ps
+``div_sync``                                               ck_adc              440 ps
+``cfg_in_*``, ``cfg_out_*``, ``trim_data``, ``trim_load``  ck_div4  1,900 ps   1,900 ps
+``scan_in``, ``scan_en``, ``scan_out`` in shift            ck_scan  2,000 ps   2,000 ps
+========================================================== ======== ========== ==========
 
 Minimum input and output delays are 0 ps, so hold is checked against data that may
 change at the clock edge. Every port is driven by BUFx4_ASAP7_75t_R and loaded with
-4 fF. The scan ports take half the ck_scan period on each side.
+4 fF. The scan ports get a fifth of the ck_scan period on each side.
 
-``rst_n`` feeds only the synchronizer. It keeps a bound of one ck_adc period as a
-maximum delay, with its hold check removed, because its timing against ck_adc is
-random by nature. ``test_mode`` is static and is set by case analysis in each mode.
+``rst_n`` feeds only the synchronizer. It keeps a maximum-delay bound with its hold
+check removed, because its arrival against ck_adc is random by nature. ``test_mode`` is
+static and is set by case analysis in each mode.
 
 Clock targets
 ^^^^^^^^^^^^^
 
-Timing is signed off at SS, 0.63 V, 100 C for setup and at SS and FF for hold.
+Setup is signed off at SS, 0.63 V, 100 C, and hold at SS and FF.
 
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - target
-   * - uncertainty, setup and hold
-     - 30 ps and 8 ps
-   * - on-chip variation, early and late
-     - 5%
-   * - insertion delay from the corner pin, ck_adc
-     - 595 ps at most
-   * - insertion delay from the corner pin, ck_div2 and ck_div4
-     - 714 ps at most
-   * - skew in each domain and between domains at crossing registers, over all five
-       instances
-     - 100 ps at most
+======================================================================= ==============
+figure                                                                  target
+======================================================================= ==============
+uncertainty, setup and hold                                             30 ps and 8 ps
+on-chip variation, early and late                                       5%
+insertion delay from the corner pin, ck_adc                             595 ps at most
+insertion delay from the corner pin, ck_div2 and ck_div4                714 ps at most
+skew per domain and at crossing registers, over all five instances      100 ps at most
+======================================================================= ==============
 
 Partition budgets
 ^^^^^^^^^^^^^^^^^
 
-A partition's port budgets are the top's budgets with the top's own share of the
-path added. For an input, the partition sees the top's input delay plus the top's
-buffer and wire delay from the pin to the partition's edge. For an output, the
-partition must leave the top's output delay plus the top's delay from its edge to the
-pin. The internal buses share their clock period between the top's register and wire
-and the partition's logic.
+A partition's budgets are the top's budgets with the top's share of each path added.
+At an input, the partition sees the top's input delay plus the top's buffer and wire
+delay from the pin to the partition's edge. At an output, it must leave the top's
+output delay plus the top's delay from its edge to the pin. The internal buses share
+their clock period between the top's register and wire and the partition's logic.
 
-.. list-table::
-   :header-rows: 1
+====================================== ======== ============ ========================================
+partition ports                        clock    budget       derivation
+====================================== ======== ============ ========================================
+``adc_data``                           ck_adc   400 ps in    320 ps plus about 80 ps of port buffer
+                                                             and wire to the south edge
+``corr_data``                          ck_div2  970 ps out   890 ps plus about 80 ps of buffers and
+                                                             north-channel wire
+``buf_data``                           ck_div2  250 ps out   55 ps macro setup, one hold delay cell
+                                                             of about 60 ps and wire, rounded up
+``sync_rst_n``, ``sync_phase``         ck_adc   500 ps in    top registers at the west corner and up
+                                                             to 250 um of south channel
+``upd_*``, ``reg_*``, ``skew_*``       ck_div4  1,778 ps     half the ck_div4 period for the top's
+                                                in and out   register and wire
+====================================== ======== ============ ========================================
 
-   * - partition ports
-     - clock
-     - budget
-   * - ``adc_data``
-     - ck_adc
-     - 320 ps plus the top's delay from the south pins to the partition
-   * - ``corr_data``
-     - ck_div2
-     - 890 ps plus the top's delay through the north channel to the ``dsp_data`` pins
-   * - ``buf_data``
-     - ck_div2
-     - one ck_div2 period less the wire over the macro column, the hold delay cell
-       and the macro's setup
-   * - ``upd_*``, ``reg_*``, ``skew_*``
-     - ck_div4
-     - one ck_div4 period less the top's register and channel wire
-   * - ``sync_rst_n``, ``sync_phase``
-     - ck_adc
-     - one ck_adc period less the top's register and trunk wire
-
-The top's shares are estimated from the planned channel lengths until the first top
-placement measures them. The partition's sign-off configuration holds the resulting
-numbers.
+The top's shares are estimates from the planned channel lengths until the first top
+placement measures them.
 
 Timing views
 ^^^^^^^^^^^^
 
 The partition's timing views cannot carry ck_div2 and ck_div4, which are generated
-inside it. The view writer folds those launches and captures into arcs on the
-``ck_adc`` pin. The top, timed with the views, then sees ``corr_data`` and
-``buf_data`` launched at every ck_adc edge and the ck_div4 inputs captured at every
-ck_adc edge. Because every divided edge is a ck_adc edge through the same gate delay,
-this is exact for hold and pessimistic for setup.
+inside it. The view writer folds their launches and captures into arcs on the
+``ck_adc`` pin. Timed with the views, the top sees ``corr_data`` and ``buf_data``
+launched at every ck_adc edge and the ck_div4 inputs captured at every ck_adc edge.
+Every divided edge is a ck_adc edge through the same gate delay, so this is exact for
+hold and pessimistic for setup.
 
-The ck_div4 buses can afford one ck_adc period. The ck_div2 outputs cannot:
-``dsp_data`` has 890 ps of output delay against an 888.9 ps period, and ``buf_data``
+The ck_div4 buses can afford one ck_adc period. The ck_div2 outputs cannot, because
+``dsp_data`` has 890 ps of output delay against an 888.9 ps period and ``buf_data``
 crosses the macro column and a hold delay cell before the macro's setup. The top SDC
 therefore gives two exceptions, each a two-cycle setup from ck_adc to ck_div2 with the
-hold check left on the same edge:
+hold check left on the launch edge:
 
-* from the partitions' ``corr_data`` to ``dsp_data``;
-* from the partitions' ``buf_data`` to the buffer macros' write pins.
+* from the partitions' ``corr_data`` to ``dsp_data``
+* from the partitions' ``buf_data`` to the write pins of the buffer macros
 
 Both rest on the rule that ``corr_data`` and ``buf_data`` change only at ck_div2 edges
 (interface specification, section Sample path), which the testbench asserts. Flat
@@ -590,28 +466,23 @@ Area
 
 Partition utilization is standard-cell area over core area. Top utilization is the
 top's own standard cells plus the SRAM macros over the core area outside the partition
-outlines. The planned sizes follow from the estimated cell areas.
+outlines.
 
-.. list-table::
-   :header-rows: 1
+=========================================== ==========================
+item                                        estimate
+=========================================== ==========================
+partition cells                             3,000 um2
+partition core at 58%                       about 55 by 95 um
+top cells                                   1,800 um2
+buffer macros, 16 of 8.36 by 33.6 um        4,500 um2
+top core outside the partitions at 52%      12,100 um2
+top core                                    about 315 by 105 um, 3:1
+=========================================== ==========================
 
-   * - item
-     - estimate
-   * - partition cells
-     - 3,000 um2
-   * - partition core at 58%
-     - about 55 by 95 um (5,225 um2)
-   * - top cells
-     - 1,800 um2
-   * - buffer macros, 16 of 8.36 by 33.6 um
-     - 4,500 um2
-   * - top area outside partitions at 52%
-     - 12,100 um2
-   * - top core, four partitions plus the above
-     - about 315 by 105 um, 3:1
-
-A full-width band of macros above the partitions was rejected. The 33.6 um macro height
-would have stretched the top to a utilization near 45%.
+The four partitions take about 20,900 um2, and with the 12,100 um2 outside them the
+core comes to about 33,000 um2, which a 3:1 outline gives as 315 by 105 um. A
+full-width band of macros above the partitions was rejected, because the 33.6 um
+macro height would have left the top near 45%.
 
 Arrangement
 ^^^^^^^^^^^
@@ -619,26 +490,25 @@ Arrangement
 The top is a 3:1 rectangle with the four partitions in a row, group 0 at the west.
 Each partition sits right above its ``adc_data`` pins and right below its ``dsp_data``
 pins. Each group's four macros stand in a column at the west side of its partition,
-two high and two wide. The macro pins are on one long edge, so the two macro columns
-are mirrored to face a shared pin channel between them, which also holds the byte
-select and the write-bit delay cells. Along the row, four macro columns of about
-16.7 um and four partitions of 55 um leave about 28 um for the pin channels and the
-decoder strip.
+two high and two wide. The macro pins are all on one long edge, so the two macro
+columns are mirrored to face a shared pin channel, which also holds the byte select
+and the write-bit delay cells. Along the row, four macro pairs of about 16.7 um and
+four partitions of 55 um leave about 28 um for the pin channels and the decoder.
 
 The reference capture, reset, clock mux and test logic sit at the south end of the
-westmost macro column by the clock corner. The aligner sits at the south end of the
+westmost macro column, by the clock corner. The aligner sits at the south end of the
 macro column between partitions 1 and 2, with the trim writer below it. The decoder
-sits in a strip at the east edge.
+takes a strip at the east edge.
 
 Channels
 ^^^^^^^^
 
 ``buf_data`` leaves each partition's west edge and runs over the adjacent macro column
-on M5 and M6, which the macros leave free, into the column's pin channel. A route
-through the north channel was rejected because it lacks the tracks. A 4 um
-channel gives about 83 horizontal tracks on M4 and 62 on M6, about 145 in all, while
-at partition 1 it would have to carry the group's 256 write bits plus about 54 wires
-of the update and register buses, about 310 wires.
+on M5 and M6, which the macros leave free, into the pin channel. A route through the
+north channel was rejected because it lacks the tracks. A 4 um channel gives about 83
+horizontal tracks on M4 and 62 on M6, about 145 in all. At partition 1 it would have
+to carry the group's 256 write bits and about 54 wires of the update and register
+buses, about 310 wires.
 
 * The south channel, about 6 um high, carries the clock trunk, the reset and phase
   wires and the scan chains.
@@ -649,76 +519,49 @@ of the update and register buses, about 310 wires.
 Pins
 ^^^^
 
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - edge
-     - pins
-   * - top
-     - south
-     - ``adc_data`` west to east in bit order, trims
-   * - top
-     - north
-     - ``dsp_data`` west to east in bit order, ``div_sync``
-   * - top
-     - west
-     - reference, ``ck_scan``, reset, test and scan, with ``ck_adc`` at the
-       southwest corner
-   * - top
-     - east
-     - configuration
-   * - partition
-     - south
-     - ``adc_data``, skew trims, and ``ck_adc``, reset, phase and test near the middle
-   * - partition
-     - north
-     - ``corr_data``, update and register buses
-   * - partition
-     - west
-     - ``buf_data``
+========== ====== ===================================================================
+level      edge   pins
+========== ====== ===================================================================
+top        south  ``adc_data`` west to east in bit order, trims
+top        north  ``dsp_data`` west to east in bit order, ``div_sync``
+top        west   reference, ``ck_scan``, reset, test and scan, ``ck_adc`` at the
+                  southwest corner
+top        east   configuration
+partition  south  ``adc_data``, skew trims, and ``ck_adc``, reset, phase and test
+                  near the middle
+partition  north  ``corr_data``, update and register buses
+partition  west   ``buf_data``
+========== ====== ===================================================================
 
 Clock structure
 ^^^^^^^^^^^^^^^
 
 The tree starts at ``ck_adc`` in the southwest corner, passes the clock mux and runs
-east along the south channel as a length-matched trunk to a clock pin at the middle
-of each partition's south edge. Branches up the macro columns feed the top's own
+east along the south channel as a length-matched trunk to a clock pin at the middle of
+each partition's south edge. Branches up the macro columns feed the top's own
 registers and the buffer macros, and are delayed to match the partitions' internal
 insertion.
 
-.. list-table::
-   :header-rows: 1
+========================================================= ============== =================
+figure                                                    planned        limit
+========================================================= ============== =================
+trunk, corner pin to partition clock pin                  250 ps
+divider or leaf gate                                      30 ps
+partition subtree                                         270 ps
+insertion, corner pin to any register                     about 550 ps   595 ps ck_adc,
+                                                                         714 ps divided
+nominal offset between the three domains                  20 ps at most
+skew in each domain and at crossings, all instances       80 ps          100 ps
+========================================================= ============== =================
 
-   * - figure
-     - planned
-     - limit
-   * - trunk, corner pin to partition clock pin
-     - 250 ps
-     -
-   * - divider or leaf gate
-     - 30 ps
-     -
-   * - partition subtree
-     - 270 ps
-     -
-   * - insertion, corner pin to any register
-     - about 550 ps
-     - 595 ps ck_adc, 714 ps divided
-   * - nominal offset between the three domains
-     - 20 ps at most
-     -
-   * - skew in each domain and at crossings, all instances
-     - 80 ps including the offset
-     - 100 ps
-
-Two crossings between instances carry the risk. The buffer write goes from a
-partition's ck_div2 flops to a top macro, and the update goes from the top's ck_div4
-flops into a partition. Spread in insertion delay becomes setup on one side and hold on
-the other. The macros' write clock is balanced to the partitions' ck_div2 with no
-deliberate skew. The macro's hold time (50 ps, typical view only, derated by 10%) then
-needs about one delay cell on each of the 1,024 write bits at the fast corner. These
-are placed in the macro pin channels and counted in the top's area.
+The skew figure includes the offset between domains. Two crossings between instances
+carry the risk. The buffer write goes from a partition's ck_div2 flops to a top macro,
+and the update goes from the top's ck_div4 flops into a partition. Spread in insertion
+delay becomes setup on one side and hold on the other. The macros' write clock is
+balanced to the partitions' ck_div2 with no deliberate skew. The macro's hold time
+(50 ps, typical view only, derated by 10%) then needs about one delay cell on each of
+the 1,024 write bits at the fast corner. These cells are placed in the macro pin
+channels and counted in the top's area.
 
 Power grid
 ^^^^^^^^^^
