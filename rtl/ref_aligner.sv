@@ -41,16 +41,15 @@ module ref_aligner
   output logic         upd_sample_zero
 );
 
-  logic                        word_pending;
-  logic                        word_issue;
-  logic [5:0]                  word_position;
-  logic [7:0]                  word_instant;
-  logic [REF_WIDTH-1:0]        word_ref;
+  logic                        request_pending;
+  logic                        request_issue;
+  logic [3:0]                  request_valid;
+  logic [7:0]                  request_macro;
+  logic [27:0]                 request_row;
+  logic [11:0]                 request_byte;
+  logic [5:0]                  request_position;
+  logic [REF_WIDTH-1:0]        request_ref;
   logic                        gate_enable;
-
-  logic [5:0]                  tap_position [4];
-  logic [7:0]                  tap_cycle [4];
-  logic [3:0]                  tap_valid;
 
   logic                        valid_b;
   logic [5:0]                  position_a;
@@ -81,17 +80,20 @@ module ref_aligner
     .ref_first        (ref_first),
     .ref_data         (ref_data),
     .write_row        (write_row),
-    .word_pending     (word_pending),
-    .word_issue       (word_issue),
-    .word_position    (word_position),
-    .word_instant     (word_instant),
-    .word_ref         (word_ref)
+    .request_pending  (request_pending),
+    .request_issue    (request_issue),
+    .request_valid    (request_valid),
+    .request_macro    (request_macro),
+    .request_row      (request_row),
+    .request_byte     (request_byte),
+    .request_position (request_position),
+    .request_ref      (request_ref)
   );
 
   // CLOCK GATE
   // The gate stays open in either reset and until the last update has been cleared
   // from upd_valid, so a frozen aligner never holds an update on the bus.
-  assign gate_enable = rst || cal_reset || word_pending || (|read_valid) || valid_b || (|upd_valid);
+  assign gate_enable = rst || cal_reset || request_pending || (|read_valid) || valid_b || (|upd_valid);
 
   clock_gate u_align_gate (
     .ck_in       (ck_div4),
@@ -100,45 +102,24 @@ module ref_aligner
     .ck_out      (ck_align)
   );
 
-  // TAPS PER GROUP
-  // Group p mod 4 reads the word's own sample, the group after it position p + 1 and
-  // the group before it position p - 1. Positions 63 and 0 cross into the next and the
-  // previous cycle.
-  for (genvar g = 0; g < 4; g++) begin : gen_tap
-    logic [1:0] offset;
-
-    assign offset = 2'(g) - word_position[1:0];
-
-    always_comb begin
-      tap_valid[g] = 1'b1;
-      tap_position[g] = word_position;
-      tap_cycle[g] = word_instant;
-      if (offset == 2'd1) begin
-        tap_position[g] = word_position + 6'd1;
-        tap_cycle[g] = word_instant + {7'd0, word_position == 6'd63};
-      end else if (offset == 2'd3) begin
-        tap_position[g] = word_position - 6'd1;
-        tap_cycle[g] = word_instant - {7'd0, word_position == 6'd0};
-      end else if (offset == 2'd2) begin
-        tap_valid[g] = 1'b0;
-      end
+  // READ REQUEST
+  always_ff @(posedge ck_align) begin
+    if (rst || cal_reset) begin
+      read_valid <= '0;
+    end else if (request_issue) begin
+      read_valid <= request_valid;
+    end else begin
+      read_valid <= '0;
     end
+  end
 
-    // READ REQUEST
-    always_ff @(posedge ck_align) begin
-      if (rst || cal_reset) begin
-        read_valid[g] <= 1'b0;
-      end else begin
-        read_valid[g] <= word_issue && tap_valid[g];
-      end
-    end
-
-    always_ff @(posedge ck_align) begin
-      if (word_issue) begin
-        read_macro[2*g +: 2] <= {tap_cycle[g][0], tap_position[g][5]};
-        read_row[7*g +: 7] <= tap_cycle[g][7:1];
-        read_byte[3*g +: 3] <= tap_position[g][4:2];
-      end
+  always_ff @(posedge ck_align) begin
+    if (request_issue) begin
+      read_macro <= request_macro;
+      read_row <= request_row;
+      read_byte <= request_byte;
+      position_a <= request_position;
+      ref_a <= request_ref;
     end
   end
 
@@ -148,13 +129,6 @@ module ref_aligner
       valid_b <= 1'b0;
     end else begin
       valid_b <= |read_valid;
-    end
-  end
-
-  always_ff @(posedge ck_align) begin
-    if (word_issue) begin
-      position_a <= word_position;
-      ref_a <= word_ref;
     end
   end
 

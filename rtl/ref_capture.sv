@@ -18,13 +18,16 @@ module ref_capture
   input  logic                 ref_first,
   input  logic [REF_WIDTH-1:0] ref_data,
 
-  // WORD TO THE READ PIPELINE
+  // READ REQUEST, ONE TAP PER GROUP
   input  logic [6:0]           write_row,
-  output logic                 word_pending,
-  output logic                 word_issue,
-  output logic [5:0]           word_position,
-  output logic [7:0]           word_instant,   // ck_adc cycle modulo 256
-  output logic [REF_WIDTH-1:0] word_ref
+  output logic                 request_pending,
+  output logic                 request_issue,
+  output logic [3:0]           request_valid,
+  output logic [7:0]           request_macro,  // [2*g +: 2]
+  output logic [27:0]          request_row,    // [7*g +: 7]
+  output logic [11:0]          request_byte,   // [3*g +: 3]
+  output logic [5:0]           request_position,
+  output logic [REF_WIDTH-1:0] request_ref
 );
 
   logic                 valid_in;
@@ -36,9 +39,17 @@ module ref_capture
   logic [7:0]           elapsed;
   logic                 wait_over;
   logic [7:0]           cycle_now;
-  logic [6:0]           latest_row;
-  logic [6:0]           row_lead;
   logic                 div4_edge;
+
+  logic                 word_used;
+  logic [5:0]           word_position;
+  logic                 word_last;      // word_position is 63
+  logic [7:0]           word_instant;   // ck_adc cycle modulo 256
+  logic [REF_WIDTH-1:0] word_ref;
+  logic [5:0]           tap_position [4];
+  logic [7:0]           tap_cycle [4];
+  logic [6:0]           ready_row;
+  logic [6:0]           row_lead;
 
   assign restart = rst || cal_reset || ref_latency_load;
   assign div4_edge = (phase == 2'd3);
@@ -86,13 +97,16 @@ module ref_capture
   always_ff @(posedge ck_adc) begin
     if (rst) begin
       word_position <= '0;
+      word_last <= 1'b0;
       word_instant <= '0;
     end else if (valid_in && first_in) begin
       word_position <= '0;
+      word_last <= 1'b0;
       word_instant <= cycle_now - ref_latency;
     end else if (valid_in) begin
       word_position <= word_position + 6'd1;
-      word_instant <= word_instant + ((word_position == 6'd63) ? 8'd17 : 8'd16);
+      word_last <= word_position == 6'd62;
+      word_instant <= word_instant + 8'd16 + {7'd0, word_last};
     end
   end
 
@@ -102,21 +116,63 @@ module ref_capture
     end
   end
 
-  // HAND-OVER TO CK_DIV4
-  // A word is issued at a ck_div4 edge once the row of its latest sample is written
+  always_ff @(posedge ck_adc) begin
+    word_used <= valid_in && usable_in && !first_in && !rst && !cal_reset;
+  end
+
+  // TAPS PER GROUP
+  // Group p mod 4 reads the word's own sample, the group after it position p + 1 and
+  // the group before it position p - 1. Positions 63 and 0 cross into the next and the
+  // previous cycle.
+  for (genvar g = 0; g < 4; g++) begin : gen_tap
+    logic [1:0] offset;
+
+    assign offset = 2'(g) - word_position[1:0];
+
+    always_comb begin
+      tap_position[g] = word_position;
+      tap_cycle[g] = word_instant;
+      if (offset == 2'd1) begin
+        tap_position[g] = word_position + 6'd1;
+        tap_cycle[g] = word_instant + {7'd0, word_last};
+      end else if (offset == 2'd3) begin
+        tap_position[g] = word_position - 6'd1;
+        tap_cycle[g] = word_instant - {7'd0, word_position == 6'd0};
+      end
+    end
+
+    always_ff @(posedge ck_adc) begin
+      if (word_used) begin
+        request_valid[g] <= offset != 2'd2;
+        request_macro[2*g +: 2] <= {tap_cycle[g][0], tap_position[g][5]};
+        request_row[7*g +: 7] <= tap_cycle[g][7:1];
+        request_byte[3*g +: 3] <= tap_position[g][4:2];
+      end
+    end
+  end
+
+  // READ REQUEST
+  // A request is issued at a ck_div4 edge once the row of its latest sample is written
   // before the read edge that follows. A lead above 119 rows means an instant still
-  // ahead of the write row, and the word waits.
-  assign latest_row = word_instant[7:1] + {6'd0, (word_position == 6'd63) && word_instant[0]};
-  assign row_lead = write_row + 7'd3 - latest_row;
-  assign word_issue = word_pending && (row_lead >= 7'd2) && (row_lead <= 7'd119);
+  // ahead of the write row, and the request waits.
+  always_ff @(posedge ck_adc) begin
+    if (word_used) begin
+      request_position <= word_position;
+      request_ref <= word_ref;
+      ready_row <= word_instant[7:1] + {6'd0, word_last && word_instant[0]} - 7'd3;
+    end
+  end
+
+  assign row_lead = write_row - ready_row;
+  assign request_issue = request_pending && (row_lead >= 7'd2) && (row_lead <= 7'd119);
 
   always_ff @(posedge ck_adc) begin
     if (rst || cal_reset) begin
-      word_pending <= 1'b0;
-    end else if (valid_in) begin
-      word_pending <= usable_in && !first_in;
-    end else if (div4_edge && word_issue) begin
-      word_pending <= 1'b0;
+      request_pending <= 1'b0;
+    end else if (word_used) begin
+      request_pending <= 1'b1;
+    end else if (div4_edge && request_issue) begin
+      request_pending <= 1'b0;
     end
   end
 
