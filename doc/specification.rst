@@ -2,7 +2,7 @@ Specification
 =============
 
 Chinook-ADCCAL corrects the offset, gain and sampling-time mismatch of a 64-way
-interleaved 8-bit ADC running at 72 GS/s. Every ck_adc cycle it takes 64 samples,
+interleaved 8-bit ADC running at 72 GS/s. In each ck_adc cycle it takes 64 samples,
 corrects each with the coefficients of its sub-converter and passes the stream to the
 DSP as 128 samples per ck_div2 cycle. In the background it compares each reference
 word with the corrected sample of the same instant and moves the coefficients of that
@@ -89,7 +89,7 @@ captured from ``dsp_data``                     7             6
 ============================================== ============= ===========
 
 The table counts ck_adc edges after capture. The latency is at most 7 cycles against
-the specification's limit of 12, and is the same in every partition because all five
+the specification's limit of 12, and is the same in all partitions because all five
 dividers share one phase. The testbench measures it in the workload run.
 
 Two paths in the partition go from one domain to another within a ck_adc period. The
@@ -106,8 +106,8 @@ Alignment buffer
 The buffer holds the corrected stream long enough for the aligner to find the sample
 that coincides with a reference word returned up to 203 cycles (about 180 ns) later.
 It consists of 16 ``fakeregfile_128x64`` macros, each behind the two-clock wrapper
-``sram_128x64_2clk``. The write port runs on the top's ck_div2 and takes one row of
-every macro at each ck_div2 edge. The read port runs on the top's ck_div4.
+``sram_128x64_2clk``. The write port runs on ck_div2 of the top and takes one row of
+each macro at each ck_div2 edge. The read port runs on ck_div4 of the top.
 
 Macro ``4*g + m`` holds bits ``[64*m +: 64]`` of ``buf_data`` from partition ``g``.
 With the pin order this places the samples as follows.
@@ -123,8 +123,8 @@ m   half of the ck_div2 cycle  sub-converters
 
 Row ``r`` holds ck_div2 cycle ``r`` modulo 128, so the buffer keeps 256 ck_adc cycles
 (227.6 ns). With ``REF_LATENCY`` at 203 the aligner reads a row about 215 cycles after
-the instant, and the row is overwritten 256 cycles after it was written. The margin of
-about 40 cycles covers the aligner's wait and pipeline.
+the instant, and the row is overwritten 256 cycles after it was written, which leaves
+about 40 cycles of margin.
 
 Aligner
 ^^^^^^^
@@ -132,13 +132,13 @@ Aligner
 The aligner captures each reference word on ck_adc, gives it a position and an
 instant, and hands it to ck_div4. The rules are in the interface specification,
 section Reference words. The instant is anchored only at a ``ref_first`` word, from
-its capture edge and ``REF_LATENCY``, and every later word advances it by 16 or 17
-cycles. We do not take each word's instant from its own arrival, because a conversion
+its capture edge and ``REF_LATENCY``, and each later word advances it by 16 or 17
+cycles. We do not take a word's instant from its arrival, because a conversion
 delay that is not a whole number of cycles moves the arrival edge by one cycle for
 part of the positions. With a delay of 100.5 cycles, positions 33 to 63 would be
 compared with samples 64 positions away.
 
-The wait after ``ref_first`` makes sure that every row the aligner reads was written
+The wait after ``ref_first`` makes sure that all rows the aligner reads were written
 after the last reset. The 12 cycles beyond ``REF_LATENCY`` cover the sample path into
 the buffer for the latest neighbour, which is position 0 of the next cycle. A write of
 ``REF_LATENCY`` restarts the wait, because the old anchor no longer holds.
@@ -165,7 +165,7 @@ the sub-channel rate ("Estimation techniques for timing mismatch in Time-interle
 Analog-to-Digital Converters: Limitations and solutions", Section II).
 
 Each used word gives one update to partition ``p mod 4`` for lane ``p div 4``. A
-partition thus sees one update for every four words, every 16 or 17 ck_div4 cycles in
+partition thus sees one update per four words, that is one in 16 or 17 ck_div4 cycles in
 steady operation.
 
 LMS update
@@ -203,7 +203,7 @@ Zero flags
 A zero sign gives no step to any class that uses it. The error is also flagged zero
 when ``y[p]`` is at +127 or -128, because a clipped sample gives an error of one sign
 only. At positive overload ``y`` is 127 while the reference reaches 511, so ``e`` is +3
-on every word. At negative overload both saturate and ``e`` is 0. Without the flag a
+on each word. At negative overload both saturate and ``e`` is 0. Without the flag a
 long overload would pull the offsets down and the gains up with nothing to pull them
 back.
 
@@ -212,18 +212,18 @@ Skew trims
 
 When the top bits of a skew accumulator change, the partition sends the new trim on
 ``skew_*``. While a lane's trim is pending or on the wire (``skew_busy``), its bank
-takes no skew step. The loop then never integrates over samples taken with a trim that
+takes no skew step. The loop then does not integrate over samples taken with a trim that
 has not reached the ADC.
 
 The trim writer keeps a copy and a pending bit for each of the 64 sub-channels and has
 one serial lane per group. It sends the pending trims of each group round-robin, in
 10-bit frames of 4 address and 6 trim bits (interface specification, section Trim
 frames). One lane per group keeps up with the updates. A group receives one update
-every 16 or 17 ck_div4 cycles and a frame takes 10, so the lane is busy less than two
+in 16 or 17 ck_div4 cycles and a frame takes 10, so the lane is busy less than two
 thirds of the time in steady operation and trims do not queue.
 
-A reset by ``rst_n`` sets every copy to 0 and pending, so the writer first sends zeros
-to every delay line. Otherwise the ADC would keep its converged trims while the copies
+A reset by ``rst_n`` sets all copies to 0 and pending, so the writer first sends zeros
+to all delay lines. Otherwise the ADC would keep its converged trims while the copies
 read 0, and the first skew step would move a delay line by many codes in live traffic.
 For the same reason a register write of a skew trim always sends a frame.
 
@@ -249,7 +249,7 @@ Offset and gain are in use within 8 ck_div4 cycles, against the specification's 
 of 10. The testbench reports the largest figure seen in the workload run.
 
 The skew trim cannot meet that limit, because its frame alone takes 10 cycles. We
-derive its own figure from the same table:
+derive its figure from the same table:
 
 * The skew accumulator holds the new value at most 7 cycles after the capture, and the
   writer sets the copy and pending bit one cycle later, at 8.
@@ -279,15 +279,15 @@ clock       source                                  period     drives
 ``ck_scan`` top pin on the west edge                10 ns      scan shift only
 =========== ======================================= ========== ==============================
 
-Each of the five instances has its own divider at its clock entry. A 2-bit phase
-counter on ck_adc drives the enables of two integrated clock gates, so every divided
+Each of the five instances has a divider at its clock entry. A 2-bit phase
+counter on ck_adc drives the enables of two integrated clock gates, so each divided
 edge is a ck_adc edge delayed by one gate. The ck_adc leaves pass a third gate of the
 same cell, always enabled. All three domains then carry the same cell at the same
 point and share one insertion target. The SDC defines ck_div2 and ck_div4 as
 generated clocks on the gate outputs with ``-edges``.
 
-The five counters must agree at every edge. The top's master counter sends
-``sync_phase`` to every instance, and each instance, the top included, registers it
+The five counters must agree at each edge. The master counter in the top sends
+``sync_phase`` to all instances, and each instance, the top included, registers it
 once at its input. Equal register stages give equal delays, so all five counters load
 0 at the same edge and count together from then on.
 
@@ -307,8 +307,8 @@ mode      ``test_mode`` ``scan_en`` clock at the registers dividers             
 A clock mux next to the corner pin passes ck_scan into the same tree while
 ``test_mode`` is 1. Its select is static during test, so it needs no glitch-free
 switch. The divider gates are forced open through their test enable, which makes shift
-timing a single clock at every register. The forwarded clocks and ``trim_load`` are
-held low in shift so that the ADC's delay lines never load scan data.
+timing a single clock at all registers. The forwarded clocks and ``trim_load`` are
+held low in shift so that the ADC's delay lines cannot load scan data.
 
 The design is full scan, with 8 chains in each partition and 4 in the top. Flops are
 swapped to scan flops after the floorplan, and the chains are ordered by placement.
@@ -316,7 +316,7 @@ swapped to scan flops after the floorplan, and the chains are ordered by placeme
 Forwarded clocks
 ^^^^^^^^^^^^^^^^
 
-``cfg_clk`` and ``trim_clk`` are sinks of the top's ck_div4 tree. Their arrival at the
+``cfg_clk`` and ``trim_clk`` are sinks of the ck_div4 tree in the top. Their arrival at the
 pin must lie within 30 ps of the mean ck_div4 register arrival. The partner times the
 configuration link and the trims from these pins, while the port budgets count from
 the mean register arrival, and the budgets hold as written only if the two agree.
@@ -335,14 +335,14 @@ least two ck_adc edges, and at most one of them can fall in the synchronizer's
 metastable window, so at least one samples it low. The internal reset is then held for
 at least 8 ck_adc cycles after the synchronized ``rst_n`` rises and ends at a ck_div4
 edge. The phase counters and gates keep running in reset, so those 8 cycles hold at
-least two ck_div4 edges, four ck_div2 edges and eight ck_adc edges. Every domain
-therefore sees at least two of its own edges in reset, which its synchronous reset
+least two ck_div4 edges, four ck_div2 edges and eight ck_adc edges. Each domain
+therefore sees at least two of its edges in reset, which its synchronous reset
 needs.
 
 The two kinds of reset differ in what they keep.
 
 * ``rst_n`` clears the whole design. Registers, coefficients and accumulators go to
-  their reset values, and every trim copy goes to 0 and pending.
+  their reset values, and all trim copies go to 0 and pending.
 * The calibration reset, written through ``CTRL.CAL_RESET``, clears the accumulator
   fractions, the aligner's pipeline and wait and the trim writer's frames, and marks
   all 64 trims pending. Coefficients and trim copies are kept, so the sample path runs
@@ -385,7 +385,7 @@ ports                                                      clock    input      o
 ========================================================== ======== ========== ==========
 
 Minimum input and output delays are 0 ps, so hold is checked against data that may
-change at the clock edge. Every port is driven by BUFx4_ASAP7_75t_R and loaded with
+change at the clock edge. Each port is driven by BUFx4_ASAP7_75t_R and loaded with
 4 fF. The scan ports get a fifth of the ck_scan period on each side.
 
 ``rst_n`` feeds only the synchronizer. It keeps a maximum-delay bound with its hold
@@ -410,11 +410,12 @@ skew per domain and at crossing registers, over all five instances      100 ps a
 Partition budgets
 ^^^^^^^^^^^^^^^^^
 
-A partition's budgets are the top's budgets with the top's share of each path added.
-At an input, the partition sees the top's input delay plus the top's buffer and wire
-delay from the pin to the partition's edge. At an output, it must leave the top's
-output delay plus the top's delay from its edge to the pin. The internal buses share
-their clock period between the top's register and wire and the partition's logic.
+The budgets of a partition are those of the top with the top's share of each path
+added. At an input, the partition sees the input delay at the pin plus the buffer and
+wire delay in the top up to the partition edge. At an output, it must leave the output
+delay at the pin plus the delay in the top from the partition edge to the pin. The
+internal buses share their clock period between the register and wire in the top and
+the logic in the partition.
 
 ====================================== ======== ============ ========================================
 partition ports                        clock    budget       derivation
@@ -427,12 +428,13 @@ partition ports                        clock    budget       derivation
                                                              of about 60 ps and wire, rounded up
 ``sync_rst_n``, ``sync_phase``         ck_adc   500 ps in    top registers at the west corner and up
                                                              to 250 um of south channel
-``upd_*``, ``reg_*``, ``skew_*``       ck_div4  1,778 ps     half the ck_div4 period for the top's
-                                                in and out   register and wire
+``upd_*``, ``reg_*``, ``skew_*``       ck_div4  1,778 ps     half the ck_div4 period, left to the
+                                                in and out   register and wire in the top
 ====================================== ======== ============ ========================================
 
-The top's shares are estimates from the planned channel lengths until the first top
-placement measures them.
+The shares of the top are estimated from the planned channel lengths until the first
+top placement measures them. The macro figures rest on a typical-only model and stay
+estimates after that.
 
 Timing views
 ^^^^^^^^^^^^
@@ -440,23 +442,23 @@ Timing views
 The partition's timing views cannot carry ck_div2 and ck_div4, which are generated
 inside it. The view writer folds their launches and captures into arcs on the
 ``ck_adc`` pin. Timed with the views, the top sees ``corr_data`` and ``buf_data``
-launched at every ck_adc edge and the ck_div4 inputs captured at every ck_adc edge.
-Every divided edge is a ck_adc edge through the same gate delay, so this is exact for
+launched at each ck_adc edge and the ck_div4 inputs captured at each ck_adc edge.
+A divided edge is a ck_adc edge through the same gate delay, so this is exact for
 hold and pessimistic for setup.
 
 The ck_div4 buses can afford one ck_adc period. The ck_div2 outputs cannot, because
 ``dsp_data`` has 890 ps of output delay against an 888.9 ps period and ``buf_data``
 crosses the macro column and a hold delay cell before the macro's setup. The top SDC
 therefore gives two exceptions, each a two-cycle setup from ck_adc to ck_div2 with the
-hold check left on the launch edge:
+hold check kept at its usual edge:
 
 * from the partitions' ``corr_data`` to ``dsp_data``
 * from the partitions' ``buf_data`` to the write pins of the buffer macros
 
 Both rest on the rule that ``corr_data`` and ``buf_data`` change only at ck_div2 edges
 (interface specification, section Sample path), which the testbench asserts. Flat
-timing across both levels, with each partition's own parasitics, is the reference for
-every boundary path and for skew and insertion delay.
+timing across both levels, with the parasitics of each partition, is the reference for
+all boundary paths and for skew and insertion delay.
 
 Floorplan
 ---------
@@ -538,8 +540,8 @@ Clock structure
 
 The tree starts at ``ck_adc`` in the southwest corner, passes the clock mux and runs
 east along the south channel as a length-matched trunk to a clock pin at the middle of
-each partition's south edge. Branches up the macro columns feed the top's own
-registers and the buffer macros, and are delayed to match the partitions' internal
+each partition's south edge. Branches up the macro columns feed the registers
+of the top and the buffer macros, and are delayed to match the partitions' internal
 insertion.
 
 ========================================================= ============== =================
@@ -556,12 +558,12 @@ skew in each domain and at crossings, all instances       80 ps          100 ps
 
 The skew figure includes the offset between domains. Two crossings between instances
 carry the risk. The buffer write goes from a partition's ck_div2 flops to a top macro,
-and the update goes from the top's ck_div4 flops into a partition. Spread in insertion
+and the update goes from ck_div4 flops in the top into a partition. Spread in insertion
 delay becomes setup on one side and hold on the other. The macros' write clock is
 balanced to the partitions' ck_div2 with no deliberate skew. The macro's hold time
 (50 ps, typical view only, derated by 10%) then needs about one delay cell on each of
 the 1,024 write bits at the fast corner. These cells are placed in the macro pin
-channels and counted in the top's area.
+channels and counted in the area of the top.
 
 Power grid
 ^^^^^^^^^^
