@@ -51,11 +51,11 @@ module ref_aligner
   logic [REF_WIDTH-1:0]        request_ref;
   logic                        gate_enable;
 
-  logic                        valid_b;
-  logic [5:0]                  position_a;
-  logic [5:0]                  position_b;
-  logic [REF_WIDTH-1:0]        ref_a;
-  logic [REF_WIDTH-1:0]        ref_b;
+  logic [5:0]                  issued_position;
+  logic [REF_WIDTH-1:0]        issued_ref;
+  logic                        sample_valid;
+  logic [5:0]                  sample_position;
+  logic [REF_WIDTH-1:0]        sample_ref;
 
   logic [1:0]                  group_centre;
   logic [1:0]                  group_next;
@@ -93,7 +93,7 @@ module ref_aligner
   // CLOCK GATE
   // The gate stays open in either reset and until the last update has been cleared
   // from upd_valid, so a frozen aligner never holds an update on the bus.
-  assign gate_enable = rst || cal_reset || request_pending || (|read_valid) || valid_b || (|upd_valid);
+  assign gate_enable = rst || cal_reset || request_pending || (|read_valid) || sample_valid || (|upd_valid);
 
   clock_gate u_align_gate (
     .ck_in       (ck_div4),
@@ -118,43 +118,43 @@ module ref_aligner
       read_macro <= request_macro;
       read_row <= request_row;
       read_byte <= request_byte;
-      position_a <= request_position;
-      ref_a <= request_ref;
+      issued_position <= request_position;
+      issued_ref <= request_ref;
     end
   end
 
-  // WORD ALONG THE PIPELINE
+  // MACRO READ
   always_ff @(posedge ck_align) begin
     if (rst || cal_reset) begin
-      valid_b <= 1'b0;
+      sample_valid <= 1'b0;
     end else begin
-      valid_b <= |read_valid;
+      sample_valid <= |read_valid;
     end
   end
 
   always_ff @(posedge ck_align) begin
     if (|read_valid) begin
-      position_b <= position_a;
-      ref_b <= ref_a;
+      sample_position <= issued_position;
+      sample_ref <= issued_ref;
     end
   end
 
   // SIGNS
-  assign group_centre = position_b[1:0];
+  assign group_centre = sample_position[1:0];
   assign group_next = group_centre + 2'd1;
   assign group_prev = group_centre - 2'd1;
   assign sample_centre = read_sample[8*group_centre +: 8];
   assign sample_next = read_sample[8*group_next +: 8];
   assign sample_prev = read_sample[8*group_prev +: 8];
 
-  assign error = {ref_b[REF_WIDTH-1], ref_b} - {sample_centre[SAMPLE_WIDTH-1], sample_centre, 2'b00};
+  assign error = {sample_ref[REF_WIDTH-1], sample_ref} - {sample_centre[SAMPLE_WIDTH-1], sample_centre, 2'b00};
   assign slope = {sample_next[SAMPLE_WIDTH-1], sample_next} - {sample_prev[SAMPLE_WIDTH-1], sample_prev};
 
   // UPDATE REGISTER
   always_ff @(posedge ck_align) begin
     if (rst || cal_reset) begin
       upd_valid <= '0;
-    end else if (valid_b) begin
+    end else if (sample_valid) begin
       upd_valid <= 4'b0001 << group_centre;
     end else begin
       upd_valid <= '0;
@@ -171,8 +171,8 @@ module ref_aligner
       upd_slope_zero <= 1'b1;
       upd_sample_neg <= 1'b0;
       upd_sample_zero <= 1'b1;
-    end else if (valid_b) begin
-      upd_lane <= position_b[5:2];
+    end else if (sample_valid) begin
+      upd_lane <= sample_position[5:2];
       upd_err_neg <= error < 0;
       upd_err_zero <= (error == 0) || (sample_centre == 8'h7f) || (sample_centre == 8'h80);
       upd_slope_neg <= slope < 0;
@@ -183,6 +183,8 @@ module ref_aligner
   end
 
   // CHECKS
-  update_single_partition : assert property (@(posedge ck_align) disable iff (rst) (upd_valid & (upd_valid - 4'd1)) == 4'd0);
+  update_single_partition : assert property (
+    @(posedge ck_align) disable iff (rst) (upd_valid & (upd_valid - 4'd1)) == 4'd0
+  );
 
 endmodule

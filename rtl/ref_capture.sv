@@ -65,8 +65,9 @@ module ref_capture
   end
 
   // WAIT AFTER REF_FIRST
-  // elapsed reads t - t_first - 1 after edge t, so a word captured at t_cap is used
-  // when t_cap - t_first is more than REF_LATENCY + 12.
+  // The count starts one edge after the ref_first capture and is sampled one edge
+  // before a word's capture, so REF_LATENCY + 11 here means more than REF_LATENCY + 12
+  // cycles between the two captures.
   assign wait_over = anchored && ({1'b0, elapsed} >= {1'b0, ref_latency} + 9'd11);
 
   always_ff @(posedge ck_adc) begin
