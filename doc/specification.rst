@@ -44,8 +44,8 @@ The ADC has four track-and-hold groups, interleaved by four, of 16 sub-converter
 each. Samples are numbered as in the interface specification, section Conventions.
 Partition ``g`` receives the 16 samples of group ``g`` on its south edge and corrects
 sub-converter ``k`` in lane ``k``. We chose the ADC and DSP pin orders so that the 128
-input bits of a partition lie directly below it and its 256 output bits directly
-above it. No sample crosses another partition.
+input bits of a partition lie directly below it and its 256 output bits directly above
+it. No sample crosses another partition.
 
 The reference converter samples every 1,025th instant. Because 1,025 is 16 times 64
 plus one, each word lands one position later than the one before and 16 cycles later,
@@ -133,10 +133,10 @@ The aligner captures each reference word on ck_adc, gives it a position and an
 instant, and hands it to ck_div4. The rules are in the interface specification,
 section Reference words. The instant is anchored only at a ``ref_first`` word, from
 its capture edge and ``REF_LATENCY``, and each later word advances it by 16 or 17
-cycles. We do not take a word's instant from its arrival, because a conversion
-delay that is not a whole number of cycles moves the arrival edge by one cycle for
-part of the positions. With a delay of 100.5 cycles, positions 33 to 63 would be
-compared with samples 64 positions away.
+cycles. We do not take a word's instant from its arrival, because a conversion delay
+that is not a whole number of cycles moves the arrival edge by one cycle for part of
+the positions. With a delay of 100.5 cycles, positions 33 to 63 would be compared with
+samples 64 positions away.
 
 The wait after ``ref_first`` makes sure that all rows the aligner reads were written
 after the last reset. The 12 cycles beyond ``REF_LATENCY`` cover the sample path into
@@ -158,15 +158,15 @@ background calibration of subsampling time-interleaved ADCs", Section II. The sa
 section notes that the derivative comes from channels with errors of their own, which
 is a second-order effect. Taking only a sign for the derivative from the two
 neighbouring sub-converters follows "A low-complexity digital background calibration
-of sample-time error in time-interleaved A/D converters", Section 2. We compare against
-the reference rather than correlate neighbouring sub-channels, because
+of sample-time error in time-interleaved A/D converters", Section 2. We compare
+against the reference rather than correlate neighbouring sub-channels, because
 cross-correlation estimators lose the skew for inputs with tones at multiples of half
 the sub-channel rate ("Estimation techniques for timing mismatch in Time-interleaved
 Analog-to-Digital Converters: Limitations and solutions", Section II).
 
 Each used word gives one update to partition ``p mod 4`` for lane ``p div 4``. A
-partition thus sees one update per four words, that is one in 16 or 17 ck_div4 cycles in
-steady operation.
+partition thus sees one update per four words, that is one in 16 or 17 ck_div4 cycles
+in steady operation.
 
 LMS update
 ^^^^^^^^^^
@@ -193,8 +193,8 @@ the sign of ``x'``, which gives ``sign(e) * sign(slope) = -sign(dt)``. A late sa
 therefore lowers the trim, which moves the sampling instant earlier, and an early
 sample raises it. The loop drives ``dt`` to zero.
 
-The product ``sign(y) * sign(slope)`` would not serve for the skew, because its mean is
-zero for any skew with a stationary input. The skew is carried by the error against
+The product ``sign(y) * sign(slope)`` would not serve for the skew, because its mean
+is zero for any skew with a stationary input. The skew is carried by the error against
 the reference.
 
 Zero flags
@@ -202,8 +202,8 @@ Zero flags
 
 A zero sign gives no step to any class that uses it. The error is also flagged zero
 when ``y[p]`` is at +127 or -128, because a clipped sample gives an error of one sign
-only. At positive overload ``y`` is 127 while the reference reaches 511, so ``e`` is +3
-on each word. At negative overload both saturate and ``e`` is 0. Without the flag a
+only. At positive overload ``y`` is 127 while the reference reaches 511, so ``e`` is
++3 on each word. At negative overload both saturate and ``e`` is 0. Without the flag a
 long overload would pull the offsets down and the gains up with nothing to pull them
 back.
 
@@ -212,15 +212,15 @@ Skew trims
 
 When the top bits of a skew accumulator change, the partition sends the new trim on
 ``skew_*``. While a lane's trim is pending or on the wire (``skew_busy``), its bank
-takes no skew step. The loop then does not integrate over samples taken with a trim that
-has not reached the ADC.
+takes no skew step. The loop then does not integrate over samples taken with a trim
+that has not reached the ADC.
 
 The trim writer keeps a copy and a pending bit for each of the 64 sub-channels and has
 one serial lane per group. It sends the pending trims of each group round-robin, in
 10-bit frames of 4 address and 6 trim bits (interface specification, section Trim
-frames). One lane per group keeps up with the updates. A group receives one update
-in 16 or 17 ck_div4 cycles and a frame takes 10, so the lane is busy less than two
-thirds of the time in steady operation and trims do not queue.
+frames). One lane per group keeps up with the updates. A group receives one update in
+16 or 17 ck_div4 cycles and a frame takes 10, so the lane is busy less than two thirds
+of the time in steady operation and trims do not queue.
 
 A reset by ``rst_n`` sets all copies to 0 and pending, so the writer first sends zeros
 to all delay lines. Otherwise the ADC would keep its converged trims while the copies
@@ -279,12 +279,12 @@ clock       source                                  period     drives
 ``ck_scan`` top pin on the west edge                10 ns      scan shift only
 =========== ======================================= ========== ==============================
 
-Each of the five instances has a divider at its clock entry. A 2-bit phase
-counter on ck_adc drives the enables of two integrated clock gates, so each divided
-edge is a ck_adc edge delayed by one gate. The ck_adc leaves pass a third gate of the
-same cell, always enabled. All three domains then carry the same cell at the same
-point and share one insertion target. The SDC defines ck_div2 and ck_div4 as
-generated clocks on the gate outputs with ``-edges``.
+Each of the five instances has a divider at its clock entry. A 2-bit phase counter on
+ck_adc drives the enables of two integrated clock gates, so each divided edge is a
+ck_adc edge delayed by one gate. The ck_adc leaves pass a third gate of the same cell,
+always enabled. All three domains then carry the same cell at the same point and share
+one insertion target. The SDC defines ck_div2 and ck_div4 as generated clocks on the
+gate outputs with ``-edges``.
 
 The five counters must agree at each edge. The master counter in the top sends
 ``sync_phase`` to all instances, and each instance, the top included, registers it
@@ -316,10 +316,11 @@ swapped to scan flops after the floorplan, and the chains are ordered by placeme
 Forwarded clocks
 ^^^^^^^^^^^^^^^^
 
-``cfg_clk`` and ``trim_clk`` are sinks of the ck_div4 tree in the top. Their arrival at the
-pin must lie within 30 ps of the mean ck_div4 register arrival. The partner times the
-configuration link and the trims from these pins, while the port budgets count from
-the mean register arrival, and the budgets hold as written only if the two agree.
+``cfg_clk`` and ``trim_clk`` are sinks of the ck_div4 tree in the top. Their arrival
+at the pin must lie within 30 ps of the mean ck_div4 register arrival. The partner
+times the configuration link and the trims from these pins, while the port budgets
+count from the mean register arrival. The budgets hold as written only if the two
+agree.
 
 Resets
 ^^^^^^
@@ -330,14 +331,13 @@ asynchronous reset. Each instance registers ``sync_rst_n`` once at its input, in
 with ``sync_phase``, so all five see the reset at the same point of their dividers.
 The rules seen at the ports are in the interface specification, section Resets.
 
-The shortest ``rst_n`` pulse is 2 ck_adc cycles. A pulse of that length spans at
-least two ck_adc edges, and at most one of them can fall in the synchronizer's
-metastable window, so at least one samples it low. The internal reset is then held for
-at least 8 ck_adc cycles after the synchronized ``rst_n`` rises and ends at a ck_div4
-edge. The phase counters and gates keep running in reset, so those 8 cycles hold at
-least two ck_div4 edges, four ck_div2 edges and eight ck_adc edges. Each domain
-therefore sees at least two of its edges in reset, which its synchronous reset
-needs.
+The shortest ``rst_n`` pulse is 2 ck_adc cycles. A pulse of that length spans at least
+two ck_adc edges, and at most one of them can fall in the synchronizer's metastable
+window, so at least one samples it low. The internal reset is then held for at least 8
+ck_adc cycles after the synchronized ``rst_n`` rises and ends at a ck_div4 edge. The
+phase counters and gates keep running in reset, so those 8 cycles hold at least two
+ck_div4 edges, four ck_div2 edges and eight ck_adc edges. Each domain therefore sees
+at least two of its edges in reset, which its synchronous reset needs.
 
 The two kinds of reset differ in what they keep.
 
@@ -385,12 +385,12 @@ ports                                                      clock    input      o
 ========================================================== ======== ========== ==========
 
 Minimum input and output delays are 0 ps, so hold is checked against data that may
-change at the clock edge. Each port is driven by BUFx4_ASAP7_75t_R and loaded with
-4 fF. The scan ports get a fifth of the ck_scan period on each side.
+change at the clock edge. Each port is driven by BUFx4_ASAP7_75t_R and loaded with 4
+fF. The scan ports get a fifth of the ck_scan period on each side.
 
 ``rst_n`` feeds only the synchronizer. It keeps a maximum-delay bound with its hold
-check removed, because its arrival against ck_adc is random by nature. ``test_mode`` is
-static and is set by case analysis in each mode.
+check removed, because its arrival against ck_adc is random by nature. ``test_mode``
+is static and is set by case analysis in each mode.
 
 Clock targets
 ^^^^^^^^^^^^^
@@ -442,9 +442,9 @@ Timing views
 The partition's timing views cannot carry ck_div2 and ck_div4, which are generated
 inside it. The view writer folds their launches and captures into arcs on the
 ``ck_adc`` pin. Timed with the views, the top sees ``corr_data`` and ``buf_data``
-launched at each ck_adc edge and the ck_div4 inputs captured at each ck_adc edge.
-A divided edge is a ck_adc edge through the same gate delay, so this is exact for
-hold and pessimistic for setup.
+launched at each ck_adc edge and the ck_div4 inputs captured at each ck_adc edge. A
+divided edge is a ck_adc edge through the same gate delay, so this is exact for hold
+and pessimistic for setup.
 
 The ck_div4 buses can afford one ck_adc period. The ck_div2 outputs cannot, because
 ``dsp_data`` has 890 ps of output delay against an 888.9 ps period and ``buf_data``
@@ -483,8 +483,8 @@ top core                                    about 315 by 105 um, 3:1
 
 The four partitions take about 20,900 um2, and with the 12,100 um2 outside them the
 core comes to about 33,000 um2, which a 3:1 outline gives as 315 by 105 um. A
-full-width band of macros above the partitions was rejected, because the 33.6 um
-macro height would have left the top near 45%.
+full-width band of macros above the partitions was rejected, because the 33.6 um macro
+height would have left the top near 45%.
 
 Arrangement
 ^^^^^^^^^^^
@@ -540,8 +540,8 @@ Clock structure
 
 The tree starts at ``ck_adc`` in the southwest corner, passes the clock mux and runs
 east along the south channel as a length-matched trunk to a clock pin at the middle of
-each partition's south edge. Branches up the macro columns feed the registers
-of the top and the buffer macros, and are delayed to match the partitions' internal
+each partition's south edge. Branches up the macro columns feed the registers of the
+top and the buffer macros, and are delayed to match the partitions' internal
 insertion.
 
 ========================================================= ============== =================
@@ -558,12 +558,12 @@ skew in each domain and at crossings, all instances       80 ps          100 ps
 
 The skew figure includes the offset between domains. Two crossings between instances
 carry the risk. The buffer write goes from a partition's ck_div2 flops to a top macro,
-and the update goes from ck_div4 flops in the top into a partition. Spread in insertion
-delay becomes setup on one side and hold on the other. The macros' write clock is
-balanced to the partitions' ck_div2 with no deliberate skew. The macro's hold time
-(50 ps, typical view only, derated by 10%) then needs about one delay cell on each of
-the 1,024 write bits at the fast corner. These cells are placed in the macro pin
-channels and counted in the area of the top.
+and the update goes from ck_div4 flops in the top into a partition. Spread in
+insertion delay becomes setup on one side and hold on the other. The macros' write
+clock is balanced to the partitions' ck_div2 with no deliberate skew. The macro's hold
+time (50 ps, typical view only, derated by 10%) then needs about one delay cell on
+each of the 1,024 write bits at the fast corner. These cells are placed in the macro
+pin channels and counted in the area of the top.
 
 Power grid
 ^^^^^^^^^^
