@@ -1,0 +1,129 @@
+# SYNTHESIS AND EQUIVALENCE WITH GATESYN AND EQCHECK
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+export FLOW_HOME
+
+# LIBRARIES
+# RVT and LVT at the slow corner. SLVT can be added here, within the specification's
+# 35% share of cells.
+SYNTH_VT ?= R L
+CELL_LIBS := $(foreach vt,$(SYNTH_VT), \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(SYNTH_VT),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+BUFFER_MACRO_LIB := $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
+BUFFER_MACRO_LEF := $(PLATFORM)/lef/fakeregfile_128x64.lef
+
+# SOURCES
+# The package goes first because all files are read as one compilation unit.
+RTL_FILES := rtl/adccal_pkg.sv $(filter-out rtl/adccal_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+PART_SDC ?= constraints/adccal_part.sdc
+TOP_SDC ?= constraints/adccal_top.sdc
+SDC_HELPER_DIR ?= /opt/signoff
+
+PART_SYNTH := build/adccal_part/synth
+TOP_SYNTH := build/adccal_top/synth
+PART_NETLIST := $(PART_SYNTH)/adccal_part.v
+TOP_NETLIST := $(TOP_SYNTH)/adccal_top.v
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+
+.PHONY: synth synth-part synth-top eqcheck eqcheck-part eqcheck-top FORCE
+synth: synth-part synth-top
+synth-part: $(PART_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+# CONTENT STAMPS
+# A stage runs again when the content of its inputs, scripts or settings changes, not
+# their dates. The stamp is rewritten only when the list of sums differs.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ $(GATESYN) --version; $(EQCHECK) --version; echo "$(2)"; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# PARTITION
+PART_SETTINGS = SYNTH_TOP=adccal_part SYNTH_OUT=$(PART_SYNTH) SYNTH_SDC=$(PART_SDC) \
+  SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+  SYNTH_VT='$(SYNTH_VT)' SYNTH_LIBS='$(CELL_LIBS)' SYNTH_LEFS='$(CELL_LEFS)' \
+  SYNTH_BLACKBOXES='' SYNTH_FILES='$(RTL_FILES)'
+
+$(PART_SYNTH)/inputs.sha256: FORCE
+	$(call content_stamp,$(RTL_FILES) $(PART_SDC) tools/synth.tcl,$(PART_SETTINGS))
+
+$(PART_NETLIST): $(PART_SYNTH)/inputs.sha256
+	@rm -f $@
+	@echo "synthesis of adccal_part, log in $(PART_SYNTH)/synth.log"
+	@$(PART_SETTINGS) $(GATESYN) tools/synth.tcl > $(PART_SYNTH)/synth.log 2>&1 \
+	  || { tail -20 $(PART_SYNTH)/synth.log; exit 1; }
+	@test -s $@
+	@grep -h "FLOW-040" $(PART_SYNTH)/synth.log
+	@cat $(PART_SYNTH)/cell_counts.txt $(PART_SYNTH)/slack_by_clock.txt
+
+# TOP
+# The partition is a black box here. Its timing at the top comes from the placeholder
+# figures of synthesis until the partition's own views exist.
+TOP_SETTINGS = SYNTH_TOP=adccal_top SYNTH_OUT=$(TOP_SYNTH) SYNTH_SDC=$(TOP_SDC) \
+  SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+  SYNTH_VT='$(SYNTH_VT)' SYNTH_LIBS='$(CELL_LIBS) $(BUFFER_MACRO_LIB)' \
+  SYNTH_LEFS='$(CELL_LEFS) $(BUFFER_MACRO_LEF)' \
+  SYNTH_BLACKBOXES='adccal_part' SYNTH_FILES='$(RTL_FILES)'
+
+$(TOP_SYNTH)/inputs.sha256: FORCE
+	$(call content_stamp,$(RTL_FILES) $(TOP_SDC) tools/synth.tcl,$(TOP_SETTINGS))
+
+$(TOP_NETLIST): $(TOP_SYNTH)/inputs.sha256
+	@rm -f $@
+	@echo "synthesis of adccal_top, log in $(TOP_SYNTH)/synth.log"
+	@$(TOP_SETTINGS) $(GATESYN) tools/synth.tcl > $(TOP_SYNTH)/synth.log 2>&1 \
+	  || { tail -20 $(TOP_SYNTH)/synth.log; exit 1; }
+	@test -s $@
+	@grep -h "FLOW-040" $(TOP_SYNTH)/synth.log
+	@cat $(TOP_SYNTH)/cell_counts.txt $(TOP_SYNTH)/slack_by_clock.txt
+
+# EQUIVALENCE
+# Each run proves a netlist against the RTL and leaves a file "passed" only on exit 0.
+# PART_CHECKED and TOP_CHECKED name the netlist to prove, by default that of synthesis.
+PART_CHECKED ?= $(PART_NETLIST)
+TOP_CHECKED ?= $(TOP_NETLIST)
+PART_EQ := build/adccal_part/eqcheck/$(basename $(notdir $(patsubst %/,%,$(dir $(PART_CHECKED)))))
+TOP_EQ := build/adccal_top/eqcheck/$(basename $(notdir $(patsubst %/,%,$(dir $(TOP_CHECKED)))))
+
+eqcheck: eqcheck-part eqcheck-top
+eqcheck-part: $(PART_EQ)/passed
+eqcheck-top: $(TOP_EQ)/passed
+
+PART_EQ_SETTINGS = EQ_TOP=adccal_part EQ_RUN=$(PART_EQ) EQ_NETLIST=$(PART_CHECKED) \
+  EQ_STAGES=$(PART_SYNTH)/stages EQ_CLOCKS='ck_adc' EQ_LIBS='$(CELL_LIBS)' \
+  EQ_BLACKBOXES='' EQ_FILES='$(RTL_FILES)'
+
+$(PART_EQ)/inputs.sha256: $(PART_CHECKED) FORCE
+	$(call content_stamp,$(RTL_FILES) $(PART_CHECKED) tools/eqcheck.sh,$(PART_EQ_SETTINGS))
+
+$(PART_EQ)/passed: $(PART_EQ)/inputs.sha256 $(PART_SYNTH)/inputs.sha256
+	@rm -f $@
+	@echo "equivalence of $(PART_CHECKED) with the RTL, run in $(PART_EQ)"
+	@$(PART_EQ_SETTINGS) tools/eqcheck.sh
+	@touch $@
+
+TOP_EQ_SETTINGS = EQ_TOP=adccal_top EQ_RUN=$(TOP_EQ) EQ_NETLIST=$(TOP_CHECKED) \
+  EQ_STAGES=$(TOP_SYNTH)/stages EQ_CLOCKS='ck_adc ck_scan' \
+  EQ_LIBS='$(CELL_LIBS) $(BUFFER_MACRO_LIB)' \
+  EQ_BLACKBOXES='adccal_part' EQ_FILES='$(RTL_FILES)'
+
+$(TOP_EQ)/inputs.sha256: $(TOP_CHECKED) FORCE
+	$(call content_stamp,$(RTL_FILES) $(TOP_CHECKED) tools/eqcheck.sh,$(TOP_EQ_SETTINGS))
+
+$(TOP_EQ)/passed: $(TOP_EQ)/inputs.sha256 $(TOP_SYNTH)/inputs.sha256
+	@rm -f $@
+	@echo "equivalence of $(TOP_CHECKED) with the RTL, run in $(TOP_EQ)"
+	@$(TOP_EQ_SETTINGS) tools/eqcheck.sh
+	@touch $@
+
+FORCE:
