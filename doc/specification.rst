@@ -211,7 +211,8 @@ Skew trims
 ^^^^^^^^^^
 
 When the top bits of a skew accumulator change, the partition sends the new trim on
-``skew_*``. While a lane's trim is pending or on the wire (``skew_busy``), its bank
+``skew_*``. The trim is signed, and a positive value delays the sampling instant of its
+sub-converter. While a lane's trim is pending or on the wire (``skew_busy``), its bank
 takes no skew step. The loop then does not integrate over samples taken with a trim
 that has not reached the ADC.
 
