@@ -12,7 +12,7 @@ project script or the sign-off check that must show the fault is gone.
    :header-rows: 1
    :widths: 3 34 8 34 21
 
-   * - #
+   * - no.
      - failing case
      - severity
      - fix, or reason for none
