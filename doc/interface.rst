@@ -308,10 +308,10 @@ Each lane computes
    y = sat8((d * (2**F + gain) + 2**(F-1)) >>> F)    F = GAIN_WIDTH + 2
 
 where ``x`` is the sample, ``>>>`` shifts right arithmetically and ``sat8`` clamps to
--128..127. ``offset`` and ``gain`` are the lane's coefficient registers as they stand at
-the edge that captured ``x`` (the register is read one edge after capture for
-``offset`` and two edges after for ``gain``, and a change of the register is counted
-from the first sample that uses both new values).
+-128..127. ``offset`` is the lane's offset register as it stands one edge after the
+capture of ``x``, and ``gain`` the gain register as it stands two edges after. When
+an update moves both, one sample can therefore see the new offset with the old gain.
+A change is counted as in use from the first sample that sees both new values.
 
 The latency figure ``adc_to_dsp_cycles`` counts ck_adc edges from the edge that
 captures a sample on ``adc_data`` to the first edge at which it can be captured from
@@ -369,7 +369,8 @@ For a used word ``r`` at position ``p`` with corrected samples ``y[p-1]``, ``y[p
      - equal to 0
 
 The aligner sends one update to partition ``p mod 4`` with ``upd_lane = p div 4``.
-Updates to one partition come at least 4 ck_div4 cycles apart.
+Words arrive every 16 or 17 ck_adc cycles, so each partition gets an update every 16
+or 17 ck_div4 cycles in steady operation, and never two within 4 ck_div4 cycles.
 
 LMS updates
 ^^^^^^^^^^^
@@ -620,8 +621,10 @@ Every port accepts a transfer in the first cycle after its reset ends.
 Clocks and phase
 ----------------
 
-The top's master phase counter drives ``sync_phase``. Each instance, the top's own
-included, registers ``sync_rst_n`` and ``sync_phase`` once at its input. Its phase
+The top's master phase counter drives ``sync_phase``, which pulses once in every
+ck_div4 cycle, in reset and out of it, so that a counter knocked out of step recovers
+at the next pulse. Each instance, the top's own included, registers ``sync_rst_n`` and
+``sync_phase`` once at its input. Its phase
 counter loads 0 at an edge where the registered ``sync_phase`` is 1 and otherwise
 counts up, so that all five counters hold the same value at every edge. ``div_sync``
 is high in the ck_adc cycle that follows each ck_div4 edge.
