@@ -57,7 +57,7 @@ module adccal_part
   logic                               write_gain;
   logic                               write_skew;
   logic [3:0]                         write_lane;
-  logic [3*MU_WIDTH-1:0]              write_data;
+  logic [COEF_WIDTH_MAX-1:0]          write_data;
   logic                               cal_reset;
   logic [MU_WIDTH-1:0]                mu_offset;
   logic [MU_WIDTH-1:0]                mu_gain;

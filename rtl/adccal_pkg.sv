@@ -12,6 +12,9 @@ package adccal_pkg;
   // CALIBRATION
   localparam int REF_WIDTH = 10;
   localparam int SKEW_WIDTH = 6;
+  localparam int COEF_WIDTH_MAX = (GAIN_WIDTH > OFFSET_WIDTH)
+                                  ? ((GAIN_WIDTH > SKEW_WIDTH) ? GAIN_WIDTH : SKEW_WIDTH)
+                                  : ((OFFSET_WIDTH > SKEW_WIDTH) ? OFFSET_WIDTH : SKEW_WIDTH);
   localparam int ACC_FRACTION = 15;
   localparam int MU_WIDTH = 4;
   localparam int REF_LATENCY_MAX = 203;

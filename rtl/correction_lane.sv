@@ -10,7 +10,10 @@ module correction_lane
 );
 
   localparam int DIFF_WIDTH = SAMPLE_WIDTH + 1;
-  localparam int PRODUCT_WIDTH = DIFF_WIDTH + GAIN_WIDTH;
+  localparam int LOW_WIDTH = GAIN_WIDTH / 2;
+  localparam int HIGH_WIDTH = GAIN_WIDTH - LOW_WIDTH;
+  localparam int LOW_PRODUCT_WIDTH = DIFF_WIDTH + LOW_WIDTH;
+  localparam int HIGH_PRODUCT_WIDTH = DIFF_WIDTH + HIGH_WIDTH;
   localparam int SUM_WIDTH = DIFF_WIDTH + GAIN_FRACTION;
 
   logic signed [SAMPLE_WIDTH-1:0]  sample_q;
@@ -18,7 +21,8 @@ module correction_lane
   logic signed [GAIN_WIDTH-1:0]    gain_q;
   logic signed [DIFF_WIDTH-1:0]    diff_q;
   logic signed [DIFF_WIDTH-1:0]    diff_delay_q;
-  logic signed [PRODUCT_WIDTH-1:0] product_q;
+  logic signed [LOW_PRODUCT_WIDTH-1:0]  low_product_q;
+  logic signed [HIGH_PRODUCT_WIDTH-1:0] high_product_q;
   logic signed [DIFF_WIDTH-1:0]    scaled_q;
 
   // COEFFICIENT REGISTERS
@@ -39,17 +43,23 @@ module correction_lane
     diff_q <= DIFF_WIDTH'(sample_q) - DIFF_WIDTH'(offset_q);
   end
 
-  // MULTIPLY BY THE GAIN FRACTION
+  // MULTIPLY BY THE GAIN HALVES
+  // The gain is split into a signed upper and an unsigned lower half, whose two short
+  // products are summed in the next stage. A full product here would make this the
+  // longest stage of the lane.
   always_ff @(posedge ck) begin
-    product_q <= diff_q * PRODUCT_WIDTH'(gain_q);
+    low_product_q <= diff_q * signed'({1'b0, gain_q[LOW_WIDTH-1:0]});
+    high_product_q <= diff_q * signed'(gain_q[GAIN_WIDTH-1:LOW_WIDTH]);
     diff_delay_q <= diff_q;
   end
 
   // ADD UNIT GAIN, ROUND AND SHIFT
-  // The unit term diff * 2**F has zero low bits, so the rounding half is placed there
-  // and one adder does both. Only the bits above the fraction are kept.
+  // The unit term diff * 2**F has zero low bits, so the rounding half is placed there.
+  // Only the bits above the fraction are kept.
   always_ff @(posedge ck) begin
-    scaled_q <= DIFF_WIDTH'(({diff_delay_q, 1'b1, (GAIN_FRACTION - 1)'(0)} + SUM_WIDTH'(product_q)) >> GAIN_FRACTION);
+    scaled_q <= DIFF_WIDTH'(({diff_delay_q, 1'b1, (GAIN_FRACTION - 1)'(0)}
+                             + (SUM_WIDTH'(high_product_q) << LOW_WIDTH)
+                             + SUM_WIDTH'(low_product_q)) >> GAIN_FRACTION);
   end
 
   // SATURATE

@@ -22,7 +22,7 @@ module lms_bank
   input  logic                                   write_gain,
   input  logic                                   write_skew,
   input  logic [3:0]                             write_lane,
-  input  logic [3*MU_WIDTH-1:0]                   write_data,
+  input  logic [COEF_WIDTH_MAX-1:0]               write_data,
   input  logic                                   cal_reset,
   input  logic [MU_WIDTH-1:0]                    mu_offset,
   input  logic [MU_WIDTH-1:0]                    mu_gain,

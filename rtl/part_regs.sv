@@ -24,7 +24,7 @@ module part_regs
   output logic                               write_gain,
   output logic                               write_skew,
   output logic [3:0]                         write_lane,
-  output logic [3*MU_WIDTH-1:0]              write_data,
+  output logic [COEF_WIDTH_MAX-1:0]          write_data,
   output logic                               cal_reset,
   output logic [MU_WIDTH-1:0]                mu_offset,
   output logic [MU_WIDTH-1:0]                mu_gain,
@@ -62,7 +62,7 @@ module part_regs
   assign write_gain = write_any & (page == PAGE_GAIN);
   assign write_skew = write_any & (page == PAGE_SKEW);
   assign write_lane = addr_q[3:0];
-  assign write_data = wdata_q;
+  assign write_data = wdata_q[COEF_WIDTH_MAX-1:0];
   assign cal_reset = write_any & (addr_q == ADDR_CAL_CMD) & wdata_q[0];
   assign read = valid_q & ~write_q;
 
