@@ -26,8 +26,9 @@ PART_SDC ?= constraints/adccal_part.sdc
 TOP_SDC ?= constraints/adccal_top.sdc
 SDC_HELPER_DIR ?= /opt/signoff
 
-PART_SYNTH := build/adccal_part/synth
-TOP_SYNTH := build/adccal_top/synth
+BUILD_DIR ?= $(CURDIR)/build
+PART_SYNTH := $(BUILD_DIR)/adccal_part/synth
+TOP_SYNTH := $(BUILD_DIR)/adccal_top/synth
 PART_NETLIST := $(PART_SYNTH)/adccal_part.v
 TOP_NETLIST := $(TOP_SYNTH)/adccal_top.v
 
@@ -92,8 +93,8 @@ $(TOP_NETLIST): $(TOP_SYNTH)/inputs.sha256
 # PART_CHECKED and TOP_CHECKED name the netlist to prove, by default that of synthesis.
 PART_CHECKED ?= $(PART_NETLIST)
 TOP_CHECKED ?= $(TOP_NETLIST)
-PART_EQ := build/adccal_part/eqcheck/$(basename $(notdir $(patsubst %/,%,$(dir $(PART_CHECKED)))))
-TOP_EQ := build/adccal_top/eqcheck/$(basename $(notdir $(patsubst %/,%,$(dir $(TOP_CHECKED)))))
+PART_EQ := $(BUILD_DIR)/adccal_part/eqcheck/$(basename $(notdir $(patsubst %/,%,$(dir $(PART_CHECKED)))))
+TOP_EQ := $(BUILD_DIR)/adccal_top/eqcheck/$(basename $(notdir $(patsubst %/,%,$(dir $(TOP_CHECKED)))))
 
 eqcheck: eqcheck-part eqcheck-top
 eqcheck-part: $(PART_EQ)/passed
