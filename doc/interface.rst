@@ -396,8 +396,9 @@ coefficient LSB). An update moves:
      - ``+step`` if ``err_neg == slope_neg``, else ``-step``
 
 An accumulator that would pass its largest or smallest value stays there. A skew lane
-is busy from the cycle in which the partition sends its trim on ``skew_valid`` until
-``skew_busy`` for it has been seen high and then low. A positive trim delays the
+is busy while ``skew_busy`` for it is high, and also from the cycle in which the
+partition sends its trim on ``skew_valid`` until ``skew_busy`` has been seen high and
+then low. A positive trim delays the
 sub-converter's sampling instant, which with the skew move above drives the skew
 error to zero.
 

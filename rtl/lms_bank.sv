@@ -216,6 +216,8 @@ module lms_bank
     end
   end
 
-  assign lane_busy = wait_rise_q | wait_fall_q;
+  // A lane is also busy whenever the writer holds its trim, so that the steps stop
+  // while every trim is sent again after a calibration reset.
+  assign lane_busy = wait_rise_q | wait_fall_q | skew_busy;
 
 endmodule
