@@ -13,7 +13,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # WIRES
 read_lef {*}$::env(SYNTH_LEFS)
 flow_source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_layout_estimate -figures {derate 0.05}
+set_layout_estimate -figures {derate 0.05 aim 0.9}
 
 # DESIGN
 set read_options [list -top $top]

@@ -67,17 +67,27 @@ $(PART_NETLIST): $(PART_SYNTH)/inputs.sha256
 	@grep -h "FLOW-040" $(PART_SYNTH)/synth.log
 	@cat $(PART_SYNTH)/cell_counts.txt $(PART_SYNTH)/slack_by_clock.txt
 
+# PLACEHOLDER VIEW OF THE PARTITION
+# The top is synthesized with the partition as a black box, timed by a view that laypnr
+# writes from the partition's synthesized netlist.
+PART_VIEW := $(PART_SYNTH)/adccal_part_synth.lib
+
+$(PART_VIEW): $(PART_NETLIST) tools/part_view.tcl
+	@rm -f $@
+	@VIEW_LIBS='$(CELL_LIBS)' VIEW_NETLIST=$(PART_NETLIST) VIEW_SDC=$(PART_SDC) VIEW_OUT=$@ \
+	  laypnr -exit tools/part_view.tcl > $(PART_SYNTH)/part_view.log 2>&1 \
+	  || { tail -20 $(PART_SYNTH)/part_view.log; exit 1; }
+	@test -s $@
+
 # TOP
-# The partition is a black box here. Its timing at the top comes from the placeholder
-# figures of synthesis until the partition's own views exist.
 TOP_SETTINGS = SYNTH_TOP=adccal_top SYNTH_OUT=$(TOP_SYNTH) SYNTH_SDC=$(TOP_SDC) \
   SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
-  SYNTH_VT='$(SYNTH_VT)' SYNTH_LIBS='$(CELL_LIBS) $(BUFFER_MACRO_LIB)' \
+  SYNTH_VT='$(SYNTH_VT)' SYNTH_LIBS='$(CELL_LIBS) $(BUFFER_MACRO_LIB) $(PART_VIEW)' \
   SYNTH_LEFS='$(CELL_LEFS) $(BUFFER_MACRO_LEF)' \
   SYNTH_BLACKBOXES='adccal_part' SYNTH_FILES='$(RTL_FILES)'
 
-$(TOP_SYNTH)/inputs.sha256: FORCE
-	$(call content_stamp,$(RTL_FILES) $(TOP_SDC) tools/synth.tcl,$(TOP_SETTINGS))
+$(TOP_SYNTH)/inputs.sha256: $(PART_VIEW) FORCE
+	$(call content_stamp,$(RTL_FILES) $(TOP_SDC) $(PART_VIEW) tools/synth.tcl,$(TOP_SETTINGS))
 
 $(TOP_NETLIST): $(TOP_SYNTH)/inputs.sha256
 	@rm -f $@
