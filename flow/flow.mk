@@ -1,0 +1,122 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+BUILD_DIR ?= $(PROJECT_DIR)/build
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD_EXE ?= $(shell command -v openroad)
+PICTURE_EXE ?= $(shell command -v openroad)
+FLOW_CORES ?= 4
+
+LEVELS := adccal_part adccal_top
+
+# Flops are mapped without DFFHQx4, which has no scan twin. The platform sets this
+# list itself, so it is given on the command line.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+adccal_part_NETLIST ?= $(BUILD_DIR)/adccal_part/synth/adccal_part.v
+adccal_part_SDC ?= $(PROJECT_DIR)/constraints/adccal_part.sdc
+adccal_top_NETLIST ?= $(BUILD_DIR)/adccal_top/synth/adccal_top.v
+adccal_top_SDC ?= $(PROJECT_DIR)/constraints/adccal_top.sdc
+
+# STAGE INPUTS
+# Settings and scripts that each stage reads, besides the result of the stage before.
+STAGE_2_1_floorplan = $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/$(1)/floorplan.tcl \
+  $(FLOW_DIR)/scripts/scan_cells.tcl $(FLOW_DIR)/scripts/scan_swap.tcl
+STAGE_2_2_floorplan_macro = $(wildcard $(FLOW_DIR)/$(1)/macro_place.tcl) $(FLOW_DIR)/$(1)/pins.tcl \
+  $(FLOW_DIR)/scripts/pin_helpers.tcl
+STAGE_2_3_floorplan_tapcell = $(FLOW_DIR)/scripts/tapcell.tcl
+STAGE_2_4_floorplan_pdn = $(FLOW_DIR)/$(1)/pdn.tcl
+STAGE_3_3_place_gp = $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/scan_enable_tree.tcl
+STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_3_place_gp
+
+# Top level reads the partition's abstract, made from its placed database.
+adccal_top_EXTRA = $(BUILD_DIR)/adccal_part/place/adccal_part.lef \
+  $(BUILD_DIR)/adccal_part/place/adccal_part.lib
+adccal_top_BEFORE = place-adccal_part $(adccal_top_EXTRA)
+
+define LEVEL_RULES
+$(1)_WORK := $(BUILD_DIR)/$(1)/orfs
+$(1)_RESULTS := $$($(1)_WORK)/results/asap7/$(1)/base
+$(1)_PLACE := $(BUILD_DIR)/$(1)/place
+
+$(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk FLOW_HOME=$(FLOW_HOME) \
+  WORK_HOME=$$($(1)_WORK) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_CORES) \
+  LAYOUT_DIR=$(FLOW_DIR) PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
+  SYNTH_NETLIST_FILES=$$($(1)_NETLIST) SDC_FILE=$$($(1)_SDC) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
+
+# Netlist and constraints enter the flow only when their content changes.
+.PHONY: $(1)-inputs
+$(1)-inputs: $$($(1)_NETLIST) $$($(1)_SDC) $$($(1)_BEFORE)
+	@mkdir -p $$($(1)_RESULTS) $$($(1)_WORK)/stamps
+	@changed=0; \
+	for pair in "$$($(1)_NETLIST) 1_2_yosys.v" "$$($(1)_SDC) 1_2_yosys.sdc"; do \
+	  set -- $$$$pair; \
+	  if ! cmp -s $$$$1 $$($(1)_RESULTS)/$$$$2; then cp $$$$1 $$($(1)_RESULTS)/$$$$2; changed=1; fi; \
+	done; \
+	sum=$$$$(cat $$($(1)_EXTRA) /dev/null | md5sum); \
+	if [ "$$$$sum" != "$$$$(cat $$($(1)_WORK)/stamps/1_synth 2>/dev/null)" ]; then changed=1; fi; \
+	if [ $$$$changed = 1 ]; then \
+	  echo "$$$$sum" > $$($(1)_WORK)/stamps/1_synth; rm -f $$($(1)_RESULTS)/1_synth.odb; \
+	fi
+	@$$(foreach stage,$(STAGES),$$(call CHECK_STAGE,$(1),$$(stage)))
+
+.PHONY: floorplan-$(1) place-$(1)
+floorplan-$(1): $(1)-inputs
+	$$($(1)_ORFS) floorplan
+
+place-$(1): $(1)-inputs
+	$$($(1)_ORFS) place
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $$($(1)_PLACE)/$(1).odb
+
+# Placed database, DEF, netlist, timing and picture
+$$($(1)_PLACE)/$(1).odb: $$($(1)_RESULTS)/3_place.odb $(FLOW_DIR)/scripts/place_outputs.tcl \
+    $(FLOW_DIR)/scripts/picture.tcl
+	@mkdir -p $$($(1)_PLACE)
+	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/place_outputs.tcl RUN_LOG_NAME_STEM=3_9_place_outputs \
+	  PLACE_DIR=$$($(1)_PLACE) > $$($(1)_PLACE)/place_outputs.log 2>&1 \
+	  || { tail -30 $$($(1)_PLACE)/place_outputs.log; exit 1; }
+	@cat $$($(1)_PLACE)/$(1).timing.txt
+	QT_QPA_PLATFORM=offscreen $$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/picture.tcl \
+	  RUN_LOG_NAME_STEM=3_9_picture OPENROAD_EXE=$(PICTURE_EXE) PLACE_DIR=$$($(1)_PLACE) \
+	  > $$($(1)_PLACE)/picture.log 2>&1 || { tail -30 $$($(1)_PLACE)/picture.log; exit 1; }
+
+.PHONY: check-floorplan-$(1) check-placement-$(1)
+check-floorplan-$(1): place-$(1)
+	cd $$($(1)_PLACE) && LEVEL=$(1) DESIGN_ODB=$$($(1)_PLACE)/$(1).odb \
+	  FLOW_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
+	  $(OPENROAD_EXE) -exit -no_init $(PROJECT_DIR)/scripts/check_floorplan.tcl
+
+check-placement-$(1): place-$(1)
+	cd $$($(1)_PLACE) && LEVEL=$(1) DESIGN_ODB=$$($(1)_PLACE)/$(1).odb SDC_FILE=$$($(1)_SDC) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(OPENROAD_EXE) -exit -no_init $(PROJECT_DIR)/scripts/check_placement.tcl
+endef
+
+# STAGE CHECKSUMS
+# Each stage keeps a checksum of its own inputs. A changed checksum removes the
+# stage's result, so the flow redoes that stage and every one after it.
+CHECK_STAGE = sum=$$(cat $(call STAGE_$(2),$(1)) | md5sum); \
+  stamp=$($(1)_WORK)/stamps/$(2); \
+  if [ "$$sum" != "$$(cat $$stamp 2>/dev/null)" ]; then \
+    echo "$(1): inputs of $(2) changed"; rm -f $($(1)_RESULTS)/$(2).odb; echo "$$sum" > $$stamp; \
+  fi;
+
+$(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
+
+# PARTITION ABSTRACT
+$(BUILD_DIR)/adccal_part/place/adccal_part.lef $(BUILD_DIR)/adccal_part/place/adccal_part.lib: \
+    $(BUILD_DIR)/adccal_part/place/adccal_part.odb
+	cd $(BUILD_DIR)/adccal_part/place && LEVEL=adccal_part PLACE_DIR=$(BUILD_DIR)/adccal_part/place \
+	  RESULTS_DIR=$(adccal_part_RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(OPENROAD_EXE) -exit -no_init $(FLOW_DIR)/scripts/abstract.tcl > abstract.log 2>&1 \
+	  || { tail -20 abstract.log; exit 1; }
+
+.PHONY: place-part place-top check-floorplan-part check-floorplan-top check-placement-part check-placement-top
+place-part: place-adccal_part
+place-top: place-adccal_top
+check-floorplan-part: check-floorplan-adccal_part
+check-floorplan-top: check-floorplan-adccal_top
+check-placement-part: check-placement-adccal_part
+check-placement-top: check-placement-adccal_top
