@@ -36,7 +36,6 @@ module adccal_top
   output logic [31:0]   cfg_out_data
 );
 
-
   logic          ck_root;
   logic          ck_leaf;
   logic          ck_div2;

@@ -23,7 +23,7 @@ module trim_lane
   logic                  active;
   logic [3:0]            last_sent;      // also the sub-converter on the wire
   logic [LANES-1:0]      rotated;
-  logic [3:0]            offset;
+  logic [3:0]            distance;
   logic                  found;
   logic [3:0]            next_lane;
   logic                  frame_end;
@@ -33,21 +33,20 @@ module trim_lane
   logic [LANES-1:0]      wire_mask;
 
   // ROUND-ROBIN PICK
-  // Pending bits are rotated so that the search starts after the last lane sent.
   assign rotated = (pending >> (last_sent + 4'd1)) | (pending << (4'd15 - last_sent));
 
   always_comb begin
     found = 1'b0;
-    offset = 4'd0;
+    distance = 4'd0;
     for (int i = LANES - 1; i >= 0; i--) begin
       if (rotated[i]) begin
         found = 1'b1;
-        offset = 4'(i);
+        distance = 4'(i);
       end
     end
   end
 
-  assign next_lane = last_sent + 4'd1 + offset;
+  assign next_lane = last_sent + 4'd1 + distance;
   assign frame_end = active & (bit_count == 4'(FRAME_BITS - 1));
   assign start = found & (~active | frame_end);
 
