@@ -344,7 +344,10 @@ A word is used only when all of these hold at its capture edge:
 * a ``ref_first`` word has been captured since the last reset of either kind and the
   last write of ``REF_LATENCY``;
 * more than ``REF_LATENCY + 12`` ck_adc cycles have passed since the capture of the
-  most recent such ``ref_first`` word, which itself is never used.
+  first such ``ref_first`` word, which itself is never used.
+
+The ADC flags position 0 of every sweep. Later ``ref_first`` words re-anchor the
+instant and are used like any other word, and the wait does not start again.
 
 Signs
 ^^^^^

@@ -78,8 +78,10 @@ module ref_capture
     end
   end
 
+  // Only the first ref_first after a restart starts the count. The ADC flags position 0
+  // of every sweep, and those later words re-anchor the instant but keep the wait over.
   always_ff @(posedge ck_adc) begin
-    if (rst || (valid_in && first_in)) begin
+    if (rst || (valid_in && first_in && !anchored)) begin
       elapsed <= '0;
     end else if (elapsed != 8'hff) begin
       elapsed <= elapsed + 8'd1;
@@ -118,7 +120,7 @@ module ref_capture
   end
 
   always_ff @(posedge ck_adc) begin
-    word_used <= valid_in && usable_in && !first_in && !rst && !cal_reset;
+    word_used <= valid_in && usable_in && !rst && !cal_reset;
   end
 
   // TAPS PER GROUP
