@@ -14,6 +14,13 @@ CELL_LIBS := $(foreach vt,$(SYNTH_VT), \
   $(PLATFORM)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
   $(PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
   $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+# The layout's repair may take any of the three, so the checker reads them all.
+CHECK_LIBS := $(foreach vt,R L SL, \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
 CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(SYNTH_VT),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 BUFFER_MACRO_LIB := $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
@@ -111,13 +118,13 @@ eqcheck-part: $(PART_EQ)/passed
 eqcheck-top: $(TOP_EQ)/passed
 
 PART_EQ_SETTINGS = EQ_TOP=adccal_part EQ_RUN=$(PART_EQ) EQ_NETLIST=$(PART_CHECKED) \
-  EQ_STAGES=$(PART_SYNTH)/stages EQ_CLOCKS='ck_adc' EQ_LIBS='$(CELL_LIBS)' \
+  EQ_STAGES=$(PART_SYNTH)/stages EQ_CLOCKS='ck_adc' EQ_LIBS='$(CHECK_LIBS)' \
   EQ_BLACKBOXES='' EQ_FILES='$(RTL_FILES)'
 
 $(PART_EQ)/inputs.sha256: $(PART_CHECKED) FORCE
 	$(call content_stamp,$(RTL_FILES) $(PART_CHECKED) tools/eqcheck.sh,$(PART_EQ_SETTINGS))
 
-$(PART_EQ)/passed: $(PART_EQ)/inputs.sha256 $(PART_SYNTH)/inputs.sha256
+$(PART_EQ)/passed: $(PART_EQ)/inputs.sha256 $(PART_NETLIST)
 	@rm -f $@
 	@echo "equivalence of $(PART_CHECKED) with the RTL, run in $(PART_EQ)"
 	@$(PART_EQ_SETTINGS) tools/eqcheck.sh
@@ -125,16 +132,24 @@ $(PART_EQ)/passed: $(PART_EQ)/inputs.sha256 $(PART_SYNTH)/inputs.sha256
 
 TOP_EQ_SETTINGS = EQ_TOP=adccal_top EQ_RUN=$(TOP_EQ) EQ_NETLIST=$(TOP_CHECKED) \
   EQ_STAGES=$(TOP_SYNTH)/stages EQ_CLOCKS='ck_adc ck_scan' \
-  EQ_LIBS='$(CELL_LIBS) $(BUFFER_MACRO_LIB)' \
+  EQ_LIBS='$(CHECK_LIBS) $(BUFFER_MACRO_LIB)' \
   EQ_BLACKBOXES='adccal_part' EQ_FILES='$(RTL_FILES)'
 
 $(TOP_EQ)/inputs.sha256: $(TOP_CHECKED) FORCE
 	$(call content_stamp,$(RTL_FILES) $(TOP_CHECKED) tools/eqcheck.sh,$(TOP_EQ_SETTINGS))
 
-$(TOP_EQ)/passed: $(TOP_EQ)/inputs.sha256 $(TOP_SYNTH)/inputs.sha256
+$(TOP_EQ)/passed: $(TOP_EQ)/inputs.sha256 $(TOP_NETLIST)
 	@rm -f $@
 	@echo "equivalence of $(TOP_CHECKED) with the RTL, run in $(TOP_EQ)"
 	@$(TOP_EQ_SETTINGS) tools/eqcheck.sh
 	@touch $@
+
+# PLACED NETLISTS
+.PHONY: eqcheck-part-place eqcheck-top-place
+eqcheck-part-place: place-part
+	@$(MAKE) --no-print-directory eqcheck-part PART_CHECKED=$(BUILD_DIR)/adccal_part/place/adccal_part.v
+
+eqcheck-top-place: place-top
+	@$(MAKE) --no-print-directory eqcheck-top TOP_CHECKED=$(BUILD_DIR)/adccal_top/place/adccal_top.v
 
 FORCE:
