@@ -36,6 +36,17 @@ fi
 # HINTS
 cp -r "$(realpath "$EQ_STAGES")" "$run/in/stages"
 
+# BLACK BOXES
+# A box that has a Liberty view is read from that view. Its ports in ref.v.boxes would
+# then shadow the library cell, which the checker refuses.
+boxes=", 'in/ref.v.boxes'"
+box_libs=""
+for lib in ${EQ_BOX_LIBS:-}; do
+  cp "$(realpath "$lib")" "$run/in/"
+  box_libs="$box_libs, 'in/$(basename "$lib")'"
+  boxes=""
+done
+
 # An x or an undriven net of the RTL may take any value in the netlist.
 golden_x=free
 if grep -Eq '^(x|undriven|full_case|parallel_case)\b' "$run/in/ref.found"; then
@@ -47,11 +58,11 @@ liberty_list=$(printf "'%s', " $EQ_LIBS)
 clock_list=$(printf "'%s', " $EQ_CLOCKS)
 cat > "$run/job.yaml" <<EOF
 input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
+  - ['in/ref.v'$boxes]
+  - ['in/net.v'$boxes]
 verilog_design1_top: '$EQ_TOP'
 verilog_design2_top: '$EQ_TOP'
-liberty_files: [${liberty_list%, }]
+liberty_files: [${liberty_list%, }$box_libs]
 mode: replace
 golden_x: $golden_x
 coarse_cells: true

@@ -133,10 +133,10 @@ $(PART_EQ)/passed: $(PART_EQ)/inputs.sha256 $(PART_NETLIST)
 TOP_EQ_SETTINGS = EQ_TOP=adccal_top EQ_RUN=$(TOP_EQ) EQ_NETLIST=$(TOP_CHECKED) \
   EQ_STAGES=$(TOP_SYNTH)/stages EQ_CLOCKS='ck_adc ck_scan' \
   EQ_LIBS='$(CHECK_LIBS) $(BUFFER_MACRO_LIB)' \
-  EQ_BLACKBOXES='adccal_part' EQ_FILES='$(RTL_FILES)'
+  EQ_BLACKBOXES='adccal_part' EQ_BOX_LIBS=$(PART_VIEW) EQ_FILES='$(RTL_FILES)'
 
 $(TOP_EQ)/inputs.sha256: $(TOP_CHECKED) FORCE
-	$(call content_stamp,$(RTL_FILES) $(TOP_CHECKED) tools/eqcheck.sh,$(TOP_EQ_SETTINGS))
+	$(call content_stamp,$(RTL_FILES) $(TOP_CHECKED) $(PART_VIEW) tools/eqcheck.sh,$(TOP_EQ_SETTINGS))
 
 $(TOP_EQ)/passed: $(TOP_EQ)/inputs.sha256 $(TOP_NETLIST)
 	@rm -f $@
