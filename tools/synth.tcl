@@ -48,7 +48,11 @@ report_wns > $out/wns.txt
 report_cell_usage -flat > $out/cell_usage.txt
 
 # SLACK BY CLOCK
+# These are ideal clocks and wires by fan-out, before any buffering, so a wide net that
+# placement will buffer shows here as a large miss. FLOW-040 in the log holds the
+# estimate with buffers and wires.
 set report [open $out/slack_by_clock.txt w]
+puts $report "setup slack, ideal clocks, unbuffered nets"
 foreach clock [all_clocks] {
   set name [get_property $clock name]
   set worst 1e30
