@@ -167,7 +167,7 @@ module adccal_part
   // corr_data may change only in the ck_adc cycle after a ck_div2 edge. The top's
   // two-cycle setup from corr_data to dsp_data rests on this.
   corr_data_stable: assert property (
-    @(posedge ck_leaf) disable iff (rst) phase[0] |-> $stable(corr_data)
+    @(posedge ck_leaf) disable iff (rst !== 1'b0) phase[0] |-> $stable(corr_data)
   );
 
 endmodule

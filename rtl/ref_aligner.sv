@@ -184,7 +184,7 @@ module ref_aligner
 
   // CHECKS
   update_single_partition : assert property (
-    @(posedge ck_align) disable iff (rst) (upd_valid & (upd_valid - 4'd1)) == 4'd0
+    @(posedge ck_align) disable iff (rst !== 1'b0) $onehot0(upd_valid)
   );
 
 endmodule
