@@ -84,14 +84,12 @@ $$($(1)_PLACE)/$(1).odb: $$($(1)_RESULTS)/3_place.odb $(FLOW_DIR)/scripts/place_
 
 .PHONY: check-floorplan-$(1) check-placement-$(1)
 check-floorplan-$(1): place-$(1)
-	cd $$($(1)_PLACE) && LEVEL=$(1) DESIGN_ODB=$$($(1)_PLACE)/$(1).odb \
-	  FLOW_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
-	  $(OPENROAD_EXE) -exit -no_init $(PROJECT_DIR)/scripts/check_floorplan.tcl
+	$$($(1)_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$$($(1)_PLACE)/$(1).odb
 
 check-placement-$(1): place-$(1)
-	cd $$($(1)_PLACE) && LEVEL=$(1) DESIGN_ODB=$$($(1)_PLACE)/$(1).odb SDC_FILE=$$($(1)_SDC) \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  $(OPENROAD_EXE) -exit -no_init $(PROJECT_DIR)/scripts/check_placement.tcl
+	$$($(1)_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_placement.tcl RUN_LOG_NAME_STEM=check_placement \
+	  CHECK_ODB=$$($(1)_PLACE)/$(1).odb CHECK_SDC=$$($(1)_SDC)
 endef
 
 # STAGE CHECKSUMS
@@ -106,12 +104,11 @@ CHECK_STAGE = sum=$$(cat $(call STAGE_$(2),$(1)) | md5sum); \
 $(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
 
 # PARTITION ABSTRACT
-$(BUILD_DIR)/adccal_part/place/adccal_part.lef $(BUILD_DIR)/adccal_part/place/adccal_part.lib: \
-    $(BUILD_DIR)/adccal_part/place/adccal_part.odb
-	cd $(BUILD_DIR)/adccal_part/place && LEVEL=adccal_part PLACE_DIR=$(BUILD_DIR)/adccal_part/place \
-	  RESULTS_DIR=$(adccal_part_RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  $(OPENROAD_EXE) -exit -no_init $(FLOW_DIR)/scripts/abstract.tcl > abstract.log 2>&1 \
-	  || { tail -20 abstract.log; exit 1; }
+$(BUILD_DIR)/adccal_part/place/adccal_part.lef $(BUILD_DIR)/adccal_part/place/adccal_part.lib &: \
+    $(BUILD_DIR)/adccal_part/place/adccal_part.odb $(FLOW_DIR)/scripts/abstract.tcl
+	$(adccal_part_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=3_9_abstract \
+	  PLACE_DIR=$(BUILD_DIR)/adccal_part/place > $(BUILD_DIR)/adccal_part/place/abstract.log 2>&1 \
+	  || { tail -30 $(BUILD_DIR)/adccal_part/place/abstract.log; exit 1; }
 
 .PHONY: place-part place-top check-floorplan-part check-floorplan-top check-placement-part check-placement-top
 place-part: place-adccal_part

@@ -24,8 +24,9 @@ place_pin_row [bus_bits corr_data] north M5 \
   [expr { 0.20 * $width }] [expr { 0.98 * $width }]
 
 # WEST EDGE
-# Buffer writes face the group's macro column, which stands at the north end.
+# Buffer writes face the group's macro column, which stands level with the
+# partition's north end, lowest bits at its south end.
 place_pin_row [bus_bits buf_data] west M4 \
-  [expr { 0.32 * $height }] [expr { 0.98 * $height }]
+  [expr { $height - $::env(BUFFER_COLUMN_HEIGHT_UM) }] [expr { $height - 1.0 }]
 
 check_pins_placed

@@ -14,7 +14,7 @@ set swapped 0
 set plain {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { ![$master isSequential] || [is_scan_flop $inst] } {
+  if { [$master isBlock] || ![$master isSequential] || [is_scan_flop $inst] } {
     continue
   }
   set twin_name [scan_twin_name [$master getName]]

@@ -1,0 +1,12 @@
+source $::env(LAYOUT_DIR)/adccal_top/geometry.tcl
+
+set geometry [top_geometry]
+dict with geometry {
+  set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
+  set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
+    [expr { $margin + $core_width }] [expr { $margin + $core_height }]]
+  set outside [expr { $core_width * $core_height - $partitions * $part_area }]
+  utl::info FLW 951 [format "Core %.3f x %.3f um (%.2f:1), own cells %.1f um2, macros %.1f um2, %.1f%% of %.1f um2 outside the partitions." \
+    $core_width $core_height [expr { $core_width / $core_height }] $own_area $macro_area \
+    [expr { 100.0 * ($own_area + $macro_area) / $outside }] $outside]
+}

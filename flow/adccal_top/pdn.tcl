@@ -1,0 +1,31 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2, straps on M5 and M6 between the partitions and M7 straps
+# over everything. The M7 straps are the top's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 1.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The default via array between M6 and M7 puts cuts closer than the V6 spacing rule.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# PARTITIONS
+# A partition's M6 straps are its supply pins, reached from the M7 straps above.
+define_pdn_grid -name partitions -macro -cells $::env(PARTITION_CELL) -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# BUFFER MACROS
+# The macros' supply pins are M4 bars across their width, joined to the M5
+# straps that pass over them.
+define_pdn_grid -name buffer_macros -macro -cells $::env(BUFFER_MACRO_CELL) -voltage_domains CORE
+add_pdn_connect -grid buffer_macros -layers {M4 M5}
