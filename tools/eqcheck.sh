@@ -4,7 +4,7 @@ set -euo pipefail
 # eqcheck refuses paths through a symbolic link and inputs in its own folder, so the
 # run goes into the real folder behind build/ with every input one level below.
 run=$(realpath -m "$EQ_RUN")
-rm -rf "$run"
+rm -rf "$run/in" "$run/job.yaml" "$run/report.json" "$run/eqcheck.log" "$run/ref.log"
 mkdir -p "$run/in"
 
 lib_options=()
