@@ -57,6 +57,7 @@ module lms_bank
   logic [LANES-1:0]            wait_rise_q;    // trim sent, writer not yet busy
   logic [LANES-1:0]            wait_fall_q;    // writer busy with the trim
   logic [LANES-1:0]            lane_busy;
+  logic [LANES-1:0]            skew_busy_q;    // writer's busy flags at the input
 
   logic [LANES-1:0][OFFSET_ACC_WIDTH-1:0] offset_acc;
   logic [LANES-1:0][GAIN_ACC_WIDTH-1:0]   gain_acc;
@@ -197,8 +198,14 @@ module lms_bank
   end
 
   // SKEW BUSY
-  // A lane is marked at the edge that raises skew_valid, because the writer shows
-  // skew_busy two cycles later and no skew step may land in between.
+  // The writer's flags are registered at the input, because the partition's timing
+  // view folds this ck_div4 path onto a single ck_adc period at the top.
+  always_ff @(posedge ck_div4) begin
+    skew_busy_q <= skew_busy;
+  end
+
+  // A lane is marked at the edge that raises skew_valid, because the registered
+  // skew_busy rises three cycles later and no skew step may land in between.
   always_ff @(posedge ck_div4) begin
     for (int k = 0; k < LANES; k++) begin
       if (rst) begin
@@ -207,10 +214,10 @@ module lms_bank
       end else if (send && send_lane == 4'(k)) begin
         wait_rise_q[k] <= 1'b1;
         wait_fall_q[k] <= 1'b0;
-      end else if (wait_rise_q[k] && skew_busy[k]) begin
+      end else if (wait_rise_q[k] && skew_busy_q[k]) begin
         wait_rise_q[k] <= 1'b0;
         wait_fall_q[k] <= 1'b1;
-      end else if (wait_fall_q[k] && !skew_busy[k]) begin
+      end else if (wait_fall_q[k] && !skew_busy_q[k]) begin
         wait_fall_q[k] <= 1'b0;
       end
     end
@@ -218,6 +225,6 @@ module lms_bank
 
   // A lane is also busy whenever the writer holds its trim, so that the steps stop
   // while every trim is sent again after a calibration reset.
-  assign lane_busy = wait_rise_q | wait_fall_q | skew_busy;
+  assign lane_busy = wait_rise_q | wait_fall_q | skew_busy_q;
 
 endmodule
