@@ -13,7 +13,7 @@ Conventions
 * Sample ``s`` of a ck_adc cycle (0 to 63, in time order) is taken by group
   ``g = s mod 4``, sub-converter ``k = s div 4``. Partition ``u_part<g>`` serves group
   ``g`` and corrects sub-converter ``k`` in its lane ``k``.
-* ``GAIN_WIDTH`` is 6. It is a constant of the package ``adccal_pkg``, and the
+* ``GAIN_WIDTH`` is 8, so ``F`` is 10. It is a constant of the package ``adccal_pkg``, and the
   partitions take no parameter.
 * The top's phase counter numbers the ck_adc edges 0 to 3. A ck_div4 edge is the
   ck_adc edge at which the counter moves to 0. A ck_div2 edge is one at which it

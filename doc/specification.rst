@@ -68,8 +68,12 @@ Sample path
 
 Each lane subtracts the offset, multiplies by one plus the gain, rounds and saturates
 to 8 bits, as written in the interface specification, section Sample path. The offset
-has 6 bits. ``GAIN_WIDTH`` is planned at 6 and may be 5 to 8. It moves the size more
-than any other parameter, because it sets the multiplier in all 64 lanes.
+has 6 bits. ``GAIN_WIDTH`` was planned at 6 and may be 5 to 8. It moves the size more
+than any other parameter, because it sets the multiplier in all 64 lanes. The first
+synthesis gave about 9,900 logic cells per partition at 6 bits and 11,100 at 8, all
+far below the planned 23,000, so we use 8 bits, the width nearest the plan
+(synthesis sweep in the runs record). The gain then covers about -12.5% to +12.4% in
+steps of 1/1024.
 
 The lane takes one ck_adc period per stage. The gearbox holds the earlier cycle's 16
 samples for one cycle and loads 32 samples into its output register at each ck_div2

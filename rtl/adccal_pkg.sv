@@ -6,7 +6,7 @@ package adccal_pkg;
   localparam int LANES = 16;
   localparam int GROUPS = 4;
   localparam int OFFSET_WIDTH = 6;
-  localparam int GAIN_WIDTH = 6;
+  localparam int GAIN_WIDTH = 8;
   localparam int GAIN_FRACTION = GAIN_WIDTH + 2;
 
   // CALIBRATION
