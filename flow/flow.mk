@@ -85,11 +85,15 @@ $$($(1)_PLACE)/$(1).odb: $$($(1)_RESULTS)/3_place.odb $(FLOW_DIR)/scripts/place_
 .PHONY: check-floorplan-$(1) check-placement-$(1)
 check-floorplan-$(1): place-$(1)
 	$$($(1)_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_ODB=$$($(1)_PLACE)/$(1).odb
+	  CHECK_ODB=$$($(1)_PLACE)/$(1).odb > $$($(1)_PLACE)/check_floorplan.log 2>&1 \
+	  || { grep -E "^(FAIL|check_floorplan)" $$($(1)_PLACE)/check_floorplan.log | head -40; tail -3 $$($(1)_PLACE)/check_floorplan.log; exit 1; }
+	@grep -E "^(utilization|chain|check_floorplan)" $$($(1)_PLACE)/check_floorplan.log
 
 check-placement-$(1): place-$(1)
 	$$($(1)_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_placement.tcl RUN_LOG_NAME_STEM=check_placement \
-	  CHECK_ODB=$$($(1)_PLACE)/$(1).odb CHECK_SDC=$$($(1)_SDC)
+	  CHECK_ODB=$$($(1)_PLACE)/$(1).odb CHECK_SDC=$$($(1)_SDC) > $$($(1)_PLACE)/check_placement.log 2>&1 \
+	  || { grep -A3 -E "^(FAIL|check_placement)" $$($(1)_PLACE)/check_placement.log | head -40; exit 1; }
+	@grep -E "^check_placement" $$($(1)_PLACE)/check_placement.log
 endef
 
 # STAGE CHECKSUMS
@@ -117,3 +121,28 @@ check-floorplan-part: check-floorplan-adccal_part
 check-floorplan-top: check-floorplan-adccal_top
 check-placement-part: check-placement-adccal_part
 check-placement-top: check-placement-adccal_top
+
+# CHECKS ON BAD INPUTS
+# Every case under tests/cases/check_<name>/<level>/ breaks the placed database
+# (a .tcl file) or replaces the constraints (an .sdc file). The check must fail
+# on it with the message that the case's first line expects.
+CHECK_CASES := $(sort $(wildcard $(PROJECT_DIR)/tests/cases/check_*/*/*))
+
+RUN_CHECK_CASE = check=$(notdir $(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(1)))))); \
+  level=$(notdir $(patsubst %/,%,$(dir $(1)))); \
+  log=$(BUILD_DIR)/check_cases/$$check.$$level.$(basename $(notdir $(1))).log; \
+  expect=$$(sed -n 's/^\# Expect: //p' $(1)); \
+  case "$(1)" in *.sdc) input="CHECK_SDC=$(1)";; *) input="CHECK_DAMAGE=$(1) CHECK_SDC=$(PROJECT_DIR)/constraints/$$level.sdc";; esac; \
+  if $($(notdir $(patsubst %/,%,$(dir $(1))))_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/$$check.tcl \
+    RUN_LOG_NAME_STEM=$$check.case CHECK_ODB=$(BUILD_DIR)/$$level/place/$$level.odb $$input > $$log 2>&1; then \
+    echo "$$check passed the bad input $(1)"; exit 1; \
+  elif ! grep -qF "$$expect" $$log; then \
+    echo "$$check failed on $(1) without \"$$expect\" (see $$log)"; exit 1; \
+  else \
+    echo "$$check fails as expected on $(notdir $(1)) ($$level)"; \
+  fi;
+
+.PHONY: test-checks
+test-checks: place-adccal_part place-adccal_top
+	@mkdir -p $(BUILD_DIR)/check_cases
+	@$(foreach case,$(CHECK_CASES),$(call RUN_CHECK_CASE,$(case)))

@@ -1,0 +1,369 @@
+read_db $::env(CHECK_ODB)
+if { [info exists ::env(CHECK_DAMAGE)] && $::env(CHECK_DAMAGE) ne "" } {
+  source $::env(CHECK_DAMAGE)
+}
+
+set level $::env(DESIGN_NAME)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc fail { message } {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+
+proc um { value } {
+  global dbu
+  return [expr { double($value) / $dbu }]
+}
+
+# TARGETS
+# Utilization in percent and its tolerance at placement, top routing layer,
+# supply pin layer and scan chains with their first port bit.
+set targets {
+  adccal_part { utilization 58 layer M6 supply_layer M6 chains 8 first_bit 0 }
+  adccal_top { utilization 52 layer M7 supply_layer M7 chains 4 first_bit 32 }
+}
+set tolerance 3.0
+set target [dict get $targets $level]
+
+# PIN SIDES
+# Port patterns by edge. A pattern with a range keeps its pins within that share
+# of the edge, west to east or south to north.
+set sides {
+  adccal_part {
+    {adc_data* south 0 1} {skew_* south 0 1}
+    {ck_adc south 0.33 0.67} {sync_rst_n south 0.33 0.67} {sync_phase south 0.33 0.67}
+    {test_mode south 0.33 0.67} {scan_en south 0.33 0.67}
+    {scan_in* south 0.33 0.67} {scan_out* south 0.33 0.67}
+    {corr_data* north 0 1} {upd_* north 0 0.5} {reg_* north 0 0.5}
+    {buf_data* west 0 1}
+  }
+  adccal_top {
+    {adc_data* south 0 1} {trim_* south 0 1}
+    {dsp_data* north 0 1} {div_sync north 0 1}
+    {ck_adc west 0 0.05} {ck_scan west 0 0.5} {rst_n west 0 0.5} {test_mode west 0 0.5}
+    {scan_en west 0 0.5} {scan_in* west 0 0.5} {scan_out* west 0 0.5} {ref_* west 0 0.5}
+    {cfg_* east 0 1}
+  }
+}
+
+# SETTINGS
+foreach { variable key } { MAX_ROUTING_LAYER layer SCAN_CHAINS chains CORE_UTILIZATION_TARGET utilization \
+  SCAN_FIRST_BIT first_bit } {
+  if { [string trim $::env($variable)] ne [dict get $target $key] } {
+    fail "setting $variable is $::env($variable), the target is [dict get $target $key]"
+  }
+}
+
+# UTILIZATION
+# Partition: its cells over its core. Top: its own cells and the buffer macros
+# over the core outside the partition outlines.
+set core [$block getCoreArea]
+set core_area [expr { [um [$core dx]] * [um [$core dy]] }]
+set cell_area 0.0
+set outline_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr { [um [$master getWidth]] * [um [$master getHeight]] }]
+  if { [$master getType] eq "CORE_WELLTAP" } {
+    continue
+  } elseif { [$master isBlock] && [info exists ::env(PARTITION_CELL)] && [$master getName] eq $::env(PARTITION_CELL) } {
+    set outline_area [expr { $outline_area + $area }]
+  } else {
+    set cell_area [expr { $cell_area + $area }]
+  }
+}
+set utilization [expr { 100.0 * $cell_area / ($core_area - $outline_area) }]
+puts [format "utilization %.1f%% (target %s%%)" $utilization [dict get $target utilization]]
+if { abs($utilization - [dict get $target utilization]) > $tolerance } {
+  fail [format "utilization %.1f%%, more than %.0f points from %s%%" $utilization $tolerance \
+    [dict get $target utilization]]
+}
+
+# ROUTING LAYERS
+set top_layer [$tech findLayer [dict get $target layer]]
+set supply_layer [dict get $target supply_layer]
+foreach bterm [$block getBTerms] {
+  set supply [expr { [$bterm getSigType] in {POWER GROUND} }]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if { $supply && [$layer getName] ne $supply_layer } {
+        fail "supply pin [$bterm getName] on [$layer getName], not $supply_layer"
+      } elseif { !$supply && [$layer getRoutingLevel] > [$top_layer getRoutingLevel] } {
+        fail "pin [$bterm getName] on [$layer getName], above [$top_layer getName]"
+      }
+    }
+  }
+}
+foreach net { VDD VSS } {
+  set supply_net [$block findNet $net]
+  if { $supply_net eq "NULL" || [llength [$supply_net getBTerms]] == 0 } {
+    fail "no supply pin for $net"
+  }
+}
+
+# PIN SIDES AND ORDER
+set die [$block getDieArea]
+proc pin_place { bterm } {
+  global die
+  set box [$bterm getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set distances [list [list south [expr { $y - [$die yMin] }]] [list north [expr { [$die yMax] - $y }]] \
+    [list west [expr { $x - [$die xMin] }]] [list east [expr { [$die xMax] - $x }]]]
+  set edge [lindex [lsort -integer -index 1 $distances] 0 0]
+  set along [expr { $edge in {south north} \
+    ? double($x - [$die xMin]) / [$die dx] : double($y - [$die yMin]) / [$die dy] }]
+  return [list $edge $along [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]]
+}
+
+set buses {}
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set name [$bterm getName]
+  set rule ""
+  foreach candidate [dict get $sides $level] {
+    if { [string match [lindex $candidate 0] $name] } {
+      set rule $candidate
+      break
+    }
+  }
+  if { $rule eq "" } {
+    fail "pin $name has no side in the plan"
+    continue
+  }
+  if { [llength [$bterm getBPins]] == 0 } {
+    fail "pin $name is not placed"
+    continue
+  }
+  lassign [pin_place $bterm] edge along shape
+  lassign $rule pattern side low high
+  if { $edge ne $side } {
+    fail "pin $name on the $edge edge, not $side"
+  } elseif { $along < $low || $along > $high } {
+    fail [format "pin %s at %.2f of the %s edge, outside %s to %s" $name $along $edge $low $high]
+  }
+  set direction [[$shape getTechLayer] getDirection]
+  if { ($edge in {south north} && $direction ne "VERTICAL") || ($edge in {west east} && $direction ne "HORIZONTAL") } {
+    fail "pin $name on the $edge edge is on [[$shape getTechLayer] getName], which runs [string tolower $direction]"
+  }
+  if { [regexp {^(.*)\[(\d+)\]$} $name -> bus bit] } {
+    dict lappend buses $bus [list $bit $along]
+  }
+}
+
+# Buses run in bit order, west to east or south to north.
+foreach { bus bits } $buses {
+  set previous -1.0
+  foreach bit [lsort -integer -index 0 $bits] {
+    if { [lindex $bit 1] < $previous } {
+      fail "$bus\[[lindex $bit 0]\] is out of bit order"
+      break
+    }
+    set previous [lindex $bit 1]
+  }
+}
+
+# MACROS, HALOS AND KEEP-OUTS
+set macros {}
+set keep_outs {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macros $inst
+  }
+}
+foreach macro $macros {
+  set halo [$macro getHalo]
+  if { $halo eq "NULL" } {
+    fail "macro [$macro getName] has no halo"
+    continue
+  }
+  set box [$macro getBBox]
+  set keep_out [list [expr { [$box xMin] - [$halo xMin] }] [expr { [$box yMin] - [$halo yMin] }] \
+    [expr { [$box xMax] + [$halo xMax] }] [expr { [$box yMax] + [$halo yMax] }]]
+  dict set keep_outs [$macro getName] $keep_out
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master getType] eq "CORE_WELLTAP" } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    if { ![dict exists $keep_outs [$macro getName]] } {
+      continue
+    }
+    lassign [dict get $keep_outs [$macro getName]] x0 y0 x1 y1
+    if { [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1 } {
+      fail "cell [$inst getName] inside the keep-out of [$macro getName]"
+    }
+  }
+}
+
+# MACRO ORIENTATION
+# The buffer macros have their pins on the west edge of the master. The two
+# columns of a group face each other across their pin channel, at most 12 um
+# wide, so each macro's pin side looks at the pin side of its neighbour.
+if { [info exists ::env(BUFFER_MACRO_CELL)] } {
+  set rams {}
+  foreach macro $macros {
+    if { [[$macro getMaster] getName] eq $::env(BUFFER_MACRO_CELL) } {
+      lappend rams $macro
+    }
+  }
+  foreach ram $rams {
+    set facing_east [expr { [$ram getOrient] in {MY R180} }]
+    set box [$ram getBBox]
+    set partner ""
+    foreach other $rams {
+      set other_box [$other getBBox]
+      if { $other eq $ram || [$other_box yMin] != [$box yMin] } {
+        continue
+      }
+      set gap [expr { $facing_east ? [$other_box xMin] - [$box xMax] : [$box xMin] - [$other_box xMax] }]
+      if { $gap >= 0 && [um $gap] <= 12.0 } {
+        set partner $other
+      }
+    }
+    if { $partner eq "" } {
+      fail "macro [$ram getName] ([$ram getOrient]) has no macro facing its pins within 12 um"
+    } elseif { [expr { [$partner getOrient] in {MY R180} }] == $facing_east } {
+      fail "macros [$ram getName] and [$partner getName] face the same way"
+    }
+  }
+}
+
+# SCAN CHAINS
+proc is_scan_flop { inst } {
+  return [expr { [[$inst getMaster] findMTerm SI] ne "NULL" }]
+}
+
+# Scan inputs and ports reached from a net through buffers and inverters.
+proc chain_loads { net depth } {
+  set found {}
+  if { $net eq "NULL" || $depth > 50 } {
+    return $found
+  }
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] eq "OUTPUT" } {
+      lappend found $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if { [[$iterm getMTerm] getName] eq "SI" && [is_scan_flop $inst] } {
+      lappend found $iterm
+    } elseif { [string match BUF* $master_name] || [string match INV* $master_name] } {
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] } {
+          lappend found {*}[chain_loads [$output getNet] [expr { $depth + 1 }]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# True if the flop's D comes from the first stage's output, directly or through
+# one buffer or inverter.
+proc second_stage_of { first flop } {
+  set q_net [[$first findITerm QN] getNet]
+  set d_net [[$flop findITerm D] getNet]
+  if { $d_net eq $q_net } {
+    return 1
+  }
+  foreach iterm [$d_net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+      if { [regexp {^(BUF|INV)} [[$driver getMaster] getName]] && [[$driver findITerm A] getNet] eq $q_net } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set chain_count [dict get $target chains]
+set first_bit [dict get $target first_bit]
+set in_chain {}
+set lengths {}
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set bit [expr { $first_bit + $chain }]
+  set scan_in [$block findBTerm "scan_in\[$bit\]"]
+  set scan_out_name "scan_out\[$bit\]"
+  if { $scan_in eq "NULL" } {
+    fail "no port scan_in\[$bit\]"
+    continue
+  }
+  set net [$scan_in getNet]
+  set length 0
+  set previous ""
+  set ended 0
+  while { !$ended } {
+    set flops {}
+    set ports {}
+    foreach load [chain_loads $net 0] {
+      if { [string match *dbBTerm* $load] } {
+        if { [string match scan_out* [$load getName]] } {
+          lappend ports [$load getName]
+        }
+      } else {
+        lappend flops [$load getInst]
+      }
+    }
+    if { [llength $flops] == 1 && [llength $ports] == 0 } {
+      set flop [lindex $flops 0]
+      if { [dict exists $in_chain [$flop getName]] } {
+        fail "chain $bit runs into [$flop getName] a second time"
+        break
+      }
+      dict set in_chain [$flop getName] $bit
+      if { $previous ne "" && [string match $::env(SYNC_FIRST_STAGE) [$previous getName]] } {
+        if { ![second_stage_of $previous $flop] } {
+          fail "chain $bit leaves the synchronizer stage [$previous getName] for another flop"
+        }
+      }
+      set previous $flop
+      set net [[$flop findITerm QN] getNet]
+      incr length
+    } elseif { [llength $flops] == 0 && $ports eq [list $scan_out_name] } {
+      set ended 1
+    } else {
+      fail "chain $bit breaks after $length flops ([llength $flops] scan inputs, ports: $ports)"
+      break
+    }
+  }
+  if { $ended && $previous ne "" && [string match $::env(SYNC_FIRST_STAGE) [$previous getName]] } {
+    fail "chain $bit ends on the synchronizer stage [$previous getName]"
+  }
+  lappend lengths $length
+  puts "chain $bit: $length flops"
+}
+set flop_count 0
+foreach inst [$block getInsts] {
+  if { [is_scan_flop $inst] } {
+    incr flop_count
+    if { ![dict exists $in_chain [$inst getName]] } {
+      fail "scan flop [$inst getName] is in no chain"
+    }
+  }
+}
+if { [llength $lengths] > 0 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 2 } {
+  fail "chain lengths differ by more than 2 ($lengths)"
+}
+if { $failures > 0 } {
+  puts "check_floorplan $level: FAILED, $failures faults"
+  exit 1
+}
+puts "check_floorplan $level: passed ($flop_count scan flops in $chain_count chains)"
