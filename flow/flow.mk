@@ -2,6 +2,7 @@ FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 BUILD_DIR ?= $(PROJECT_DIR)/build
 FLOW_HOME ?= /opt/orfs/flow
+-include $(PROJECT_DIR)/tools/layout.mk
 OPENROAD_EXE ?= $(shell command -v openroad)
 PICTURE_EXE ?= $(shell command -v openroad)
 FLOW_CORES ?= 4
