@@ -21,12 +21,14 @@ adccal_top_SDC ?= $(PROJECT_DIR)/constraints/adccal_top.sdc
 # STAGE INPUTS
 # Settings and scripts that each stage reads, besides the result of the stage before.
 STAGE_2_1_floorplan = $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/$(1)/floorplan.tcl \
-  $(FLOW_DIR)/scripts/scan_cells.tcl $(FLOW_DIR)/scripts/scan_swap.tcl
-STAGE_2_2_floorplan_macro = $(wildcard $(FLOW_DIR)/$(1)/macro_place.tcl) $(FLOW_DIR)/$(1)/pins.tcl \
-  $(FLOW_DIR)/scripts/pin_helpers.tcl
+  $(wildcard $(FLOW_DIR)/$(1)/geometry.tcl) $(FLOW_DIR)/scripts/scan_cells.tcl \
+  $(FLOW_DIR)/scripts/scan_swap.tcl
+STAGE_2_2_floorplan_macro = $(wildcard $(FLOW_DIR)/$(1)/geometry.tcl $(FLOW_DIR)/$(1)/macro_place.tcl) \
+  $(FLOW_DIR)/$(1)/pins.tcl $(FLOW_DIR)/scripts/pin_helpers.tcl
 STAGE_2_3_floorplan_tapcell = $(FLOW_DIR)/scripts/tapcell.tcl
 STAGE_2_4_floorplan_pdn = $(FLOW_DIR)/$(1)/pdn.tcl
-STAGE_3_3_place_gp = $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/scan_enable_tree.tcl
+STAGE_3_3_place_gp = $(FLOW_DIR)/scripts/scan_cells.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl \
+  $(FLOW_DIR)/scripts/scan_enable_tree.tcl
 STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_3_place_gp
 
 # Top level reads the partition's abstract, made from its placed database.
@@ -100,7 +102,7 @@ endef
 # STAGE CHECKSUMS
 # Each stage keeps a checksum of its own inputs. A changed checksum removes the
 # stage's result, so the flow redoes that stage and every one after it.
-CHECK_STAGE = sum=$$(cat $(call STAGE_$(2),$(1)) | md5sum); \
+CHECK_STAGE = sum=$$({ cat $(call STAGE_$(2),$(1)); echo "$(FLOW_DONT_USE)"; } | md5sum); \
   stamp=$($(1)_WORK)/stamps/$(2); \
   if [ "$$sum" != "$$(cat $$stamp 2>/dev/null)" ]; then \
     echo "$(1): inputs of $(2) changed"; rm -f $($(1)_RESULTS)/$(2).odb; echo "$$sum" > $$stamp; \
