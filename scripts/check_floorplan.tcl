@@ -60,8 +60,8 @@ foreach { variable key } { MAX_ROUTING_LAYER layer SCAN_CHAINS chains CORE_UTILI
 }
 
 # UTILIZATION
-# Partition: its cells over its core. Top: its own cells and the buffer macros
-# over the core outside the partition outlines.
+# A partition counts its cells over its core. The top counts its own cells and
+# the buffer macros over the core outside the partition outlines.
 set core [$block getCoreArea]
 set core_area [expr { [um [$core dx]] * [um [$core dy]] }]
 set cell_area 0.0

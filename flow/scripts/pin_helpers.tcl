@@ -34,8 +34,9 @@ proc port_group { patterns } {
 }
 
 # Spreads the pins evenly along an edge from one coordinate to another, in list
-# order: west to east on the south and north edges, south to north on the west
-# and east edges. Coordinates are in microns from the die's origin.
+# order. The list runs west to east on the south and north edges and south to
+# north on the west and east edges. Coordinates are in microns from the die's
+# origin.
 proc place_pin_row { names edge layer from to } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

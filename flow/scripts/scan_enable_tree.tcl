@@ -8,7 +8,6 @@ set fanout $::env(SCAN_ENABLE_FANOUT)
 set leaf_master [$db findMaster $::env(SCAN_ENABLE_LEAF_CELL)]
 set group_master [$db findMaster $::env(SCAN_ENABLE_GROUP_CELL)]
 
-
 # Cuts points {x y item} at the median of the longer side until each part holds
 # at most size of them.
 proc cluster_points { points size } {

@@ -27,8 +27,8 @@ proc output_iterm { inst } {
   return "NULL"
 }
 
-# Net that a chain starts from: the scan input's net, or the output of the
-# buffer that the port buffering put on it.
+# A chain starts from the scan input's net, or from the output of the buffer
+# that port buffering put on it.
 proc chain_source_net { bterm } {
   set net [$bterm getNet]
   set loads [input_iterms $net]
@@ -38,7 +38,7 @@ proc chain_source_net { bterm } {
   return $net
 }
 
-# Input that a chain ends on: the scan output's buffer, or else the port itself.
+# A chain ends on the scan output's buffer, or else on the port itself.
 proc chain_sink { bterm } {
   set net [$bterm getNet]
   foreach iterm [$net getITerms] {
