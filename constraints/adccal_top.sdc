@@ -97,9 +97,9 @@ if {$mode ne "shift"} {
   # corr_data changes only in the ck_adc cycle after a ck_div2 edge (assertion
   # corr_data_stable in adccal_part), so these paths get one ck_div2 period.
   set corr_pins [get_pins u_part*/corr_data*]
-  set_multicycle_path 2 -setup -start -from [get_clocks ck_adc] -through $corr_pins -to [get_ports dsp_data*]
+  set_multicycle_path 2 -setup -start -through $corr_pins -to [get_ports dsp_data*]
   # The hold check stays at the same edge.
-  set_multicycle_path 1 -hold -start -from [get_clocks ck_adc] -through $corr_pins -to [get_ports dsp_data*]
+  set_multicycle_path 1 -hold -start -through $corr_pins -to [get_ports dsp_data*]
 
   # Configuration and trims. The budgets count from the mean ck_div4 register arrival.
   # The forwarded clocks are placed within 30 ps of that mean, so that a partner that
@@ -125,9 +125,9 @@ if {$mode ne "shift"} {
 # assertion corr_data_stable covers it and it gets the same ck_div2 period.
 if {$mode ne "shift"} {
   set buf_pins [get_pins u_part*/buf_data*]
-  set_multicycle_path 2 -setup -start -from [get_clocks ck_adc] -through $buf_pins -to [get_clocks ck_div2]
+  set_multicycle_path 2 -setup -start -through $buf_pins -to [get_clocks ck_div2]
   # The hold check stays at the same edge.
-  set_multicycle_path 1 -hold -start -from [get_clocks ck_adc] -through $buf_pins -to [get_clocks ck_div2]
+  set_multicycle_path 1 -hold -start -through $buf_pins -to [get_clocks ck_div2]
 }
 
 # SHIFT PORTS

@@ -55,7 +55,7 @@ modes = ["func"]
 input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.450]
 
-# In shift every data port follows the chains.
+# In shift every data port carries only scan data.
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]

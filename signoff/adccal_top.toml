@@ -51,7 +51,7 @@ modes = ["func"]
 input_ns = [0.0, 0.200]
 output_ns = [0.0, 0.200]
 
-# In shift every data port follows the chains.
+# In shift every data port carries only scan data.
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
