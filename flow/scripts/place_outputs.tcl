@@ -64,9 +64,13 @@ foreach clock [all_clocks] {
 puts $report "END PLACED TIMING"
 close $report
 
+# WORST PATHS
+set paths_file $place_dir/$level.paths.txt
+file delete $paths_file
 foreach clock [all_clocks] {
-  puts "WORST PATHS TO [get_name $clock]"
-  report_checks -path_delay max -to $clock -group_path_count 3 -fields {fanout cap slew}
+  report_checks -path_delay max -to $clock -group_path_count 5 -endpoint_path_count 1 \
+    -fields {fanout cap slew} -digits 1 >> $paths_file
 }
+
 report_worst_slack -max
 report_tns

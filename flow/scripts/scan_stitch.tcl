@@ -94,10 +94,21 @@ foreach flop [scan_flops $block] {
 }
 
 # CHAINS BY LOCATION
-# The core is cut into as many strips, west to east, as there are chains, each
-# with the same number of flops. A chain climbs the west half of its strip and
-# comes back down the east half, so that both of its ends lie at the south edge
-# near the scan pins.
+# The core is cut across the edge that holds the scan pins into as many strips
+# as there are chains, each with the same number of flops. A chain runs away
+# from that edge along one half of its strip and comes back along the other, so
+# that both of its ends lie near the scan pins.
+set scan_pin [[$block findBTerm "$::env(SCAN_IN_PORTS)\[$first_bit\]"] getBBox]
+set die [$block getDieArea]
+set distances [list \
+  [list south [expr { [$scan_pin yMin] - [$die yMin] }]] [list north [expr { [$die yMax] - [$scan_pin yMax] }]] \
+  [list west [expr { [$scan_pin xMin] - [$die xMin] }]] [list east [expr { [$die xMax] - [$scan_pin xMax] }]]]
+set edge [lindex [lsort -integer -index 1 $distances] 0 0]
+set cut [expr { $edge in {south north} ? 0 : 1 }]
+set run [expr { 1 - $cut }]
+set away [expr { $edge in {south west} ? "-increasing" : "-decreasing" }]
+set back [expr { $edge in {south west} ? "-decreasing" : "-increasing" }]
+
 set located {}
 set flop_count 0
 foreach unit $units {
@@ -105,7 +116,7 @@ foreach unit $units {
   lappend located [list $x $y $unit]
   incr flop_count [llength $unit]
 }
-set located [lsort -integer -index 0 $located]
+set located [lsort -integer -index $cut $located]
 set per_chain [expr { double($flop_count) / $chain_count }]
 
 set strips {}
@@ -124,10 +135,10 @@ lappend strips $strip
 set chain 0
 foreach strip $strips {
   set half [expr { [llength $strip] / 2 }]
-  set up [lsort -integer -index 1 [lrange $strip 0 [expr { $half - 1 }]]]
-  set down [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+  set outward [lsort -integer $away -index $run [lrange $strip 0 [expr { $half - 1 }]]]
+  set inward [lsort -integer $back -index $run [lrange $strip $half end]]
   set order {}
-  foreach entry [concat $up $down] {
+  foreach entry [concat $outward $inward] {
     lappend order {*}[lindex $entry 2]
   }
 
