@@ -207,6 +207,60 @@ foreach inst [$block getInsts] {
   }
 }
 
+# PLAIN CHANNELS
+# Between a macro and the next macro or core edge to its east or north, a
+# channel with almost no cells in it may be at most 12 um wide.
+proc cell_area_in { x0 y0 x1 y1 } {
+  global block
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set dx [expr { min([$box xMax], $x1) - max([$box xMin], $x0) }]
+    set dy [expr { min([$box yMax], $y1) - max([$box yMin], $y0) }]
+    if { $dx > 0 && $dy > 0 } {
+      set area [expr { $area + double($dx) * $dy }]
+    }
+  }
+  return $area
+}
+
+foreach macro $macros {
+  set box [$macro getBBox]
+  foreach direction { east north } {
+    if { $direction eq "east" } {
+      set limit [$core xMax]
+      foreach other $macros {
+        set other_box [$other getBBox]
+        if { [$other_box xMin] >= [$box xMax] && [$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax] } {
+          set limit [expr { min($limit, [$other_box xMin]) }]
+        }
+      }
+      set channel [list [$box xMax] [$box yMin] $limit [$box yMax]]
+    } else {
+      set limit [$core yMax]
+      foreach other $macros {
+        set other_box [$other getBBox]
+        if { [$other_box yMin] >= [$box yMax] && [$other_box xMax] > [$box xMin] && [$other_box xMin] < [$box xMax] } {
+          set limit [expr { min($limit, [$other_box yMin]) }]
+        }
+      }
+      set channel [list [$box xMin] [$box yMax] [$box xMax] $limit]
+    }
+    lassign $channel x0 y0 x1 y1
+    set width [um [expr { $direction eq "east" ? $x1 - $x0 : $y1 - $y0 }]]
+    if { $width <= 12.0 } {
+      continue
+    }
+    set fill [expr { [cell_area_in $x0 $y0 $x1 $y1] / (double($x1 - $x0) * ($y1 - $y0)) }]
+    if { $fill < 0.05 } {
+      fail [format "plain channel %.1f um wide %s of %s" $width $direction [$macro getName]]
+    }
+  }
+}
+
 # MACRO ORIENTATION
 # The buffer macros have their pins on the west edge of the master. The two
 # columns of a group face each other across their pin channel, at most 12 um
