@@ -39,9 +39,6 @@ if {$held} {
   set_case_analysis [expr {$mode eq "shift"}] [get_ports test_mode]
   # scan_en is held in each sign-off mode, while the flow leaves it free.
   set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
-} else {
-  # test_mode never changes while the clocks run, so no path from it is timed in the flow.
-  set_false_path -from [get_ports test_mode]
 }
 
 # DRIVERS AND LOADS
@@ -85,15 +82,16 @@ if {$mode ne "shift"} {
   set_output_delay {*}$div4_clock -max 1778 $bus_outputs
   set_output_delay {*}$div4_clock -min 0 $bus_outputs
 
-  # Scan ports. Outside shift the top keeps 200 ps at its pins, and about 250 ps of top
-  # wire lies between them and the partition's south edge.
+  # Test ports. Outside shift the top keeps 200 ps at its pins, and about 250 ps of top
+  # wire lies between them and the partition's south edge. The flow also times scan_en
+  # and test_mode, which sign-off holds.
   set_input_delay {*}$adc_clock -max 450 [get_ports scan_in*]
   set_input_delay {*}$adc_clock -min 0 [get_ports scan_in*]
   set_output_delay {*}$adc_clock -max 450 [get_ports scan_out*]
   set_output_delay {*}$adc_clock -min 0 [get_ports scan_out*]
   if {!$held} {
-    set_input_delay {*}$adc_clock -max 450 [get_ports scan_en]
-    set_input_delay {*}$adc_clock -min 0 [get_ports scan_en]
+    set_input_delay {*}$adc_clock -max 450 [get_ports {scan_en test_mode}]
+    set_input_delay {*}$adc_clock -min 0 [get_ports {scan_en test_mode}]
   }
 }
 

@@ -57,9 +57,6 @@ if {$held} {
   set_case_analysis [expr {$mode eq "shift"}] [get_ports test_mode]
   # scan_en is held in each sign-off mode, while the flow leaves it free.
   set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
-} else {
-  # test_mode never changes while the clocks run, so no path from it is timed in the flow.
-  set_false_path -from [get_ports test_mode]
 }
 
 # DRIVERS AND LOADS
@@ -74,6 +71,12 @@ source /opt/signoff/sdc.tcl
 # checked.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 400
 set_false_path -hold -from [get_ports rst_n]
+
+# The flow's endpoint check wants a clock at the synchronizer's first stage, so there
+# rst_n also gets an input delay. The bound above still decides its setup.
+if {!$held} {
+  set_input_delay -clock ck_adc 0 [get_ports rst_n]
+}
 
 # FUNCTIONAL PORTS
 if {$mode ne "shift"} {
@@ -142,6 +145,21 @@ if {$mode eq "shift" || !$held} {
 if {!$held} {
   set_input_delay {*}$scan_clock -max 2000 [get_ports scan_en]
   set_input_delay {*}$scan_clock -min 0 [get_ports scan_en]
+
+  # test_mode is static, but the flow leaves it free. It is timed from ck_div4, so that
+  # its paths to the divider gates, the forwarding gates and the trim loads all have a
+  # period to meet.
+  set_input_delay -clock ck_div4 -max 200 [get_ports test_mode]
+  set_input_delay -clock ck_div4 -min 0 [get_ports test_mode]
+  # The timer infers a gating check on the clock mux's select inputs, which would ask
+  # for a hold delay of half a ck_adc period. test_mode never changes while the clocks
+  # run, so the check is off.
+  set_disable_inferred_clock_gating [get_cells *u_clock_mux*u_mux]
+
+  # The flow's endpoint check also asks for the forwarded clock ports. They get a setup
+  # bound on ck_div4 alone, which leaves them a period, so that no repair treats the
+  # clock as data. Their 30 ps window around the mean arrival is judged on flat timing.
+  set_output_delay {*}[at_mean_arrival ck_div4] -max 0 [get_ports {trim_clk cfg_clk}]
 }
 
 # In shift the functional ports carry only scan data, and get the same budget.
