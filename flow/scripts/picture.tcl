@@ -8,10 +8,13 @@ foreach lef [split [string trim $::env(ADDITIONAL_LEFS)]] {
 set level $::env(DESIGN_NAME)
 read_def $::env(PLACE_DIR)/$level.def
 
-# PICTURE
-# Cells, macros and pins, without the supply grid.
-save_image -width 1600 \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  -display_option {Misc/Instances/Names false} \
-  $::env(PLACE_DIR)/$level.png
+# PICTURES
+# Cells, macros and pins, without the supply grid, and a small copy for the
+# documents.
+foreach { width suffix } { 1600 "" 800 _small } {
+  save_image -width $width \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Misc/Instances/Names false} \
+    $::env(PLACE_DIR)/$level$suffix.png
+}
