@@ -74,5 +74,11 @@ scheme = "static"
 from = ["test_mode"]
 reason = "test_mode is set before the clocks start and held through a test"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]"]
+reason = "no partition register has a bit above 11"
+
 [power]
 workload = "test=workload"

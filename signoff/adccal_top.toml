@@ -72,15 +72,15 @@ modes = ["func"]
 reason = "outside pin, synchronized to ck_adc at the top"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift the reset synchronizer is part of a chain, and the tester holds rst_n"
-
-[[crossing]]
 scheme = "static"
 from = ["test_mode"]
 reason = "test_mode is set before the clocks start and held through a test"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["cfg_in_data[28]", "cfg_in_data[29]"]
+reason = "the request format ignores bits 29 and 28"
 
 [power]
 workload = "test=workload"
