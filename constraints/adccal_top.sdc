@@ -47,9 +47,12 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-# The buffer macros have only a typical view, so they take 10% in place of 5%.
+# The buffer macros have only a typical view, so they take 10% in place of 5%, and
+# their setup and hold times both grow by 10% (the timer derates hold checks early).
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # TEST MODE
 if {$held} {
