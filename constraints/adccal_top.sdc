@@ -145,25 +145,6 @@ if {$mode eq "shift" || !$held} {
   set_output_delay {*}$scan_clock -max 2000 -add_delay [get_ports scan_out*]
   set_output_delay {*}$scan_clock -min 0 -add_delay [get_ports scan_out*]
 }
-if {!$held} {
-  set_input_delay {*}$scan_clock -max 2000 [get_ports scan_en]
-  set_input_delay {*}$scan_clock -min 0 [get_ports scan_en]
-
-  # test_mode is static, but the flow leaves it free. It is timed from ck_div4, so that
-  # its paths to the divider gates, the forwarding gates and the trim loads all have a
-  # period to meet.
-  set_input_delay -clock ck_div4 -max 200 [get_ports test_mode]
-  set_input_delay -clock ck_div4 -min 0 [get_ports test_mode]
-  # The timer infers a gating check on the clock mux's select inputs, which would ask
-  # for a hold delay of half a ck_adc period. test_mode never changes while the clocks
-  # run, so the check is off.
-  set_disable_inferred_clock_gating [get_cells *u_clock_mux*u_mux]
-
-  # The flow's endpoint check also asks for the forwarded clock ports. They get a setup
-  # bound on ck_div4 alone, which leaves them a period, so that no repair treats the
-  # clock as data. Their 30 ps window around the mean arrival is judged on flat timing.
-  set_output_delay {*}[at_mean_arrival ck_div4] -max 0 [get_ports {trim_clk cfg_clk}]
-}
 
 # In shift the functional ports carry only scan data, and get the same budget.
 if {$mode eq "shift"} {
@@ -173,4 +154,26 @@ if {$mode eq "shift"} {
   set shift_outputs [get_ports {dsp_data* div_sync cfg_in_ready cfg_out_valid cfg_out_data* trim_data*}]
   set_output_delay {*}$scan_clock -max 2000 $shift_outputs
   set_output_delay {*}$scan_clock -min 0 $shift_outputs
+}
+
+# FLOW ONLY
+if {!$held} {
+  set_input_delay {*}$scan_clock -max 2000 [get_ports scan_en]
+  set_input_delay {*}$scan_clock -min 0 [get_ports scan_en]
+
+  # test_mode is static, but the flow leaves it free. It is timed from ck_div4, so that
+  # its paths to the divider gates, the forwarding gates and the trim loads all have a
+  # period to meet.
+  set_input_delay -clock ck_div4 -max 200 [get_ports test_mode]
+  set_input_delay -clock ck_div4 -min 0 [get_ports test_mode]
+
+  # The flow's endpoint check also asks for the forwarded clock ports. They get a setup
+  # bound on ck_div4 alone, which leaves them a period, so that no repair treats the
+  # clock as data. Their 30 ps window around the mean arrival is judged on flat timing.
+  set_output_delay {*}[at_mean_arrival ck_div4] -max 0 [get_ports {trim_clk cfg_clk}]
+
+  # The timer infers a gating check on the clock mux's select inputs, which would ask
+  # for a hold delay of half a ck_adc period. test_mode never changes while the clocks
+  # run, so the check is off.
+  set_disable_inferred_clock_gating [get_cells *u_clock_mux*u_mux]
 }
