@@ -1,6 +1,7 @@
 include = "signoff/adccal_top.limits.toml"
 design = "designs/adccal_top.json"
 
+# Another set of partition views can be timed with -D part_views=FOLDER.
 [vars]
 part_views = "build/adccal_part/abstract"
 
