@@ -1,0 +1,1 @@
+/\\u_aligner\.issued_position\[0\]\$_DFFE_PP_ /,/;/s/\.SI([^)]*)/.SI(1'b0)/
