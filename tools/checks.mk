@@ -82,3 +82,21 @@ check-scan-shift-fault: $(SCAN_VT_MODELS)
 	@tail -1 $(CHECKS_DIR)/scan_shift_fault/sim.log
 	@if tail -1 $(CHECKS_DIR)/scan_shift_fault/sim.log | grep -q "SCAN SHIFT FAIL"; then \
 	  echo "fault caught"; else echo "fault not caught"; exit 1; fi
+
+# SLVT SHARE
+# Standard cells of each level by threshold voltage, from the routed DEF once it exists,
+# else the placed one. Taps, fillers and decaps are not counted.
+VT_STAGE ?= $(if $(wildcard $(BUILD_DIR)/adccal_top/final/adccal_top.def),final,place)
+VT_DEFS := $(foreach level,adccal_part adccal_top,$(level)=$(BUILD_DIR)/$(level)/$(VT_STAGE)/$(level).def)
+
+.PHONY: check-vt-share check-vt-share-fault
+check-vt-share:
+	@python3 scripts/vt_share.py $(VT_DEFS)
+
+# The partition with every RVT cell turned SLVT must fail.
+check-vt-share-fault:
+	@mkdir -p $(CHECKS_DIR)/vt_share_fault
+	@sed -f tests/cases/vt_share_all_slvt.sed $(BUILD_DIR)/adccal_part/$(VT_STAGE)/adccal_part.def \
+	  > $(CHECKS_DIR)/vt_share_fault/adccal_part.def
+	@if python3 scripts/vt_share.py adccal_part=$(CHECKS_DIR)/vt_share_fault/adccal_part.def; then \
+	  echo "fault not caught"; exit 1; else echo "fault caught"; fi
