@@ -16,13 +16,14 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
 
 # FLOORPLAN
 export CORE_UTILIZATION_TARGET = 52
+export PLACED_CELL_GROWTH = 1.59  # own cells from netlist to placement, 766 to 1,217 um2 on the first run
 export CORE_MARGIN_UM = 1.08
 export SOUTH_CHANNEL_UM = 6
-export NORTH_CHANNEL_UM = 4
+export NORTH_CHANNEL_UM = 2.7  # ten rows, two of them for the dsp_data port buffers
 export MACRO_PIN_CHANNEL_UM = 5.4
 export MACRO_PARTITION_GAP_UM = 2.16
 export GROUP_GAP_UM = 2.16
-export EAST_STRIP_UM = 8
+export EAST_STRIP_UM = 2.7  # least width; the utilization target sets it
 export MACRO_HALO_UM = 1.08
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08

@@ -6,7 +6,7 @@ dict with geometry {
   set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
     [expr { $margin + $core_width }] [expr { $margin + $core_height }]]
   set outside [expr { $core_width * $core_height - $partitions * $part_area }]
-  utl::info FLW 951 [format "Core %.3f x %.3f um (%.2f:1), own cells %.1f um2, macros %.1f um2, %.1f%% of %.1f um2 outside the partitions." \
-    $core_width $core_height [expr { $core_width / $core_height }] $own_area $macro_area \
-    [expr { 100.0 * ($own_area + $macro_area) / $outside }] $outside]
+  utl::info FLW 951 [format "Core %.3f x %.3f um (%.2f:1), own cells %.1f um2 (%.1f um2 placed), macros %.1f um2, %.1f%% of %.1f um2 outside the partitions." \
+    $core_width $core_height [expr { $core_width / $core_height }] $own_area $placed_area $macro_area \
+    [expr { 100.0 * ($placed_area + $macro_area) / $outside }] $outside]
 }

@@ -15,9 +15,8 @@ proc snap_up { value step } {
 # Sizes and places of the top. Groups stand west to east, each its macro column
 # (two mirrored columns of two macros around a pin channel) and then its
 # partition. The south channel runs under them all, the north channel over
-# them, and the decoder takes a strip at the east edge. Room that the target
-# utilization needs beyond that is shared out between the gaps between groups
-# and the east strip.
+# them, and the decoder takes a strip at the east edge, as wide as the target
+# utilization allows.
 proc top_geometry { } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -30,7 +29,9 @@ proc top_geometry { } {
   set macro_height [expr { double([$macro getHeight]) / $dbu }]
 
   # TOP AREA
-  # The top's own cells count with scan flops, and the macros in full.
+  # The top's own cells count with scan flops, and the macros in full. Placement
+  # then adds buffers at the ports, behind the tie cells and on long nets, which
+  # the growth factor covers.
   set own_area 0.0
   set macro_area 0.0
   set partitions 0
@@ -60,16 +61,9 @@ proc top_geometry { } {
   set y_step 0.048
   set pin_channel $::env(MACRO_PIN_CHANNEL_UM)
   set macro_gap $::env(MACRO_PARTITION_GAP_UM)
-  set column_width [expr { 2 * $macro_width + $pin_channel }]
-  set group_width [expr { $column_width + $macro_gap + $part_width }]
   set core_height [snap_up [expr { $::env(SOUTH_CHANNEL_UM) + $part_height + $::env(NORTH_CHANNEL_UM) }] 0.27]
-  set base_width [expr { $partitions * $group_width + ($partitions - 1) * $::env(GROUP_GAP_UM) \
-    + $::env(EAST_STRIP_UM) }]
-  set outside_needed [expr { ($own_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION_TARGET) }]
-  set outside [expr { $base_width * $core_height - $partitions * $part_width * $part_height }]
-  set extra [expr { max(0.0, ($outside_needed - $outside) / $core_height) }]
-  set group_gap [expr { $::env(GROUP_GAP_UM) + $extra / $partitions }]
-  set east_strip [expr { $::env(EAST_STRIP_UM) + $extra / $partitions }]
+  set placed_area [expr { $own_area * $::env(PLACED_CELL_GROWTH) }]
+  set outside_needed [expr { ($placed_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION_TARGET) }]
 
   # PLACES
   set margin $::env(CORE_MARGIN_UM)
@@ -82,14 +76,19 @@ proc top_geometry { } {
     set east_x [snap_up [expr { $west_x + $macro_width + $pin_channel }] $x_step]
     set part_x [snap_up [expr { $east_x + $macro_width + $macro_gap }] $x_step]
     lappend groups [dict create west_x $west_x east_x $east_x part_x $part_x]
-    set x [expr { $part_x + $part_width + $group_gap }]
+    set x [expr { $part_x + $part_width + $::env(GROUP_GAP_UM) }]
   }
-  set core_width [snap_up [expr { $x - $group_gap + $east_strip - $margin }] 0.054]
+  set groups_east [expr { $x - $::env(GROUP_GAP_UM) }]
+
+  # EAST STRIP
+  set outside [expr { ($groups_east - $margin) * $core_height - $partitions * $part_width * $part_height }]
+  set east_strip [expr { max($::env(EAST_STRIP_UM), ($outside_needed - $outside) / $core_height) }]
+  set core_width [snap_up [expr { $groups_east + $east_strip - $margin }] 0.054]
 
   return [dict create \
     margin $margin core_width $core_width core_height $core_height \
     die_width [expr { $core_width + 2 * $margin }] die_height [expr { $core_height + 2 * $margin }] \
     part_y $part_y macro_y $macro_y macro_height $macro_height groups $groups \
-    own_area $own_area macro_area $macro_area part_area [expr { $part_width * $part_height }] \
+    own_area $own_area placed_area $placed_area macro_area $macro_area part_area [expr { $part_width * $part_height }] \
     partitions $partitions]
 }
