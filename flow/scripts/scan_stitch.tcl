@@ -161,7 +161,9 @@ foreach strip $strips {
   }
 
   # The scan output was tied low until now. Its tie cell goes once nothing else
-  # uses it.
+  # uses it. Synthesis may share that tie with other pins, and the net then keeps
+  # the port's name after the port has left it. It is renamed, because a netlist
+  # written from the DEF would otherwise drive the port from the tie as well.
   set sink [chain_sink $scan_out]
   set old_net [$sink getNet]
   $sink disconnect
@@ -175,6 +177,8 @@ foreach strip $strips {
     if { [llength [$old_net getITerms]] == 0 } {
       odb::dbNet_destroy $old_net
     }
+  } elseif { $old_net ne "NULL" && [$old_net getName] eq [$scan_out getName] } {
+    $old_net rename "scan_tie_low_$bit"
   }
   utl::info FLW 932 "Chain $bit: [llength $order] flops."
   incr chain
