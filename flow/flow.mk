@@ -8,6 +8,7 @@ PICTURE_EXE ?= $(shell command -v openroad)
 FLOW_CORES ?= 4
 
 LEVELS := adccal_part adccal_top
+SIGNOFF ?= signoff
 
 # Flops are mapped without DFFHQx4, which has no scan twin. The platform sets this
 # list itself, so it is given on the command line.
@@ -29,7 +30,14 @@ STAGE_2_3_floorplan_tapcell = $(FLOW_DIR)/scripts/tapcell.tcl
 STAGE_2_4_floorplan_pdn = $(FLOW_DIR)/$(1)/pdn.tcl
 STAGE_3_3_place_gp = $(FLOW_DIR)/scripts/scan_cells.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl \
   $(FLOW_DIR)/scripts/scan_enable_tree.tcl
-STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_3_place_gp
+# From the clock tree on, a level's own hooks are named after their stage
+# (cts*.tcl, global_route*.tcl, final*.tcl) so that they count here as well.
+STAGE_4_1_cts = $(FLOW_DIR)/scripts/cts_setup.tcl $(FLOW_DIR)/scripts/cts_repair.tcl \
+  $(FLOW_DIR)/scripts/clock_report.tcl $(wildcard $(FLOW_DIR)/$(1)/cts*.tcl)
+STAGE_5_1_grt = $(wildcard $(FLOW_DIR)/$(1)/global_route*.tcl)
+STAGE_6_1_fill = $(wildcard $(FLOW_DIR)/$(1)/final*.tcl)
+STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_3_place_gp \
+  4_1_cts 5_1_grt 6_1_fill
 
 # Top level reads the partition's abstract, made from its placed database.
 adccal_top_EXTRA = $(BUILD_DIR)/adccal_part/place/adccal_part.lef \
@@ -45,7 +53,7 @@ $(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk FLOW_HOME=$(FLOW_HOME) \
   WORK_HOME=$$($(1)_WORK) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_CORES) \
   LAYOUT_DIR=$(FLOW_DIR) PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
-  SYNTH_NETLIST_FILES=$$($(1)_NETLIST) SDC_FILE=$$($(1)_SDC) \
+  SYNTH_NETLIST_FILES=$$($(1)_NETLIST) SDC_FILE=$$($(1)_SDC) LEVEL_SDC=$$($(1)_SDC) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
@@ -85,6 +93,56 @@ $$($(1)_PLACE)/$(1).odb: $$($(1)_RESULTS)/3_place.odb $(FLOW_DIR)/scripts/place_
 	  RUN_LOG_NAME_STEM=3_9_picture OPENROAD_EXE=$(PICTURE_EXE) PLACE_DIR=$$($(1)_PLACE) \
 	  > $$($(1)_PLACE)/picture.log 2>&1 || { tail -30 $$($(1)_PLACE)/picture.log; exit 1; }
 
+# CLOCK TREE, ROUTING AND FINISH
+$(1)_FINAL := $(BUILD_DIR)/$(1)/final
+$(1)_ABSTRACT := $(BUILD_DIR)/$(1)/abstract
+
+.PHONY: cts-$(1) route-$(1) final-$(1) abstract-$(1) signoff-$(1)
+cts-$(1): $(1)-inputs
+	$$($(1)_ORFS) cts
+
+route-$(1): $(1)-inputs
+	$$($(1)_ORFS) route
+
+final-$(1): $(1)-inputs
+	$$($(1)_ORFS) finish
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $$($(1)_FINAL)/$(1).odb
+
+# Routed database, DEF, netlist and GDS, with timing, clock tree, routing figures
+# and a picture
+$$($(1)_FINAL)/$(1).odb: $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final.gds \
+    $(FLOW_DIR)/scripts/final_outputs.tcl $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/picture.tcl
+	@mkdir -p $$($(1)_FINAL)
+	cp $$($(1)_RESULTS)/6_final.def $$($(1)_FINAL)/$(1).def
+	cp $$($(1)_RESULTS)/6_final.v $$($(1)_FINAL)/$(1).v
+	cp $$($(1)_RESULTS)/6_final.gds $$($(1)_FINAL)/$(1).gds
+	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/final_outputs.tcl RUN_LOG_NAME_STEM=6_9_final_outputs \
+	  FINAL_DIR=$$($(1)_FINAL) > $$($(1)_FINAL)/final_outputs.log 2>&1 \
+	  || { tail -30 $$($(1)_FINAL)/final_outputs.log; exit 1; }
+	@cat $$($(1)_FINAL)/$(1).timing.txt
+	QT_QPA_PLATFORM=offscreen $$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/picture.tcl \
+	  RUN_LOG_NAME_STEM=6_9_picture OPENROAD_EXE=$(PICTURE_EXE) PLACE_DIR=$$($(1)_FINAL) \
+	  > $$($(1)_FINAL)/picture.log 2>&1 || { tail -30 $$($(1)_FINAL)/picture.log; exit 1; }
+	cp $$($(1)_RESULTS)/6_final.odb $$@
+
+# Abstract and timing views of the routed level, each corner's view in a session
+# of its own
+abstract-$(1): final-$(1)
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $$($(1)_ABSTRACT)/$(1).lef
+
+$$($(1)_ABSTRACT)/$(1).lef: $$($(1)_FINAL)/$(1).odb $(FLOW_DIR)/scripts/timing_view.tcl
+	@mkdir -p $$($(1)_ABSTRACT)
+	@for corner in slow typical fast; do \
+	  echo "$(1): $$$$corner view"; \
+	  $$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/timing_view.tcl RUN_LOG_NAME_STEM=7_view_$$$$corner \
+	    VIEW_CORNER=$$$$corner VIEW_DIR=$$($(1)_ABSTRACT) FINAL_DIR=$$($(1)_FINAL) \
+	    > $$($(1)_ABSTRACT)/$$$$corner.log 2>&1 || { tail -30 $$($(1)_ABSTRACT)/$$$$corner.log; exit 1; }; \
+	done
+	@ls -l $$($(1)_ABSTRACT)
+
+signoff-$(1): final-$(1)
+	$(SIGNOFF) run signoff/$(1).toml -j 4
+
 .PHONY: check-floorplan-$(1) check-placement-$(1)
 check-floorplan-$(1): place-$(1)
 	$$($(1)_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
@@ -102,7 +160,7 @@ endef
 # STAGE CHECKSUMS
 # Each stage keeps a checksum of its own inputs. A changed checksum removes the
 # stage's result, so the flow redoes that stage and every one after it.
-CHECK_STAGE = sum=$$({ cat $(call STAGE_$(2),$(1)); echo "$(FLOW_DONT_USE)"; } | md5sum); \
+CHECK_STAGE = sum=$$({ cat /dev/null $(call STAGE_$(2),$(1)); echo "$(FLOW_DONT_USE)"; } | md5sum); \
   stamp=$($(1)_WORK)/stamps/$(2); \
   if [ "$$sum" != "$$(cat $$stamp 2>/dev/null)" ]; then \
     echo "$(1): inputs of $(2) changed"; rm -f $($(1)_RESULTS)/$(2).odb; echo "$$sum" > $$stamp; \
@@ -116,6 +174,20 @@ $(BUILD_DIR)/adccal_part/place/adccal_part.lef $(BUILD_DIR)/adccal_part/place/ad
 	$(adccal_part_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=3_9_abstract \
 	  PLACE_DIR=$(BUILD_DIR)/adccal_part/place > $(BUILD_DIR)/adccal_part/place/abstract.log 2>&1 \
 	  || { tail -30 $(BUILD_DIR)/adccal_part/place/abstract.log; exit 1; }
+
+.PHONY: cts-part route-part final-part abstract-part signoff-part
+cts-part: cts-adccal_part
+route-part: route-adccal_part
+final-part: final-adccal_part
+abstract-part: abstract-adccal_part
+signoff-part: signoff-adccal_part
+
+.PHONY: cts-top route-top final-top abstract-top signoff-top
+cts-top: cts-adccal_top
+route-top: route-adccal_top
+final-top: final-adccal_top
+abstract-top: abstract-adccal_top
+signoff-top: signoff-adccal_top
 
 .PHONY: place-part place-top check-floorplan-part check-floorplan-top check-placement-part check-placement-top
 place-part: place-adccal_part

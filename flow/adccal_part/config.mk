@@ -31,3 +31,35 @@ export SYNC_FIRST_STAGE = *.stage1*
 export SCAN_ENABLE_FANOUT = 24
 export SCAN_ENABLE_LEAF_CELL = BUFx4f_ASAP7_75t_R
 export SCAN_ENABLE_GROUP_CELL = BUFx12f_ASAP7_75t_R
+
+# CORNERS
+# Setup is repaired at the slow corner and hold at the fast one, both with every
+# threshold flavour in use.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# CLOCK TREE
+# One tree below the three divider gates at the clock pin, on M4 to M6. The skew
+# bound keeps the one-period crossings between the domains and the port registers
+# within the top's budget. LVT buffers build it in six levels and about 210 ps at
+# the slow corner, where RVT ones needed seven and 270 ps, the whole budget.
+export PRE_CTS_TCL = $(LAYOUT_DIR)/scripts/cts_setup.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_size 24 -sink_clustering_max_diameter 12 \
+  -max_skew 25 -max_slew 45
+export MIN_CLK_ROUTING_LAYER = M4
+
+# REPAIR AFTER THE TREE
+# Setup and hold are repaired in the tree's own step, once the port budgets have
+# been read against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LAYOUT_DIR)/scripts/cts_repair.tcl
+# The hold margin covers the 4 to 6 ps that hold inside a block loses in flat timing.
+export HOLD_SLACK_MARGIN = 12
+export SETUP_SLACK_MARGIN = 10
+
+# ROUTING
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export SKIP_REPORT_METRICS = 1

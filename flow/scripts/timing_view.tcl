@@ -1,0 +1,47 @@
+set level $::env(DESIGN_NAME)
+set corner $::env(VIEW_CORNER)
+set view_dir $::env(VIEW_DIR)
+
+# ONE CORNER
+# Only the view's own corner is loaded. With several in one session, every view
+# takes the slow clock-to-output, which would hide hold at the top.
+set library_key [dict get { slow WC typical TC fast BC } $corner]
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+if { [info exists ::env(ADDITIONAL_LEFS)] } {
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+}
+set libraries $::env(${library_key}_NLDM_LIB_FILES)
+if { [info exists ::env(ADDITIONAL_LIBS)] } {
+  lappend libraries {*}$::env(ADDITIONAL_LIBS)
+}
+foreach lib $libraries {
+  read_liberty $lib
+}
+read_db $::env(FINAL_DIR)/$level.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# VIEW CONSTRAINTS
+# The driving cell of the inputs is left out, because the view would count it into
+# every arc from the clock port.
+set source [open $::env(LEVEL_SDC)]
+set view_sdc $view_dir/$level.view.sdc
+set sink [open $view_sdc w]
+while { [gets $source line] >= 0 } {
+  if { ![string match set_driving_cell* [string trim $line]] } {
+    puts $sink $line
+  }
+}
+close $source
+close $sink
+set ::clock_tree_built 1
+read_sdc $view_sdc
+set_propagated_clock [all_clocks]
+
+# VIEWS
+write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
+if { $corner eq "slow" } {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+}
