@@ -39,10 +39,10 @@ STAGE_6_1_fill = $(wildcard $(FLOW_DIR)/$(1)/final*.tcl)
 STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_3_place_gp \
   4_1_cts 5_1_grt 6_1_fill
 
-# Top level reads the partition's abstract, made from its placed database.
-adccal_top_EXTRA = $(BUILD_DIR)/adccal_part/place/adccal_part.lef \
-  $(BUILD_DIR)/adccal_part/place/adccal_part.lib
-adccal_top_BEFORE = place-adccal_part $(adccal_top_EXTRA)
+# Top level reads the partition's abstract and views, made from its routed database.
+adccal_top_EXTRA = $(BUILD_DIR)/adccal_part/abstract/adccal_part.lef \
+  $(BUILD_DIR)/adccal_part/abstract/adccal_part_slow.lib $(BUILD_DIR)/adccal_part/abstract/adccal_part_fast.lib
+adccal_top_BEFORE = $(adccal_top_EXTRA)
 
 define LEVEL_RULES
 $(1)_WORK := $(BUILD_DIR)/$(1)/orfs
