@@ -49,6 +49,8 @@ proc chain_sink { bterm } {
   return $bterm
 }
 
+# The flop whose D a net reaches, through any buffers and inverters that repair
+# put on the way.
 proc flop_behind { net } {
   foreach iterm [input_iterms $net] {
     set inst [$iterm getInst]
@@ -60,11 +62,9 @@ proc flop_behind { net } {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     if { [string match INV* [$master getName]] || [string match BUF* [$master getName]] } {
-      foreach next [input_iterms [[output_iterm $inst] getNet]] {
-        set flop [$next getInst]
-        if { [is_scan_flop $flop] && [[$next getMTerm] getName] eq "D" } {
-          return $flop
-        }
+      set flop [flop_behind [[output_iterm $inst] getNet]]
+      if { $flop ne "NULL" } {
+        return $flop
       }
     }
   }
