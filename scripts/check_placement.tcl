@@ -44,11 +44,18 @@ foreach query $unmatched {
 # UNCONSTRAINED ENDPOINTS
 set report [file join [file dirname $::env(CHECK_ODB)] check_setup.txt]
 check_setup -verbose -unconstrained_endpoints -generated_clocks > $report
+# Messages that the timer prints on the way, such as library notes, are not
+# findings of the check.
 set source [open $report]
-set findings [string trim [read $source]]
+set findings {}
+foreach line [split [read $source] "\n"] {
+  if { [string trim $line] ne "" && ![regexp {^\[(INFO|WARNING) [A-Z]+-[0-9]+\]} $line] } {
+    lappend findings $line
+  }
+}
 close $source
-if { $findings ne "" } {
-  foreach line [lrange [split $findings "\n"] 0 19] {
+if { [llength $findings] > 0 } {
+  foreach line [lrange $findings 0 19] {
     puts $line
   }
   fail "constraints leave endpoints or clocks open (see $report)"
