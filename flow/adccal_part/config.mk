@@ -6,7 +6,7 @@ export CORNER = WC
 
 # FLOORPLAN
 export CORE_UTILIZATION_TARGET = 58
-export CORE_HEIGHT_OVER_WIDTH = 1.727  # the plan's 95 by 55 um outline
+export CORE_HEIGHT_OVER_WIDTH = 1.92  # sets the top near 3:1 at its 52% target
 export CORE_MARGIN_UM = 1.08
 export BUFFER_COLUMN_HEIGHT_UM = 67.2  # two fakeregfile_128x64 macros
 export PRE_FLOORPLAN_TCL = $(LAYOUT_DIR)/adccal_part/floorplan.tcl
