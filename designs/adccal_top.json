@@ -33,7 +33,7 @@
     },
     {
       "port": "ck_scan",
-      "period_ns": null,
+      "period_ns": 10,
       "target_ns": 10
     }
   ],
@@ -62,7 +62,8 @@
       "+test=freeze",
       "+test=ref_first",
       "+test=overload",
-      "+test=trims"
+      "+test=trims",
+      "+test=shift"
     ]
   },
   "spec": "doc/specification.rst",
