@@ -83,5 +83,38 @@ what = "unread_input"
 names = ["cfg_in_data[28]", "cfg_in_data[29]"]
 reason = "the request format ignores bits 29 and 28"
 
+# The chip's M8 straps cross the top's M7 straps every 21.6 um, VDD and VSS in turn,
+# and feed the top at every second strap of each net.
 [power]
 workload = "test=workload"
+sources.VDD = [
+  ["M7", 2.976, 10.8], ["M7", 24.576, 10.8], ["M7", 46.176, 10.8], ["M7", 67.776, 10.8],
+  ["M7", 89.376, 10.8], ["M7", 110.976, 10.8], ["M7", 132.576, 10.8], ["M7", 154.176, 10.8],
+  ["M7", 175.776, 10.8], ["M7", 197.376, 10.8], ["M7", 218.976, 10.8], ["M7", 240.576, 10.8],
+  ["M7", 262.176, 10.8], ["M7", 283.776, 10.8], ["M7", 2.976, 32.4], ["M7", 24.576, 32.4],
+  ["M7", 46.176, 32.4], ["M7", 67.776, 32.4], ["M7", 89.376, 32.4], ["M7", 110.976, 32.4],
+  ["M7", 132.576, 32.4], ["M7", 154.176, 32.4], ["M7", 175.776, 32.4], ["M7", 197.376, 32.4],
+  ["M7", 218.976, 32.4], ["M7", 240.576, 32.4], ["M7", 262.176, 32.4], ["M7", 283.776, 32.4],
+  ["M7", 2.976, 54.0], ["M7", 24.576, 54.0], ["M7", 46.176, 54.0], ["M7", 67.776, 54.0],
+  ["M7", 89.376, 54.0], ["M7", 110.976, 54.0], ["M7", 132.576, 54.0], ["M7", 154.176, 54.0],
+  ["M7", 175.776, 54.0], ["M7", 197.376, 54.0], ["M7", 218.976, 54.0], ["M7", 240.576, 54.0],
+  ["M7", 262.176, 54.0], ["M7", 283.776, 54.0], ["M7", 2.976, 75.6], ["M7", 24.576, 75.6],
+  ["M7", 46.176, 75.6], ["M7", 67.776, 75.6], ["M7", 89.376, 75.6], ["M7", 110.976, 75.6],
+  ["M7", 132.576, 75.6], ["M7", 154.176, 75.6], ["M7", 175.776, 75.6], ["M7", 197.376, 75.6],
+  ["M7", 218.976, 75.6], ["M7", 240.576, 75.6], ["M7", 262.176, 75.6], ["M7", 283.776, 75.6],
+]
+sources.VSS = [
+  ["M7", 12.88, 21.6], ["M7", 34.48, 21.6], ["M7", 56.08, 21.6], ["M7", 77.68, 21.6],
+  ["M7", 99.28, 21.6], ["M7", 120.88, 21.6], ["M7", 142.48, 21.6], ["M7", 164.08, 21.6],
+  ["M7", 185.68, 21.6], ["M7", 207.28, 21.6], ["M7", 228.88, 21.6], ["M7", 250.48, 21.6],
+  ["M7", 272.08, 21.6], ["M7", 12.88, 43.2], ["M7", 34.48, 43.2], ["M7", 56.08, 43.2],
+  ["M7", 77.68, 43.2], ["M7", 99.28, 43.2], ["M7", 120.88, 43.2], ["M7", 142.48, 43.2],
+  ["M7", 164.08, 43.2], ["M7", 185.68, 43.2], ["M7", 207.28, 43.2], ["M7", 228.88, 43.2],
+  ["M7", 250.48, 43.2], ["M7", 272.08, 43.2], ["M7", 12.88, 64.8], ["M7", 34.48, 64.8],
+  ["M7", 56.08, 64.8], ["M7", 77.68, 64.8], ["M7", 99.28, 64.8], ["M7", 120.88, 64.8],
+  ["M7", 142.48, 64.8], ["M7", 164.08, 64.8], ["M7", 185.68, 64.8], ["M7", 207.28, 64.8],
+  ["M7", 228.88, 64.8], ["M7", 250.48, 64.8], ["M7", 272.08, 64.8], ["M7", 12.88, 86.4],
+  ["M7", 34.48, 86.4], ["M7", 56.08, 86.4], ["M7", 77.68, 86.4], ["M7", 99.28, 86.4],
+  ["M7", 120.88, 86.4], ["M7", 142.48, 86.4], ["M7", 164.08, 86.4], ["M7", 185.68, 86.4],
+  ["M7", 207.28, 86.4], ["M7", 228.88, 86.4], ["M7", 250.48, 86.4], ["M7", 272.08, 86.4],
+]
