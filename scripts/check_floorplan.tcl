@@ -331,21 +331,24 @@ proc chain_loads { net depth } {
 
 # True if the flop's D comes from the first stage's output, directly or through
 # one buffer or inverter.
+# The second stage takes the first stage's output, directly or through buffers
+# and inverters.
 proc second_stage_of { first flop } {
   set q_net [[$first findITerm QN] getNet]
-  set d_net [[$flop findITerm D] getNet]
-  if { $d_net eq $q_net } {
-    return 1
-  }
-  foreach iterm [$d_net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver [$iterm getInst]
-      if { [regexp {^(BUF|INV)} [[$driver getMaster] getName]] && [[$driver findITerm A] getNet] eq $q_net } {
-        return 1
+  set net [[$flop findITerm D] getNet]
+  while { $net ne $q_net } {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]] } {
+        set next [[[$iterm getInst] findITerm A] getNet]
       }
     }
+    if { $next eq "NULL" } {
+      return 0
+    }
+    set net $next
   }
-  return 0
+  return 1
 }
 
 set chain_count [dict get $target chains]
