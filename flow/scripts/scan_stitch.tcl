@@ -51,6 +51,25 @@ proc chain_sink { bterm } {
 
 # The flop whose D a net reaches, through any buffers and inverters that repair
 # put on the way.
+# Master of the buffers that port buffering put on the outputs.
+proc output_buffer_master { block } {
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL" } {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if { [$iterm isOutputSignal] && [is_buffer [$iterm getInst]] } {
+        return [[$iterm getInst] getMaster]
+      }
+    }
+  }
+  utl::error FLW 934 "No output port has a buffer to copy."
+}
+
+proc box_center { box } {
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
 proc flop_behind { net } {
   foreach iterm [input_iterms $net] {
     set inst [$iterm getInst]
@@ -179,6 +198,21 @@ foreach strip $strips {
     }
   } elseif { $old_net ne "NULL" && [$old_net getName] eq [$scan_out getName] } {
     $old_net rename "scan_tie_low_$bit"
+  }
+
+  # Port buffering ran while the scan outputs were still tied, so a chain that
+  # ends on the port itself gets a buffer there now, of the kind that the other
+  # outputs got.
+  if { $sink eq $scan_out } {
+    set buffer [odb::dbInst_create $block [output_buffer_master $block] "scan_out_buffer_$bit"]
+    lassign [box_center [$scan_out getBBox]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block "scan_out_port_$bit"]
+    $scan_out disconnect
+    $scan_out connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
   }
   utl::info FLW 932 "Chain $bit: [llength $order] flops."
   incr chain
