@@ -48,7 +48,18 @@
     "seconds": 3,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset",
+      "+test=cal_reset",
+      "+test=registers",
+      "+test=latency0",
+      "+test=latency203",
+      "+test=converge",
+      "+test=freeze",
+      "+test=ref_first",
+      "+test=overload",
+      "+test=trims",
+      "+test=shift"
     ]
   },
   "spec": "doc/specification.rst",
