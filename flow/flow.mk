@@ -42,7 +42,7 @@ STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_
 # Top level reads the partition's abstract and views, made from its routed database.
 adccal_top_EXTRA = $(BUILD_DIR)/adccal_part/abstract/adccal_part.lef \
   $(BUILD_DIR)/adccal_part/abstract/adccal_part_slow.lib $(BUILD_DIR)/adccal_part/abstract/adccal_part_fast.lib
-adccal_top_BEFORE = $(adccal_top_EXTRA)
+adccal_top_BEFORE = abstract-adccal_part
 
 define LEVEL_RULES
 $(1)_WORK := $(BUILD_DIR)/$(1)/orfs
@@ -130,7 +130,8 @@ $$($(1)_FINAL)/$(1).odb: $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final.g
 abstract-$(1): final-$(1)
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $$($(1)_ABSTRACT)/$(1).lef
 
-$$($(1)_ABSTRACT)/$(1).lef: $$($(1)_FINAL)/$(1).odb $(FLOW_DIR)/scripts/timing_view.tcl
+$$($(1)_ABSTRACT)/$(1).lef $$($(1)_ABSTRACT)/$(1)_slow.lib $$($(1)_ABSTRACT)/$(1)_typical.lib \
+    $$($(1)_ABSTRACT)/$(1)_fast.lib &: $$($(1)_FINAL)/$(1).odb $(FLOW_DIR)/scripts/timing_view.tcl
 	@mkdir -p $$($(1)_ABSTRACT)
 	@for corner in slow typical fast; do \
 	  echo "$(1): $$$$corner view"; \
