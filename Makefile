@@ -33,3 +33,37 @@ ci-early: place-part synth-top
 
 ci-checks:
 	$(MAKE) --no-print-directory check-reset-phase check-reset-phase-fault
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS, the sign-off command at each level, and
+# the project's own checks on the result.
+.PHONY: signoff signoff-checks
+signoff: signoff-part signoff-top
+	$(MAKE) --no-print-directory signoff-checks
+
+signoff-checks:
+	$(MAKE) --no-print-directory -k check-reset-phase check-flat-timing check-clock-skew \
+	  check-vt-share check-scan-shift
+
+# HAND-OFF
+# The views that chip integration takes. The parasitics are those that the sign-off
+# command extracted from the final layouts, so each level's sign-off must have run.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+
+.PHONY: handoff
+handoff: final-top abstract-part abstract-top
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)
+	cp build/adccal_top/final/adccal_top.gds build/adccal_top/final/adccal_top.v $(HANDOFF_DIR)/
+	cp build/adccal_top/abstract/adccal_top.lef $(HANDOFF_DIR)/
+	cp build/adccal_part/final/adccal_part.v build/adccal_part/abstract/adccal_part.lef \
+	  build/adccal_part/abstract/adccal_part_slow.lib build/adccal_part/abstract/adccal_part_typical.lib \
+	  build/adccal_part/abstract/adccal_part_fast.lib $(HANDOFF_DIR)/
+	cp constraints/adccal_top.sdc constraints/adccal_part.sdc $(HANDOFF_DIR)/
+	@for level in adccal_top adccal_part; do \
+	  for spef in $(BUILD_DIR)/signoff/$$level/parasitics/*.spef; do \
+	    test -f $$spef || { echo "no extracted parasitics of $$level: run make signoff-$$level"; exit 1; }; \
+	    cp $$spef $(HANDOFF_DIR)/$${level}_$$(basename $$spef); \
+	  done; \
+	done
+	@ls -l $(HANDOFF_DIR)
