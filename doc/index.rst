@@ -7,3 +7,4 @@ Chinook-ADCCAL
    specification
    interface
    design_review
+   integration
