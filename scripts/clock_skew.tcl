@@ -1,0 +1,179 @@
+set out_dir $::env(SKEW_OUT)
+file mkdir $out_dir
+set insertion_limit [dict create ck_adc 595.0 ck_div2 714.0 ck_div4 714.0]
+set skew_limit 100.0
+set forwarded_limit 30.0
+
+source [file join [file dirname [info script]] flat_session.tcl]
+
+if { !$propagated } {
+  error "clock_skew: the clocks are ideal, so there is no tree to measure"
+}
+
+proc clock_base { clock } {
+  regsub {_u_part[0-9]+$} $clock {} base
+  return $base
+}
+
+proc level_of { name } {
+  if { [regexp {^(u_part[0-9]+)/} $name -> part] } {
+    return $part
+  }
+  return top
+}
+
+# Late arrival of the rising edge of a clock at a pin, from the corner pin.
+proc rise_arrival { pin clock } {
+  set text [report_text { report_arrival $pin }]
+  foreach {match name edge rise} [regexp -all -inline {\((\S+) ([\^v])\) r (?:-?[0-9.]+|-+):(-?[0-9.]+|-+)} $text] {
+    if { $name eq $clock && $edge eq "^" && [string is double -strict $rise] } {
+      return $rise
+    }
+  }
+  error "clock_skew: no rising arrival of $clock at [get_full_name $pin]"
+}
+
+# SINKS
+# Every register and buffer macro clock pin, by the clock that reaches it.
+set sink_pins [concat [all_registers -edge_triggered -clock_pins] \
+  [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64"] -filter "is_clock"]]
+set sinks {}
+foreach pin $sink_pins {
+  set clocks [get_property $pin clocks]
+  if { [llength $clocks] != 1 } {
+    error "clock_skew: [get_full_name $pin] has [llength $clocks] clocks"
+  }
+  set clock [get_name [lindex $clocks 0]]
+  set name [get_full_name $pin]
+  dict set sinks $name [list [clock_base $clock] [level_of $name] [rise_arrival $pin $clock] $clock]
+}
+
+# The clock pin that a path's clock reaches at its register, macro or clock gate, with
+# its arrival. Clock gates are no sinks of their own domain, so they are measured here.
+proc sink_of { pin clock } {
+  global sinks
+  foreach candidate [get_pins -quiet -of_objects [$pin instance] -filter "is_clock"] {
+    set name [get_full_name $candidate]
+    if { ![dict exists $sinks $name] } {
+      if { [lsearch -exact [get_name [get_property $candidate clocks]] $clock] < 0 } {
+        continue
+      }
+      dict set sinks $name [list [clock_base $clock] gate [rise_arrival $candidate $clock] $clock]
+    }
+    if { [lindex [dict get $sinks $name] 3] eq $clock } {
+      return $name
+    }
+  }
+  return ""
+}
+
+# INSERTION AND SKEW BY DOMAIN
+set failures {}
+set table [open $out_dir/domains.tsv w]
+puts $table "domain\tlevel\tsinks\tearliest_ps\tlatest_ps\tmean_ps\tlatest_pin"
+foreach domain {ck_adc ck_div2 ck_div4} {
+  set all {}
+  foreach level {top u_part0 u_part1 u_part2 u_part3 all} {
+    set times {}
+    set latest_pin ""
+    dict for {name sink} $sinks {
+      lassign $sink base sink_level time
+      if { $base ne $domain || $sink_level eq "gate" || ($level ne "all" && $sink_level ne $level) } {
+        continue
+      }
+      if { $latest_pin eq "" || $time > [tcl::mathfunc::max {*}$times] } {
+        set latest_pin $name
+      }
+      lappend times $time
+    }
+    if { [llength $times] == 0 } {
+      continue
+    }
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest [tcl::mathfunc::max {*}$times]
+    set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+    puts $table [format "%s\t%s\t%d\t%.1f\t%.1f\t%.1f\t%s" $domain $level [llength $times] $earliest \
+      $latest $mean $latest_pin]
+    if { $level eq "all" } {
+      if { $latest > [dict get $insertion_limit $domain] } {
+        lappend failures [format "%s insertion %.1f ps, above %.0f ps" $domain $latest \
+          [dict get $insertion_limit $domain]]
+      }
+      if { $latest - $earliest > $skew_limit } {
+        lappend failures [format "%s skew %.1f ps across all instances, above %.0f ps" $domain \
+          [expr { $latest - $earliest }] $skew_limit]
+      }
+    }
+    if { $level eq "top" } {
+      dict set top_means $domain $mean
+    }
+  }
+}
+close $table
+
+# CROSSING REGISTERS
+# Each path between two domains, up to ten launches for each capture register, compares
+# the rising-edge arrivals at its launch and capture clock pins.
+set crossings [open $out_dir/crossings.tsv w]
+puts $crossings "launch\tcapture\tpaths\tworst_skew_ps\tlaunch_pin\tcapture_pin"
+foreach from {ck_adc ck_div2 ck_div4} {
+  foreach to {ck_adc ck_div2 ck_div4} {
+    if { $from eq $to } {
+      continue
+    }
+    set paths [find_timing_paths -from [get_clocks -quiet "$from ${from}_u_part*"] \
+      -to [get_clocks -quiet "$to ${to}_u_part*"] \
+      -path_delay max -group_path_count 1000000 -endpoint_path_count 10 -unique_paths_to_endpoint]
+    set worst 0.0
+    set worst_pair {- -}
+    set count 0
+    foreach path $paths {
+      set launch [get_property $path startpoint]
+      set capture [get_property $path endpoint]
+      if { [get_property $launch is_port] || [get_property $capture is_port] } {
+        continue
+      }
+      set launch_name [sink_of $launch [get_name [get_property $path startpoint_clock]]]
+      set capture_name [sink_of $capture [get_name [get_property $path endpoint_clock]]]
+      if { $launch_name eq "" || $capture_name eq "" } {
+        error "clock_skew: no clock pin for the path from [get_full_name $launch] to [get_full_name $capture]"
+      }
+      incr count
+      set skew [expr { [lindex [dict get $sinks $capture_name] 2] - [lindex [dict get $sinks $launch_name] 2] }]
+      if { abs($skew) > abs($worst) } {
+        set worst $skew
+        set worst_pair [list $launch_name $capture_name]
+      }
+    }
+    puts $crossings [format "%s\t%s\t%d\t%.1f\t%s\t%s" $from $to $count $worst {*}$worst_pair]
+    if { abs($worst) > $skew_limit } {
+      lappend failures [format "%s to %s skew %.1f ps at crossing registers, above %.0f ps" $from $to \
+        $worst $skew_limit]
+    }
+  }
+}
+close $crossings
+
+# FORWARDED CLOCKS
+# trim_clk and cfg_clk against the mean ck_div4 arrival at the top's registers, which
+# time the trim and configuration ports.
+set forwarded [open $out_dir/forwarded.tsv w]
+puts $forwarded "port\tarrival_ps\ttop_ck_div4_mean_ps\toffset_ps"
+foreach port {trim_clk cfg_clk} {
+  set arrival [rise_arrival [get_ports $port] $port]
+  set offset [expr { $arrival - [dict get $top_means ck_div4] }]
+  puts $forwarded [format "%s\t%.1f\t%.1f\t%.1f" $port $arrival [dict get $top_means ck_div4] $offset]
+  if { abs($offset) > $forwarded_limit } {
+    lappend failures [format "%s arrives %.1f ps from the mean ck_div4 arrival, beyond %.0f ps" $port \
+      $offset $forwarded_limit]
+  }
+}
+close $forwarded
+
+set verdict [open $out_dir/verdict.txt w]
+foreach failure $failures {
+  puts $verdict "FAIL $failure"
+}
+puts $verdict "END [dict size $sinks] sinks, [llength $failures] failures"
+close $verdict
+puts "clock_skew: [dict size $sinks] sinks, [llength $failures] failures"
