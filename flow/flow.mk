@@ -34,7 +34,8 @@ STAGE_3_3_place_gp = $(FLOW_DIR)/scripts/scan_cells.tcl $(FLOW_DIR)/scripts/scan
 # (cts*.tcl, global_route*.tcl, final*.tcl) so that they count here as well.
 STAGE_4_1_cts = $(FLOW_DIR)/scripts/cts_setup.tcl $(FLOW_DIR)/scripts/cts_repair.tcl \
   $(FLOW_DIR)/scripts/clock_report.tcl $(wildcard $(FLOW_DIR)/$(1)/cts*.tcl)
-STAGE_5_1_grt = $(wildcard $(FLOW_DIR)/$(1)/global_route*.tcl)
+# Hooks of the detailed route count with the global route, which is rerun with them.
+STAGE_5_1_grt = $(wildcard $(FLOW_DIR)/$(1)/global_route*.tcl $(FLOW_DIR)/$(1)/detail_route*.tcl)
 STAGE_6_1_fill = $(wildcard $(FLOW_DIR)/$(1)/final*.tcl)
 STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_3_place_gp \
   4_1_cts 5_1_grt 6_1_fill
