@@ -79,6 +79,7 @@ export CLOCK_ALIGNER_GATE = u_aligner.u_align_gate.u_icg
 export CLOCK_FORWARD_PORTS = trim_clk cfg_clk
 export CLOCK_MACRO_CELL = BUFx12f_ASAP7_75t_L
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
+export CLOCK_DELAY_STEP_PS = 25  # one delay cell in a chain at the slow corner
 export POST_CTS_TCL = $(LAYOUT_DIR)/adccal_top/cts_balance.tcl
 
 # REPAIR AFTER THE TREE
@@ -91,6 +92,7 @@ export SETUP_SLACK_MARGIN = 10
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/adccal_top/global_route_pin_edges.tcl
+export POST_DETAIL_ROUTE_TCL = $(LAYOUT_DIR)/adccal_top/detail_route_forwarded_clocks.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_REPORT_METRICS = 1

@@ -9,66 +9,7 @@ source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
-proc driver_net { inst } {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
-proc pin_name { iterm } {
-  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
-
-proc pin_place { name } {
-  set iterm [[ord::get_db_block] findITerm $name]
-  set box [$iterm getBBox]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr { double([$box xMin] + [$box xMax]) / 2 / $dbu }] \
-    [expr { double([$box yMin] + [$box yMax]) / 2 / $dbu }]]
-}
-
-# Late rising arrival of a clock at a pin, at the slow corner.
-proc clock_arrival { pin clock } {
-  set object [get_pins -quiet $pin]
-  if { [llength $object] == 0 } {
-    set object [get_ports $pin]
-  }
-  sta::redirect_string_begin
-  report_arrival -scene slow $object
-  set text [sta::redirect_string_end]
-  if { ![regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late] } {
-    utl::error FLW 990 "No rising $clock edge at $pin."
-  }
-  return $late
-}
-
-proc mean_arrival { pins clock } {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr { $total + [clock_arrival $pin $clock] }]
-  }
-  return [expr { $total / [llength $pins] }]
-}
-
-# Register and macro clock pins below a net, through buffers and inverters.
-proc clock_sinks { net } {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      continue
-    }
-    set master_name [[[$iterm getInst] getMaster] getName]
-    if { [regexp {^(BUF|INV)} $master_name] } {
-      set sinks [concat $sinks [clock_sinks [driver_net [$iterm getInst]]]]
-    } else {
-      lappend sinks [pin_name $iterm]
-    }
-  }
-  return $sinks
-}
+source $::env(LAYOUT_DIR)/adccal_top/cts_arrivals.tcl
 
 # DELAY CHAINS
 # A branch is delayed by buffers put in one after another ahead of its input
@@ -119,41 +60,6 @@ foreach pattern { clock_root* clock_west* clock_middle* clock_pair_* } {
   foreach cell [get_cells -quiet $pattern] {
     lappend ::trunk_nets [get_name [get_nets -of_objects [get_pins [get_name $cell]/Y]]]
   }
-}
-
-# PARTITION INSERTION
-# The partition's slow view gives the delay from its clock pin to its registers
-# as a table over the pin's slew, which the top's registers and macros must also
-# see.
-proc view_insertion { pin } {
-  set lib_file ""
-  foreach candidate $::env(ADDITIONAL_LIBS) {
-    if { [string match *$::env(PARTITION_CELL)* [file tail $candidate]] } {
-      set lib_file $candidate
-    }
-  }
-  set handle [open $lib_file]
-  set text [read $handle]
-  close $handle
-  if { ![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(([^)]*)\) \{\s*values\("([^"]*)"} \
-    $text -> template values] } {
-    return 0.0
-  }
-  set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\) \{[^\}]*index_1\("([^"]*)"}]
-  regexp $pattern $text -> slews
-  set slews [split $slews ,]
-  set values [split $values ,]
-  set slew [get_property [get_pins $pin] slew_max_rise]
-  for { set index 1 } { $index < [llength $slews] - 1 } { incr index } {
-    if { $slew < [lindex $slews $index] } {
-      break
-    }
-  }
-  set low [lindex $slews [expr { $index - 1 }]]
-  set high [lindex $slews $index]
-  set share [expr { ($slew - $low) / ($high - $low) }]
-  return [expr { [lindex $values [expr { $index - 1 }]] \
-    + $share * ([lindex $values $index] - [lindex $values [expr { $index - 1 }]]) }]
 }
 
 # GATE ROOTS
@@ -235,6 +141,11 @@ set aligner_gate [$block findInst $::env(CLOCK_ALIGNER_GATE)]
 set aligner_clock [$aligner_gate findITerm CLK]
 $aligner_clock disconnect
 $aligner_clock connect $div4_root
+
+# REPAIR FIRST
+# Long clock wires, such as those from the branch buffers to distant gates, get
+# their buffers now, so that the balance below already counts them.
+repair_design_helper
 
 # MACROS AGAINST REGISTERS
 # Below a gate with macros, the earlier of its registers and its macros is
@@ -371,5 +282,17 @@ utl::info FLW 994 [format "Partition registers at %.1f ps, target %.1f ps." \
   [expr { [mean_arrival $partition_pins ck_adc] + $view_insertion }] $target]
 
 unset_case_analysis [get_ports {test_mode scan_en}]
+
+# The balanced branches stay as they are. Later repair would otherwise put
+# buffers on their longer wires and undo the balance.
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if { [string match clock_* [$inst getName]] || [string match ICG* $master_name] } {
+    set net [driver_net $inst]
+    if { $net ne "NULL" && [llength [$net getBTerms]] == 0 } {
+      set_dont_touch [get_nets [$net getName]]
+    }
+  }
+}
 
 source $::env(LAYOUT_DIR)/scripts/cts_repair.tcl
