@@ -10,11 +10,8 @@ North channel (r07)
 -------------------
 
 With the north channel cut to ten rows for the utilization target (r04), the global
-route failed after the repairs that follow it::
-
-    [WARNING GRT-1285] 485 nets must cross the edge of the area from (205.2, 7.4)
-    to (215.5, 88.3) um, but at these settings the router counts 416 tracks across it
-
+route failed after the repairs that follow it. The router found 485 nets that had to
+cross a strip from (205.2, 7.4) to (215.5, 88.3) um, and only 416 tracks across it.
 The strip lies at the east end of partition 2, where the register bus from the
 decoder in the east strip and the update bus from the aligner run on to the
 partitions' north pins, next to the 1,024 ``dsp_data`` port buffers. We gave the
@@ -25,13 +22,8 @@ once the tree, the hold buffers and the router's repairs are in.
 Macro pin edges (r08, r09)
 --------------------------
 
-The global route of r08 ended with no overflow, but the detailed route did not
-close::
-
-    [INFO DRT-0199]   Number of violations = 1971.
-    [WARNING DRT-9910] 1971 violations are left after 15 rounds; this layout does not close.
-
-All of them lay on M4 and V5 along the west edge of the unmirrored macro of columns 0,
+The global route of r08 ended with no overflow, but the detailed route did not close
+and left 1,971 violations after 15 rounds. All of them lay on M4 and V5 along the west edge of the unmirrored macro of columns 0,
 2 and 3 (x = 15.12, 160.27 and 232.85 um): metal spacing, shorts and end-of-line
 keep-outs between the read and write pins and the macro's own M4 supply bars, which
 alternate with the pins. The router had dropped a via from M5 onto each pin, and the
