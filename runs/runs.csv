@@ -3,8 +3,12 @@ r01,2026-12-20,both,synthesis,,,,,,1666,,GAIN_WIDTH sweep 5 to 8; 8 chosen (1105
 r02,2026-12-20,adccal_part,global placement,39.0,0,,,,1946.7,59.8,ck_adc worst; ck_div2 +127.8 and ck_div4 +127.4; 8 chains of 351 to 352 flops
 r03,2026-12-20,adccal_top,global placement,23.3,0,,,,1229.3,48.2,floorplan check failed on utilization (target 52)
 r04,2026-12-20,adccal_top,global placement,103.1,0,,,,1251.0,52.2,north channel ten rows and east strip sized by the target; floorplan check passed
+r05,2026-12-20,adccal_part,clock tree,16.9,0,12.0,,,2036.9,63.2,RVT tree buffers: 263 to 270 ps insertion in seven levels
+r06,2026-12-20,adccal_part,clock tree,35.2,0,12.0,,,2028.0,62.9,LVT tree buffers: 205 to 210 ps in six levels; kept
 r07,2026-12-20,adccal_top,global route,,,,failed,,,52.2,north channel of ten rows: 485 nets cross the east end of partition 2 where the router counts 416 tracks
 r08,2026-12-20,adccal_top,detailed route,,,,0,1971,,50.2,north channel back to 15 rows; violations on M4 along the pin edge of the unmirrored macros
 r09,2026-12-20,adccal_top,final,25.2,0,3.5,0,0,1786.8,53.6,M5 kept off the macro pin edges; extracted partitions 60 ps ahead of the top's registers and cfg_clk 101 ps early
 r10,2026-12-20,adccal_top,final,73.5,0,14.3,0,0,,54.0,long clock wires repaired before the balance and the branches kept from later repair; skew 71 ps; cfg_clk 35 ps early
 r11,2026-12-20,adccal_top,final,73.5,0,14.3,0,0,1832.1,54.0,forwarded clocks set again from extracted parasitics after detailed routing; within 24 ps of the mean ck_div4 arrival
+r12,2026-12-20,adccal_part,signoff,49.0,0,7.9,0,0,2045.4,63.5,first routed partition; electrical failed on 7 scan_out ports without a buffer
+r13,2026-12-20,adccal_part,signoff,58.8,0,9.9,0,0,2037.3,63.5,scan outputs buffered and outline 1.92:1; timing and layout pass; bench and gate simulation fail
