@@ -106,8 +106,13 @@ route-$(1): $(1)-inputs
 	$$($(1)_ORFS) route
 
 final-$(1): $(1)-inputs
-	$$($(1)_ORFS) finish
+	$$($(1)_ORFS) $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $$($(1)_FINAL)/$(1).odb
+
+# The flow's own GDS target merges again on every call, so the merge is called only
+# when the final DEF is newer than the GDS.
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.def
+	$$($(1)_ORFS) do-gds
 
 # Routed database, DEF, netlist and GDS, with timing, clock tree, routing figures
 # and a picture

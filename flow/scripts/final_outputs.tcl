@@ -94,4 +94,4 @@ foreach scene [sta::scenes] {
 }
 
 # CLOCK TREE
-source $::env(LAYOUT_DIR)/scripts/clock_report.tcl
+tee -file $final_dir/$level.clock.txt [list source $::env(LAYOUT_DIR)/scripts/clock_report.tcl]
