@@ -78,6 +78,29 @@ foreach scene [sta::scenes] {
     puts $report [format "%-6s %-10s %10s %10s %8d %10s %10s %8d" $corner [get_name $clock] {*}$figures]
   }
 }
+
+# CROSSINGS BETWEEN DOMAINS
+# Paths from one clock to another, such as the coefficient move from ck_div4 into the
+# lanes and the gearbox hand-over into ck_div2, depend on the skew between domains.
+puts $report [format "%-6s %-18s %10s %10s" corner crossing setup_ps hold_ps]
+foreach scene [sta::scenes] {
+  set corner [$scene name]
+  foreach launch [all_clocks] {
+    foreach capture [all_clocks] {
+      if { $launch eq $capture } {
+        continue
+      }
+      set figures {}
+      foreach delay { max min } {
+        set path [find_timing_paths -path_delay $delay -from $launch -to $capture -scene $corner]
+        lappend figures [expr { [llength $path] ? [format %.1f [get_property $path slack]] : "-" }]
+      }
+      if { $figures ne {- -} } {
+        puts $report [format "%-6s %-18s %10s %10s" $corner "[get_name $launch]>[get_name $capture]" {*}$figures]
+      }
+    }
+  }
+}
 puts $report "END ROUTED TIMING"
 close $report
 
