@@ -79,15 +79,16 @@ figure, which counts pairs of registers joined by a path). The worst hold slack 
 9.9 ps leaves room for the 4 to 6 ps that hold inside a block loses in flat timing.
 
 The one-period crossings between domains keep their margin at both corners. The
-figures come from the flow's own report on the extracted routed partition:
+figures are the worst register-to-register paths of each pair of clocks, without port
+and scan paths, from the flow's own report on the extracted routed partition:
 
-======================================= ========= ========= ========= =========
-crossing                                setup SS  hold SS   setup FF  hold FF
-======================================= ========= ========= ========= =========
-ck_div4 to ck_adc (coefficient move)    +197.4    +55.9     +309.0    +19.2
-ck_adc to ck_div2 (gearbox hand-over)   +118.2    +34.7     +238.2    +12.8
-ck_adc to ck_div4 (signs into the bank) +54.2     +44.4     +202.8    +10.8
-======================================= ========= ========= ========= =========
+========================================= ========= ========= ========= =========
+crossing                                  setup SS  hold SS   setup FF  hold FF
+========================================= ========= ========= ========= =========
+ck_div4 to ck_adc (coefficient move)      +556.0    +70.9     +721.1    +28.0
+ck_adc to ck_div2 (gearbox hand-over)     +662.7    +41.5     +768.1    +14.9
+ck_adc to ck_div4 (into the LMS bank)     +448.6    +94.4     +633.5    +48.2
+========================================= ========= ========= ========= =========
 
 What failed is in the bench, not in the layout. The reset run fails on the RTL as
 well, on ``trim_load``, which the top's trim writer drives. The shift run expects the

@@ -80,8 +80,26 @@ foreach scene [sta::scenes] {
 }
 
 # CROSSINGS BETWEEN DOMAINS
-# Paths from one clock to another, such as the coefficient move from ck_div4 into the
-# lanes and the gearbox hand-over into ck_div2, depend on the skew between domains.
+# Register paths from one clock to another, such as the coefficient move from
+# ck_div4 into the lanes and the gearbox hand-over into ck_div2, depend on the skew
+# between domains. Port and scan paths are left out here.
+proc worst_crossing { launch capture delay corner } {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -from $launch -to $capture -scene $corner \
+      -group_path_count 5000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    if { [get_property $start is_port] || [get_property $end is_port] || [get_name $end] in {SI SE} } {
+      continue
+    }
+    set slack [get_property $path slack]
+    if { $worst eq "" || $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return [expr { $worst eq "" ? "-" : [format %.1f $worst] }]
+}
+
 puts $report [format "%-6s %-18s %10s %10s" corner crossing setup_ps hold_ps]
 foreach scene [sta::scenes] {
   set corner [$scene name]
@@ -90,11 +108,7 @@ foreach scene [sta::scenes] {
       if { $launch eq $capture } {
         continue
       }
-      set figures {}
-      foreach delay { max min } {
-        set path [find_timing_paths -path_delay $delay -from $launch -to $capture -scene $corner]
-        lappend figures [expr { [llength $path] ? [format %.1f [get_property $path slack]] : "-" }]
-      }
+      set figures [list [worst_crossing $launch $capture max $corner] [worst_crossing $launch $capture min $corner]]
       if { $figures ne {- -} } {
         puts $report [format "%-6s %-18s %10s %10s" $corner "[get_name $launch]>[get_name $capture]" {*}$figures]
       }
