@@ -114,14 +114,15 @@ final-$(1): $(1)-inputs
 $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.def
 	$$($(1)_ORFS) do-gds
 
-# Routed database, DEF, netlist and GDS, with timing, clock tree, routing figures
-# and a picture
+# Routed database, DEF, netlist, GDS and parasitics, with timing, clock tree,
+# routing figures and a picture
 $$($(1)_FINAL)/$(1).odb: $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final.gds \
     $(FLOW_DIR)/scripts/final_outputs.tcl $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/picture.tcl
 	@mkdir -p $$($(1)_FINAL)
 	cp $$($(1)_RESULTS)/6_final.def $$($(1)_FINAL)/$(1).def
 	cp $$($(1)_RESULTS)/6_final.v $$($(1)_FINAL)/$(1).v
 	cp $$($(1)_RESULTS)/6_final.gds $$($(1)_FINAL)/$(1).gds
+	cp $$($(1)_RESULTS)/6_final.spef $$($(1)_FINAL)/$(1).spef
 	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/final_outputs.tcl RUN_LOG_NAME_STEM=6_9_final_outputs \
 	  FINAL_DIR=$$($(1)_FINAL) > $$($(1)_FINAL)/final_outputs.log 2>&1 \
 	  || { tail -30 $$($(1)_FINAL)/final_outputs.log; exit 1; }
