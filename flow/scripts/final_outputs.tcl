@@ -32,7 +32,7 @@ set core_area [expr { double([$core dx]) * [$core dy] / $dbu / $dbu }]
 set overflow "-"
 set log [open $::env(LOG_DIR)/5_1_grt.log]
 while { [gets $log line] >= 0 } {
-  if { [regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/} $line -> total] } {
+  if { [regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total] } {
     set overflow $total
   }
 }
