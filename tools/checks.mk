@@ -100,3 +100,105 @@ check-vt-share-fault:
 	  > $(CHECKS_DIR)/vt_share_fault/adccal_part.def
 	@if python3 scripts/vt_share.py adccal_part=$(CHECKS_DIR)/vt_share_fault/adccal_part.def; then \
 	  echo "fault not caught"; exit 1; else echo "fault caught"; fi
+
+# FLAT TIMING
+# The top and its four partitions timed flat, each level with its own parasitics, at the
+# slow and fast corners in the func mode. A level is read from its sign-off run when it
+# has one, else from the flow's routed database, which laypnr extracts, else from its
+# placed database, with laypnr's placement estimate. The clocks stay ideal until both
+# levels are routed.
+FLAT_DIR := $(CHECKS_DIR)/flat_timing
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
+FLAT_SDC ?= constraints/adccal_top.sdc
+FLAT_REPORT ?= $(FLAT_DIR)/flat_timing.rst
+ASAP7_NLDM := $(PLATFORM)/lib/NLDM
+flat_libs = $(foreach vt,R L SL,$(foreach group,AO OA SIMPLE, \
+  $(ASAP7_NLDM)/asap7sc7p5t_$(group)_$(vt)VT_$(1)_nldm_211120.lib.gz) \
+  $(ASAP7_NLDM)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_NLDM)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib) $(BUFFER_MACRO_LIB)
+FLAT_LIBS_slow := $(call flat_libs,SS)
+FLAT_LIBS_fast := $(call flat_libs,FF)
+FLAT_SPEF_slow := SS
+FLAT_SPEF_fast := FF
+
+flat_signoff = $(and $(wildcard $(SIGNOFF_OUT)/$(1)/layout/final.v),$(wildcard $(SIGNOFF_OUT)/$(1)/parasitics/SS.spef),$(wildcard $(SIGNOFF_OUT)/$(1)/parasitics/FF.spef))
+flat_source = $(if $(call flat_signoff,$(1)),signoff,$(if $(wildcard $(BUILD_DIR)/$(1)/final/$(1).odb),final,place))
+flat_netlist = $(if $(filter signoff,$(call flat_source,$(1))),$(SIGNOFF_OUT)/$(1)/layout/final.v,$(BUILD_DIR)/$(1)/$(call flat_source,$(1))/$(1).v)
+flat_spef = $(if $(filter signoff,$(call flat_source,$(1))),$(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef,$(FLAT_DIR)/$(1).$(call flat_source,$(1)).spef)
+FLAT_CLOCKS ?= $(if $(filter place,$(call flat_source,adccal_part) $(call flat_source,adccal_top)),ideal,propagated)
+FLAT_INPUTS = $(call flat_netlist,adccal_part) $(call flat_netlist,adccal_top) \
+  $(foreach corner,SS FF,$(call flat_spef,adccal_part,$(corner)) $(call flat_spef,adccal_top,$(corner)))
+FLAT_LEVELS = adccal_part from its $(call flat_source,adccal_part) data and adccal_top from its $(call flat_source,adccal_top) data, clocks $(FLAT_CLOCKS)
+
+# The flow's databases are read here but never rebuilt. Parasitics are made again
+# whenever their database is newer.
+$(FLAT_DIR)/%.spef: FORCE
+	@mkdir -p $(@D)
+	@level=$(basename $*); stage=$(subst .,,$(suffix $*)); db=$(BUILD_DIR)/$$level/$$stage/$$level.odb; \
+	test -f $$db || { echo "no database $$db"; exit 1; }; \
+	if [ ! -f $@ ] || [ $$db -nt $@ ] || [ scripts/parasitics.tcl -nt $@ ]; then \
+	  PARASITICS_LIBS='$(FLAT_LIBS_slow)' PARASITICS_DB=$$db PARASITICS_STAGE=$$stage PARASITICS_SPEF=$@ \
+	  laypnr -exit scripts/parasitics.tcl > $@.log 2>&1 || { tail -5 $@.log; rm -f $@; exit 1; }; \
+	fi
+
+# $(1): corner, $(2): folder, $(3): constraints
+flat_timing_corner = rm -rf $(2)/$(1) && mkdir -p $(2)/$(1) && \
+  FLAT_CORNER=$(1) FLAT_OUT=$(2)/$(1) FLAT_LIBS='$(FLAT_LIBS_$(1))' FLAT_SDC=$(3) \
+  FLAT_NETLISTS='$(call flat_netlist,adccal_part) $(call flat_netlist,adccal_top)' \
+  FLAT_PART_SPEF=$(call flat_spef,adccal_part,$(FLAT_SPEF_$(1))) FLAT_TOP_SPEF=$(call flat_spef,adccal_top,$(FLAT_SPEF_$(1))) \
+  FLAT_CLOCKS=$(FLAT_CLOCKS) timeout 1800 sta -no_init -no_splash -exit scripts/flat_timing.tcl \
+  > $(2)/$(1)/sta.log 2>&1 || grep -a "^Error" $(2)/$(1)/sta.log | tail -3
+
+.PHONY: check-flat-timing check-flat-timing-fault flat-timing-inputs
+flat-timing-inputs: $(filter $(FLAT_DIR)/%,$(sort $(FLAT_INPUTS)))
+
+check-flat-timing: flat-timing-inputs
+	@echo "flat timing with $(FLAT_LEVELS)"
+	@( $(call flat_timing_corner,slow,$(FLAT_DIR),$(FLAT_SDC)) ) & \
+	( $(call flat_timing_corner,fast,$(FLAT_DIR),$(FLAT_SDC)) ) & wait
+	@python3 scripts/flat_timing_report.py --dir $(FLAT_DIR) --out $(FLAT_REPORT) \
+	  --source "Timed with $(FLAT_LEVELS)." --inputs $(sort $(FLAT_INPUTS))
+
+# The same run with partition 2's ck_div4 arriving 500 ps late must fail.
+check-flat-timing-fault: flat-timing-inputs
+	@( $(call flat_timing_corner,slow,$(FLAT_DIR)/fault,tests/cases/flat_timing_late_div4.sdc) ) & \
+	( $(call flat_timing_corner,fast,$(FLAT_DIR)/fault,tests/cases/flat_timing_late_div4.sdc) ) & wait
+	@python3 scripts/flat_timing_report.py --dir $(FLAT_DIR)/fault --out $(FLAT_DIR)/fault/flat_timing.rst \
+	  --source "Fault case" > $(FLAT_DIR)/fault/report.txt 2>&1; \
+	tail -4 $(FLAT_DIR)/fault/report.txt; \
+	if tail -1 $(FLAT_DIR)/fault/report.txt | grep -q "FLAT TIMING FAIL"; then echo "fault caught"; \
+	else echo "fault not caught"; exit 1; fi
+
+# CLOCK INSERTION AND SKEW
+# The same flat view at the slow corner with the trees propagated: insertion from the
+# corner pin and skew by domain over all five instances, skew at the crossing registers,
+# and the forwarded clocks against the mean ck_div4 arrival.
+SKEW_DIR := $(CHECKS_DIR)/clock_skew
+SKEW_SDC ?= constraints/adccal_top.sdc
+SKEW_REPORT ?= $(SKEW_DIR)/clock_skew.rst
+SKEW_INPUTS = $(call flat_netlist,adccal_part) $(call flat_netlist,adccal_top) \
+  $(call flat_spef,adccal_part,SS) $(call flat_spef,adccal_top,SS)
+
+# $(1): folder, $(2): constraints
+clock_skew_run = rm -rf $(1) && mkdir -p $(1) && \
+  SKEW_OUT=$(1) FLAT_LIBS='$(FLAT_LIBS_slow)' FLAT_SDC=$(2) \
+  FLAT_NETLISTS='$(call flat_netlist,adccal_part) $(call flat_netlist,adccal_top)' \
+  FLAT_PART_SPEF=$(call flat_spef,adccal_part,SS) FLAT_TOP_SPEF=$(call flat_spef,adccal_top,SS) \
+  FLAT_CLOCKS=$(FLAT_CLOCKS) timeout 1800 sta -no_init -no_splash -exit scripts/clock_skew.tcl \
+  > $(1)/sta.log 2>&1 || grep -a "^Error" $(1)/sta.log | tail -3
+
+.PHONY: check-clock-skew check-clock-skew-fault
+check-clock-skew: $(filter $(FLAT_DIR)/%,$(sort $(SKEW_INPUTS)))
+	@echo "clock skew with $(FLAT_LEVELS)"
+	@$(call clock_skew_run,$(SKEW_DIR)/slow,$(SKEW_SDC))
+	@python3 scripts/clock_skew_report.py --dir $(SKEW_DIR)/slow --out $(SKEW_REPORT) \
+	  --source "Measured with $(FLAT_LEVELS)." --inputs $(sort $(SKEW_INPUTS))
+
+# The same measurement with partition 2's ck_div4 arriving 500 ps late must fail.
+check-clock-skew-fault: $(filter $(FLAT_DIR)/%,$(sort $(SKEW_INPUTS)))
+	@$(call clock_skew_run,$(SKEW_DIR)/fault,tests/cases/flat_timing_late_div4.sdc)
+	@python3 scripts/clock_skew_report.py --dir $(SKEW_DIR)/fault --out $(SKEW_DIR)/fault/clock_skew.rst \
+	  --source "Fault case" > $(SKEW_DIR)/fault/report.txt 2>&1; \
+	grep -A8 "^Result" $(SKEW_DIR)/fault/clock_skew.rst; tail -1 $(SKEW_DIR)/fault/report.txt; \
+	if tail -1 $(SKEW_DIR)/fault/report.txt | grep -q "CLOCK SKEW FAIL"; then echo "fault caught"; \
+	else echo "fault not caught"; exit 1; fi
