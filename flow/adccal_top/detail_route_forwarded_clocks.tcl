@@ -12,7 +12,7 @@ set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 proc extracted_arrivals { ports } {
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
   set registers {}
   foreach pin [get_pins -hierarchical */CLK] {
     if { [get_property $pin is_register_clock] && [get_name [get_property $pin clocks]] eq "ck_div4" } {
