@@ -113,9 +113,11 @@ close $table
 
 # CROSSING REGISTERS
 # Each path between two domains, up to ten launches for each capture register, compares
-# the rising-edge arrivals at its launch and capture clock pins.
+# the rising-edge arrivals at its launch and capture clock pins. A clock gate's enable
+# is no crossing register, because the gate stands ahead of its own tree, so those paths
+# are listed apart and judged by their gating checks in the flat timing.
 set crossings [open $out_dir/crossings.tsv w]
-puts $crossings "launch\tcapture\tpaths\tworst_skew_ps\tlaunch_pin\tcapture_pin"
+puts $crossings "launch\tcapture\tkind\tpaths\tworst_skew_ps\tlaunch_pin\tcapture_pin"
 foreach from {ck_adc ck_div2 ck_div4} {
   foreach to {ck_adc ck_div2 ck_div4} {
     if { $from eq $to } {
@@ -124,31 +126,48 @@ foreach from {ck_adc ck_div2 ck_div4} {
     set paths [find_timing_paths -from [get_clocks -quiet "$from ${from}_u_part*"] \
       -to [get_clocks -quiet "$to ${to}_u_part*"] \
       -path_delay max -group_path_count 1000000 -endpoint_path_count 10 -unique_paths_to_endpoint]
-    set worst 0.0
-    set worst_pair {- -}
-    set count 0
+    set worst [dict create registers 0.0 gates 0.0]
+    set worst_pair [dict create registers {- -} gates {- -}]
+    set count [dict create registers 0 gates 0]
+    # Names first, because measuring a clock gate's arrival can free the path objects.
+    set ends {}
     foreach path $paths {
       set launch [get_property $path startpoint]
       set capture [get_property $path endpoint]
       if { [get_property $launch is_port] || [get_property $capture is_port] } {
         continue
       }
-      set launch_name [sink_of $launch [get_name [get_property $path startpoint_clock]]]
-      set capture_name [sink_of $capture [get_name [get_property $path endpoint_clock]]]
+      lappend ends [list [get_full_name $launch] [get_name [get_property $path startpoint_clock]] \
+        [get_full_name $capture] [get_name [get_property $path endpoint_clock]]]
+    }
+    foreach end $ends {
+      lassign $end launch launch_clock capture capture_clock
+      set launch_name [sink_of [get_pins $launch] $launch_clock]
+      set capture_name [sink_of [get_pins $capture] $capture_clock]
       if { $launch_name eq "" || $capture_name eq "" } {
-        error "clock_skew: no clock pin for the path from [get_full_name $launch] to [get_full_name $capture]"
+        error "clock_skew: no clock pin for the path from $launch to $capture"
       }
-      incr count
+      set kind registers
+      if { [lindex [dict get $sinks $launch_name] 1] eq "gate" || [lindex [dict get $sinks $capture_name] 1] eq "gate" } {
+        set kind gates
+      }
+      dict incr count $kind
       set skew [expr { [lindex [dict get $sinks $capture_name] 2] - [lindex [dict get $sinks $launch_name] 2] }]
-      if { abs($skew) > abs($worst) } {
-        set worst $skew
-        set worst_pair [list $launch_name $capture_name]
+      if { abs($skew) > abs([dict get $worst $kind]) } {
+        dict set worst $kind $skew
+        dict set worst_pair $kind [list $launch_name $capture_name]
       }
     }
-    puts $crossings [format "%s\t%s\t%d\t%.1f\t%s\t%s" $from $to $count $worst {*}$worst_pair]
-    if { abs($worst) > $skew_limit } {
+    foreach kind {registers gates} {
+      if { [dict get $count $kind] == 0 } {
+        continue
+      }
+      puts $crossings [format "%s\t%s\t%s\t%d\t%.1f\t%s\t%s" $from $to $kind [dict get $count $kind] \
+        [dict get $worst $kind] {*}[dict get $worst_pair $kind]]
+    }
+    if { abs([dict get $worst registers]) > $skew_limit } {
       lappend failures [format "%s to %s skew %.1f ps at crossing registers, above %.0f ps" $from $to \
-        $worst $skew_limit]
+        [dict get $worst registers] $skew_limit]
     }
   }
 }

@@ -32,6 +32,14 @@ def main():
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
+    log = os.path.join(arguments.dir, "sta.log")
+    if not os.path.exists(log):
+        sys.exit(f"clock_skew_report: no log {log}")
+    with open(log, errors="replace") as handle:
+        misses = [line for line in handle if line.startswith(("Warning 1650", "Warning 1651", "Warning 1655"))]
+    if misses:
+        sys.exit(f"clock_skew_report: {len(misses)} parasitics do not match the netlist, first: {misses[0].strip()}")
+
     verdict_path = os.path.join(arguments.dir, "verdict.txt")
     if not os.path.exists(verdict_path):
         sys.exit(f"clock_skew_report: no {verdict_path}, the measurement did not finish")
@@ -66,9 +74,13 @@ def main():
                          row["mean_ps"], f"{float(row['latest_ps']) - float(row['earliest_ps']):.1f}"]
                         for row in domains])
     lines += ["Crossing registers", "------------------", ""]
-    lines += rst_table(["launch", "capture", "paths", "worst skew", "launch pin", "capture pin"],
-                       [[row["launch"], row["capture"], row["paths"], row["worst_skew_ps"],
-                         f"``{row['launch_pin']}``", f"``{row['capture_pin']}``"] for row in crossings])
+    lines += ["Skew is the capture pin's arrival less the launch pin's. Paths into or out of a clock "
+              "gate are listed apart, because the gate stands ahead of its own tree, and are not held to "
+              "the limit.", ""]
+    lines += rst_table(["launch", "capture", "ends", "paths", "worst skew", "launch pin", "capture pin"],
+                       [[row["launch"], row["capture"], "gate" if row["kind"] == "gates" else "register",
+                         row["paths"], row["worst_skew_ps"], f"``{row['launch_pin']}``",
+                         f"``{row['capture_pin']}``"] for row in crossings])
     lines += ["Forwarded clocks", "----------------", ""]
     lines += rst_table(["port", "arrival", "top ck_div4 mean", "offset"],
                        [[row["port"], row["arrival_ps"], row["top_ck_div4_mean_ps"], row["offset_ps"]]

@@ -19,10 +19,10 @@ if { [llength $partitions] != 4 } {
   error "flat session: expected four adccal_part instances, found [llength $partitions]"
 }
 
-read_spef $::env(FLAT_TOP_SPEF)
-foreach part $partitions {
-  read_spef -path $part $::env(FLAT_PART_SPEF)
-}
+# One flat file, in which each net that enters a partition carries the partition's wire
+# behind the pin as well. Read by instance, the two halves of such a net stay apart and
+# the partition's half is lost.
+read_spef $::env(FLAT_SPEF)
 
 # CONSTRAINTS
 # Sign-off's func mode holds test_mode and scan_en low. With a built tree the port

@@ -22,6 +22,16 @@ EXCEPTIONS = {
 }
 
 
+def check_parasitics(log):
+    if not os.path.exists(log):
+        sys.exit(f"flat_timing_report: no log {log}")
+    with open(log, errors="replace") as handle:
+        misses = [line for line in handle if line.startswith(("Warning 1650", "Warning 1651", "Warning 1655"))]
+    if misses:
+        sys.exit(f"flat_timing_report: {len(misses)} parasitics do not match the netlist ({log}), "
+                 f"first: {misses[0].strip()}")
+
+
 def read_corner(path, corner):
     if not os.path.exists(path):
         sys.exit(f"flat_timing_report: no table for the {corner} corner ({path})")
@@ -57,6 +67,8 @@ def main():
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
+    for corner in CORNERS:
+        check_parasitics(os.path.join(arguments.dir, corner, "sta.log"))
     tables = {corner: read_corner(os.path.join(arguments.dir, corner, "paths.tsv"), corner)
               for corner in CORNERS}
     keys = sorted(set(tables["slow"]) | set(tables["fast"]))
