@@ -141,16 +141,26 @@ $(FLAT_DIR)/%.spef: FORCE
 	  laypnr -exit scripts/parasitics.tcl > $@.log 2>&1 || { tail -5 $@.log; rm -f $@; exit 1; }; \
 	fi
 
+# One flat file of parasitics for each corner, with the partitions' nets under their
+# instances and each boundary net joined at the partition pin.
+FLAT_SPEF_FILES = $(FLAT_DIR)/flat.SS.spef $(FLAT_DIR)/flat.FF.spef
+$(FLAT_DIR)/flat.%.spef: FORCE $(filter $(FLAT_DIR)/%,$(sort $(FLAT_INPUTS)))
+	@top=$(call flat_spef,adccal_top,$*); part=$(call flat_spef,adccal_part,$*); \
+	if [ ! -f $@ ] || [ $$top -nt $@ ] || [ $$part -nt $@ ] || [ scripts/merge_spef.py -nt $@ ]; then \
+	  python3 scripts/merge_spef.py --top $$top --block $$part --out $@.new > $@.log 2>&1 \
+	  && mv $@.new $@ || { tail -3 $@.log; rm -f $@.new; exit 1; }; \
+	fi
+
 # $(1): corner, $(2): folder, $(3): constraints
 flat_timing_corner = rm -rf $(2)/$(1) && mkdir -p $(2)/$(1) && \
   FLAT_CORNER=$(1) FLAT_OUT=$(2)/$(1) FLAT_LIBS='$(FLAT_LIBS_$(1))' FLAT_SDC=$(3) \
   FLAT_NETLISTS='$(call flat_netlist,adccal_part) $(call flat_netlist,adccal_top)' \
-  FLAT_PART_SPEF=$(call flat_spef,adccal_part,$(FLAT_SPEF_$(1))) FLAT_TOP_SPEF=$(call flat_spef,adccal_top,$(FLAT_SPEF_$(1))) \
+  FLAT_SPEF=$(FLAT_DIR)/flat.$(FLAT_SPEF_$(1)).spef \
   FLAT_CLOCKS=$(FLAT_CLOCKS) timeout 1800 sta -no_init -no_splash -exit scripts/flat_timing.tcl \
   > $(2)/$(1)/sta.log 2>&1 || grep -a "^Error" $(2)/$(1)/sta.log | tail -3
 
 .PHONY: check-flat-timing check-flat-timing-fault flat-timing-inputs
-flat-timing-inputs: $(filter $(FLAT_DIR)/%,$(sort $(FLAT_INPUTS)))
+flat-timing-inputs: $(FLAT_SPEF_FILES)
 
 check-flat-timing: flat-timing-inputs
 	@echo "flat timing with $(FLAT_LEVELS)"
@@ -183,19 +193,19 @@ SKEW_INPUTS = $(call flat_netlist,adccal_part) $(call flat_netlist,adccal_top) \
 clock_skew_run = rm -rf $(1) && mkdir -p $(1) && \
   SKEW_OUT=$(1) FLAT_LIBS='$(FLAT_LIBS_slow)' FLAT_SDC=$(2) \
   FLAT_NETLISTS='$(call flat_netlist,adccal_part) $(call flat_netlist,adccal_top)' \
-  FLAT_PART_SPEF=$(call flat_spef,adccal_part,SS) FLAT_TOP_SPEF=$(call flat_spef,adccal_top,SS) \
+  FLAT_SPEF=$(FLAT_DIR)/flat.SS.spef \
   FLAT_CLOCKS=$(FLAT_CLOCKS) timeout 1800 sta -no_init -no_splash -exit scripts/clock_skew.tcl \
   > $(1)/sta.log 2>&1 || grep -a "^Error" $(1)/sta.log | tail -3
 
 .PHONY: check-clock-skew check-clock-skew-fault
-check-clock-skew: $(filter $(FLAT_DIR)/%,$(sort $(SKEW_INPUTS)))
+check-clock-skew: $(FLAT_DIR)/flat.SS.spef
 	@echo "clock skew with $(FLAT_LEVELS)"
 	@$(call clock_skew_run,$(SKEW_DIR)/slow,$(SKEW_SDC))
 	@python3 scripts/clock_skew_report.py --dir $(SKEW_DIR)/slow --out $(SKEW_REPORT) \
 	  --source "Measured with $(FLAT_LEVELS)." --inputs $(sort $(SKEW_INPUTS))
 
 # The same measurement with partition 2's ck_div4 arriving 500 ps late must fail.
-check-clock-skew-fault: $(filter $(FLAT_DIR)/%,$(sort $(SKEW_INPUTS)))
+check-clock-skew-fault: $(FLAT_DIR)/flat.SS.spef
 	@$(call clock_skew_run,$(SKEW_DIR)/fault,tests/cases/flat_timing_late_div4.sdc)
 	@python3 scripts/clock_skew_report.py --dir $(SKEW_DIR)/fault --out $(SKEW_DIR)/fault/clock_skew.rst \
 	  --source "Fault case" > $(SKEW_DIR)/fault/report.txt 2>&1; \
