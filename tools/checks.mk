@@ -38,9 +38,9 @@ check-reset-phase-fault:
 # Every chain is flushed with a random pattern on the stitched netlists, in shift mode
 # with ck_scan. The chains' lengths and polarities come from the netlists. The kit has
 # models of its RVT cells only, so the LVT and SLVT cells get renamed copies of them.
-SCAN_STAGE ?= $(if $(wildcard $(BUILD_DIR)/adccal_top/final/adccal_top.v),final,place)
-SCAN_TOP_NETLIST ?= $(BUILD_DIR)/adccal_top/$(SCAN_STAGE)/adccal_top.v
-SCAN_PART_NETLIST ?= $(BUILD_DIR)/adccal_part/$(SCAN_STAGE)/adccal_part.v
+# The netlists are those of the flat timing below: sign-off run, routed or placed.
+SCAN_TOP_NETLIST ?= $(call flat_netlist,adccal_top)
+SCAN_PART_NETLIST ?= $(call flat_netlist,adccal_part)
 SCAN_CELL_MODELS := $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_TT_*.v)
 SCAN_VT_MODELS := $(foreach vt,LVT SLVT,$(patsubst $(KIT_MODELS)/%,$(CHECKS_DIR)/cells/%, \
   $(subst _RVT_,_$(vt)_,$(SCAN_CELL_MODELS))))
@@ -84,10 +84,10 @@ check-scan-shift-fault: $(SCAN_VT_MODELS)
 	  echo "fault caught"; else echo "fault not caught"; exit 1; fi
 
 # SLVT SHARE
-# Standard cells of each level by threshold voltage, from the routed DEF once it exists,
-# else the placed one. Taps, fillers and decaps are not counted.
-VT_STAGE ?= $(if $(wildcard $(BUILD_DIR)/adccal_top/final/adccal_top.def),final,place)
-VT_DEFS := $(foreach level,adccal_part adccal_top,$(level)=$(BUILD_DIR)/$(level)/$(VT_STAGE)/$(level).def)
+# Standard cells of each level by threshold voltage, from the DEF of its sign-off run,
+# else its routed or placed DEF. Taps, fillers and decaps are not counted.
+vt_def = $(if $(wildcard $(SIGNOFF_OUT)/$(1)/layout/final.def),$(SIGNOFF_OUT)/$(1)/layout/final.def,$(firstword $(wildcard $(BUILD_DIR)/$(1)/final/$(1).def) $(BUILD_DIR)/$(1)/place/$(1).def))
+VT_DEFS = $(foreach level,adccal_part adccal_top,$(level)=$(call vt_def,$(level)))
 
 .PHONY: check-vt-share check-vt-share-fault
 check-vt-share:
@@ -96,7 +96,7 @@ check-vt-share:
 # The partition with every RVT cell turned SLVT must fail.
 check-vt-share-fault:
 	@mkdir -p $(CHECKS_DIR)/vt_share_fault
-	@sed -f tests/cases/vt_share_all_slvt.sed $(BUILD_DIR)/adccal_part/$(VT_STAGE)/adccal_part.def \
+	@sed -f tests/cases/vt_share_all_slvt.sed $(call vt_def,adccal_part) \
 	  > $(CHECKS_DIR)/vt_share_fault/adccal_part.def
 	@if python3 scripts/vt_share.py adccal_part=$(CHECKS_DIR)/vt_share_fault/adccal_part.def; then \
 	  echo "fault not caught"; exit 1; else echo "fault caught"; fi
