@@ -22,15 +22,19 @@ proc level_of { name } {
   return top
 }
 
-# Late arrival of the rising edge of a clock at a pin, from the corner pin.
-proc rise_arrival { pin clock } {
+# Early and late arrival of the rising edge of a clock at a pin, from the corner pin.
+proc rise_arrivals { pin clock } {
   set text [report_text { report_arrival $pin }]
-  foreach {match name edge rise} [regexp -all -inline {\((\S+) ([\^v])\) r (?:-?[0-9.]+|-+):(-?[0-9.]+|-+)} $text] {
-    if { $name eq $clock && $edge eq "^" && [string is double -strict $rise] } {
-      return $rise
+  foreach {match name edge early late} [regexp -all -inline {\((\S+) ([\^v])\) r (-?[0-9.]+|-+):(-?[0-9.]+|-+)} $text] {
+    if { $name eq $clock && $edge eq "^" && [string is double -strict $early] && [string is double -strict $late] } {
+      return [list $early $late]
     }
   }
   error "clock_skew: no rising arrival of $clock at [get_full_name $pin]"
+}
+
+proc rise_arrival { pin clock } {
+  return [lindex [rise_arrivals $pin $clock] 1]
 }
 
 # SINKS
@@ -45,7 +49,8 @@ foreach pin $sink_pins {
   }
   set clock [get_name [lindex $clocks 0]]
   set name [get_full_name $pin]
-  dict set sinks $name [list [clock_base $clock] [level_of $name] [rise_arrival $pin $clock] $clock]
+  lassign [rise_arrivals $pin $clock] early late
+  dict set sinks $name [list [clock_base $clock] [level_of $name] $late $clock $early]
 }
 
 # The clock pin that a path's clock reaches at its register, macro or clock gate, with
@@ -103,9 +108,6 @@ foreach domain {ck_adc ck_div2 ck_div4} {
         lappend failures [format "%s skew %.1f ps across all instances, above %.0f ps" $domain \
           [expr { $latest - $earliest }] $skew_limit]
       }
-    }
-    if { $level eq "top" } {
-      dict set top_means $domain $mean
     }
   }
 }
@@ -175,13 +177,23 @@ close $crossings
 
 # FORWARDED CLOCKS
 # trim_clk and cfg_clk against the mean ck_div4 arrival at the top's registers, which
-# time the trim and configuration ports.
+# time the trim and configuration ports. As for the port budgets, each arrival is taken
+# midway between early and late, and the macros are left out.
+set midpoints {}
+dict for {name sink} $sinks {
+  lassign $sink base sink_level late clock early
+  if { $base eq "ck_div4" && $sink_level eq "top" && ![string match */rclk $name] } {
+    lappend midpoints [expr { ($early + $late) / 2.0 }]
+  }
+}
+set reference [expr { [tcl::mathop::+ {*}$midpoints] / [llength $midpoints] }]
 set forwarded [open $out_dir/forwarded.tsv w]
 puts $forwarded "port\tarrival_ps\ttop_ck_div4_mean_ps\toffset_ps"
 foreach port {trim_clk cfg_clk} {
-  set arrival [rise_arrival [get_ports $port] $port]
-  set offset [expr { $arrival - [dict get $top_means ck_div4] }]
-  puts $forwarded [format "%s\t%.1f\t%.1f\t%.1f" $port $arrival [dict get $top_means ck_div4] $offset]
+  lassign [rise_arrivals [get_ports $port] $port] early late
+  set arrival [expr { ($early + $late) / 2.0 }]
+  set offset [expr { $arrival - $reference }]
+  puts $forwarded [format "%s\t%.1f\t%.1f\t%.1f" $port $arrival $reference $offset]
   if { abs($offset) > $forwarded_limit } {
     lappend failures [format "%s arrives %.1f ps from the mean ck_div4 arrival, beyond %.0f ps" $port \
       $offset $forwarded_limit]

@@ -68,7 +68,8 @@ def main():
               "at every register and buffer macro clock pin. Limits: insertion 595 ps for ck_adc and 714 ps "
               "for the divided clocks, skew 100 ps in each domain and between domains at crossing registers, "
               "and the forwarded clocks within 30 ps of the mean ck_div4 arrival at the top's registers. "
-              "Times are in ps.", "", "By domain and level", "-------------------", ""]
+              "For that comparison both arrivals are taken midway between early and late, and the macros "
+              "are left out, as for the port budgets. Times are in ps.", "", "By domain and level", "-------------------", ""]
     lines += rst_table(["domain", "level", "sinks", "earliest", "latest", "mean", "spread"],
                        [[row["domain"], row["level"], row["sinks"], row["earliest_ps"], row["latest_ps"],
                          row["mean_ps"], f"{float(row['latest_ps']) - float(row['earliest_ps']):.1f}"]

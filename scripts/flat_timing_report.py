@@ -56,7 +56,9 @@ def slack(row, kind):
 def place_name(place, relation):
     if place == "partition":
         return "partition" if relation != "other" else "other partition"
-    return place.replace("port ", "")
+    if place.startswith("port "):
+        return place[5:] + " port"
+    return place
 
 
 def main():
@@ -116,7 +118,12 @@ def main():
     lines += ["Each row is the worst path over all endpoints of one launch and capture, in the func mode "
               "(test_mode and scan_en held at 0). A partition row covers all four instances, and "
               "\"partition\" as capture means the same instance as the launch. Slack is in ps. The edges "
-              "are those of the worst path at the slow corner, launch then capture.", ""]
+              "are those of the worst path at the slow corner, launch then capture.", "",
+              "The parasitics of both levels are read as one file, in which each net that enters a "
+              "partition carries the partition's wire behind the pin. The enables of the five leaf gates, "
+              "which are tied high, are set to an unknown value in the session, because the timer would "
+              "otherwise keep only the gate's conditional arc, which has no rising edge, and leave every "
+              "register behind those gates without a clock.", ""]
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *body)]
     rule = "  ".join("=" * width for width in widths)
     lines += [rule, "  ".join(f"{cell:<{width}}" for cell, width in zip(header, widths)).rstrip(), rule]
