@@ -128,7 +128,8 @@ flat_spef = $(if $(filter signoff,$(call flat_source,$(1))),$(SIGNOFF_OUT)/$(1)/
 FLAT_CLOCKS ?= $(if $(filter place,$(call flat_source,adccal_part) $(call flat_source,adccal_top)),ideal,propagated)
 FLAT_INPUTS = $(call flat_netlist,adccal_part) $(call flat_netlist,adccal_top) \
   $(foreach corner,SS FF,$(call flat_spef,adccal_part,$(corner)) $(call flat_spef,adccal_top,$(corner)))
-FLAT_LEVELS = adccal_part from its $(call flat_source,adccal_part) data and adccal_top from its $(call flat_source,adccal_top) data, clocks $(FLAT_CLOCKS)
+flat_words = $(if $(filter signoff,$(1)),sign-off run,$(if $(filter final,$(1)),routed database,placed database))
+FLAT_LEVELS = adccal_part from its $(call flat_words,$(call flat_source,adccal_part)) and adccal_top from its $(call flat_words,$(call flat_source,adccal_top)), clocks $(FLAT_CLOCKS)
 
 # The flow's databases are read here but never rebuilt. Parasitics are made again
 # whenever their database is newer.
