@@ -12,15 +12,18 @@ include flow/flow.mk
 # of both levels, and the project's own checks with their planted faults.
 SIGNOFF ?= signoff
 CI_DIR := $(BUILD_DIR)/ci
-CI_ONLY ?= lock,design,bench
+# The top's bench reaches every module, so its coverage and mutants run here; the
+# partition's own are left to the full sign-off.
+CI_ONLY_PART ?= lock,design,bench
+CI_ONLY_TOP ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-layout ci-early ci-checks
 ci: ci-function ci-layout ci-early ci-checks
 	@echo "ci: all steps passed"
 
 ci-function:
-	$(SIGNOFF) run signoff/adccal_part.toml --only $(CI_ONLY) --out $(CI_DIR)/adccal_part -j 4
-	$(SIGNOFF) run signoff/adccal_top.toml --only $(CI_ONLY) --out $(CI_DIR)/adccal_top -j 4
+	$(SIGNOFF) run signoff/adccal_part.toml --only $(CI_ONLY_PART) --out $(CI_DIR)/adccal_part -j 4
+	$(SIGNOFF) run signoff/adccal_top.toml --only $(CI_ONLY_TOP) --out $(CI_DIR)/adccal_top -j 4
 
 ci-layout: place-part
 	$(MAKE) --no-print-directory check-placement-part check-floorplan-part eqcheck-part-place
