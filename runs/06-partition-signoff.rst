@@ -99,5 +99,12 @@ coverage was not counted while the reset run fails, and the mutant score rose fr
 66.7% to 80% with the bench's twelve runs. Each of these stands in the pending list
 with its figure.
 
+A third run (r14), started by ``make signoff-part`` on the committed flow, found
+the same layout with every figure equal to r13's, so the record check passed. With the
+bench's later runs the reset run and the coverage passed (114 of 114 lines, 32 of 32
+branches), and the bench and coverage rows left the pending list. The shift run and
+the converge run at seed 3 still fail in gate simulation, and 24 of 30 mutants are
+caught against 85%.
+
 Not checked here: flat timing of the partition inside the top, and the partition's
 abstract views against the flat netlist.
