@@ -42,8 +42,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 # CLOCK TREE
 # One tree below the three divider gates at the clock pin, on M4 to M6. The skew
 # bound keeps the one-period crossings between the domains and the port registers
-# within the top's budget. LVT buffers build it in six levels and about 210 ps at
-# the slow corner, where RVT ones needed seven and 270 ps, the whole budget.
+# within the top's budget. LVT buffers build it in six levels, about 60 ps sooner at
+# the slow corner than RVT ones, which needed seven and the whole 270 ps budget.
 export PRE_CTS_TCL = $(LAYOUT_DIR)/scripts/cts_setup.tcl
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_size 24 -sink_clustering_max_diameter 12 \
