@@ -116,7 +116,8 @@ def main():
             lines.append(f"* ``{os.path.relpath(path)}`` ({stamp:%Y-%m-%d %H:%M} UTC)")
         lines.append("")
     lines += ["Each row is the worst path over all endpoints of one launch and capture, in the func mode "
-              "(test_mode and scan_en held at 0). A partition row covers all four instances, and "
+              "(test_mode and scan_en held at 0). The shift mode has ck_scan alone and is not part of this "
+              "report. A partition row covers all four instances, and "
               "\"partition\" as capture means the same instance as the launch. Slack is in ps. The edges "
               "are those of the worst path at the slow corner, launch then capture.", "",
               "The parasitics of both levels are read as one file, in which each net that enters a "
