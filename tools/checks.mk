@@ -170,7 +170,7 @@ check-flat-timing: flat-timing-inputs
 	@python3 scripts/flat_timing_report.py --dir $(FLAT_DIR) --out $(FLAT_REPORT) \
 	  --source "Timed with $(FLAT_LEVELS)." --inputs $(sort $(FLAT_INPUTS))
 
-# The same run with partition 2's ck_div4 arriving 500 ps late must fail.
+# The same run with partition 2's ck_div4 given 500 ps of source latency must fail.
 check-flat-timing-fault: flat-timing-inputs
 	@( $(call flat_timing_corner,slow,$(FLAT_DIR)/fault,tests/cases/flat_timing_late_div4.sdc) ) & \
 	( $(call flat_timing_corner,fast,$(FLAT_DIR)/fault,tests/cases/flat_timing_late_div4.sdc) ) & wait
@@ -205,7 +205,7 @@ check-clock-skew: $(FLAT_DIR)/flat.SS.spef
 	@python3 scripts/clock_skew_report.py --dir $(SKEW_DIR)/slow --out $(SKEW_REPORT) \
 	  --source "Measured with $(FLAT_LEVELS)." --inputs $(sort $(SKEW_INPUTS))
 
-# The same measurement with partition 2's ck_div4 arriving 500 ps late must fail.
+# The same measurement with partition 2's ck_div4 given 500 ps of source latency must fail.
 check-clock-skew-fault: $(FLAT_DIR)/flat.SS.spef
 	@$(call clock_skew_run,$(SKEW_DIR)/fault,tests/cases/flat_timing_late_div4.sdc)
 	@python3 scripts/clock_skew_report.py --dir $(SKEW_DIR)/fault --out $(SKEW_DIR)/fault/clock_skew.rst \
