@@ -165,9 +165,19 @@ module adccal_part
 
   // ASSERTIONS
   // corr_data may change only in the ck_adc cycle after a ck_div2 edge. The top's
-  // two-cycle setup from corr_data to dsp_data rests on this.
+  // two-cycle setup from corr_data to dsp_data rests on this. From a random power-up
+  // state the divider's enable flops and counter disagree until the first reset, so
+  // the check starts once a reset has been seen. The flag feeds only the assertion.
+  logic reset_seen = 1'b0;
+
+  always @(posedge ck_leaf) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   corr_data_stable: assert property (
-    @(posedge ck_leaf) disable iff (rst !== 1'b0) phase[0] |-> $stable(corr_data)
+    @(posedge ck_leaf) disable iff (!reset_seen || rst !== 1'b0) phase[0] |-> $stable(corr_data)
   );
 
 endmodule
