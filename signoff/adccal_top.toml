@@ -91,17 +91,16 @@ sources.VDD = [
   ["M7", 2.976, 10.8], ["M7", 24.576, 10.8], ["M7", 46.176, 10.8], ["M7", 67.776, 10.8],
   ["M7", 89.376, 10.8], ["M7", 110.976, 10.8], ["M7", 132.576, 10.8], ["M7", 154.176, 10.8],
   ["M7", 175.776, 10.8], ["M7", 197.376, 10.8], ["M7", 218.976, 10.8], ["M7", 240.576, 10.8],
-  ["M7", 262.176, 10.8], ["M7", 283.776, 10.8], ["M7", 2.976, 32.4], ["M7", 24.576, 32.4],
-  ["M7", 46.176, 32.4], ["M7", 67.776, 32.4], ["M7", 89.376, 32.4], ["M7", 110.976, 32.4],
-  ["M7", 132.576, 32.4], ["M7", 154.176, 32.4], ["M7", 175.776, 32.4], ["M7", 197.376, 32.4],
-  ["M7", 218.976, 32.4], ["M7", 240.576, 32.4], ["M7", 262.176, 32.4], ["M7", 283.776, 32.4],
-  ["M7", 2.976, 54.0], ["M7", 24.576, 54.0], ["M7", 46.176, 54.0], ["M7", 67.776, 54.0],
-  ["M7", 89.376, 54.0], ["M7", 110.976, 54.0], ["M7", 132.576, 54.0], ["M7", 154.176, 54.0],
-  ["M7", 175.776, 54.0], ["M7", 197.376, 54.0], ["M7", 218.976, 54.0], ["M7", 240.576, 54.0],
-  ["M7", 262.176, 54.0], ["M7", 283.776, 54.0], ["M7", 2.976, 75.6], ["M7", 24.576, 75.6],
-  ["M7", 46.176, 75.6], ["M7", 67.776, 75.6], ["M7", 89.376, 75.6], ["M7", 110.976, 75.6],
-  ["M7", 132.576, 75.6], ["M7", 154.176, 75.6], ["M7", 175.776, 75.6], ["M7", 197.376, 75.6],
-  ["M7", 218.976, 75.6], ["M7", 240.576, 75.6], ["M7", 262.176, 75.6], ["M7", 283.776, 75.6],
+  ["M7", 262.176, 10.8], ["M7", 2.976, 32.4], ["M7", 24.576, 32.4], ["M7", 46.176, 32.4],
+  ["M7", 67.776, 32.4], ["M7", 89.376, 32.4], ["M7", 110.976, 32.4], ["M7", 132.576, 32.4],
+  ["M7", 154.176, 32.4], ["M7", 175.776, 32.4], ["M7", 197.376, 32.4], ["M7", 218.976, 32.4],
+  ["M7", 240.576, 32.4], ["M7", 262.176, 32.4], ["M7", 2.976, 54.0], ["M7", 24.576, 54.0],
+  ["M7", 46.176, 54.0], ["M7", 67.776, 54.0], ["M7", 89.376, 54.0], ["M7", 110.976, 54.0],
+  ["M7", 132.576, 54.0], ["M7", 154.176, 54.0], ["M7", 175.776, 54.0], ["M7", 197.376, 54.0],
+  ["M7", 218.976, 54.0], ["M7", 240.576, 54.0], ["M7", 262.176, 54.0], ["M7", 2.976, 75.6],
+  ["M7", 24.576, 75.6], ["M7", 46.176, 75.6], ["M7", 67.776, 75.6], ["M7", 89.376, 75.6],
+  ["M7", 110.976, 75.6], ["M7", 132.576, 75.6], ["M7", 154.176, 75.6], ["M7", 175.776, 75.6],
+  ["M7", 197.376, 75.6], ["M7", 218.976, 75.6], ["M7", 240.576, 75.6], ["M7", 262.176, 75.6],
 ]
 sources.VSS = [
   ["M7", 12.88, 21.6], ["M7", 34.48, 21.6], ["M7", 56.08, 21.6], ["M7", 77.68, 21.6],

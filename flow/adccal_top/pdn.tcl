@@ -25,7 +25,11 @@ define_pdn_grid -name partitions -macro -cells $::env(PARTITION_CELL) -voltage_d
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # BUFFER MACROS
-# The macros' supply pins are M4 bars across their width, joined to the M5
-# straps that pass over them.
+# The macros' supply pins are M4 bars across their width. Each macro gets M5
+# straps of its own at a fifth of the core pitch, joined to the bars and to the
+# M6 straps above. With only the one core strap of each net that crosses a macro,
+# the drop at the macros reached 3.4%.
 define_pdn_grid -name buffer_macros -macro -cells $::env(BUFFER_MACRO_CELL) -voltage_domains CORE
+add_pdn_stripe -grid buffer_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
 add_pdn_connect -grid buffer_macros -layers {M4 M5}
+add_pdn_connect -grid buffer_macros -layers {M5 M6}
