@@ -183,8 +183,19 @@ module ref_aligner
   end
 
   // CHECKS
+  // From a random power-up state the update register holds any value until the first
+  // reset, so the check starts once a reset has been seen. The flag feeds only the
+  // assertion.
+  logic reset_seen = 1'b0;
+
+  always @(posedge ck_align) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   update_single_partition : assert property (
-    @(posedge ck_align) disable iff (rst !== 1'b0) $onehot0(upd_valid)
+    @(posedge ck_align) disable iff (!reset_seen || rst !== 1'b0) $onehot0(upd_valid)
   );
 
 endmodule
