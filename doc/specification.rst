@@ -475,21 +475,30 @@ Partition utilization is standard-cell area over core area. Top utilization is t
 top's own standard cells plus the SRAM macros over the core area outside the partition
 outlines.
 
-=========================================== ==========================
-item                                        estimate
-=========================================== ==========================
-partition cells                             3,000 um2
-partition core at 58%                       about 55 by 95 um
-top cells                                   1,800 um2
-buffer macros, 16 of 8.36 by 33.6 um        4,500 um2
-top core outside the partitions at 52%      12,100 um2
-top core                                    about 315 by 105 um, 3:1
-=========================================== ==========================
+=========================================== ========================== ==========================
+item                                        plan                       built (runs r01 to r14)
+=========================================== ========================== ==========================
+partition cells                             3,000 um2                  1,947 um2 placed,
+                                                                       2,037 um2 routed
+partition outline                           about 55 by 95 um at 58%   43.3 by 81.0 um die,
+                                                                       60.0% placed, 63.5% routed
+top cells                                   1,800 um2                  1,222 um2 placed
+buffer macros, 16 of 8.36 by 33.6 um        4,500 um2                  4,494 um2
+top outline                                 about 315 by 105 um, 3:1   284.3 by 93.4 um die, 3.04:1
+top utilization by the plan's definition    52%                        50.2% placed, 54.0% routed
+=========================================== ========================== ==========================
 
-The four partitions take about 20,900 um2, and with the 12,100 um2 outside them the
-core comes to about 33,000 um2, which a 3:1 outline gives as 315 by 105 um. A
-full-width band of macros above the partitions was rejected, because the 33.6 um macro
-height would have left the top near 45%.
+The plan's four partitions and 12,100 um2 outside them came to about 33,000 um2, which
+a 3:1 outline gives as 315 by 105 um. A full-width band of macros above the
+partitions was rejected, because the 33.6 um macro height would have left the top
+near 45%.
+
+Synthesis gave partitions of under half the planned cells (see the runs record), so
+the built outlines are smaller. The partition core is sized at 58% of its synthesized
+cell area, counting each flop at its scan flop's size, and the clock tree and hold
+repair add the rest. With the macro columns fixed in width, the partition's aspect
+ratio sets the top's. At 1.727:1 the top came out at 3.38:1, so the partition is
+1.92:1, which gives the top 3.04:1 at its utilization target.
 
 Arrangement
 ^^^^^^^^^^^

@@ -13,3 +13,4 @@ r11,2026-12-20,adccal_top,final,73.5,0,14.3,0,0,1832.1,54.0,forwarded clocks set
 r12,2026-12-20,adccal_part,signoff,49.0,0,7.9,0,0,2045.4,63.5,first routed partition; electrical failed on 7 scan_out ports without a buffer
 r13,2026-12-20,adccal_part,signoff,58.8,0,9.9,0,0,2037.3,63.5,scan outputs buffered and outline 1.92:1; timing and layout pass; bench and gate simulation fail
 r14,2026-12-20,adccal_part,signoff,58.8,0,9.9,0,0,2037.3,63.5,same layout as r13 from make signoff-part; bench and coverage pass with the newer bench; mutants and gate simulation open
+r15,2026-12-20,adccal_part,global placement,61.6,0,,,,1947.1,60.0,outline 1.92:1 from a clean clone in the CI run; ck_div2 +121.9 and ck_div4 +121.4
