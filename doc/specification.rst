@@ -596,3 +596,14 @@ Cells and layers
 
 At most 35% of the cells at each level may be SLVT. Partitions route up to M6 and the
 top up to M7.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``cfd2d46``. The first routed runs of both levels called
+for four changes before it: the writer's busy flags registered at the partition input
+(the top's timing through the partition's view), the wait after ``ref_first`` started
+only by the first flag after a restart, and the two design assertions judged only
+after the first reset (gate-level runs from random start states). Each later change
+of the RTL needs a reason from a report, a review or a failing test, written in its
+commit.

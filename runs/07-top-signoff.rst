@@ -1,11 +1,11 @@
-Runs r14 and r15: sign-off of the routed top
+Runs r16 and r17: sign-off of the routed top
 ============================================
 
 The whole sign-off ran twice on the routed top with the routed partition's views,
-first on the layout of r11 (r14), then on r15, which adds a macro supply grid and sets
+first on the layout of r11 (r16), then on r17, which adds a macro supply grid and sets
 the forwarded clocks by both corners. Timing, layout, DRC and LVS passed in both.
 
-r14
+r16
 ---
 
 Every check that timing, layout, DRC and LVS make passed, with setup +86.4 ps and
@@ -22,7 +22,7 @@ break. Four checks stayed open:
   ended FAIL.
 * ``record``: the run was not recorded.
 
-r15
+r17
 ---
 
 The macros got a grid of their own, M5 straps every 1.08 um over each macro joined to
@@ -45,11 +45,11 @@ feed points and the columns rather than at the macros' own pins.
 ============== ======== ======== ======== ======== ==========
 run            setup ps hold ps  VDD drop VSS drop  DRC, LVS
 ============== ======== ======== ======== ======== ==========
-r14            +86.4    +11.8    error    3.43%    pass
-r15            +96.5    +15.3    3.12%    2.73%    pass
+r16            +86.4    +11.8    error    3.43%    pass
+r17            +96.5    +15.3    3.12%    2.73%    pass
 ============== ======== ======== ======== ======== ==========
 
-In r15, 26 checks passed. Gate simulation, the drop and the partition's own pass
+In r17, 26 checks passed. Gate simulation, the drop and the partition's own pass
 stayed open. Gate simulation now fails differently: from some random start states,
 a trim frame holds unknown bits a few edges after reset, on both netlists, while the
 same tests pass on the RTL.

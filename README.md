@@ -10,30 +10,56 @@ through serial trim frames to its delay lines. The design is SystemVerilog in AS
 hardened as four `adccal_part` partitions (one per track-and-hold group) in one
 `adccal_top` with 16 two-clock 128x64 SRAM macros as the alignment buffer.
 
-![Placed top: four partitions (blue) with their macro columns (green)](doc/images/adccal_top_placed.png)
+![Routed top: four partitions with their macro columns, 284 by 93 um](doc/images/adccal_top_routed.png)
 
-**Status: not signed off.** Both levels are placed on their designed floorplans with
-timing met at placement. The clock trees, routing and sign-off of both levels are in
-progress, and every open item stands in `signoff/pending`.
+**Status: not signed off.** Both levels are routed to GDS, and timing, layout, DRC and
+LVS pass in the sign-off runs of both levels. The open items are listed below and in
+`signoff/pending`. The RTL is frozen at commit `cfd2d46`. Later RTL changes need a
+reason from a report, a review or a failing test, written in the commit.
 
 ## Targets and results
 
+Figures come from the run named beside them (`runs/runs.csv`, records in `runs/`). The
+bench figures are from the workload run on the RTL in sign-off.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 64 samples per ck_adc cycle | 64 | bench `+test=workload` on RTL |
-| ADC input to DSP output | at most 12 ck_adc cycles, equal in every partition | 7 | bench `+test=workload` on RTL |
-| reference word to offset or gain in use | at most 10 ck_div4 cycles | 6 | bench `+test=workload` on RTL |
-| reference word to skew trim applied in the ADC | own figure, at most 28 ck_div4 cycles | 19 | bench `+test=workload` on RTL |
-| partition utilization | 58% | 59.8% at placement | r02 |
-| top utilization | 52% | 52.2% at placement | r04 |
-| SLVT share | at most 35% of cells | 0% after synthesis | r01 |
+| throughput | 64 samples per ck_adc cycle | 64 | bench `+test=workload` |
+| ADC input to DSP output | at most 12 ck_adc cycles, equal in every partition | 7 in every partition | bench `+test=workload` |
+| reference word to offset or gain in use | at most 10 ck_div4 cycles | 6 | bench `+test=workload` |
+| reference word to skew trim applied in the ADC | the specification's own figure, at most 28 ck_div4 cycles | 19 | bench `+test=workload` |
+| setup, slow corner, 30 ps uncertainty, 5% OCV | met | partition +58.8 ps, top +96.5 ps | r14 (partition), r17 (top) |
+| hold, fast corner, 8 ps uncertainty | met | partition +9.9 ps, top +15.3 ps | r14, r17 |
+| flat timing across both levels, all paths between ck_adc, ck_div2 and ck_div4 | met at both corners | worst setup +58.8 ps, hold +12.1 ps | `runs/flat_timing.rst` |
+| insertion from the corner pin | 595 ps ck_adc, 714 ps divided | 477, 466, 474 ps | `runs/clock_skew.rst` |
+| skew per domain and at crossing registers, all five instances | 100 ps | 47 ps, 41 ps | `runs/clock_skew.rst` |
+| forwarded clocks against the mean ck_div4 arrival | 30 ps | 8.2 ps (`trim_clk`), 7.8 ps (`cfg_clk`) | `runs/clock_skew.rst` |
+| partition utilization | 58% | 60.0% placed, 63.5% routed | r15, r14 |
+| top utilization (own cells and macros outside the partitions) | 52% | 50.2% placed, 54.5% routed | r04, r17 |
+| top outline | 3:1 | 284.3 by 93.4 um (3.04:1) | r17 |
+| SLVT share | at most 35% of cells | partition 2.0%, top 2.1% | `make check-vt-share` on r14, r16 |
+| static IR drop, partition | 1% | 0.33% | r14 |
+| static IR drop, top | 2% | 3.12% VDD, 2.73% VSS (open) | r17 |
+| DRC and LVS | clean | clean at both levels | r14, r17 |
 | partition cells | 23,000 planned | 11,059 logic cells after synthesis | r01 |
 | top's own cells | 14,000 planned | 5,387 logic cells after synthesis | r01 |
-| setup at the slow corner, partition | met, 30 ps uncertainty, 5% OCV | +39.0 ps at placement (ck_adc) | r02 |
-| setup at the slow corner, top | met | +103.1 ps at placement (ck_adc) | r04 |
 
-Runs are listed in `runs/runs.csv`, with a record of each run that decided something in
-`runs/`.
+The dividers of all five instances were seen in phase at every edge from reset release
+in the four-state reset run (`make check-reset-phase`), and all 36 scan chains shift
+on the routed netlists with the forwarded clocks and `trim_load` held low
+(`make check-scan-shift`).
+
+## Open items
+
+* The top's static drop is 3.12% on VDD and 2.73% on VSS against 2%, in the M6 and M7
+  grid between the feed points and the macro columns.
+* The top's gate-level runs stopped at trim frames judged before reset; the bench now
+  waits for the first reset, and the whole top sign-off has not been run on it.
+* The partition's mutants were 24 of 30 in its last whole run; the bench now catches
+  28 of 30 of that draw, and the partition's whole run has not been repeated.
+* The top's `levels` check needs a whole partition run that ends in PASS.
+* The locked limits give `cells = 46000` for the partition and `28000` for the top,
+  twice the requirements' 23,000 and 14,000; they stand as locked.
 
 ## Building and testing
 
@@ -49,10 +75,17 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the lock, design and bench checks of both levels, places the partition with
-its placement, floorplan and equivalence checks, runs the early constraint checks of
-both levels, and runs the project's four-state reset and divider phase check with its
-planted fault. `make` alone rebuilds both levels through placement.
+It runs the lock, design and bench checks of both levels with the top's coverage and
+mutants, places the partition with its placement, floorplan and equivalence checks,
+runs the early constraint checks of both levels, and runs the four-state reset and
+divider phase check with its planted fault. It took 21 minutes on 4 cores.
+
+| command | what it does |
+|---|---|
+| `make` | both levels through placement, with equivalence of the placed netlists |
+| `make final-part`, `make final-top` | routed database, DEF, netlist and GDS of a level |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command at each level, and the project's own checks |
+| `make handoff` | GDS, LEF, Liberty, netlists, extracted parasitics and SDC for chip integration |
 
 ## Layout of the repository
 
@@ -65,6 +98,6 @@ planted fault. `make` alone rebuilds both levels through placement.
 | `flow/` | floorplan, power grid, pin, macro, scan, clock tree and routing scripts |
 | `scripts/` | the project's own checks on the layout |
 | `signoff/`, `designs/` | sign-off configurations, locked limits and open items |
-| `doc/` | specification, interface, design review |
-| `runs/` | table and records of the runs |
+| `doc/` | specification, interface, design review, integration notes |
+| `runs/` | table and records of the runs, flat timing and clock reports |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
