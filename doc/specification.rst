@@ -600,7 +600,7 @@ top up to M7.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``cfd2d46``. The first routed runs of both levels called
+The RTL is frozen at commit ``cfd2d46``. The first placement and sign-off runs called
 for four changes before it: the writer's busy flags registered at the partition input
 (the top's timing through the partition's view), the wait after ``ref_first`` started
 only by the first flag after a restart, and the two design assertions judged only
