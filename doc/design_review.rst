@@ -154,3 +154,17 @@ project script or the sign-off check that must show the fault is gone.
      - ``REF_LATENCY`` anchors the instant only at each ``ref_first``, and later words
        advance by 16 or 17 cycles.
      - latency203 with a fractional delay
+
+Status at the RTL freeze
+------------------------
+
+* Every bench run named above passes on the RTL in the sign-off runs of both levels
+  (r14 for the partition, r17 for the top), and on the partition's synthesized and
+  routed netlists from three random starts and from all ones.
+* The flat timing, clock insertion and skew, SLVT share, scan shift and four-state
+  reset and divider phase checks pass on the routed levels (``runs/flat_timing.rst``,
+  ``runs/clock_skew.rst``).
+* Finding 14 is covered by the top's routing: global route with no overflow and
+  detailed route with no violation from r09 on, with ``buf_data`` on the west edge.
+* Finding 12 is covered by the floorplan check, which held the placed top at 50.2%
+  against 52%, within its 3-point band.
