@@ -167,11 +167,14 @@ module adccal_part
   // corr_data may change only in the ck_adc cycle after a ck_div2 edge. The top's
   // two-cycle setup from corr_data to dsp_data rests on this. From a random power-up
   // state the divider's enable flops and counter disagree until the first reset, so
-  // the check starts once a reset has been seen. The flag feeds only the assertion.
-  logic reset_seen = 1'b0;
+  // the check starts once a reset has lasted four edges, which a real reset
+  // always does. The flags feed only the assertion.
+  logic [3:0] reset_history = '0;
+  logic       reset_seen = 1'b0;
 
   always @(posedge ck_leaf) begin
-    if (rst) begin
+    reset_history <= {reset_history[2:0], rst};
+    if (&reset_history) begin
       reset_seen <= 1'b1;
     end
   end

@@ -184,12 +184,14 @@ module ref_aligner
 
   // CHECKS
   // From a random power-up state the update register holds any value until the first
-  // reset, so the check starts once a reset has been seen. The flag feeds only the
-  // assertion.
-  logic reset_seen = 1'b0;
+  // reset, so the check starts once a reset has lasted two ck_div4 edges, which a real
+  // reset always does. The flags feed only the assertion.
+  logic [1:0] reset_history = '0;
+  logic       reset_seen = 1'b0;
 
   always @(posedge ck_align) begin
-    if (rst) begin
+    reset_history <= {reset_history[0], rst};
+    if (&reset_history) begin
       reset_seen <= 1'b1;
     end
   end
