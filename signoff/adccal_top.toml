@@ -83,36 +83,38 @@ what = "unread_input"
 names = ["cfg_in_data[28]", "cfg_in_data[29]"]
 reason = "the request format ignores bits 29 and 28"
 
-# The chip's M8 straps cross the top's M7 straps every 21.6 um, VDD and VSS in turn,
-# and feed the top at every second strap of each net.
+# The chip's M8 straps run east and west every 21.6 um, VDD and VSS in turn, and feed
+# the top where they cross its M7 straps of the same net, every 21.6 um along each M8
+# strap and 10.8 um further east on the next, so that no two points are closer than
+# 20 um.
 [power]
 workload = "test=workload"
 sources.VDD = [
-  ["M7", 2.976, 10.8], ["M7", 24.576, 10.8], ["M7", 46.176, 10.8], ["M7", 67.776, 10.8],
-  ["M7", 89.376, 10.8], ["M7", 110.976, 10.8], ["M7", 132.576, 10.8], ["M7", 154.176, 10.8],
-  ["M7", 175.776, 10.8], ["M7", 197.376, 10.8], ["M7", 218.976, 10.8], ["M7", 240.576, 10.8],
-  ["M7", 262.176, 10.8], ["M7", 2.976, 32.4], ["M7", 24.576, 32.4], ["M7", 46.176, 32.4],
-  ["M7", 67.776, 32.4], ["M7", 89.376, 32.4], ["M7", 110.976, 32.4], ["M7", 132.576, 32.4],
-  ["M7", 154.176, 32.4], ["M7", 175.776, 32.4], ["M7", 197.376, 32.4], ["M7", 218.976, 32.4],
-  ["M7", 240.576, 32.4], ["M7", 262.176, 32.4], ["M7", 2.976, 54.0], ["M7", 24.576, 54.0],
-  ["M7", 46.176, 54.0], ["M7", 67.776, 54.0], ["M7", 89.376, 54.0], ["M7", 110.976, 54.0],
-  ["M7", 132.576, 54.0], ["M7", 154.176, 54.0], ["M7", 175.776, 54.0], ["M7", 197.376, 54.0],
-  ["M7", 218.976, 54.0], ["M7", 240.576, 54.0], ["M7", 262.176, 54.0], ["M7", 2.976, 75.6],
-  ["M7", 24.576, 75.6], ["M7", 46.176, 75.6], ["M7", 67.776, 75.6], ["M7", 89.376, 75.6],
-  ["M7", 110.976, 75.6], ["M7", 132.576, 75.6], ["M7", 154.176, 75.6], ["M7", 175.776, 75.6],
-  ["M7", 197.376, 75.6], ["M7", 218.976, 75.6], ["M7", 240.576, 75.6], ["M7", 262.176, 75.6],
+  ["M7", 4.032, 10.8], ["M7", 25.632, 10.8], ["M7", 47.232, 10.8], ["M7", 68.832, 10.8],
+  ["M7", 90.432, 10.8], ["M7", 112.032, 10.8], ["M7", 133.632, 10.8], ["M7", 155.232, 10.8],
+  ["M7", 176.832, 10.8], ["M7", 198.432, 10.8], ["M7", 220.032, 10.8], ["M7", 241.632, 10.8],
+  ["M7", 263.232, 10.8], ["M7", 14.832, 32.4], ["M7", 36.432, 32.4], ["M7", 58.032, 32.4],
+  ["M7", 79.632, 32.4], ["M7", 101.232, 32.4], ["M7", 122.832, 32.4], ["M7", 144.432, 32.4],
+  ["M7", 166.032, 32.4], ["M7", 187.632, 32.4], ["M7", 209.232, 32.4], ["M7", 230.832, 32.4],
+  ["M7", 252.432, 32.4], ["M7", 274.032, 32.4], ["M7", 4.032, 54.0], ["M7", 25.632, 54.0],
+  ["M7", 47.232, 54.0], ["M7", 68.832, 54.0], ["M7", 90.432, 54.0], ["M7", 112.032, 54.0],
+  ["M7", 133.632, 54.0], ["M7", 155.232, 54.0], ["M7", 176.832, 54.0], ["M7", 198.432, 54.0],
+  ["M7", 220.032, 54.0], ["M7", 241.632, 54.0], ["M7", 263.232, 54.0], ["M7", 14.832, 75.6],
+  ["M7", 36.432, 75.6], ["M7", 58.032, 75.6], ["M7", 79.632, 75.6], ["M7", 101.232, 75.6],
+  ["M7", 122.832, 75.6], ["M7", 144.432, 75.6], ["M7", 166.032, 75.6], ["M7", 187.632, 75.6],
+  ["M7", 209.232, 75.6], ["M7", 230.832, 75.6], ["M7", 252.432, 75.6], ["M7", 274.032, 75.6],
 ]
 sources.VSS = [
-  ["M7", 12.88, 21.6], ["M7", 34.48, 21.6], ["M7", 56.08, 21.6], ["M7", 77.68, 21.6],
-  ["M7", 99.28, 21.6], ["M7", 120.88, 21.6], ["M7", 142.48, 21.6], ["M7", 164.08, 21.6],
-  ["M7", 185.68, 21.6], ["M7", 207.28, 21.6], ["M7", 228.88, 21.6], ["M7", 250.48, 21.6],
-  ["M7", 272.08, 21.6], ["M7", 12.88, 43.2], ["M7", 34.48, 43.2], ["M7", 56.08, 43.2],
+  ["M7", 2.08, 21.6], ["M7", 23.68, 21.6], ["M7", 45.28, 21.6], ["M7", 66.88, 21.6],
+  ["M7", 88.48, 21.6], ["M7", 110.08, 21.6], ["M7", 131.68, 21.6], ["M7", 153.28, 21.6],
+  ["M7", 174.88, 21.6], ["M7", 196.48, 21.6], ["M7", 218.08, 21.6], ["M7", 239.68, 21.6],
+  ["M7", 261.28, 21.6], ["M7", 12.88, 43.2], ["M7", 34.48, 43.2], ["M7", 56.08, 43.2],
   ["M7", 77.68, 43.2], ["M7", 99.28, 43.2], ["M7", 120.88, 43.2], ["M7", 142.48, 43.2],
   ["M7", 164.08, 43.2], ["M7", 185.68, 43.2], ["M7", 207.28, 43.2], ["M7", 228.88, 43.2],
-  ["M7", 250.48, 43.2], ["M7", 272.08, 43.2], ["M7", 12.88, 64.8], ["M7", 34.48, 64.8],
-  ["M7", 56.08, 64.8], ["M7", 77.68, 64.8], ["M7", 99.28, 64.8], ["M7", 120.88, 64.8],
-  ["M7", 142.48, 64.8], ["M7", 164.08, 64.8], ["M7", 185.68, 64.8], ["M7", 207.28, 64.8],
-  ["M7", 228.88, 64.8], ["M7", 250.48, 64.8], ["M7", 272.08, 64.8], ["M7", 12.88, 86.4],
+  ["M7", 250.48, 43.2], ["M7", 272.08, 43.2], ["M7", 2.08, 64.8], ["M7", 23.68, 64.8],
+  ["M7", 45.28, 64.8], ["M7", 66.88, 64.8], ["M7", 88.48, 64.8], ["M7", 110.08, 64.8],
+  ["M7", 131.68, 64.8], ["M7", 153.28, 64.8], ["M7", 174.88, 64.8], ["M7", 196.48, 64.8],
+  ["M7", 218.08, 64.8], ["M7", 239.68, 64.8], ["M7", 261.28, 64.8], ["M7", 12.88, 86.4],
   ["M7", 34.48, 86.4], ["M7", 56.08, 86.4], ["M7", 77.68, 86.4], ["M7", 99.28, 86.4],
   ["M7", 120.88, 86.4], ["M7", 142.48, 86.4], ["M7", 164.08, 86.4], ["M7", 185.68, 86.4],
   ["M7", 207.28, 86.4], ["M7", 228.88, 86.4], ["M7", 250.48, 86.4], ["M7", 272.08, 86.4],
