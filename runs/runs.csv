@@ -16,3 +16,4 @@ r14,2026-12-20,adccal_part,signoff,58.8,0,9.9,0,0,2037.3,63.5,same layout as r13
 r15,2026-12-20,adccal_part,global placement,61.6,0,,,,1947.1,60.0,outline 1.92:1 from a clean clone in the CI run; ck_div2 +121.9 and ck_div4 +121.4
 r16,2026-12-20,adccal_top,signoff,86.4,0,11.8,0,0,1831.8,54.0,timing layout DRC LVS pass; VSS drop 3.43% at the macros; gate simulation and the partition's pass open
 r17,2026-12-20,adccal_top,signoff,96.5,0,15.3,0,0,1885.5,54.5,macro M5 grid and forwarded clocks by both corners; 26 checks pass; drop 3.12% VDD and 2.73% VSS; recorded
+r21,2026-12-20,adccal_part,signoff,58.8,0,9.9,0,0,2037.3,63.5,SIGNOFF PASS on the layout of r13 with the frozen RTL and the newer bench; mutants 93% and 90%; IR 0.33%; recorded

@@ -11,7 +11,7 @@ adccal_part,excepted_endpoints,0
 adccal_part,exceptions,2
 adccal_part,hold_slack_ns,0.009932
 adccal_part,period_ns,0.8889
-adccal_part,power_mw,6.10171
+adccal_part,power_mw,6.24984
 adccal_part,setup_slack_ns,0.058802
 adccal_part,synth_cells,11402
 adccal_part,timed_endpoints,12362
