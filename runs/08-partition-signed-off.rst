@@ -3,8 +3,8 @@ Run r21: the partition signed off
 
 The whole sign-off ran again on the routed partition of r13, with the RTL as frozen at
 ``cfd2d46`` plus the two assertion changes that followed it (both netlists unchanged
-byte for byte), and with the bench that judges the power-up reset and the accumulator
-fractions. It ended::
+byte for byte), and with the bench of ``3fd559d``, which waits for the first reset
+before it judges trim frames and checks the accumulator fractions. It ended::
 
     SIGNOFF PASS adccal_part: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
