@@ -159,8 +159,9 @@ Status at the RTL freeze
 ------------------------
 
 * Every bench run named above passes on the RTL in the sign-off runs of both levels
-  (r14 for the partition, r17 for the top), and on the partition's synthesized and
-  routed netlists from three random starts and from all ones.
+  (r21 for the partition, r17 for the top), and on the synthesized and routed
+  netlists of both levels from three random starts and from all ones (r21 for the
+  partition, a gate-level run of the top with the bench of ``ac2a3e0``).
 * The flat timing, clock insertion and skew, SLVT share, scan shift and four-state
   reset and divider phase checks pass on the routed levels (``runs/flat_timing.rst``,
   ``runs/clock_skew.rst``).
