@@ -1,9 +1,12 @@
-Runs r16 and r17: sign-off of the routed top
-============================================
+Runs r16 to r20: sign-off of the routed top
+===========================================
 
-The whole sign-off ran twice on the routed top with the routed partition's views,
-first on the layout of r11 (r16), then on r17, which adds a macro supply grid and sets
-the forwarded clocks by both corners. Timing, layout, DRC and LVS passed in both.
+The whole sign-off ran on the routed top with the routed partition's views, first on
+the layout of r11 (r16), then on r17, which adds a macro supply grid and sets the
+forwarded clocks by both corners. Timing, layout, DRC and LVS passed in both. The
+supply grid and its feed points were then reworked for the static drop (r18 to r20),
+judged with the drop check alone. A whole run on r20 has not finished within this
+record.
 
 r16
 ---
@@ -42,12 +45,35 @@ each between the feed points, and the standard cells beside the macros sit at al
 the same drop as the macros. The drop is therefore in the M6 and M7 grid between the
 feed points and the columns rather than at the macros' own pins.
 
+Supply grid (r18 to r20)
+------------------------
+
+We judged each change with the sign-off's drop check alone, on the routed layout:
+
+* r18: M7 straps every 5.4 um in place of 10.8 um, still 0.544 um wide. The drop fell
+  only to 2.82% and 2.48%, so the straps' own resistance counts more than their
+  number.
+* r19: the same straps 1.6 um wide. VSS passed, and VDD stayed 0.06 points over the
+  limit at the east macro of column 0, 15 um from the nearest VDD feed point.
+* r20: the feed points of successive M8 straps are staggered by 10.8 um, which keeps
+  every pair at least 24 um apart and puts a feed point within 11 um of every
+  column. The drop came to 1.23% on VDD and 1.01% on VSS.
+
+M7 carries about 5% of the signal routing, so the wide straps cost nothing there.
+The route stayed clean, and timing moved by a few picoseconds.
+
 ============== ======== ======== ======== ======== ==========
 run            setup ps hold ps  VDD drop VSS drop  DRC, LVS
 ============== ======== ======== ======== ======== ==========
 r16            +86.4    +11.8    error    3.43%    pass
 r17            +96.5    +15.3    3.12%    2.73%    pass
+r18            +94.6    +13.4    2.82%    2.48%    not run
+r19            +107.9   +10.5    2.06%    1.65%    not run
+r20            +107.9   +10.5    1.23%    1.01%    not run
 ============== ======== ======== ======== ======== ==========
+
+Setup and hold of r18 to r20 are the flow's routed figures at the slow and fast
+corners. r19 and r20 are the same layout with other feed points.
 
 In r17, 26 checks passed. Gate simulation, the drop and the partition's own pass
 stayed open. Gate simulation now fails differently: from some random start states,

@@ -17,3 +17,6 @@ r15,2026-12-20,adccal_part,global placement,61.6,0,,,,1947.1,60.0,outline 1.92:1
 r16,2026-12-20,adccal_top,signoff,86.4,0,11.8,0,0,1831.8,54.0,timing layout DRC LVS pass; VSS drop 3.43% at the macros; gate simulation and the partition's pass open
 r17,2026-12-20,adccal_top,signoff,96.5,0,15.3,0,0,1885.5,54.5,macro M5 grid and forwarded clocks by both corners; 26 checks pass; drop 3.12% VDD and 2.73% VSS; recorded
 r21,2026-12-20,adccal_part,signoff,58.8,0,9.9,0,0,2037.3,63.5,SIGNOFF PASS on the layout of r13 with the frozen RTL and the newer bench; mutants 93% and 90%; IR 0.33%; recorded
+r18,2026-12-20,adccal_top,final,94.6,0,13.4,0,0,1748.8,53.3,M7 straps every 5.4 um; drop 2.82% VDD and 2.48% VSS by the sign-off's drop check alone
+r19,2026-12-20,adccal_top,final,107.9,0,10.5,0,0,1799.9,53.7,M7 straps 1.6 um wide; drop 2.06% VDD (column 0) and 1.65% VSS
+r20,2026-12-20,adccal_top,final,107.9,0,10.5,0,0,1799.9,53.7,feed points staggered by 10.8 um between successive M8 straps; drop 1.23% VDD and 1.01% VSS by the sign-off drop check alone
