@@ -90,19 +90,19 @@ reason = "the request format ignores bits 29 and 28"
 [power]
 workload = "test=workload"
 sources.VDD = [
-  ["M7", 4.032, 10.8], ["M7", 25.632, 10.8], ["M7", 47.232, 10.8], ["M7", 68.832, 10.8],
-  ["M7", 90.432, 10.8], ["M7", 112.032, 10.8], ["M7", 133.632, 10.8], ["M7", 155.232, 10.8],
-  ["M7", 176.832, 10.8], ["M7", 198.432, 10.8], ["M7", 220.032, 10.8], ["M7", 241.632, 10.8],
-  ["M7", 263.232, 10.8], ["M7", 14.832, 32.4], ["M7", 36.432, 32.4], ["M7", 58.032, 32.4],
-  ["M7", 79.632, 32.4], ["M7", 101.232, 32.4], ["M7", 122.832, 32.4], ["M7", 144.432, 32.4],
-  ["M7", 166.032, 32.4], ["M7", 187.632, 32.4], ["M7", 209.232, 32.4], ["M7", 230.832, 32.4],
-  ["M7", 252.432, 32.4], ["M7", 274.032, 32.4], ["M7", 4.032, 54.0], ["M7", 25.632, 54.0],
-  ["M7", 47.232, 54.0], ["M7", 68.832, 54.0], ["M7", 90.432, 54.0], ["M7", 112.032, 54.0],
-  ["M7", 133.632, 54.0], ["M7", 155.232, 54.0], ["M7", 176.832, 54.0], ["M7", 198.432, 54.0],
-  ["M7", 220.032, 54.0], ["M7", 241.632, 54.0], ["M7", 263.232, 54.0], ["M7", 14.832, 75.6],
-  ["M7", 36.432, 75.6], ["M7", 58.032, 75.6], ["M7", 79.632, 75.6], ["M7", 101.232, 75.6],
-  ["M7", 122.832, 75.6], ["M7", 144.432, 75.6], ["M7", 166.032, 75.6], ["M7", 187.632, 75.6],
-  ["M7", 209.232, 75.6], ["M7", 230.832, 75.6], ["M7", 252.432, 75.6], ["M7", 274.032, 75.6],
+  ["M7", 3.072, 10.8], ["M7", 24.672, 10.8], ["M7", 46.272, 10.8], ["M7", 67.872, 10.8],
+  ["M7", 89.472, 10.8], ["M7", 111.072, 10.8], ["M7", 132.672, 10.8], ["M7", 154.272, 10.8],
+  ["M7", 175.872, 10.8], ["M7", 197.472, 10.8], ["M7", 219.072, 10.8], ["M7", 240.672, 10.8],
+  ["M7", 262.272, 10.8], ["M7", 13.872, 32.4], ["M7", 35.472, 32.4], ["M7", 57.072, 32.4],
+  ["M7", 78.672, 32.4], ["M7", 100.272, 32.4], ["M7", 121.872, 32.4], ["M7", 143.472, 32.4],
+  ["M7", 165.072, 32.4], ["M7", 186.672, 32.4], ["M7", 208.272, 32.4], ["M7", 229.872, 32.4],
+  ["M7", 251.472, 32.4], ["M7", 273.072, 32.4], ["M7", 3.072, 54.0], ["M7", 24.672, 54.0],
+  ["M7", 46.272, 54.0], ["M7", 67.872, 54.0], ["M7", 89.472, 54.0], ["M7", 111.072, 54.0],
+  ["M7", 132.672, 54.0], ["M7", 154.272, 54.0], ["M7", 175.872, 54.0], ["M7", 197.472, 54.0],
+  ["M7", 219.072, 54.0], ["M7", 240.672, 54.0], ["M7", 262.272, 54.0], ["M7", 13.872, 75.6],
+  ["M7", 35.472, 75.6], ["M7", 57.072, 75.6], ["M7", 78.672, 75.6], ["M7", 100.272, 75.6],
+  ["M7", 121.872, 75.6], ["M7", 143.472, 75.6], ["M7", 165.072, 75.6], ["M7", 186.672, 75.6],
+  ["M7", 208.272, 75.6], ["M7", 229.872, 75.6], ["M7", 251.472, 75.6], ["M7", 273.072, 75.6],
 ]
 sources.VSS = [
   ["M7", 2.08, 21.6], ["M7", 23.68, 21.6], ["M7", 45.28, 21.6], ["M7", 66.88, 21.6],

@@ -13,9 +13,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 # The current of the macro columns runs along M7 from feed points 21.6 um apart, so
-# M7 straps are 1.6 um wide and stand every 5.4 um. Narrow straps every 10.8 um
-# dropped over 3% at the macros.
-add_pdn_stripe -grid core -layer M7 -width 1.6 -spacing 0.352 -pitch 5.4 -offset 1.0
+# M7 straps stand every 2.7 um at 0.64 um, the widest that the kit's rules allow.
+# Straps of 0.544 um every 10.8 um dropped over 3% at the macros.
+add_pdn_stripe -grid core -layer M7 -width 0.64 -spacing 0.352 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
