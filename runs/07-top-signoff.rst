@@ -1,4 +1,4 @@
-Runs r16 to r20: sign-off of the routed top
+Runs r16 to r22: sign-off of the routed top
 ===========================================
 
 The whole sign-off ran on the routed top with the routed partition's views, first on
@@ -79,3 +79,17 @@ In r17, 26 checks passed. Gate simulation, the drop and the partition's own pass
 stayed open. Gate simulation now fails differently: from some random start states,
 a trim frame holds unknown bits a few edges after reset, on both netlists, while the
 same tests pass on the RTL.
+
+Maximum width of M7 (r20, r22)
+------------------------------
+
+The whole run on r20 passed the drop and, with the newer bench, gate simulation, but
+the DRC deck found a rule that stock blocks do not break::
+
+    fail rule/M7.W.2: 84 of 'Max. horizontal width of M7 : 640nm'
+
+The 1.6 um straps were too wide. In r22 the M7 straps are 0.64 um, the widest the rule
+allows, every 2.7 um, which gives each net 1.28 um of M7 in every 5.4 um against the
+1.6 um of r20. The feed points stay staggered. By the drop and DRC checks alone the
+drop came to 1.58% on VDD and 1.46% on VSS, and the deck found no rule beyond a stock
+block's.

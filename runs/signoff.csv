@@ -21,17 +21,17 @@ adccal_top,bench_cycles,6586
 adccal_top,bench_ref_to_coef_cycles,6
 adccal_top,bench_samples_per_cycle,64
 adccal_top,bench_trim_to_adc_cycles,19
-adccal_top,cell_area_um2,1885.54
+adccal_top,cell_area_um2,1844.78
 adccal_top,core_area_um2,25744.1
 adccal_top,die_area_um2,26555.2
 adccal_top,excepted_endpoints,4100
 adccal_top,exceptions,8
-adccal_top,hold_slack_ns,0.015331
+adccal_top,hold_slack_ns,0.013446
 adccal_top,max_delays_ns,0.4
 adccal_top,multicycles,3
 adccal_top,period_ns,0.8889
-adccal_top,power_mw,74.4624
-adccal_top,setup_slack_ns,0.096549
+adccal_top,power_mw,99.3235
+adccal_top,setup_slack_ns,0.077855
 adccal_top,synth_cells,5315
 adccal_top,timed_endpoints,9990
-adccal_top,wire_length_um,149897
+adccal_top,wire_length_um,152809
