@@ -93,3 +93,23 @@ allows, every 2.7 um, which gives each net 1.28 um of M7 in every 5.4 um against
 1.6 um of r20. The feed points stay staggered. By the drop and DRC checks alone the
 drop came to 1.58% on VDD and 1.46% on VSS, and the deck found no rule beyond a stock
 block's.
+
+The whole run on r22 passed every check with setup +77.9 ps and hold +13.4 ps. The
+only failure was the pending row for the partition's own pass, which no longer
+failed and was removed.
+
+Clock figures of r22 from the flow's clock report, late arrivals with the derates:
+
+=========================== ===== ===== =====
+figure                      slow  fast  limit
+=========================== ===== ===== =====
+ck_adc insertion ps         517   284   595
+ck_div2 insertion ps        485   273   714
+ck_div4 insertion ps        496   300   714
+skew over all three clocks  85    54    100
+``trim_clk`` from the mean  +14   -24   30
+``cfg_clk`` from the mean   +12   -18   30
+=========================== ===== ===== =====
+
+The partitions' registers are counted by their view, so these figures stand until
+the flat check of both levels confirms them.
