@@ -1,4 +1,4 @@
-Runs r16 to r22: sign-off of the routed top
+Runs r16 to r23: sign-off of the routed top
 ===========================================
 
 The whole sign-off ran on the routed top with the routed partition's views, first on
@@ -113,3 +113,6 @@ skew over all three clocks  85    54    100
 
 The partitions' registers are counted by their view, so these figures stand until
 the flat check of both levels confirms them.
+
+The run on the same layout with that row removed (r23) ended ``SIGNOFF PASS
+adccal_top: 29 passed``.

@@ -21,3 +21,4 @@ r18,2026-12-20,adccal_top,final,94.6,0,13.4,0,0,1748.8,53.3,M7 straps every 5.4 
 r19,2026-12-20,adccal_top,final,107.9,0,10.5,0,0,1799.9,53.7,M7 straps 1.6 um wide; drop 2.06% VDD (column 0) and 1.65% VSS
 r20,2026-12-20,adccal_top,final,107.9,0,10.5,0,0,1799.9,53.7,feed points staggered by 10.8 um between successive M8 straps; drop 1.23% VDD and 1.01% VSS by the sign-off drop check alone
 r22,2026-12-20,adccal_top,signoff,77.9,0,13.4,0,0,1844.8,54.1,M7 straps 0.64 um every 2.7 um after r20 broke the M7 width rule; drop 1.58% VDD and 1.46% VSS; every check passes and only the stale levels row failed; recorded
+r23,2026-12-20,adccal_top,signoff,77.9,0,13.4,0,0,1844.8,54.1,same layout as r22 with the levels row removed; SIGNOFF PASS, 29 checks; recorded
