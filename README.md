@@ -12,13 +12,10 @@ hardened as four `adccal_part` partitions (one per track-and-hold group) in one
 
 ![Routed top: four partitions with their macro columns, 284 by 93 um](doc/images/adccal_top_routed.png)
 
-**Status: the partition is signed off (SIGNOFF PASS, run r21); the top is not.** The
-top's last whole sign-off run (r17) passed timing, layout, DRC and LVS and left the
-static drop, gate-level simulation and the partition's own pass open. Each of those
-has since been closed in a run of its own (r20, the bench of `ac2a3e0`, r21), but no
-whole top run has judged them together yet. The RTL is frozen at commit `cfd2d46`.
-Later RTL changes need a reason from a report, a review or a failing test, written in
-the commit.
+**Status: both levels signed off.** The partition passed its whole sign-off in run
+r21 and the top in run r23 (SIGNOFF PASS, 29 checks, with the top's supply grid of
+r22). The RTL is frozen at commit `cfd2d46`. Later RTL changes need a reason from a
+report, a review or a failing test, written in the commit.
 
 ## Targets and results
 
@@ -31,8 +28,8 @@ bench figures are from the workload run on the RTL in sign-off.
 | ADC input to DSP output | at most 12 ck_adc cycles, equal in every partition | 7 in every partition | bench `+test=workload` |
 | reference word to offset or gain in use | at most 10 ck_div4 cycles | 6 | bench `+test=workload` |
 | reference word to skew trim applied in the ADC | the specification's own figure, at most 28 ck_div4 cycles | 19 | bench `+test=workload` |
-| setup, slow corner, 30 ps uncertainty, 5% OCV | met | partition +58.8 ps, top +96.5 ps | r21 (partition), r17 (top) |
-| hold, fast corner, 8 ps uncertainty | met | partition +9.9 ps, top +15.3 ps | r21, r17 |
+| setup, slow corner, 30 ps uncertainty, 5% OCV | met | partition +58.8 ps, top +77.9 ps | r21 (partition), r23 (top) |
+| hold, fast corner, 8 ps uncertainty | met | partition +9.9 ps, top +13.4 ps | r21, r23 |
 | flat timing across both levels, all paths between ck_adc, ck_div2 and ck_div4 | met at both corners | worst setup +58.8 ps, hold +12.1 ps | `runs/flat_timing.rst` |
 | insertion from the corner pin | 595 ps ck_adc, 714 ps divided | 477, 466, 474 ps | `runs/clock_skew.rst` |
 | skew per domain and at crossing registers, all five instances | 100 ps | 47 ps, 41 ps | `runs/clock_skew.rst` |
@@ -42,8 +39,8 @@ bench figures are from the workload run on the RTL in sign-off.
 | top outline | 3:1 | 284.3 by 93.4 um (3.04:1) | r17 |
 | SLVT share | at most 35% of cells | partition 2.0%, top 2.1% | `make check-vt-share` on r14, r16 |
 | static IR drop, partition | 1% | 0.33% | r21 |
-| static IR drop, top | 2% | 1.23% VDD, 1.01% VSS | r20 (drop check alone) |
-| DRC and LVS | clean | clean at both levels | r21, r17 |
+| static IR drop, top | 2% | 1.58% VDD, 1.46% VSS | r23 |
+| DRC and LVS | clean | clean at both levels | r21, r23 |
 | partition cells | 23,000 planned | 11,059 logic cells after synthesis | r01 |
 | top's own cells | 14,000 planned | 5,387 logic cells after synthesis | r01 |
 
@@ -54,17 +51,14 @@ on the routed netlists with the forwarded clocks and `trim_load` held low
 
 ## Open items
 
-* A whole top sign-off run on the current top layout (r20), with the current bench and
-  the partition's PASS of r21. Its parts have passed separately: timing, layout, DRC
-  and LVS in r17, the static drop in r20, and gate-level simulation of both top
-  netlists from every start with the bench of `ac2a3e0`.
+* The flat clock-skew and flat timing reports were made on the top of r16 and have
+  not been run again on the signed-off layout of r23.
 * The bench's twelve runs took 41 to 42 s together on a loaded machine, against the
   40 s guideline that the sign-off command notes.
-* Two mutants in the partition's skew-busy wait states survive. Their only effect is
+* Two mutants in the partition's skew-busy wait states survive; their only effect is
   one extra busy cycle, which the ports do not show.
 * The locked limits give `cells = 46000` for the partition and `28000` for the top,
-  twice the requirements' 23,000 and 14,000. They stand as locked and are listed in
-  `signoff/pending`.
+  twice the requirements' 23,000 and 14,000; listed in `signoff/pending`.
 
 ## Building and testing
 
