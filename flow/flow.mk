@@ -106,7 +106,7 @@ route-$(1): $(1)-inputs
 	$$($(1)_ORFS) route
 
 final-$(1): $(1)-inputs
-	$$($(1)_ORFS) $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/6_final.v
+	$$($(1)_ORFS) $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/6_final.v $$($(1)_RESULTS)/6_final.sdc
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $$($(1)_FINAL)/$(1).odb
 
 # The flow's own GDS target merges again on every call, so the merge is called only
