@@ -42,7 +42,7 @@ TOP_NETLIST := $(TOP_SYNTH)/adccal_top.v
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 
-.PHONY: synth synth-part synth-top eqcheck eqcheck-part eqcheck-top FORCE
+.PHONY: synth synth-part synth-top equiv equiv-part equiv-top FORCE
 synth: synth-part synth-top
 synth-part: $(PART_NETLIST)
 synth-top: $(TOP_NETLIST)
@@ -110,12 +110,12 @@ $(TOP_NETLIST): $(TOP_SYNTH)/inputs.sha256
 # PART_CHECKED and TOP_CHECKED name the netlist to prove, by default that of synthesis.
 PART_CHECKED ?= $(PART_NETLIST)
 TOP_CHECKED ?= $(TOP_NETLIST)
-PART_EQ := $(BUILD_DIR)/adccal_part/eqcheck/$(basename $(notdir $(patsubst %/,%,$(dir $(PART_CHECKED)))))
-TOP_EQ := $(BUILD_DIR)/adccal_top/eqcheck/$(basename $(notdir $(patsubst %/,%,$(dir $(TOP_CHECKED)))))
+PART_EQ := $(BUILD_DIR)/adccal_part/equiv/$(basename $(notdir $(patsubst %/,%,$(dir $(PART_CHECKED)))))
+TOP_EQ := $(BUILD_DIR)/adccal_top/equiv/$(basename $(notdir $(patsubst %/,%,$(dir $(TOP_CHECKED)))))
 
-eqcheck: eqcheck-part eqcheck-top
-eqcheck-part: $(PART_EQ)/passed
-eqcheck-top: $(TOP_EQ)/passed
+equiv: equiv-part equiv-top
+equiv-part: $(PART_EQ)/passed
+equiv-top: $(TOP_EQ)/passed
 
 PART_EQ_SETTINGS = EQ_TOP=adccal_part EQ_RUN=$(PART_EQ) EQ_NETLIST=$(PART_CHECKED) \
   EQ_STAGES=$(PART_SYNTH)/stages EQ_CLOCKS='ck_adc' EQ_LIBS='$(CHECK_LIBS)' \
@@ -145,11 +145,11 @@ $(TOP_EQ)/passed: $(TOP_EQ)/inputs.sha256 $(TOP_NETLIST)
 	@touch $@
 
 # PLACED NETLISTS
-.PHONY: eqcheck-part-place eqcheck-top-place
-eqcheck-part-place: place-part
-	@$(MAKE) --no-print-directory eqcheck-part PART_CHECKED=$(BUILD_DIR)/adccal_part/place/adccal_part.v
+.PHONY: equiv-part-place equiv-top-place
+equiv-part-place: place-part
+	@$(MAKE) --no-print-directory equiv-part PART_CHECKED=$(BUILD_DIR)/adccal_part/place/adccal_part.v
 
-eqcheck-top-place: place-top
-	@$(MAKE) --no-print-directory eqcheck-top TOP_CHECKED=$(BUILD_DIR)/adccal_top/place/adccal_top.v
+equiv-top-place: place-top
+	@$(MAKE) --no-print-directory equiv-top TOP_CHECKED=$(BUILD_DIR)/adccal_top/place/adccal_top.v
 
 FORCE:
