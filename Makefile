@@ -1,6 +1,6 @@
 .DEFAULT_GOAL := all
 .PHONY: all
-all: synth eqcheck place-part place-top eqcheck-part-place eqcheck-top-place
+all: synth equiv place-part place-top equiv-part-place equiv-top-place
 
 include tools/tools.mk
 include tools/checks.mk
@@ -26,7 +26,7 @@ ci-function:
 	$(SIGNOFF) run signoff/adccal_top.toml --only $(CI_ONLY_TOP) --out $(CI_DIR)/adccal_top -j 4
 
 ci-layout: place-part
-	$(MAKE) --no-print-directory check-placement-part check-floorplan-part eqcheck-part-place
+	$(MAKE) --no-print-directory check-placement-part check-floorplan-part equiv-part-place
 
 ci-early: place-part synth-top
 	$(SIGNOFF) run signoff/adccal_part.toml --early build/adccal_part/place/adccal_part.def \
