@@ -23,15 +23,20 @@ Levels
 
 The design is hardened in two levels.
 
-=============== ============================ ============================================ =============
-level           instances                    contents                                     planned cells
-=============== ============================ ============================================ =============
-``adccal_part`` 4 (``u_part0`` to            16 correction lanes, 2:1 gearbox, LMS bank   23,000 each
+=============== ============================ ============================================ ================ ===========
+level           instances                    contents                                     planned cells    estimate
+=============== ============================ ============================================ ================ ===========
+``adccal_part`` 4 (``u_part0`` to            16 correction lanes, 2:1 gearbox, LMS bank   11,402 each      23,000
                 ``u_part3``, groups 0 to 3)  for 16 sub-channels, dividers
-``adccal_top``  1                            four partitions, alignment buffer (16        14,000 own
+``adccal_top``  1                            four partitions, alignment buffer (16        5,315 own        14,000
                                              macros), aligner, trim writer, decoder,
                                              clock root, reset, dividers
-=============== ============================ ============================================ =============
+=============== ============================ ============================================ ================ ===========
+
+The planned cells are the synthesized counts at ``GAIN_WIDTH`` 8, the largest
+accepted, with every unit present. The requirements' figures were estimates made
+before synthesis. The cell limits of sign-off are twice the planned counts (23,000 for
+the partition and 11,000 for the top).
 
 The partition is one hardened block placed four times. It takes no parameter and no
 group index, so everything that differs between groups is decided in the top: the pins
@@ -71,7 +76,7 @@ to 8 bits, as written in the interface specification, section Sample path. The o
 has 6 bits. ``GAIN_WIDTH`` was planned at 6 and may be 5 to 8. It moves the size more
 than any other parameter, because it sets the multiplier in all 64 lanes. The first
 synthesis gave about 9,900 logic cells per partition at 6 bits and 11,100 at 8, all
-far below the planned 23,000, so we use 8 bits, the width nearest the plan
+far below the estimated 23,000, so we use 8 bits, the width nearest the estimate
 (synthesis sweep in the runs record). The gain then covers about -12.5% to +12.4% in
 steps of 1/1024.
 
@@ -493,7 +498,7 @@ a 3:1 outline gives as 315 by 105 um. A full-width band of macros above the
 partitions was rejected, because the 33.6 um macro height would have left the top
 near 45%.
 
-Synthesis gave partitions of under half the planned cells (see the runs record), so
+Synthesis gave partitions of under half the estimated cells (see the runs record), so
 the built outlines are smaller. The partition core is sized at 58% of its synthesized
 cell area, counting each flop at its scan flop's size, and the clock tree and hold
 repair add the rest. With the macro columns fixed in width, the partition's aspect
