@@ -22,3 +22,7 @@ r19,2026-12-20,adccal_top,final,107.9,0,10.5,0,0,1799.9,53.7,M7 straps 1.6 um wi
 r20,2026-12-20,adccal_top,final,107.9,0,10.5,0,0,1799.9,53.7,feed points staggered by 10.8 um between successive M8 straps; drop 1.23% VDD and 1.01% VSS by the sign-off drop check alone
 r22,2026-12-20,adccal_top,signoff,77.9,0,13.4,0,0,1844.8,54.1,M7 straps 0.64 um every 2.7 um after r20 broke the M7 width rule; drop 1.58% VDD and 1.46% VSS; every check passes and only the stale levels row failed; recorded
 r23,2026-12-20,adccal_top,signoff,77.9,0,13.4,0,0,1844.8,54.1,same layout as r22 with the levels row removed; SIGNOFF PASS, 29 checks; recorded
+r24,2026-12-20,adccal_top,final,66.3,0,11.2,0,0,1844.8,54.1,clean rebuild of the committed flow on an empty build folder; same layout as r23; die 26555 um2 and 48.8% at the floorplan against the 26300 um2 goal and 52%
+r25,2026-12-20,adccal_top,final,75.5,0,9.9,9,0,1830.3,57.1,no gap behind the west macro columns and a 2.16 um east strip; 51.6% at the floorplan; 9 gcell edges over at the north end of the east strip
+r26,2026-12-20,adccal_top,final,47.3,0,12.5,1,0,1696.6,56.3,1.08 um between macro column and partition and the east strip back to its 2.7 um least width (6.4 um at the target); 52.0% at the floorplan; one gcell edge over in the south channel at partition 0
+r27,2026-12-20,adccal_top,final,67.2,0,12.9,0,0,1779.9,57.1,south channel 6.27 um; die 275.5 by 93.7 um (25812 um2); 52.0% at the floorplan and 51.9% placed; no overflow
