@@ -615,9 +615,10 @@ Resets
        pending with their copies kept
 
 ``rst_n`` is synchronized to ck_adc in the top. The internal reset follows it within 3
-ck_adc edges, lasts at least 8 ck_adc cycles after the synchronized ``rst_n`` rises,
-and ends at a ck_div4 edge. The phase counters and the dividers run through reset, so
-each domain sees at least two of its own edges in reset. While in reset,
+ck_adc edges, lasts 12 ck_adc cycles after the synchronized ``rst_n`` rises, and ends
+at a ck_div4 edge. The phase counters and the dividers run through reset, and the
+master counter clears once, at the first edge after the synchronized ``rst_n`` rises,
+so each domain sees at least two of its own edges in reset after the clear. While in reset,
 ``cfg_in_ready``, ``cfg_out_valid`` and ``trim_load`` are 0. ``dsp_data`` carries
 samples corrected with zero coefficients from the ck_div2 edge after reset ends.
 Every port accepts a transfer in the first cycle after its reset ends.

@@ -343,11 +343,13 @@ The rules seen at the ports are in the interface specification, section Resets.
 
 The shortest ``rst_n`` pulse is 2 ck_adc cycles. A pulse of that length spans at least
 two ck_adc edges, and at most one of them can fall in the synchronizer's metastable
-window, so at least one samples it low. The internal reset is then held for at least 8
-ck_adc cycles after the synchronized ``rst_n`` rises and ends at a ck_div4 edge. The
-phase counters and gates keep running in reset, so those 8 cycles hold at least two
-ck_div4 edges, four ck_div2 edges and eight ck_adc edges. Each domain therefore sees
-at least two of its edges in reset, which its synchronous reset needs.
+window, so at least one samples it low. The phase counters and gates keep running in
+reset. The master counter clears once, at the first edge after the synchronized
+``rst_n`` rises, because that is the first edge whose state is known after a power-up
+reset. The internal reset is then held for 11 more ck_adc cycles and ends at a ck_div4
+edge, so after the clear it holds two ck_div4 edges, five ck_div2 edges and eleven
+ck_adc edges. Each domain therefore sees at least two of its edges in reset, which its
+synchronous reset needs.
 
 The two kinds of reset differ in what they keep.
 

@@ -13,14 +13,13 @@ module reset_phase (
   output logic       div_sync
 );
 
-  localparam logic [2:0] HOLD_CYCLES = 3'd6;
+  localparam logic [3:0] HOLD_CYCLES = 4'd11;
 
   logic       rst_sync_n;
-  logic       rst_sync_last_n;
   logic       count_enable;
   logic [1:0] master_phase;
   logic [1:0] master_next;
-  logic [2:0] hold_count;
+  logic [3:0] hold_count;
   logic       hold_done;
   logic       released;
   logic [1:0] phase_next;
@@ -33,15 +32,12 @@ module reset_phase (
     .q  (rst_sync_n)
   );
 
-  always_ff @(posedge ck_adc) begin
-    rst_sync_last_n <= rst_sync_n;
-  end
-
   // MASTER COUNTER
-  // The counter clears only in the first cycle of reset and then runs, so the
-  // divided domains keep their edges while reset is held. The enable is written
-  // so that an unknown synchronizer state selects the clear.
-  assign count_enable = rst_sync_n | ~rst_sync_last_n;
+  // The counter runs through reset, so the divided domains keep their edges, and
+  // clears once, at the first edge after the synchronized rst_n rises. That edge is
+  // the first known one after a power-up reset, which an edge at the start of reset
+  // is not: the counter has no other reset.
+  assign count_enable = ~rst_sync_n | released | (hold_count != 4'd0);
 
   always_comb begin
     if (count_enable) begin
@@ -62,16 +58,16 @@ module reset_phase (
   end
 
   // RELEASE
-  // Release is launched at the edge where the counter moves to 3, so the
-  // instances' input registers rise at a ck_div4 edge, at least 8 cycles after
-  // the synchronized pin.
+  // Release is launched at the edge where the counter moves to 3, 11 edges after
+  // the clear, so the instances' input registers rise at a ck_div4 edge and every
+  // domain has two of its own edges in reset after the clear.
   assign hold_done = (hold_count == HOLD_CYCLES);
 
   always_ff @(posedge ck_adc) begin
     if (rst_sync_n) begin
-      hold_count <= hold_count + {2'd0, ~hold_done};
+      hold_count <= hold_count + {3'd0, ~hold_done};
     end else begin
-      hold_count <= 3'd0;
+      hold_count <= 4'd0;
     end
   end
 
