@@ -1,4 +1,4 @@
-Runs r24 to r27: the top outline at its utilization target
+Runs r24 to r28: the top outline at its utilization target
 ==========================================================
 
 The top of r23 was 284.3 by 93.4 um (26,555 um2), 1% over the die-area goal of
@@ -55,4 +55,29 @@ hold, fast                      +11.2 ps       +12.5 ps       +12.9 ps
 
 The placed r27 passes the floorplan check at 51.9% against 52% and the placement
 check. In r27 the east strip holds 8% cells and at most 12% of any layer's tracks, and
-the narrowed gaps at most 15%. The slack figures are the flow's own, before sign-off.
+the narrowed gaps at most 15%.
+
+The reset fix that followed changed the top netlist slightly, and on the r27
+floorplan its placement came out 10% longer (HPWL 136,065 um against 123,866 um in
+r17). The repair at global route then added 6,310 buffers, against 3,401 in r17,
+mostly at the macro pins of groups 2 and 3, and the incremental route stopped with
+over 13,000 congested gcells there (GRT-0232). The pin channels were the busiest
+regions of r27 (40 to 52% cells, up to 48% of the M5 tracks) and the east strip the
+emptiest, so **r28** widened each pin channel by two M5 columns to 6.26 um and let the
+target take the area back from the east strip, which returned to its least width of
+2.7 um. Placement came to 119,502 um, the repair to 3,100 buffers and the global
+route to no overflow.
+
+=============================== ==============
+figure (flow's routed report)   r28
+=============================== ==============
+die                             276.0 x 93.7
+die area                        25,863 um2
+core aspect                     2.99:1
+utilization, floorplan/placed   52.0% / 51.8%
+global route overflow           0
+setup, slow                     +135.8 ps
+hold, fast                      +7.8 ps
+=============================== ==============
+
+The slack figures are the flow's own, before sign-off.
