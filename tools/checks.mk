@@ -7,32 +7,105 @@ SIM_CELL_MODELS := $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   $(KIT_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v
 CHECKS_DIR := $(BUILD_DIR)/checks
 
-.PHONY: check-reset-phase check-reset-phase-fault
+.PHONY: check-reset-phase check-reset-phase-fault check-reset-phase-netlist \
+  check-reset-phase-netlist-fault
 
 # RESET AND DIVIDER PHASE
-# Four-state run from an unknown start: all five dividers in phase within two ck_div4
-# cycles of release and no control output unknown, after power-up and after a 2-cycle
-# rst_n pulse. Passes only on its own closing line.
-check-reset-phase:
-	@mkdir -p $(CHECKS_DIR)
-	@printf '%s\n' $(RTL_FILES) models/fakeregfile_128x64.sv $(SIM_CELL_MODELS) \
-	  tests/reset_phase_tb.sv > $(CHECKS_DIR)/reset_phase.f
-	@$(POPPY) sim -f $(CHECKS_DIR)/reset_phase.f --top reset_phase_tb --seed 1 -nospecify \
-	  --threads 4 > $(CHECKS_DIR)/reset_phase.log 2>&1 || true
-	@tail -3 $(CHECKS_DIR)/reset_phase.log
-	@tail -1 $(CHECKS_DIR)/reset_phase.log | grep -qx "RESET PHASE PASS"
+# Each run powers up with rst_n low and releases it at one point of the ck_adc phase,
+# then resets in mid-traffic: long resets released at four points and two shortest
+# pulses. All five dividers must be in phase within two ck_div4 cycles of release and
+# no control output unknown after it. A row is start/release/pulse, in ck_adc cycles,
+# and its start is unknown (four states from X), random:N (two states, start drawn
+# with seed N) or initreg:N (four states, the cells' registers drawn with seed N). A
+# run passes only on its own closing line.
+RESET_DIR := $(CHECKS_DIR)/reset_phase
+RESET_ROWS := unknown/0.10/0.05 unknown/1.35/0.30 unknown/2.60/0.55 unknown/3.85/0.80 \
+  random:1/0.10/0.30 random:2/1.35/0.55 random:3/2.60/0.80 random:4/3.85/0.05
+RESET_NETLIST_ROWS := $(RESET_ROWS) \
+  initreg:1/0.10/0.55 initreg:2/1.35/0.80 initreg:3/2.60/0.05 initreg:4/3.85/0.30
+RESET_FAULT_ROWS := unknown/0.10/0.05 random:1/1.35/0.30
+RESET_RTL_FILES = $(RTL_FILES) models/fakeregfile_128x64.sv $(SIM_CELL_MODELS)
+RESET_FAULT_RTL_FILES = $(filter-out rtl/clock_divider.sv,$(RTL_FILES)) \
+  tests/cases/clock_divider_no_sync.sv models/fakeregfile_128x64.sv $(SIM_CELL_MODELS)
 
-# The same run with a divider that ignores sync_phase must fail.
+# The gate runs take each level's sign-off netlist, else its routed or placed one.
+RESET_TOP_NETLIST ?= $(call flat_netlist,adccal_top)
+RESET_PART_NETLIST ?= $(call flat_netlist,adccal_part)
+reset_netlist_files = $(1) $(2) models/fakeregfile_128x64.sv $(SCAN_CELL_MODELS) $(SCAN_VT_MODELS)
+
+# $(1): folder, $(2): design files, $(3): rows, $(4): simulator options
+define reset_phase_runs
+	@rm -rf $(1) && mkdir -p $(1)
+	@printf '%s\n' $(2) tests/reset_phase_tb.sv > $(1)/files.f
+	@run=0; for row in $(3); do \
+	  run=$$((run + 1)); set -- $$(echo $$row | tr / ' '); \
+	  case $$1 in \
+	    random:*) start="--two-state=$$1 --two-state-module adccal_top";; \
+	    initreg:*) start="-initreg random:$${1#initreg:}";; \
+	    *) start="";; \
+	  esac; \
+	  timeout 900 $(POPPY) sim -f $(1)/files.f $(4) --top reset_phase_tb --seed $$run -nospecify \
+	    --threads 4 $$start +start=$$1 +release_at=$$2 +pulse_at=$$3 > $(1)/run$$run.log 2>&1; \
+	  grep "^SCENARIO" $(1)/run$$run.log | sed "s/^SCENARIO/run$$run/" >> $(1)/scenarios.txt; \
+	  last=$$(tail -1 $(1)/run$$run.log); \
+	  case "$$last" in "RESET PHASE PASS") result=pass;; "RESET PHASE FAIL"*) result=fail;; \
+	    *) result="no closing line: $$last";; esac; \
+	  echo "run$$run $$row $$result" >> $(1)/runs.txt; \
+	done; true
+endef
+
+# $(1): folder
+define reset_phase_result
+	@cat $(1)/scenarios.txt 2>/dev/null || true
+	@grep -h "^FAIL" $(1)/run*.log | head -20 || true
+	@grep -v " pass$$" $(1)/runs.txt || true
+	@runs=$$(wc -l < $(1)/runs.txt); failed=$$(grep -vc " pass$$" $(1)/runs.txt); \
+	if [ $$failed -eq 0 ]; then echo "RESET PHASE PASS: $$runs runs"; \
+	else echo "RESET PHASE FAIL: $$failed of $$runs runs"; exit 1; fi
+endef
+
+# A fault counts as caught only where every run fails a partition divider in a long
+# reset, which passes with the real divider from every start.
+define reset_phase_fault_result
+	@grep -h "^FAIL long-reset" $(1)/run*.log | head -5 || true
+	@caught=0; runs=0; for log in $(1)/run*.log; do runs=$$((runs + 1)); \
+	  grep -q "^FAIL long-reset.*divider [1-4]" $$log && caught=$$((caught + 1)); done; \
+	echo "$$caught of $$runs runs caught the fault"; \
+	if [ $$caught -eq $$runs ] && [ $$runs -gt 0 ]; then echo "fault caught"; \
+	else echo "fault not caught"; exit 1; fi
+endef
+
+check-reset-phase:
+	$(call reset_phase_runs,$(RESET_DIR)/rtl,$(RESET_RTL_FILES),$(RESET_ROWS),)
+	$(call reset_phase_result,$(RESET_DIR)/rtl)
+
+# The same runs with a divider that ignores sync_phase must fail.
 check-reset-phase-fault:
-	@mkdir -p $(CHECKS_DIR)
-	@printf '%s\n' $(filter-out rtl/clock_divider.sv,$(RTL_FILES)) \
-	  tests/cases/clock_divider_no_sync.sv models/fakeregfile_128x64.sv $(SIM_CELL_MODELS) \
-	  tests/reset_phase_tb.sv > $(CHECKS_DIR)/reset_phase_fault.f
-	@$(POPPY) sim -f $(CHECKS_DIR)/reset_phase_fault.f --top reset_phase_tb --seed 1 \
-	  -nospecify --threads 4 > $(CHECKS_DIR)/reset_phase_fault.log 2>&1 || true
-	@tail -1 $(CHECKS_DIR)/reset_phase_fault.log
-	@if tail -1 $(CHECKS_DIR)/reset_phase_fault.log | grep -q "RESET PHASE FAIL"; then \
-	  echo "fault caught"; else echo "fault not caught"; exit 1; fi
+	$(call reset_phase_runs,$(RESET_DIR)/rtl_fault,$(RESET_FAULT_RTL_FILES),$(RESET_FAULT_ROWS),)
+	$(call reset_phase_fault_result,$(RESET_DIR)/rtl_fault)
+
+# The LVT and SLVT models are made through a second make, because their rule and
+# names stand further down this file.
+check-reset-phase-netlist:
+	@test -f $(RESET_TOP_NETLIST) && test -f $(RESET_PART_NETLIST) \
+	  || { echo "no netlist $(RESET_TOP_NETLIST) or $(RESET_PART_NETLIST)"; exit 1; }
+	@$(MAKE) --no-print-directory -s $(SCAN_VT_MODELS) > /dev/null
+	@echo "reset phase on $(RESET_TOP_NETLIST) and $(RESET_PART_NETLIST)"
+	$(call reset_phase_runs,$(RESET_DIR)/netlist,$(call reset_netlist_files,$(RESET_TOP_NETLIST),$(RESET_PART_NETLIST)),$(RESET_NETLIST_ROWS),+define+NETLIST)
+	$(call reset_phase_result,$(RESET_DIR)/netlist)
+
+# The same runs with the partition's sync_phase register tied low in a copy of its
+# netlist must fail.
+check-reset-phase-netlist-fault:
+	@test -f $(RESET_TOP_NETLIST) && test -f $(RESET_PART_NETLIST) \
+	  || { echo "no netlist $(RESET_TOP_NETLIST) or $(RESET_PART_NETLIST)"; exit 1; }
+	@$(MAKE) --no-print-directory -s $(SCAN_VT_MODELS) > /dev/null
+	@mkdir -p $(RESET_DIR)
+	@sed -f tests/cases/partition_no_phase_sync.sed $(RESET_PART_NETLIST) > $(RESET_DIR)/adccal_part_no_sync.v
+	@cmp -s $(RESET_PART_NETLIST) $(RESET_DIR)/adccal_part_no_sync.v \
+	  && { echo "the tie matched nothing"; exit 1; } || true
+	$(call reset_phase_runs,$(RESET_DIR)/netlist_fault,$(call reset_netlist_files,$(RESET_TOP_NETLIST),$(RESET_DIR)/adccal_part_no_sync.v),$(RESET_FAULT_ROWS),+define+NETLIST)
+	$(call reset_phase_fault_result,$(RESET_DIR)/netlist_fault)
 
 # SCAN SHIFT
 # Every chain is flushed with a random pattern on the stitched netlists, in shift mode
