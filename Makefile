@@ -45,8 +45,8 @@ signoff: signoff-part signoff-top
 	$(MAKE) --no-print-directory signoff-checks
 
 signoff-checks:
-	$(MAKE) --no-print-directory -k check-reset-phase check-flat-timing check-clock-skew \
-	  check-vt-share check-scan-shift
+	$(MAKE) --no-print-directory -k check-reset-phase check-reset-phase-netlist check-flat-timing \
+	  check-clock-skew check-vt-share check-scan-shift check-floorplan-part check-floorplan-top
 
 # HAND-OFF
 # The views that chip integration takes. The parasitics are those that the sign-off
