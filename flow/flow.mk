@@ -9,6 +9,8 @@ FLOW_CORES ?= 4
 
 LEVELS := adccal_part adccal_top
 SIGNOFF ?= signoff
+# --record, --release or both, for the release run
+SIGNOFF_FLAGS ?=
 
 # Flops are mapped without DFFHQx4, which has no scan twin. The platform sets this
 # list itself, so it is given on the command line.
@@ -149,7 +151,7 @@ $$($(1)_ABSTRACT)/$(1).lef $$($(1)_ABSTRACT)/$(1)_slow.lib $$($(1)_ABSTRACT)/$(1
 	@ls -l $$($(1)_ABSTRACT)
 
 signoff-$(1): final-$(1)
-	$(SIGNOFF) run signoff/$(1).toml -j 4
+	$(SIGNOFF) run signoff/$(1).toml -j 4 $(SIGNOFF_FLAGS)
 
 .PHONY: check-floorplan-$(1) check-placement-$(1)
 check-floorplan-$(1): place-$(1)
