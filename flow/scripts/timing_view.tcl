@@ -14,8 +14,17 @@ if { [info exists ::env(ADDITIONAL_LEFS)] } {
   }
 }
 set libraries $::env(${library_key}_NLDM_LIB_FILES)
+
+# A hardened block's slow view among the extra libraries gives way to its view of
+# this corner.
 if { [info exists ::env(ADDITIONAL_LIBS)] } {
-  lappend libraries {*}$::env(ADDITIONAL_LIBS)
+  foreach lib $::env(ADDITIONAL_LIBS) {
+    regsub {_slow\.lib$} $lib "_$corner.lib" corner_lib
+    if { $corner_lib ne $lib && ![file exists $corner_lib] } {
+      utl::error FLW 960 "No $corner view $corner_lib."
+    }
+    lappend libraries $corner_lib
+  }
 }
 foreach lib $libraries {
   read_liberty $lib
