@@ -401,7 +401,9 @@ coefficient LSB). An update moves:
 An accumulator that would pass its largest or smallest value stays there. A skew lane
 is busy while ``skew_busy`` for it is high, and also from the cycle in which the
 partition sends its trim on ``skew_valid`` until ``skew_busy`` has been seen high and
-then low. A positive trim delays the
+then low. The partition registers ``skew_busy`` once, so the wait may end at the
+ck_div4 edge that samples it low or one edge later. The rule allows both, and the
+design ends it one edge later. A positive trim delays the
 sub-converter's sampling instant, which with the skew move above drives the skew
 error to zero.
 
