@@ -5,7 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 -include $(PROJECT_DIR)/tools/layout.mk
 OPENROAD_EXE ?= $(shell command -v openroad)
 PICTURE_EXE ?= $(shell command -v openroad)
-FLOW_CORES ?= 4
+FLOW_CORES ?= 8
 
 LEVELS := adccal_part adccal_top
 SIGNOFF ?= signoff
