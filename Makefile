@@ -52,21 +52,208 @@ signoff-checks:
 # The views that chip integration takes. The parasitics are those that the sign-off
 # command extracted from the final layouts, so each level's sign-off must have run.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_WORK := $(BUILD_DIR)/handoff_work
+HANDOFF_SIGNOFF ?= $(BUILD_DIR)/signoff
+HANDOFF_LEVELS := adccal_part adccal_top
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_SCRIPTS := $(PROJECT_DIR)/scripts/handoff
+HANDOFF_TIMER ?= timeout 1800 openroad -no_init -no_splash -threads 2 -exit
+HANDOFF_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: handoff
+.PHONY: handoff handoff-views handoff-sdc handoff-check pin-table test-handoff
 handoff: final-top abstract-part abstract-top
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-sdc
+	$(MAKE) --no-print-directory handoff-check
+
+handoff-views:
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
-	cp build/adccal_top/final/adccal_top.gds build/adccal_top/final/adccal_top.v $(HANDOFF_DIR)/
-	cp build/adccal_top/abstract/adccal_top.lef $(HANDOFF_DIR)/
-	cp build/adccal_part/final/adccal_part.v build/adccal_part/abstract/adccal_part.lef \
-	  build/adccal_part/abstract/adccal_part_slow.lib build/adccal_part/abstract/adccal_part_typical.lib \
-	  build/adccal_part/abstract/adccal_part_fast.lib $(HANDOFF_DIR)/
-	cp constraints/adccal_top.sdc constraints/adccal_part.sdc $(HANDOFF_DIR)/
-	@for level in adccal_top adccal_part; do \
-	  for spef in $(BUILD_DIR)/signoff/$$level/parasitics/*.spef; do \
-	    test -f $$spef || { echo "no extracted parasitics of $$level: run make signoff-$$level"; exit 1; }; \
-	    cp $$spef $(HANDOFF_DIR)/$${level}_$$(basename $$spef); \
+	cp $(BUILD_DIR)/adccal_top/final/adccal_top.gds $(BUILD_DIR)/adccal_top/final/adccal_top.v $(HANDOFF_DIR)/
+	cp $(BUILD_DIR)/adccal_part/final/adccal_part.v $(HANDOFF_DIR)/
+	@for level in $(HANDOFF_LEVELS); do \
+	  for view in $$level.lef $${level}_slow.lib $${level}_typical.lib $${level}_fast.lib; do \
+	    cp $(BUILD_DIR)/$$level/abstract/$$view $(HANDOFF_DIR)/ || exit 1; \
+	  done; \
+	  for corner in SS TT FF; do \
+	    spef=$(HANDOFF_SIGNOFF)/$$level/parasitics/$$corner.spef; \
+	    test -f $$spef || { echo "no extracted parasitics $$spef: run make signoff-$$level"; exit 1; }; \
+	    cp $$spef $(HANDOFF_DIR)/$${level}_$$corner.spef; \
 	  done; \
 	done
 	@ls -l $(HANDOFF_DIR)
+
+# SESSIONS
+# Sign-off's name of each corner, and what a timing session of one level reads there.
+# The kit's libraries come first, since they set the units.
+handoff_kit = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+HANDOFF_CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(BUFFER_MACRO_LEF)
+adccal_part_HANDOFF_LEFS := $(HANDOFF_CELL_LEFS)
+adccal_top_HANDOFF_LEFS := $(HANDOFF_CELL_LEFS) $(BUILD_DIR)/adccal_part/abstract/adccal_part.lef
+adccal_part_handoff_libs = $(call flat_libs,$(call handoff_kit,$(1)))
+adccal_top_handoff_libs = $(call flat_libs,$(call handoff_kit,$(1))) \
+  $(BUILD_DIR)/adccal_part/abstract/adccal_part_$(1).lib
+
+# $(1): level, $(2): corner, $(3): parasitics
+handoff_session = HANDOFF_LEVEL=$(1) HANDOFF_LEFS='$($(1)_HANDOFF_LEFS)' \
+  HANDOFF_LIBS='$(call $(1)_handoff_libs,$(2))' HANDOFF_DEF=$(BUILD_DIR)/$(1)/final/$(1).def HANDOFF_SPEF=$(3)
+
+# STAND-ALONE CONSTRAINTS
+# For each level, mode and corner, the committed SDC is read as sign-off reads it and
+# written out with every port budget resolved to a number. The final layout is then
+# timed with each file, and every endpoint must keep its slack within 1 ps.
+# $(1): level, $(2): mode, $(3): corner, $(4): work folder, $(5): hand-off SDC
+define handoff_sdc_run
+	$(eval handoff_sdc_file := $(strip $(5)))
+	@rm -rf $(4) && mkdir -p $(4) $(HANDOFF_DIR)
+	@cd $(4) && export $(call handoff_session,$(1),$(3),$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(call handoff_kit,$(3)).spef) \
+	  HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_ROOT=$(PROJECT_DIR) HANDOFF_SDC=constraints/$(1).sdc; \
+	HANDOFF_CONSTRAINTS=committed HANDOFF_OUT=committed.tsv \
+	  $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/sdc_timing.tcl > committed.log 2>&1 & \
+	HANDOFF_OUT=$(handoff_sdc_file) $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/write_sdc.tcl > write.log 2>&1 \
+	  && HANDOFF_OUT=$(handoff_sdc_file) $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/settle_sdc.tcl > settle.log 2>&1 \
+	  && HANDOFF_CONSTRAINTS=handoff HANDOFF_SDC=$(handoff_sdc_file) HANDOFF_OUT=handoff.tsv \
+	    $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/sdc_timing.tcl > handoff.log 2>&1; \
+	written=$$?; wait $$!; committed=$$?; \
+	grep -h "^write_sdc:\|^settle_sdc:" write.log settle.log; \
+	if [ $$written != 0 ] || [ $$committed != 0 ]; then \
+	  grep -h -A2 "^Error" write.log settle.log handoff.log committed.log | head -6; \
+	  echo "HANDOFF SDC FAIL $(1) $(2) $(3): a session stopped (logs in $(4))"; exit 1; \
+	fi
+	@cd $(4) && python3 $(HANDOFF_SCRIPTS)/compare_timing.py --committed committed.tsv --handoff handoff.tsv \
+	  --title "$(1) $(2) $(3)" --out compare.txt > /dev/null || { tail -12 compare.txt; exit 1; }; \
+	tail -1 compare.txt
+
+endef
+
+handoff-sdc:
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	  $(call handoff_sdc_run,$(level),$(mode),$(corner),$(HANDOFF_WORK)/sdc/$(level).$(mode).$(corner), \
+	    $(HANDOFF_DIR)/$(level).$(mode).$(corner).sdc))))
+
+# READ-BACK
+# Every view is read once by the tools an integrator uses: the netlists, LEFs and
+# Liberty views by the timer, which must find the level's cell with the netlist's
+# ports, and the GDS by KLayout against the LEF's outline. The parasitics and the
+# constraints were read above. The Liberty arcs of a few ports are then held to the
+# same ports timed on the layout, with the parasitics, constraints and corner that
+# each view was written from. Their delay arcs come without on-chip variation, which
+# the level above applies, as the committed SDC does, at 0.95 early and 1.05 late.
+adccal_part_ARC_PORTS := adc_data[0] adc_data[127] sync_phase upd_valid reg_wdata[0] \
+  corr_data[0] corr_data[255] buf_data[0] reg_rdata[0] skew_valid
+adccal_top_ARC_PORTS := adc_data[0] adc_data[511] ref_valid ref_data[9] cfg_in_data[0] \
+  dsp_data[0] dsp_data[1023] div_sync cfg_out_data[31] trim_data[3]
+HANDOFF_DERATE := 0.95 1.05
+HANDOFF_ARC_LIMIT_PS := 3
+
+# $(1): level, $(2): corner, $(3): work folder, $(4): Liberty view
+define handoff_arcs_run
+	@mkdir -p $(3)
+	@$(call handoff_session,$(1),$(2),$(BUILD_DIR)/$(1)/final/$(1).spef) \
+	  HANDOFF_VIEW_SDC=$(BUILD_DIR)/$(1)/abstract/$(1).view.sdc HANDOFF_ARC_PORTS='$($(1)_ARC_PORTS)' \
+	  HANDOFF_OUT=$(3)/arcs.$(2).tsv $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/view_arcs.tcl > $(3)/arcs.$(2).log 2>&1 \
+	  || { grep -A2 "^Error" $(3)/arcs.$(2).log | head -4; echo "LIBERTY ARCS FAIL $(1) $(2): the layout session stopped"; exit 1; }
+	@python3 $(HANDOFF_SCRIPTS)/liberty_arcs.py --liberty $(4) --cell $(1) --layout $(3)/arcs.$(2).tsv \
+	  --derate $(HANDOFF_DERATE) --tolerance $(HANDOFF_ARC_LIMIT_PS) --title "$(1) $(2)" > $(3)/arcs.$(2).txt \
+	  || { cat $(3)/arcs.$(2).txt; exit 1; }; tail -1 $(3)/arcs.$(2).txt
+
+endef
+
+# $(1): level, $(2): work folder, $(3): LEF, $(4): Liberty views
+define handoff_views_run
+	@mkdir -p $(2)
+	@HANDOFF_LEVEL=$(1) HANDOFF_LEFS='$($(1)_HANDOFF_LEFS)' HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1).v \
+	  HANDOFF_VIEW_LEF=$(strip $(3)) HANDOFF_VIEW_LIBS='$(strip $(4))' \
+	  $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/read_views.tcl > $(2)/views.log 2>&1; status=$$?; \
+	grep -h "^read_views\|^FAIL\|^Error" $(2)/views.log; exit $$status
+
+endef
+
+handoff-check:
+	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_views_run,$(level),$(HANDOFF_WORK)/views/$(level), \
+	  $(HANDOFF_DIR)/$(level).lef,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)_$(corner).lib)))
+	$(HANDOFF_KLAYOUT_PYTHON) $(HANDOFF_SCRIPTS)/gds_outline.py --gds $(HANDOFF_DIR)/adccal_top.gds \
+	  --lef $(HANDOFF_DIR)/adccal_top.lef --cell adccal_top --block adccal_part=$(HANDOFF_DIR)/adccal_part.lef
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
+	  $(call handoff_arcs_run,$(level),$(corner),$(HANDOFF_WORK)/arcs/$(level),$(HANDOFF_DIR)/$(level)_$(corner).lib)))
+	@$(MAKE) --no-print-directory $(HANDOFF_WORK)/pins/top_pins.rst
+	@cmp -s $(HANDOFF_WORK)/pins/top_pins.rst doc/top_pins.rst \
+	  || { diff doc/top_pins.rst $(HANDOFF_WORK)/pins/top_pins.rst | head -8; \
+	       echo "doc/top_pins.rst is not the pin placement of this layout: run make pin-table"; exit 1; }
+	@echo "doc/top_pins.rst matches the layout"
+
+# PIN TABLE
+# The top's ADC, DSP, trim and phase pins as placed, for doc/.
+HANDOFF_PIN_BUSES := adc_data dsp_data trim_* div_sync
+
+$(HANDOFF_WORK)/pins/top_pins.rst: $(BUILD_DIR)/adccal_top/final/adccal_top.def $(HANDOFF_SCRIPTS)/pin_table.py
+	@mkdir -p $(@D)
+	@python3 $(HANDOFF_SCRIPTS)/pin_table.py --def $< --buses $(HANDOFF_PIN_BUSES) \
+	  --source "the routed DEF of adccal_top" --out $@
+
+pin-table: $(HANDOFF_WORK)/pins/top_pins.rst
+	cp $< doc/top_pins.rst
+
+# BAD INPUTS
+# Each case under tests/cases/handoff_* damages one hand-off file, and the check that
+# reads it must fail with the text on the case's first line. The constraint cases
+# use the partition's and the top's func mode at the slow corner, so handoff-sdc must
+# have run.
+HANDOFF_FAULTS := $(HANDOFF_WORK)/faults
+HANDOFF_CASE_SDC := $(sort $(wildcard tests/cases/handoff_sdc_*.sed))
+
+# $(1): case, $(2): log, $(3): what was damaged; after the command, with its status
+handoff_expect = expect=$$(sed -n 's/^\# Expect: //p' $(1)); \
+  if [ $$status = 0 ]; then echo "passed the bad input $(1) ($(3))"; exit 1; \
+  elif ! grep -qF "$$expect" $(2); then echo "failed on $(1) without \"$$expect\" (see $(2))"; exit 1; \
+  else echo "fails as expected on $(1) ($(3))"; fi
+
+# $(1): level, $(2): case, $(3): work folder
+define handoff_sdc_fault
+	@rm -rf $(3) && mkdir -p $(3)
+	@sed -f $(2) $(HANDOFF_DIR)/$(1).func.slow.sdc > $(3)/damaged.sdc; \
+	if cmp -s $(3)/damaged.sdc $(HANDOFF_DIR)/$(1).func.slow.sdc; then echo "$(2) changed nothing"; exit 1; fi; \
+	$(call handoff_session,$(1),slow,$(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef) HANDOFF_CONSTRAINTS=handoff \
+	  HANDOFF_SDC=$(3)/damaged.sdc HANDOFF_OUT=$(3)/handoff.tsv \
+	  $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/sdc_timing.tcl > $(3)/handoff.log 2>&1 \
+	  && python3 $(HANDOFF_SCRIPTS)/compare_timing.py --committed $(HANDOFF_WORK)/sdc/$(1).func.slow/committed.tsv \
+	    --handoff $(3)/handoff.tsv --title "$(1) func slow, $(notdir $(2))" --out $(3)/compare.txt \
+	    > $(3)/compare.log 2>&1; \
+	status=$$?; $(call handoff_expect,$(2),$(3)/compare.log,$(1).func.slow.sdc)
+
+endef
+
+test-handoff:
+	$(foreach case,$(HANDOFF_CASE_SDC),$(foreach level,$(HANDOFF_LEVELS), \
+	  $(call handoff_sdc_fault,$(level),$(case),$(HANDOFF_FAULTS)/$(level).$(notdir $(basename $(case))))))
+	@mkdir -p $(HANDOFF_FAULTS)/views
+	@case=tests/cases/handoff_lef_missing_pin.sed; log=$(HANDOFF_FAULTS)/views/lef.log; \
+	sed -f $$case $(HANDOFF_DIR)/adccal_part.lef > $(HANDOFF_FAULTS)/views/adccal_part.lef; \
+	HANDOFF_LEVEL=adccal_part HANDOFF_LEFS='$(adccal_part_HANDOFF_LEFS)' HANDOFF_NETLIST=$(HANDOFF_DIR)/adccal_part.v \
+	  HANDOFF_VIEW_LEF=$(HANDOFF_FAULTS)/views/adccal_part.lef HANDOFF_VIEW_LIBS=$(HANDOFF_DIR)/adccal_part_slow.lib \
+	  $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/read_views.tcl > $$log 2>&1; \
+	status=$$?; $(call handoff_expect,$$case,$$log,adccal_part.lef)
+	@case=tests/cases/handoff_liberty_cut.sed; log=$(HANDOFF_FAULTS)/views/liberty.log; \
+	sed -f $$case $(HANDOFF_DIR)/adccal_part_slow.lib > $(HANDOFF_FAULTS)/views/adccal_part_slow.lib; \
+	HANDOFF_LEVEL=adccal_part HANDOFF_LEFS='$(adccal_part_HANDOFF_LEFS)' HANDOFF_NETLIST=$(HANDOFF_DIR)/adccal_part.v \
+	  HANDOFF_VIEW_LEF=$(HANDOFF_DIR)/adccal_part.lef HANDOFF_VIEW_LIBS=$(HANDOFF_FAULTS)/views/adccal_part_slow.lib \
+	  $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/read_views.tcl > $$log 2>&1; \
+	status=$$?; $(call handoff_expect,$$case,$$log,adccal_part_slow.lib)
+	@case=tests/cases/handoff_gds_outline.sed; log=$(HANDOFF_FAULTS)/views/gds.log; \
+	sed -f $$case $(HANDOFF_DIR)/adccal_top.lef > $(HANDOFF_FAULTS)/views/adccal_top.lef; \
+	$(HANDOFF_KLAYOUT_PYTHON) $(HANDOFF_SCRIPTS)/gds_outline.py --gds $(HANDOFF_DIR)/adccal_top.gds \
+	  --lef $(HANDOFF_FAULTS)/views/adccal_top.lef --cell adccal_top \
+	  --block adccal_part=$(HANDOFF_DIR)/adccal_part.lef > $$log 2>&1; \
+	status=$$?; $(call handoff_expect,$$case,$$log,adccal_top.lef against adccal_top.gds)
+	@case=tests/cases/handoff_liberty_load_axis.sed; log=$(HANDOFF_FAULTS)/views/arcs.log; \
+	sed -f $$case $(HANDOFF_DIR)/adccal_part_slow.lib > $(HANDOFF_FAULTS)/views/adccal_part_slow.lib; \
+	python3 $(HANDOFF_SCRIPTS)/liberty_arcs.py --liberty $(HANDOFF_FAULTS)/views/adccal_part_slow.lib \
+	  --cell adccal_part --layout $(HANDOFF_WORK)/arcs/adccal_part/arcs.slow.tsv --derate $(HANDOFF_DERATE) \
+	  --tolerance $(HANDOFF_ARC_LIMIT_PS) --title "adccal_part slow, damaged" > $$log 2>&1; \
+	status=$$?; $(call handoff_expect,$$case,$$log,adccal_part_slow.lib against its layout)
+	@case=tests/cases/handoff_pin_moved.sed; log=$(HANDOFF_FAULTS)/views/pins.log; \
+	sed -f $$case doc/top_pins.rst > $(HANDOFF_FAULTS)/views/top_pins.rst; \
+	cmp $(HANDOFF_FAULTS)/views/top_pins.rst $(HANDOFF_WORK)/pins/top_pins.rst > $$log 2>&1; \
+	status=$$?; $(call handoff_expect,$$case,$$log,doc/top_pins.rst)
