@@ -8,3 +8,4 @@ Chinook-ADCCAL
    interface
    design_review
    integration
+   top_pins
