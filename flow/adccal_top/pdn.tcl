@@ -11,7 +11,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# M6 straps every 2.7 um carry the macro columns' current across from the M7 straps,
+# which are at their widest.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 # The current of the macro columns runs along M7 from feed points 21.6 um apart, so
 # M7 straps stand every 2.7 um at 0.64 um, the widest that the kit's rules allow.
 # Straps of 0.544 um every 10.8 um dropped over 3% at the macros.
