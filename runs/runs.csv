@@ -27,4 +27,4 @@ r25,2026-12-20,adccal_top,final,75.5,0,9.9,9,0,1830.3,57.1,no gap behind the wes
 r26,2026-12-20,adccal_top,final,47.3,0,12.5,1,0,1696.6,56.3,1.08 um between macro column and partition and the east strip back to its 2.7 um least width (6.4 um at the target); 52.0% at the floorplan; one gcell edge over in the south channel at partition 0
 r27,2026-12-20,adccal_top,final,67.2,0,12.9,0,0,1779.9,57.1,south channel 6.27 um; die 275.5 by 93.7 um (25812 um2); 52.0% at the floorplan and 51.9% placed; no overflow
 r28,2026-12-20,adccal_top,final,135.8,0,7.8,0,0,1886.6,57.8,reset fix netlist; on the r27 floorplan the global route failed after repair (GRT-0232); macro pin channels 6.26 um from the east strip; die 276.0 by 93.7 um (25863 um2); 51.8% placed; no overflow
-r29,2026-12-20,adccal_top,final,96.3,0,13.4,0,0,1719.7,57.0,M6 straps every 2.7 um; the first release run of r28 failed the drop limit at 2.007% VDD (group 0 macro 3) with the partitions counted; power and drop alone on r29: 1.384% VDD and 1.232% VSS at 97.8 mW
+r29,2026-12-20,adccal_top,final,96.3,0,13.4,0,0,1719.9,56.3,M6 straps every 2.7 um; the first release run of r28 failed the drop limit at 2.007% VDD (group 0 macro 3) with the partitions counted; power and drop alone on r29: 1.384% VDD and 1.232% VSS at 97.8 mW
