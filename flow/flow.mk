@@ -30,7 +30,7 @@ STAGE_2_2_floorplan_macro = $(wildcard $(FLOW_DIR)/$(1)/geometry.tcl $(FLOW_DIR)
   $(FLOW_DIR)/$(1)/pins.tcl $(FLOW_DIR)/scripts/pin_helpers.tcl
 STAGE_2_3_floorplan_tapcell = $(FLOW_DIR)/scripts/tapcell.tcl
 STAGE_2_4_floorplan_pdn = $(FLOW_DIR)/$(1)/pdn.tcl
-STAGE_3_3_place_gp = $(FLOW_DIR)/scripts/scan_cells.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl \
+STAGE_3_3_place_gp = $(FLOW_DIR)/scripts/scan_cells.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/port_buffers.tcl \
   $(FLOW_DIR)/scripts/scan_enable_tree.tcl
 # From the clock tree on, a level's own hooks are named after their stage
 # (cts*.tcl, global_route*.tcl, final*.tcl) so that they count here as well.

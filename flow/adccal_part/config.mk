@@ -31,6 +31,7 @@ export SYNC_FIRST_STAGE = *.stage1*
 export SCAN_ENABLE_FANOUT = 24
 export SCAN_ENABLE_LEAF_CELL = BUFx4f_ASAP7_75t_R
 export SCAN_ENABLE_GROUP_CELL = BUFx12f_ASAP7_75t_R
+export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_SL  # as the flow's own port buffers
 
 # CORNERS
 # Setup is repaired at the slow corner and hold at the fast one, both with every

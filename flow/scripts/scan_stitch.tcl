@@ -224,3 +224,6 @@ utl::info FLW 933 "Stitched $flop_count flops into $chain_count chains, $pairs s
 # chains take no lockup latches.
 
 source $::env(LAYOUT_DIR)/scripts/scan_enable_tree.tcl
+
+# Inputs that placement left on logic get their buffer back.
+source $::env(LAYOUT_DIR)/scripts/port_buffers.tcl
