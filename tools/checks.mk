@@ -219,6 +219,7 @@ $(FLAT_DIR)/%.spef: FORCE
 # instances and each boundary net joined at the partition pin.
 FLAT_SPEF_FILES = $(FLAT_DIR)/flat.SS.spef $(FLAT_DIR)/flat.FF.spef
 $(FLAT_DIR)/flat.%.spef: FORCE $(filter $(FLAT_DIR)/%,$(sort $(FLAT_INPUTS)))
+	@mkdir -p $(@D)
 	@top=$(call flat_spef,adccal_top,$*); part=$(call flat_spef,adccal_part,$*); \
 	if [ ! -f $@ ] || [ $$top -nt $@ ] || [ $$part -nt $@ ] || [ scripts/merge_spef.py -nt $@ ]; then \
 	  python3 scripts/merge_spef.py --top $$top --block $$part --out $@.new > $@.log 2>&1 \
