@@ -28,3 +28,5 @@ r26,2026-12-20,adccal_top,final,47.3,0,12.5,1,0,1696.6,56.3,1.08 um between macr
 r27,2026-12-20,adccal_top,final,67.2,0,12.9,0,0,1779.9,57.1,south channel 6.27 um; die 275.5 by 93.7 um (25812 um2); 52.0% at the floorplan and 51.9% placed; no overflow
 r28,2026-12-20,adccal_top,final,135.8,0,7.8,0,0,1886.6,57.8,reset fix netlist; on the r27 floorplan the global route failed after repair (GRT-0232); macro pin channels 6.26 um from the east strip; die 276.0 by 93.7 um (25863 um2); 51.8% placed; no overflow
 r29,2026-12-20,adccal_top,final,96.3,0,13.4,0,0,1719.9,56.3,M6 straps every 2.7 um; the first release run of r28 failed the drop limit at 2.007% VDD (group 0 macro 3) with the partitions counted; power and drop alone on r29: 1.384% VDD and 1.232% VSS at 97.8 mW
+r30,2026-12-20,adccal_part,signoff,62.0,0,8.1,0,0,2034.4,63.4,release run from a clean clone at 1bbcb3d; scan inputs buffered after placement; SIGNOFF PASS 27 checks; recorded; then SIGNOFF PASS with --release
+r30,2026-12-20,adccal_top,signoff,60.8,0,10.8,0,0,1779.6,56.8,release run from a clean clone at 1bbcb3d; input ports buffered after placement; SIGNOFF PASS 29 checks; drop 1.39% VDD and 1.23% VSS; 98.1 mW; recorded

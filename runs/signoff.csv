@@ -1,37 +1,37 @@
 name,figure,value
 adccal_part,bench_adc_to_dsp_cycles,7
-adccal_part,bench_cycles,6586
+adccal_part,bench_cycles,6598
 adccal_part,bench_ref_to_coef_cycles,6
 adccal_part,bench_samples_per_cycle,64
 adccal_part,bench_trim_to_adc_cycles,19
-adccal_part,cell_area_um2,2037.34
+adccal_part,cell_area_um2,2034.45
 adccal_part,core_area_um2,3244.11
 adccal_part,die_area_um2,3507.95
 adccal_part,excepted_endpoints,0
 adccal_part,exceptions,2
-adccal_part,hold_slack_ns,0.009932
+adccal_part,hold_slack_ns,0.00812
 adccal_part,period_ns,0.8889
-adccal_part,power_mw,6.24984
-adccal_part,setup_slack_ns,0.058802
+adccal_part,power_mw,6.04116
+adccal_part,setup_slack_ns,0.062045
 adccal_part,synth_cells,11402
 adccal_part,timed_endpoints,12362
-adccal_part,wire_length_um,64884.1
+adccal_part,wire_length_um,64810.9
 adccal_top,bench_adc_to_dsp_cycles,7
-adccal_top,bench_cycles,6586
+adccal_top,bench_cycles,6598
 adccal_top,bench_ref_to_coef_cycles,6
 adccal_top,bench_samples_per_cycle,64
 adccal_top,bench_trim_to_adc_cycles,19
-adccal_top,cell_area_um2,1844.78
-adccal_top,core_area_um2,25744.1
-adccal_top,die_area_um2,26555.2
+adccal_top,cell_area_um2,1779.62
+adccal_top,core_area_um2,25069
+adccal_top,die_area_um2,25862.9
 adccal_top,excepted_endpoints,4100
 adccal_top,exceptions,8
-adccal_top,hold_slack_ns,0.013446
+adccal_top,hold_slack_ns,0.010754
 adccal_top,max_delays_ns,0.4
 adccal_top,multicycles,3
 adccal_top,period_ns,0.8889
-adccal_top,power_mw,99.3235
-adccal_top,setup_slack_ns,0.077855
-adccal_top,synth_cells,5315
+adccal_top,power_mw,98.1176
+adccal_top,setup_slack_ns,0.060809
+adccal_top,synth_cells,5576
 adccal_top,timed_endpoints,9990
-adccal_top,wire_length_um,152809
+adccal_top,wire_length_um,142236
