@@ -49,7 +49,8 @@ Results after the fix
 ---------------------
 
 Run on the RTL and on the routed netlists of r28 (``build/adccal_top/final`` and
-``build/adccal_part/final``). Cycles count ck_adc edges from the first edge that
+``build/adccal_part/final``), and again in the release run on the signed-off netlists
+of both levels, which gave the same figures in every scenario. Cycles count ck_adc edges from the first edge that
 samples ``rst_n`` high, a negative figure lies before it, and ``<=`` marks a divider
 already in phase at the first sample of the run. The limit is release plus 8.
 
