@@ -2,90 +2,156 @@ Integration notes
 =================
 
 Chinook-ADCCAL is delivered as one hardened block, ``adccal_top``, which holds four
-copies of the hardened partition ``adccal_part``. These notes give what chip
-integration needs beyond the interface specification, which holds the ports, pin
-orders and registers.
+copies of the hardened partition ``adccal_part``. Each ADC of the chip carries its own
+calibrator, and the chip times each copy from the top's Liberty view. These notes give
+what chip integration needs beyond the interface specification, which holds the ports,
+pin orders and registers. Figures are from the release run named in the README.
 
-Hand-off
---------
+Outline and pins
+----------------
 
-``make handoff`` collects the views below under ``build/handoff/``. Each is rebuilt from
-the committed sources.
+The top is 276.048 by 93.690 um, origin at the southwest corner, with the four
+partitions (43.308 by 81.0 um each) in a row and a column of four buffer macros west of
+each. Signal routing uses M2 to M7. The chip may route over the block on M8 and above.
 
-================================ =============================================== =========================
-view                             files                                           made by
-================================ =============================================== =========================
-layout                           ``adccal_top.gds`` (partitions merged in)       routing and GDS merge
-abstract                         ``adccal_top.lef``, ``adccal_part.lef``         abstract writer
-timing                           ``adccal_part_{slow,typical,fast}.lib``         abstract writer, one
-                                                                                 corner a session
-netlists                         ``adccal_top.v``, ``adccal_part.v``             final layout
-parasitics                       ``adccal_top_<corner>.spef``,                   sign-off extraction
-                                 ``adccal_part_<corner>.spef``
-constraints                      ``adccal_top.sdc``, ``adccal_part.sdc``          hand-written, both modes
-================================ =============================================== =========================
+===== ==============================================================================
+edge  pins
+===== ==============================================================================
+south ``adc_data`` in bit order from west to east, each partition's 128 bits below
+      it, and the four trim lanes ``trim_data``, ``trim_load`` with ``trim_clk``
+north ``dsp_data`` in bit order from west to east, each partition's 256 bits above
+      it, and ``div_sync``
+west  ``ck_adc`` within the lowest 5% of the edge, then ``ck_scan``, ``rst_n``,
+      ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` and ``ref_*`` in the
+      lower half
+east  the configuration link ``cfg_*``
+===== ==============================================================================
 
-The SDC files serve both modes. The mode is chosen by the Tcl or environment variable
-``SIGNOFF_MODE`` (``func`` or ``shift``). Without it the file gives the flow's own
-setting, in which ``test_mode`` and ``scan_en`` are left free.
-
-Placement in the chip
----------------------
-
-* The ADC's sample bus enters the south edge, with ``adc_data`` in bit order from west
-  to east, and the trim lanes leave the same edge.
-* The DSP bus leaves the north edge in bit order from west to east, with ``div_sync``.
-* ``ck_adc`` enters at the southwest corner. The reference, reset, test and scan pins
-  are on the west edge next to it. The configuration link is on the east edge.
-* Signal routing uses M2 to M7. The chip may route over the block on M8 and above.
+Every ``adc_data``, ``dsp_data``, ``trim_*`` and ``div_sync`` pin is listed with its
+edge, layer and position in the pin placement table, which is generated from the
+routed DEF.
 
 Clocks
 ------
 
-* ``ck_adc`` is the only functional clock input. The block makes ck_div2 and ck_div4
-  itself, and every divided edge is a ck_adc edge.
+``ck_adc`` (1.125 GHz) is the only functional clock input. The block makes ck_div2 and
+ck_div4 itself, and every divided edge is a ck_adc edge delayed by one clock gate. The
+tree is balanced so that registers of all three domains, in the top and in every
+partition, see the ``ck_adc`` pin's edge 406 to 465 ps later at the slow corner, about
+420 ps on average (clock insertion and skew report of the release run). The port
+budgets count from the mean register arrival, so the chip must deliver ``ck_adc`` to
+the pin with that insertion in mind.
+
+=============== ========== ============= ===============================================
+port            direction  clock         budget, ps (from the mean register arrival)
+=============== ========== ============= ===============================================
+``adc_data``    in         ck_adc        arrival at most 320 after the edge
+``ref_*``       in         ck_adc        arrival at most 400
+``dsp_data``    out        ck_div2       890 left to the DSP
+``div_sync``    out        ck_adc        440 left to the DSP
+``cfg_*``       in, out    ``cfg_clk``   1,900 on each side
+``trim_*``      out        ``trim_clk``  1,900 left to the ADC
+``scan_*``      in, out    ``ck_scan``   2,000 in shift
+=============== ========== ============= ===============================================
+
+* ``cfg_clk`` and ``trim_clk`` are ck_div4 forwarded. Their arrival at the pin lies
+  within 30 ps of the mean ck_div4 register arrival, so the configuration master and
+  the ADC's trim registers can time their ports from these pins with the budgets
+  above.
 * The DSP aligns its own divider of ck_adc to ``div_sync``, which is high in the ck_adc
   cycle that follows each ck_div4 edge. ``dsp_data`` changes only at ck_div2 edges.
-* ``cfg_clk`` and ``trim_clk`` are ck_div4 forwarded. The configuration master and the
-  ADC's trim registers time their ports from these pins.
 * ``ck_scan`` (100 MHz) is used only with ``test_mode`` at 1, which must be static
-  during test. ``trim_clk``, ``cfg_clk`` and ``trim_load`` are then held low.
+  during test.
 
-The partition's Liberty views cannot carry ck_div2 and ck_div4, which are generated
-inside it. The view writer folds those launches and captures onto the ``ck_adc`` pin.
-Hold is exact in the views and setup is pessimistic, so the top's SDC gives the paths
-from ``corr_data`` to ``dsp_data`` and from ``buf_data`` to the buffer macros a
-two-cycle setup. Flat timing across both levels, with each partition's own
-parasitics, is the reference for every boundary path.
+Reset and divider phase
+-----------------------
 
-Bring-up
---------
-
-1. Hold ``rst_n`` low for at least 2 ck_adc cycles with ck_adc running. The ports are
-   closed during reset and open within 24 ck_adc cycles of ``rst_n`` rising.
-2. Calibration is frozen after reset (``CTRL.FREEZE`` is 1). All 64 skew trims are sent
-   to the ADC as 0 during the first frames after reset.
-3. Write ``REF_LATENCY`` for the reference converter in use, and ``MU`` if the default
-   steps do not suit.
-4. Clear ``CTRL.FREEZE``. ``STATUS.ALIGNED`` rises once the reference converter has
-   flagged position 0 and ``REF_LATENCY`` plus 12 cycles have passed.
+1. Hold ``rst_n`` low for at least 2 ck_adc cycles with ck_adc running. The pin is
+   synchronized in the top. The master phase counter clears at the first edge after
+   the synchronized ``rst_n`` rises, and the internal reset ends 11 cycles later, at a
+   ck_div4 edge.
+2. All five dividers (the top's and one in each partition) load the master's phase
+   through ``sync_phase`` every ck_div4 cycle, in reset and out of it. They are in
+   phase from reset release, also after an unknown power-up state.
+3. The ports are closed during reset and open within 24 ck_adc cycles of ``rst_n``
+   rising. Calibration is frozen after reset (``CTRL.FREEZE`` is 1), and all 64 skew
+   trims are sent to the ADC as 0 in the first frames after reset.
+4. Write ``REF_LATENCY`` for the reference converter in use, and ``MU`` if the default
+   steps do not suit, then clear ``CTRL.FREEZE``. ``STATUS.ALIGNED`` rises once the
+   reference converter has flagged position 0 and ``REF_LATENCY`` plus 12 cycles have
+   passed.
 
 A write of ``REF_LATENCY`` restarts the wait. ``CTRL.CAL_RESET`` clears the calibration
 state with the coefficients kept, for example after a change of the input band.
 
-Power
------
-
-* The supplies are VDD and VSS on the block's M7 straps. The chip feeds them where its
-  M8 straps cross those straps, at points no closer than 20 um apart.
-* The static IR drop budget of 3% per rail is shared as 2% in the top and 1% in each
-  partition. Each buffer macro is counted at 2 mW.
-
 Test
 ----
 
-The design is full scan with 36 chains: chain ``i`` of partition ``g`` runs from
-``scan_in[8*g + i]`` to ``scan_out[8*g + i]``, and chain ``j`` of the top from
-``scan_in[32 + j]`` to ``scan_out[32 + j]``. Scan flops have inverting outputs, so a
-chain may invert the pattern. Shift runs on ck_scan with ``test_mode`` and ``scan_en`` at
-1.
+=========== ============= =========== ==================================================
+mode        ``test_mode`` ``scan_en`` behaviour
+=========== ============= =========== ==================================================
+``func``    0             0           ck_adc and the divided clocks run the design
+``shift``   1             1           ck_scan shifts all 36 chains, divider gates open,
+                                      ``trim_clk``, ``cfg_clk`` and ``trim_load`` low
+=========== ============= =========== ==================================================
+
+Chain ``i`` of partition ``g`` runs from ``scan_in[8*g + i]`` to ``scan_out[8*g + i]``,
+and chain ``j`` of the top from ``scan_in[32 + j]`` to ``scan_out[32 + j]``. Scan flops
+have inverting outputs, so a chain may invert the pattern. Capture runs on ck_scan
+with ``test_mode`` at 1 and ``scan_en`` at 0.
+
+Power
+-----
+
+* VDD and VSS run on the block's M7 straps, 0.64 um wide every 2.7 um. The chip feeds
+  them from its M8 straps, which run east and west every 21.6 um, VDD and VSS in
+  turn. A feed point stands where an M8 strap crosses an M7 strap of its net, every
+  21.6 um along each M8 strap and 10.8 um further east on the next, so that no two
+  points are closer than 20 um. Sign-off takes its drop from exactly these points.
+* The static IR drop budget of 3% per rail is shared as 2% in the top and 1% in each
+  partition. The figures of the release run are in the README.
+* Sign-off power includes four partitions at their own workload power and 16 buffer
+  macros at their Liberty power plus 2 mW each.
+
+Views
+-----
+
+``make handoff`` collects the views under ``build/handoff/`` from the release run's
+build, and reads each back before it finishes.
+
+=============== ============================================= ============================
+view            files                                         corners
+=============== ============================================= ============================
+layout          ``adccal_top.gds`` (partitions merged in)
+abstract        ``adccal_top.lef``, ``adccal_part.lef``
+timing          ``adccal_top_<corner>.lib``,                  slow, typical, fast
+                ``adccal_part_<corner>.lib``
+netlists        ``adccal_top.v``, ``adccal_part.v``
+parasitics      ``adccal_top_<corner>.spef``,                 SS, TT, FF
+                ``adccal_part_<corner>.spef``
+constraints     ``<level>.<mode>.<corner>.sdc``               func and shift, each at
+                                                              slow, typical and fast
+=============== ============================================= ============================
+
+Each timing view was written in a session of its own corner, from constraints without
+a driving cell on the inputs. Its delay arcs carry no on-chip variation, so the level
+above applies the 5% cell derates as the committed constraints do. The top's views
+read the partition's view of the same corner.
+
+Each constraints file holds one mode at one corner and stands alone. The port budgets
+count from the mean register clock arrival, so that corner's arrivals are written into
+the input and output delays as numbers, and clocks are propagated. ``make handoff``
+times the final layout with each file and with the committed constraints, and every
+endpoint keeps its slack within 1 ps. In OpenSTA the ENA and SE pins of the clock gates
+must be freed (``set_logic_dc``), or the registers behind the always-enabled leaf gate
+lose their clock. The reasons of the timing exceptions stand in the committed
+constraints only.
+
+Estimates
+---------
+
+The buffer macro has a typical Liberty view only, which the constraints derate at the
+slow and fast corners, and no layout of its own. These figures rest on it and are
+estimates: setup and hold of the write and read ports of the macros, the macros' part
+of power, and the IR drop at the macro columns. The partitions' power in the top's
+figure is that of the partition's own sign-off run.
