@@ -483,16 +483,17 @@ top's own standard cells plus the SRAM macros over the core area outside the par
 outlines.
 
 =========================================== ========================== ==========================
-item                                        plan                       built (runs r01 to r14)
+item                                        plan                       built (release run r30)
 =========================================== ========================== ==========================
 partition cells                             3,000 um2                  1,947 um2 placed,
-                                                                       2,037 um2 routed
+                                                                       2,034 um2 routed
 partition outline                           about 55 by 95 um at 58%   43.3 by 81.0 um die,
-                                                                       60.0% placed, 63.5% routed
-top cells                                   1,800 um2                  1,222 um2 placed
+                                                                       60.0% placed, 63.4% routed
+top cells                                   1,800 um2                  1,225 um2 placed
 buffer macros, 16 of 8.36 by 33.6 um        4,500 um2                  4,494 um2
-top outline                                 about 315 by 105 um, 3:1   284.3 by 93.4 um die, 3.04:1
-top utilization by the plan's definition    52%                        50.2% placed, 54.0% routed
+top outline                                 about 315 by 105 um, 3:1   276.0 by 93.7 um die,
+                                                                       core 2.99:1
+top utilization by the plan's definition    52%                        51.8% placed, 56.8% routed
 =========================================== ========================== ==========================
 
 The plan's four partitions and 12,100 um2 outside them came to about 33,000 um2, which
@@ -505,7 +506,11 @@ the built outlines are smaller. The partition core is sized at 58% of its synthe
 cell area, counting each flop at its scan flop's size, and the clock tree and hold
 repair add the rest. With the macro columns fixed in width, the partition's aspect
 ratio sets the top's. At 1.727:1 the top came out at 3.38:1, so the partition is
-1.92:1, which gives the top 3.04:1 at its utilization target.
+1.92:1. The gaps between the groups then carried almost nothing (runs r24 to r28), so
+a west macro column now backs onto the partition before it, and 1.08 um separates
+each partition from its own macro column. The pin channels are 6.26 um wide, because
+the repair at global route places about three thousand buffers at the macro pins. The
+east strip takes what is left to meet the 52% target, at least 2.7 um.
 
 Arrangement
 ^^^^^^^^^^^
@@ -533,7 +538,7 @@ horizontal tracks on M4 and 62 on M6, about 145 in all. At partition 1 it would 
 to carry the group's 256 write bits and about 54 wires of the update and register
 buses, about 310 wires.
 
-* The south channel, about 6 um high, carries the clock trunk, the reset and phase
+* The south channel, 6.27 um high, carries the clock trunk, the reset and phase
   wires and the scan chains.
 * The north channel, about 4 um high, holds the ``dsp_data`` port buffers and the
   update and register buses.
@@ -590,7 +595,11 @@ Power grid
 ^^^^^^^^^^
 
 * Partitions carry M1 rails and M5 and M6 straps, with supply pins on M6.
-* The top adds M7 straps over everything and reaches the macros with a macro grid.
+* The top adds M7 straps over everything, 0.64 um wide every 2.7 um, with M6 straps
+  every 2.7 um below them, and reaches the macros with a macro grid of M5 straps. The
+  M7 straps are at the kit's widest, so the M6 straps spread the macro columns'
+  current between them. With M6 every 5.4 um the drop at group 0's macros reached
+  2.007% of the top's 2%.
 * The top's supply is fed where the chip's M8 straps would cross its M7 straps, at
   points no closer than 20 um.
 
