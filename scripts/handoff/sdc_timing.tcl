@@ -5,19 +5,7 @@ source [file join [file dirname [info script]] session.tcl]
 # integrator would, with no mode variable and no helper in the session.
 set sdc $::env(HANDOFF_SDC)
 if { $::env(HANDOFF_CONSTRAINTS) eq "committed" } {
-  set ::env(SIGNOFF_MODE) $::env(HANDOFF_MODE)
-  set ::SIGNOFF_MODE $::env(HANDOFF_MODE)
-  set ::clock_tree_built 1
-  set here [pwd]
-  cd $::env(HANDOFF_ROOT)
-  source $sdc
-  cd $here
-  foreach clock [all_clocks] {
-    if { ![$clock is_virtual] } {
-      set_propagated_clock $clock
-    }
-  }
-  set_operating_conditions -analysis_type on_chip_variation
+  read_committed_sdc $sdc $::env(HANDOFF_MODE)
 } else {
   if { [info commands at_mean_arrival] ne "" || [info exists ::env(SIGNOFF_MODE)] } {
     error "sdc_timing: the session already holds the helper or the mode variable"

@@ -91,3 +91,22 @@ proc port_required { port clock side } {
   regexp {(?n)^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock uncertainty} $target -> uncertainty
   return [list $edge $uncertainty $required]
 }
+
+# COMMITTED CONSTRAINTS
+# Read as sign-off reads them: the mode by its variable, the tree built, from the
+# project's root, with every real clock propagated.
+proc read_committed_sdc { sdc mode } {
+  set ::env(SIGNOFF_MODE) $mode
+  set ::SIGNOFF_MODE $mode
+  set ::clock_tree_built 1
+  set here [pwd]
+  cd $::env(HANDOFF_ROOT)
+  uplevel #0 [list source $sdc]
+  cd $here
+  foreach clock [all_clocks] {
+    if { ![$clock is_virtual] } {
+      set_propagated_clock $clock
+    }
+  }
+  set_operating_conditions -analysis_type on_chip_variation
+}

@@ -1,25 +1,11 @@
 source [file join [file dirname [info script]] session.tcl]
 
 # COMMITTED CONSTRAINTS
-# Read as sign-off reads them: the mode by its variable, the tree built, from the
-# project's root, with every real clock propagated.
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set sdc $::env(HANDOFF_SDC)
 set out $::env(HANDOFF_OUT)
-set ::env(SIGNOFF_MODE) $mode
-set ::SIGNOFF_MODE $mode
-set ::clock_tree_built 1
-set here [pwd]
-cd $::env(HANDOFF_ROOT)
-source $sdc
-cd $here
-foreach clock [all_clocks] {
-  if { ![$clock is_virtual] } {
-    set_propagated_clock $clock
-  }
-}
-set_operating_conditions -analysis_type on_chip_variation
+read_committed_sdc $sdc $mode
 read_parasitics
 
 set raw $out.raw
