@@ -12,7 +12,7 @@ The recorded figures are ``runs/signoff.csv``. With them in place,
 ``signoff run --release`` passed at both levels, now with the record check::
 
     SIGNOFF PASS adccal_part: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-    @@TOP_RELEASE@@
+    SIGNOFF PASS adccal_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 ``signoff/pending`` is empty. The routed DEFs of both levels are identical to those
 of the work tree's own build of the same commit.
