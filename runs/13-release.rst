@@ -98,3 +98,25 @@ the flat report. It then pools all three clocks, so its figure is the latest top
 ck_div4 register against that bound. The top's own registers agree within 4 ps
 between the two. In r22 the same construction gave 85 ps, and the flat report then
 being of r16, the two were of different layouts as well.
+
+Hand-off
+--------
+
+``make handoff`` then ran on the same build in 24 minutes and wrote 29 files: GDS,
+LEF, netlists, Liberty views at three corners and parasitics at three corners of both
+levels, and 12 stand-alone constraint files. Every view read back:
+
+* netlists, LEFs and Liberty views in OpenROAD, each with the netlist's ports (742 for
+  the partition, 1,704 for the top)
+* the top GDS in KLayout, with its outline equal to the LEF's and the partition cell
+  equal to its own LEF
+* the Liberty arcs of ten ports a level at each corner against the layout timed as the
+  view was written, within 0.44 ps for the partition and 0.87 ps for the top (limit
+  3 ps)
+* the 12 stand-alone constraint files against the committed constraints on the final
+  layouts, every endpoint within 0.002 ps (limit 1 ps)
+* the pin table ``doc/top_pins.rst`` against the routed DEF
+
+The bad inputs of ``make test-handoff`` were run on the work tree's build before the
+release and failed as expected, all nine. They were not run again on the release
+build.
