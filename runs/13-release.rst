@@ -117,6 +117,9 @@ levels, and 12 stand-alone constraint files. Every view read back:
   layouts, every endpoint within 0.002 ps (limit 1 ps)
 * the pin table ``doc/top_pins.rst`` against the routed DEF
 
-The bad inputs of ``make test-handoff`` were run on the work tree's build before the
-release and failed as expected, all nine. They were not run again on the release
-build.
+``make test-handoff`` then failed as expected on all nine bad inputs on the release
+build (damaged constraints of both levels, a LEF without a pin, a cut Liberty file, a
+LEF outline off its GDS, a Liberty load axis changed and a moved pin in the table).
+These hand-off runs used the checkout of ``5a4deae``. The session script was merged
+afterwards (``718fd97``), and its constraint writer gave the same file for the
+partition's func mode at the slow corner.
