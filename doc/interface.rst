@@ -401,11 +401,11 @@ coefficient LSB). An update moves:
 An accumulator that would pass its largest or smallest value stays there. A skew lane
 is busy while ``skew_busy`` for it is high, and also from the cycle in which the
 partition sends its trim on ``skew_valid`` until ``skew_busy`` has been seen high and
-then low. The partition registers ``skew_busy`` once, so the wait may end at the
-ck_div4 edge that samples it low or one edge later. The rule allows both, and the
-design ends it one edge later. A positive trim delays the
-sub-converter's sampling instant, which with the skew move above drives the skew
-error to zero.
+then low. The partition registers ``skew_busy`` once, so the wait ends at the ck_div4
+edge after the one that samples it low. An update sampled at the edge that samples
+``skew_busy`` low still finds the lane busy, and one sampled at the next edge does not.
+A positive trim delays the sub-converter's sampling instant, which with the skew move
+above drives the skew error to zero.
 
 Timing of one update in the partition: ``upd_*`` is sampled at ck_div4 edge ``n``;
 the accumulators hold the result after edge ``n + 1``; the lane's ck_adc coefficient
@@ -431,7 +431,33 @@ the wire. Frames may follow each other without a gap.
 
 The figure ``trim_to_adc_cycles`` counts ck_div4 cycles from the edge that captured
 the reference word to the ``trim_clk`` edge that applies the resulting trim. With at
-most one other trim of the group pending it is at most 28.
+most one other trim of the group pending it is at most 28. In release 1.1 the figure
+holds for trims that see ``TRIM_CTRL.HOLD`` at 0 from the capture of their reference
+word to their application.
+
+Trim hold (release 1.1)
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.1 adds ``TRIM_CTRL.HOLD``, which keeps the ADC's delay lines still while
+offset and gain calibration goes on. ``HOLD`` loads at the ck_div4 edge that queues the
+response of the write to ``TRIM_CTRL``. With the response queue empty, the response is
+valid in the cycle after that edge. While ``HOLD`` is 1 no frame starts on any of the
+four lanes. A frame may still start at the edge that loads ``HOLD``, and a frame on the
+wire completes with its ``trim_load``. The last ``trim_load`` is therefore high at
+most 10 ck_div4 cycles after the first cycle in which the response is valid.
+
+During a hold the writer behaves as before in every other respect:
+
+* ``skew_valid`` writes the copy and sets the pending bit, and ``skew_busy`` is high
+  for a pending sub-channel, so its bank takes no skew step. A step that leaves the
+  coefficient's top bits unchanged goes on. Each skew coefficient therefore changes at
+  most once while ``HOLD`` is 1, by one LSB, unless a register write sets it.
+* Offset and gain updates go on.
+* ``STATUS.TRIM_BUSY`` reads 1 while any trim is pending.
+
+When ``HOLD`` returns to 0, frames may start from the next edge, and each lane goes on
+round-robin from the sub-converter after the last one it sent. Only the last value
+written to a copy during the hold is sent.
 
 Configuration
 -------------
@@ -468,7 +494,7 @@ on ``cfg_out_data``, in request order.
      - read data, 0 for a write or a refused request
 
 A request is refused for an unknown ``OP`` or ``TARGET``, a read of target 4, an
-address that the map below lacks, a write to a read-only register, or a value out of
+address that the map below lacks (``TRIM_CTRL`` is refused in release 1.0), a write to a read-only register, or a value out of
 its range. The decoder takes one request at a time and holds two responses.
 ``cfg_in_ready`` is 0 while a request is in progress, while both response slots are
 full, and in reset. With ``cfg_out_ready`` held at 1, a response is valid within 8
@@ -491,7 +517,7 @@ Top registers (target 8)
      - 15:0
      - RO
      - 0xAC01
-     - block identity
+     - block identity, 0xAC02 in release 1.1
    * - 0x01
      - ``CTRL``
      - 0 ``FREEZE``
@@ -521,7 +547,13 @@ Top registers (target 8)
      - 1 ``TRIM_BUSY``
      - RO
      - 1
-     - some trim is pending or on the wire
+     - some trim is pending or on the wire, held or not
+   * - 0x04
+     - ``TRIM_CTRL``
+     - 0 ``HOLD``
+     - RW
+     - 0
+     - release 1.1 only: 1 starts no trim frame (section Trim hold)
 
 Partition registers (targets 0 to 3, and 4 for writes)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -596,6 +628,23 @@ Requests that meet
    * - calibration reset while a frame is on the wire
      - the frame is cut short without ``trim_load``, and every sub-channel is sent
        again
+   * - write of ``HOLD`` = 1 whose response is queued at the edge at which a frame
+       starts (release 1.1)
+     - that frame starts and completes with its ``trim_load``, at most 10 ck_div4
+       cycles after the response's first valid cycle, and no later frame starts
+   * - ``CTRL`` write for ``FREEZE`` during a hold (release 1.1)
+     - ``FREEZE`` changes, ``HOLD`` stays 1 and no frame starts
+   * - ``CTRL`` write for ``CAL_RESET`` during a hold (release 1.1)
+     - a frame on the wire is cut short without ``trim_load``, all 64 trims are
+       marked pending, ``HOLD`` stays 1 and no frame starts until it is written 0
+   * - ``SKEW[k]`` write during a hold (release 1.1)
+     - the copy takes the value and is pending, no frame starts, and the last value
+       written is sent once after the hold
+   * - ``rst_n`` during a hold (release 1.1)
+     - ``HOLD`` clears with every other register, and the 64 zero trims are sent as
+       after any ``rst_n``
+   * - request to ``TRIM_CTRL`` in the first cycle after a reset ends (release 1.1)
+     - taken like any other request
 
 Resets
 ------
@@ -608,13 +657,13 @@ Resets
      - what it does
    * - ``rst_n``
      - pin low for at least 2 ck_adc cycles (1.78 ns)
-     - every register to its reset value, coefficients and accumulators to 0, every
+     - every register to its reset value (``HOLD`` to 0 in release 1.1), coefficients and accumulators to 0, every
        trim copy to 0 and pending, so that the ADC's delay lines are sent 0
    * - calibration reset
      - write of 1 to ``CTRL.CAL_RESET``
      - accumulator fractions to 0 with the coefficients kept, the aligner's pipeline
        and wait cleared, the trim writer's frames stopped and all 64 trims marked
-       pending with their copies kept
+       pending with their copies kept, ``HOLD`` unchanged in release 1.1
 
 ``rst_n`` is synchronized to ck_adc in the top. The internal reset follows it within 3
 ck_adc edges, lasts 12 ck_adc cycles after the synchronized ``rst_n`` rises, and ends

@@ -623,3 +623,50 @@ only by the first flag after a restart, and the two design assertions judged onl
 after the first reset (gate-level runs from random start states). Each later change
 of the RTL needs a reason from a report, a review or a failing test, written in its
 commit.
+
+Release 1.1: trim hold
+----------------------
+
+Release 1.1 lets software stop the ADC's delay lines while offset and gain calibration
+goes on, for example while the DSP trains its equalizer. A new top register,
+``TRIM_CTRL`` at address 0x04, holds the trim frames while its bit ``HOLD`` is 1. It has
+an address of its own, so that a ``CTRL`` write for ``FREEZE`` or ``CAL_RESET`` never ends
+a hold. ``ID`` reads 0xAC02. The rules seen at the ports are in the interface
+specification, section Trim hold.
+
+Design
+^^^^^^
+
+The change is confined to the top's decoder and trim writer:
+
+* ``cfg_decoder`` gets one ck_div4 register for ``HOLD``, cleared by its reset input
+  register and loaded by an executed top write to 0x04. The address decode accepts
+  0x04 for reads and writes, and the read data and the ``ID`` constant change.
+* ``trim_writer`` passes ``HOLD`` to the four lanes, and each ``trim_lane`` starts a
+  frame only while it is 0. Pending bits, copies, busy flags and the round-robin
+  pointer keep their 1.0 logic.
+
+Ports, clocks, partitions and macros are unchanged. Because ``HOLD`` only gates the
+start of a frame, a frame that starts at the edge that loads it still runs its 10
+cycles, which gives the bound on the last ``trim_load``. Pending trims stay pending, so
+``skew_busy`` stops the skew steps of each held sub-channel after its first change, and
+the trim latency figure keeps its meaning only for trims that never see the hold.
+
+Implementation as an ECO
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.0 stays buildable and signed off, so the RTL, testbench, constraints and flow
+scripts of 1.0 are not edited. The RTL, model and testbench changes of 1.1 are a patch
+in ``eco/``, which the build applies to a copy. The copy is synthesized with the 1.0
+settings, only to give the reference netlist that the ECO layout is proved against.
+
+The ECO itself is a scripted stage on the routed 1.0 top. It finds the cells and nets
+that the change touches by query, adds the new register and gates, removes filler only
+where they go, and moves no other cell. Logic cells that lose their function are
+deleted and listed. The changed nets are routed, the gaps refilled, and the stage
+writes a new DEF, netlist, GDS and parasitics. The base has no spare cells, so this is
+an all-layer change.
+
+The new register is a scan flop. It is stitched into the nearest top chain and takes
+its clock from the nearest ck_div4 leaf that clocks the decoder's registers, so its
+insertion delay lies within the spread of that domain.
