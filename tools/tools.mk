@@ -105,6 +105,33 @@ $(TOP_NETLIST): $(TOP_SYNTH)/inputs.sha256
 	@grep -h "FLOW-040" $(TOP_SYNTH)/synth.log
 	@cat $(TOP_SYNTH)/cell_counts.txt $(TOP_SYNTH)/slack_by_clock.txt
 
+# RELEASE 1.1 REFERENCE
+# The patched copy of the RTL, synthesized with the top's settings. Its netlist is only
+# the reference that the ECO layout is proved against.
+ECO_SYNTH := $(BUILD_DIR)/eco1/synth
+ECO_NETLIST := $(ECO_SYNTH)/adccal_top.v
+ECO_RTL_FILES := $(addprefix $(BUILD_DIR)/eco1/src/,$(RTL_FILES))
+ECO_SETTINGS = SYNTH_TOP=adccal_top SYNTH_OUT=$(ECO_SYNTH) SYNTH_SDC=$(TOP_SDC) \
+  SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+  SYNTH_LIBS='$(CELL_LIBS) $(BUFFER_MACRO_LIB) $(PART_VIEW)' \
+  SYNTH_LEFS='$(CELL_LEFS) $(BUFFER_MACRO_LEF)' \
+  SYNTH_BLACKBOXES='adccal_part' SYNTH_FILES='$(ECO_RTL_FILES)'
+
+.PHONY: synth-eco
+synth-eco: $(ECO_NETLIST)
+
+$(ECO_SYNTH)/inputs.sha256: $(PART_VIEW) $(BUILD_DIR)/eco1/src/applied FORCE
+	$(call content_stamp,$(ECO_RTL_FILES) $(TOP_SDC) $(PART_VIEW) tools/synth.tcl,$(ECO_SETTINGS))
+
+$(ECO_NETLIST): $(ECO_SYNTH)/inputs.sha256
+	@rm -f $@
+	@echo "synthesis of the release 1.1 reference, log in $(ECO_SYNTH)/synth.log"
+	@$(ECO_SETTINGS) $(GATESYN) tools/synth.tcl > $(ECO_SYNTH)/synth.log 2>&1 \
+	  || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
+	@test -s $@
+	@grep -h "FLOW-040" $(ECO_SYNTH)/synth.log
+	@cat $(ECO_SYNTH)/cell_counts.txt $(ECO_SYNTH)/slack_by_clock.txt
+
 # EQUIVALENCE
 # Each run proves a netlist against the RTL and leaves a file "passed" only on exit 0.
 # PART_CHECKED and TOP_CHECKED name the netlist to prove, by default that of synthesis.
@@ -142,6 +169,27 @@ $(TOP_EQ)/passed: $(TOP_EQ)/inputs.sha256 $(TOP_NETLIST)
 	@rm -f $@
 	@echo "equivalence of $(TOP_CHECKED) with the RTL, run in $(TOP_EQ)"
 	@$(TOP_EQ_SETTINGS) tools/eqcheck.sh
+	@touch $@
+
+# RELEASE 1.1
+# The ECO layout's netlist against the patched RTL.
+ECO_CHECKED ?= $(BUILD_DIR)/eco1/final/adccal_top.v
+ECO_EQ := $(BUILD_DIR)/eco1/equiv
+ECO_EQ_SETTINGS = EQ_TOP=adccal_top EQ_RUN=$(ECO_EQ) EQ_NETLIST=$(ECO_CHECKED) \
+  EQ_STAGES=$(ECO_SYNTH)/stages EQ_CLOCKS='ck_adc ck_scan' \
+  EQ_LIBS='$(CHECK_LIBS) $(BUFFER_MACRO_LIB)' \
+  EQ_BLACKBOXES='adccal_part' EQ_BOX_LIBS=$(PART_VIEW) EQ_FILES='$(ECO_RTL_FILES)'
+
+.PHONY: equiv-eco
+equiv-eco: $(ECO_EQ)/passed
+
+$(ECO_EQ)/inputs.sha256: $(ECO_CHECKED) FORCE
+	$(call content_stamp,$(ECO_RTL_FILES) $(ECO_CHECKED) $(PART_VIEW) tools/eqcheck.sh,$(ECO_EQ_SETTINGS))
+
+$(ECO_EQ)/passed: $(ECO_EQ)/inputs.sha256 $(ECO_NETLIST)
+	@rm -f $@
+	@echo "equivalence of $(ECO_CHECKED) with the release 1.1 RTL, run in $(ECO_EQ)"
+	@$(ECO_EQ_SETTINGS) tools/eqcheck.sh
 	@touch $@
 
 # PLACED NETLISTS
