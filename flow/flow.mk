@@ -231,3 +231,73 @@ RUN_CHECK_CASE = check=$(notdir $(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(1)
 test-checks: place-adccal_part place-adccal_top
 	@mkdir -p $(BUILD_DIR)/check_cases
 	@$(foreach case,$(CHECK_CASES),$(call RUN_CHECK_CASE,$(case)))
+
+# RELEASE 1.1 ECO
+# The routed 1.0 top is patched towards the synthesized 1.1 reference: the patch is
+# derived from the two netlists, and the ECO stage applies it to the routed database
+# of a flow variant of its own, whose final stage writes the views.
+ECO_DIR := $(BUILD_DIR)/eco1
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_FINAL := $(ECO_DIR)/final
+ECO_REFERENCE := $(ECO_DIR)/synth/adccal_top.v
+ECO_RESULTS := $(adccal_top_WORK)/results/asap7/adccal_top/eco1
+ECO_LIBS = $(foreach vt,R L SL,$(foreach group,AO OA SIMPLE, \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_211120.lib.gz) \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
+  $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(BUILD_DIR)/adccal_part/abstract/adccal_part_slow.lib
+# The change's rare decodes (a top request to address 0 or 4) are driven in a share
+# of the patterns, so that the comparison sees them.
+ECO_BIAS := u_decoder.request_addr=0,4 u_decoder.request_target=8 u_decoder.request_op=1,2 \
+  u_decoder.request_valid=1 u_decoder.rst_n=1
+ECO_PATCH_ARGS = --top adccal_top --lib $(ECO_LIBS) --patterns 16384 --seed 1 --bias $(ECO_BIAS) \
+  --rewire --prefix eco1
+ECO_STAGE_INPUTS = $(FLOW_DIR)/adccal_top/eco1.tcl $(FLOW_DIR)/scripts/scan_cells.tcl $(FLOW_DIR)/adccal_top/config.mk
+
+.PHONY: eco-size eco-patch eco-top
+# The change's expected size, from the 1.0 and 1.1 synthesized netlists
+eco-size: $(ECO_PATCH_DIR)/size.txt
+$(ECO_PATCH_DIR)/size.txt: $(BUILD_DIR)/adccal_top/synth/adccal_top.v $(ECO_REFERENCE) $(PROJECT_DIR)/scripts/eco/netlist_patch.py
+	@mkdir -p $(@D)
+	python3 $(PROJECT_DIR)/scripts/eco/netlist_patch.py --old $< --new $(ECO_REFERENCE) \
+	  $(ECO_PATCH_ARGS) --report $@ > $(@D)/size.log 2>&1 || { tail -3 $(@D)/size.log; exit 1; }
+	@head -12 $@
+
+eco-patch: $(ECO_PATCH_DIR)/patch.tcl
+$(ECO_PATCH_DIR)/patch.tcl: $(BUILD_DIR)/adccal_top/final/adccal_top.v $(ECO_REFERENCE) \
+    $(PROJECT_DIR)/scripts/eco/netlist_patch.py
+	@mkdir -p $(@D)
+	python3 $(PROJECT_DIR)/scripts/eco/netlist_patch.py --old $< --new $(ECO_REFERENCE) \
+	  $(ECO_PATCH_ARGS) --ignore 'port:scan_out*' --report $(@D)/patch.txt --tcl $@.new \
+	  > $(@D)/patch.log 2>&1 || { tail -3 $(@D)/patch.log; exit 1; }
+	@mv $@.new $@
+	@head -14 $(@D)/patch.txt
+
+# The stage runs again when the content of its start, patch or scripts changes.
+eco-top: $(ECO_PATCH_DIR)/patch.tcl
+	@mkdir -p $(ECO_RESULTS) $(ECO_FINAL)
+	@sum=$$(cat $(BUILD_DIR)/adccal_top/final/adccal_top.odb $(ECO_PATCH_DIR)/patch.tcl $(ECO_STAGE_INPUTS) | md5sum); \
+	if [ "$$sum" != "$$(cat $(ECO_DIR)/stage.md5 2>/dev/null)" ] || [ ! -f $(ECO_FINAL)/adccal_top.odb ]; then \
+	  rm -f $(ECO_DIR)/stage.md5 $(ECO_RESULTS)/6_*; \
+	  cp $(adccal_top_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb; \
+	  cp $(adccal_top_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc; \
+	  $(adccal_top_ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(FLOW_DIR)/adccal_top/eco1.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    ECO_PATCH=$(ECO_PATCH_DIR)/patch.tcl ECO_DIR=$(ECO_DIR) ECO_PREFIX=eco1 ECO_CLOCK_SOURCE='u_decoder.*' \
+	    SCAN_CELLS_TCL=$(FLOW_DIR)/scripts/scan_cells.tcl > $(ECO_DIR)/eco.log 2>&1 \
+	    || { grep -E "^(eco|\[ERROR)" $(ECO_DIR)/eco.log | tail -20; exit 1; }; \
+	  $(adccal_top_ORFS) FLOW_VARIANT=eco1 do-6_report > $(ECO_DIR)/report.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/report.log; exit 1; }; \
+	  $(adccal_top_ORFS) FLOW_VARIANT=eco1 do-gds > $(ECO_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/gds.log; exit 1; }; \
+	  for view in odb def v gds spef; do cp $(ECO_RESULTS)/6_final.$$view $(ECO_FINAL)/adccal_top.$$view; done; \
+	  echo "$$sum" > $(ECO_DIR)/stage.md5; \
+	fi
+	@grep -E "^cells|^nets|^register" $(ECO_DIR)/eco.txt
+	@python3 $(PROJECT_DIR)/scripts/eco/frozen_except.py --report $(ECO_DIR)/eco.txt \
+	  --toml $(PROJECT_DIR)/signoff/adccal_top_eco1.toml --check
+
+# The frozen table's except list, from the ECO stage's removed cells
+.PHONY: eco-except
+eco-except:
+	python3 $(PROJECT_DIR)/scripts/eco/frozen_except.py --report $(ECO_DIR)/eco.txt \
+	  --toml $(PROJECT_DIR)/signoff/adccal_top_eco1.toml
