@@ -7,6 +7,39 @@ SIM_CELL_MODELS := $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   $(KIT_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v
 CHECKS_DIR := $(BUILD_DIR)/checks
 
+# LEVEL SOURCES
+# A level is read from its sign-off run when it has one, else from the flow's routed
+# database, else from its placed database. TOP_RUN, TOP_FINAL and TOP_PLACE name
+# another layout of the top, such as the release 1.1 ECO, which has no placed stage.
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
+TOP_RUN ?= adccal_top
+TOP_FINAL ?= $(BUILD_DIR)/adccal_top/final
+TOP_PLACE ?= $(BUILD_DIR)/adccal_top/place
+level_run = $(if $(filter adccal_top,$(1)),$(TOP_RUN),$(1))
+level_dir = $(if $(filter adccal_top,$(1)),$(if $(filter final,$(2)),$(TOP_FINAL),$(TOP_PLACE)),$(BUILD_DIR)/$(1)/$(2))
+
+flat_signoff = $(and $(wildcard $(SIGNOFF_OUT)/$(call level_run,$(1))/layout/final.v),$(wildcard $(SIGNOFF_OUT)/$(call level_run,$(1))/parasitics/SS.spef),$(wildcard $(SIGNOFF_OUT)/$(call level_run,$(1))/parasitics/FF.spef))
+flat_source = $(if $(call flat_signoff,$(1)),signoff,$(if $(or $(wildcard $(call level_dir,$(1),final)/$(1).odb),$(if $(call level_dir,$(1),place),,none)),final,place))
+flat_netlist = $(if $(filter signoff,$(call flat_source,$(1))),$(SIGNOFF_OUT)/$(call level_run,$(1))/layout/final.v,$(call level_dir,$(1),$(call flat_source,$(1)))/$(1).v)
+level_def = $(if $(wildcard $(SIGNOFF_OUT)/$(call level_run,$(1))/layout/final.def),$(SIGNOFF_OUT)/$(call level_run,$(1))/layout/final.def,$(firstword $(wildcard $(call level_dir,$(1),final)/$(1).def) $(call level_dir,$(1),$(if $(call level_dir,$(1),place),place,final))/$(1).def))
+
+# RELEASE 1.1 TOP
+# The ECO layout of the 1.0 top, with the 1.0 partition, from its sign-off run, else
+# from the ECO's final folder. Its results go to a folder of their own. The 1.0 top is
+# the base that its new registers and its utilization are measured against.
+ECO_CHECK_RUN := adccal_top-eco1
+ECO_CHECK_FINAL ?= $(BUILD_DIR)/eco1/final
+ECO_CHECK_DIR ?= $(CHECKS_DIR)/eco1
+ECO_FLAT_REPORT ?= $(ECO_CHECK_DIR)/flat_timing/flat_timing.rst
+ECO_SKEW_REPORT ?= $(ECO_CHECK_DIR)/clock_skew/clock_skew.rst
+ECO_CHECK_SETTINGS = TOP_RUN=$(ECO_CHECK_RUN) TOP_FINAL=$(ECO_CHECK_FINAL) TOP_PLACE= \
+  CHECKS_DIR=$(ECO_CHECK_DIR) FLAT_REPORT=$(ECO_FLAT_REPORT) SKEW_REPORT=$(ECO_SKEW_REPORT) \
+  TOP_BASE_NETLIST=$(call flat_netlist,adccal_top) TOP_BASE_DEF=$(call level_def,adccal_top)
+
+# Any check of this file on that top, for example make eco-check-clock-skew.
+eco-check-%:
+	@$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) check-$*
+
 .PHONY: check-reset-phase check-reset-phase-fault check-reset-phase-netlist \
   check-reset-phase-netlist-fault
 
@@ -159,8 +192,7 @@ check-scan-shift-fault: $(SCAN_VT_MODELS)
 # SLVT SHARE
 # Standard cells of each level by threshold voltage, from the DEF of its sign-off run,
 # else its routed or placed DEF. Taps, fillers and decaps are not counted.
-vt_def = $(if $(wildcard $(SIGNOFF_OUT)/$(1)/layout/final.def),$(SIGNOFF_OUT)/$(1)/layout/final.def,$(firstword $(wildcard $(BUILD_DIR)/$(1)/final/$(1).def) $(BUILD_DIR)/$(1)/place/$(1).def))
-VT_DEFS = $(foreach level,adccal_part adccal_top,$(level)=$(call vt_def,$(level)))
+VT_DEFS = $(foreach level,adccal_part adccal_top,$(call level_run,$(level))=$(call level_def,$(level)))
 
 .PHONY: check-vt-share check-vt-share-fault
 check-vt-share:
@@ -169,7 +201,7 @@ check-vt-share:
 # The partition with every RVT cell turned SLVT must fail.
 check-vt-share-fault:
 	@mkdir -p $(CHECKS_DIR)/vt_share_fault
-	@sed -f tests/cases/vt_share_all_slvt.sed $(call vt_def,adccal_part) \
+	@sed -f tests/cases/vt_share_all_slvt.sed $(call level_def,adccal_part) \
 	  > $(CHECKS_DIR)/vt_share_fault/adccal_part.def
 	@if python3 scripts/vt_share.py adccal_part=$(CHECKS_DIR)/vt_share_fault/adccal_part.def; then \
 	  echo "fault not caught"; exit 1; else echo "fault caught"; fi
@@ -181,7 +213,6 @@ check-vt-share-fault:
 # placed database, with laypnr's placement estimate. The clocks stay ideal until both
 # levels are routed.
 FLAT_DIR := $(CHECKS_DIR)/flat_timing
-SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
 FLAT_SDC ?= constraints/adccal_top.sdc
 FLAT_REPORT ?= $(FLAT_DIR)/flat_timing.rst
 ASAP7_NLDM := $(PLATFORM)/lib/NLDM
@@ -194,36 +225,37 @@ FLAT_LIBS_fast := $(call flat_libs,FF)
 FLAT_SPEF_slow := SS
 FLAT_SPEF_fast := FF
 
-flat_signoff = $(and $(wildcard $(SIGNOFF_OUT)/$(1)/layout/final.v),$(wildcard $(SIGNOFF_OUT)/$(1)/parasitics/SS.spef),$(wildcard $(SIGNOFF_OUT)/$(1)/parasitics/FF.spef))
-flat_source = $(if $(call flat_signoff,$(1)),signoff,$(if $(wildcard $(BUILD_DIR)/$(1)/final/$(1).odb),final,place))
-flat_netlist = $(if $(filter signoff,$(call flat_source,$(1))),$(SIGNOFF_OUT)/$(1)/layout/final.v,$(BUILD_DIR)/$(1)/$(call flat_source,$(1))/$(1).v)
-flat_spef = $(if $(filter signoff,$(call flat_source,$(1))),$(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef,$(FLAT_DIR)/$(1).$(call flat_source,$(1)).spef)
+flat_spef = $(if $(filter signoff,$(call flat_source,$(1))),$(SIGNOFF_OUT)/$(call level_run,$(1))/parasitics/$(2).spef,$(FLAT_DIR)/$(1).$(call flat_source,$(1)).spef)
 FLAT_CLOCKS ?= $(if $(filter place,$(call flat_source,adccal_part) $(call flat_source,adccal_top)),ideal,propagated)
 FLAT_INPUTS = $(call flat_netlist,adccal_part) $(call flat_netlist,adccal_top) \
   $(foreach corner,SS FF,$(call flat_spef,adccal_part,$(corner)) $(call flat_spef,adccal_top,$(corner)))
 flat_words = $(if $(filter signoff,$(1)),sign-off run,$(if $(filter final,$(1)),routed database,placed database))
-FLAT_LEVELS = adccal_part from its $(call flat_words,$(call flat_source,adccal_part)) and adccal_top from its $(call flat_words,$(call flat_source,adccal_top)), clocks $(FLAT_CLOCKS)
+FLAT_LEVELS = adccal_part from its $(call flat_words,$(call flat_source,adccal_part)) and $(TOP_RUN) from its $(call flat_words,$(call flat_source,adccal_top)), clocks $(FLAT_CLOCKS)
 
 # The flow's databases are read here but never rebuilt. Parasitics are made again
-# whenever their database is newer.
+# whenever their database is newer or another one, which the file .inputs records.
 $(FLAT_DIR)/%.spef: FORCE
 	@mkdir -p $(@D)
-	@level=$(basename $*); stage=$(subst .,,$(suffix $*)); db=$(BUILD_DIR)/$$level/$$stage/$$level.odb; \
+	@level=$(basename $*); stage=$(subst .,,$(suffix $*)); db=$(call level_dir,$(basename $*),$(subst .,,$(suffix $*)))/$(basename $*).odb; \
 	test -f $$db || { echo "no database $$db"; exit 1; }; \
-	if [ ! -f $@ ] || [ $$db -nt $@ ] || [ scripts/parasitics.tcl -nt $@ ]; then \
+	if [ ! -f $@ ] || [ $$db -nt $@ ] || [ scripts/parasitics.tcl -nt $@ ] || [ "$$db" != "$$(cat $@.inputs 2>/dev/null)" ]; then \
 	  PARASITICS_LIBS='$(FLAT_LIBS_slow)' PARASITICS_DB=$$db PARASITICS_STAGE=$$stage PARASITICS_SPEF=$@ \
 	  laypnr -exit scripts/parasitics.tcl > $@.log 2>&1 || { tail -5 $@.log; rm -f $@; exit 1; }; \
+	  echo "$$db" > $@.inputs; \
 	fi
 
 # One flat file of parasitics for each corner, with the partitions' nets under their
-# instances and each boundary net joined at the partition pin.
+# instances and each boundary net joined at the partition pin, made again when its
+# inputs change. The rule is static because make takes a pattern rule whose inputs are
+# yet to be extracted as no match, and would extract a level called flat instead.
 FLAT_SPEF_FILES = $(FLAT_DIR)/flat.SS.spef $(FLAT_DIR)/flat.FF.spef
-$(FLAT_DIR)/flat.%.spef: FORCE $(filter $(FLAT_DIR)/%,$(sort $(FLAT_INPUTS)))
+$(FLAT_SPEF_FILES): $(FLAT_DIR)/flat.%.spef: FORCE $(filter $(FLAT_DIR)/%,$(sort $(FLAT_INPUTS)))
 	@mkdir -p $(@D)
 	@top=$(call flat_spef,adccal_top,$*); part=$(call flat_spef,adccal_part,$*); \
-	if [ ! -f $@ ] || [ $$top -nt $@ ] || [ $$part -nt $@ ] || [ scripts/merge_spef.py -nt $@ ]; then \
+	if [ ! -f $@ ] || [ $$top -nt $@ ] || [ $$part -nt $@ ] || [ scripts/merge_spef.py -nt $@ ] \
+	  || [ "$$top $$part" != "$$(cat $@.inputs 2>/dev/null)" ]; then \
 	  python3 scripts/merge_spef.py --top $$top --block $$part --out $@.new > $@.log 2>&1 \
-	  && mv $@.new $@ || { tail -3 $@.log; rm -f $@.new; exit 1; }; \
+	  && mv $@.new $@ && echo "$$top $$part" > $@.inputs || { tail -3 $@.log; rm -f $@.new; exit 1; }; \
 	fi
 
 # $(1): corner, $(2): folder, $(3): constraints
@@ -264,15 +296,22 @@ SKEW_REPORT ?= $(SKEW_DIR)/clock_skew.rst
 SKEW_INPUTS = $(call flat_netlist,adccal_part) $(call flat_netlist,adccal_top) \
   $(call flat_spef,adccal_part,SS) $(call flat_spef,adccal_top,SS)
 
-# $(1): folder, $(2): constraints
+# A top with a base is also searched for registers that the base lacks, or whose
+# names match SKEW_NEW_REGISTERS, and each must arrive within the spread of the
+# decoder's other ck_div4 registers.
+TOP_BASE_NETLIST ?=
+SKEW_NEW_REGISTERS ?= $(if $(TOP_BASE_NETLIST),*trim_hold*)
+
+# $(1): folder, $(2): constraints, $(3): damage to the timing, sourced before measuring
 clock_skew_run = rm -rf $(1) && mkdir -p $(1) && \
-  SKEW_OUT=$(1) FLAT_LIBS='$(FLAT_LIBS_slow)' FLAT_SDC=$(2) \
+  SKEW_OUT=$(1) FLAT_LIBS='$(FLAT_LIBS_slow)' FLAT_SDC=$(2) SKEW_DAMAGE=$(3) \
+  SKEW_BASE_NETLIST=$(TOP_BASE_NETLIST) SKEW_NEW_REGISTERS='$(SKEW_NEW_REGISTERS)' \
   FLAT_NETLISTS='$(call flat_netlist,adccal_part) $(call flat_netlist,adccal_top)' \
   FLAT_SPEF=$(FLAT_DIR)/flat.SS.spef \
   FLAT_CLOCKS=$(FLAT_CLOCKS) timeout 1800 sta -no_init -no_splash -exit scripts/clock_skew.tcl \
   > $(1)/sta.log 2>&1 || grep -a "^Error" $(1)/sta.log | tail -3
 
-.PHONY: check-clock-skew check-clock-skew-fault
+.PHONY: check-clock-skew check-clock-skew-fault check-clock-skew-new-register-fault
 check-clock-skew: $(FLAT_DIR)/flat.SS.spef
 	@echo "clock skew with $(FLAT_LEVELS)"
 	@$(call clock_skew_run,$(SKEW_DIR)/slow,$(SKEW_SDC))
@@ -287,3 +326,29 @@ check-clock-skew-fault: $(FLAT_DIR)/flat.SS.spef
 	grep -A8 "^Result" $(SKEW_DIR)/fault/clock_skew.rst; tail -1 $(SKEW_DIR)/fault/report.txt; \
 	if tail -1 $(SKEW_DIR)/fault/report.txt | grep -q "CLOCK SKEW FAIL"; then echo "fault caught"; \
 	else echo "fault not caught"; exit 1; fi
+
+# The new register with its clock wire at 30 ps must fail, within the domain's limits.
+check-clock-skew-new-register-fault: $(FLAT_DIR)/flat.SS.spef
+	@test -n "$(TOP_BASE_NETLIST)$(SKEW_NEW_REGISTERS)" \
+	  || { echo "no base netlist and no register pattern: run make eco-check-clock-skew-new-register-fault"; exit 1; }
+	@$(call clock_skew_run,$(SKEW_DIR)/new_register_fault,$(SKEW_SDC),tests/cases/clock_skew_new_register_late.tcl)
+	@python3 scripts/clock_skew_report.py --dir $(SKEW_DIR)/new_register_fault \
+	  --out $(SKEW_DIR)/new_register_fault/clock_skew.rst --source "Fault case" \
+	  > $(SKEW_DIR)/new_register_fault/report.txt 2>&1; \
+	grep -A8 "^Result" $(SKEW_DIR)/new_register_fault/clock_skew.rst; tail -1 $(SKEW_DIR)/new_register_fault/report.txt; \
+	if grep -q "^\* new register .* outside" $(SKEW_DIR)/new_register_fault/clock_skew.rst; then echo "fault caught"; \
+	else echo "fault not caught"; exit 1; fi
+
+# TOP UTILIZATION
+# The top's own cells and macros over its core outside the partition outlines, from the
+# DEF that the checks read, with taps, fillers and decaps left out. The specification's
+# 52% is held at placement by check-floorplan-top. A routed layout carries its clock
+# tree and hold repair as well, so its figure is given beside its base's, without a limit.
+TOP_BASE_DEF ?=
+UTILIZATION_LEFS = $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(BUFFER_MACRO_LEF) $(BUILD_DIR)/adccal_part/abstract/adccal_part.lef
+
+.PHONY: check-utilization
+check-utilization:
+	@python3 scripts/utilization.py --def $(call level_def,adccal_top) $(if $(TOP_BASE_DEF),--base $(TOP_BASE_DEF)) \
+	  --lef $(UTILIZATION_LEFS)
