@@ -7,23 +7,27 @@ include tools/checks.mk
 include flow/flow.mk
 
 # CONTINUOUS INTEGRATION
-# The function checks of both levels, the partition's flow through global placement
-# with its placement, floorplan and equivalence checks, the early constraint checks
-# of both levels, and the project's own checks with their planted faults.
+# The function checks of both levels and of the release 1.1 ECO, the partition's flow
+# through global placement with its placement, floorplan and equivalence checks, the
+# early constraint checks of both levels, and the project's own checks with their
+# planted faults.
 SIGNOFF ?= signoff
 CI_DIR := $(BUILD_DIR)/ci
 # The top's bench reaches every module, so its coverage and mutants run here; the
 # partition's own are left to the full sign-off.
 CI_ONLY_PART ?= lock,design,bench
 CI_ONLY_TOP ?= lock,design,bench,coverage,mutants
+# The release 1.1 ECO: its lock, design and bench on the patched copy
+CI_ONLY_ECO ?= lock,design,bench
 
 .PHONY: ci ci-function ci-layout ci-early ci-checks
 ci: ci-function ci-layout ci-early ci-checks
 	@echo "ci: all steps passed"
 
-ci-function:
+ci-function: eco-src
 	$(SIGNOFF) run signoff/adccal_part.toml --only $(CI_ONLY_PART) --out $(CI_DIR)/adccal_part -j 4
 	$(SIGNOFF) run signoff/adccal_top.toml --only $(CI_ONLY_TOP) --out $(CI_DIR)/adccal_top -j 4
+	$(SIGNOFF) run signoff/adccal_top_eco1.toml --only $(CI_ONLY_ECO) --out $(CI_DIR)/adccal_top-eco1 -j 4
 
 ci-layout: place-part
 	$(MAKE) --no-print-directory check-placement-part check-floorplan-part equiv-part-place
@@ -38,15 +42,54 @@ ci-checks:
 	$(MAKE) --no-print-directory check-reset-phase check-reset-phase-fault
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS, the sign-off command at each level, and
-# the project's own checks on the result.
-.PHONY: signoff signoff-checks
-signoff: signoff-part signoff-top
+# Both levels of release 1.0 from a clean checkout to GDS, then the release 1.1 ECO on
+# the routed 1.0 top, the sign-off command on all three, and the project's own checks
+# on the results. The partition's run comes first, since the tops need it.
+.PHONY: signoff signoff-checks signoff-checks-eco signoff-eco
+signoff: signoff-part signoff-top signoff-eco
 	$(MAKE) --no-print-directory signoff-checks
+	$(MAKE) --no-print-directory signoff-checks-eco
+
+signoff-eco: signoff-part eco-src eco-top
+	$(SIGNOFF) run signoff/adccal_top_eco1.toml -j 4 $(SIGNOFF_FLAGS)
 
 signoff-checks:
 	$(MAKE) --no-print-directory -k check-reset-phase check-reset-phase-netlist check-flat-timing \
 	  check-clock-skew check-vt-share check-scan-shift check-floorplan-part check-floorplan-top
+
+# The same checks on the release 1.1 top with the 1.0 partition. The ECO has no placed
+# database, so its utilization is counted on the routed layout.
+signoff-checks-eco:
+	$(MAKE) --no-print-directory -k $(ECO_CHECK_SETTINGS) check-reset-phase-netlist check-flat-timing \
+	  check-clock-skew check-vt-share check-scan-shift check-utilization
+
+# RELEASE 1.1
+# The 1.1 sources are the 1.0 RTL and testbench with the patches in eco/ applied, in a
+# copy under the build folder. The 1.0 files stay as they are.
+ECO_DIR := $(BUILD_DIR)/eco1
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv))
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_DIR)/src.sha256: FORCE
+	$(call content_stamp,$(ECO_SOURCES) $(ECO_PATCHES),eco sources)
+
+$(ECO_SRC)/applied: $(ECO_DIR)/src.sha256
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch \
+	    || { echo "$$patch does not apply to the 1.0 sources"; exit 1; }; \
+	done
+	@touch $@
+	@echo "release 1.1 sources in $(ECO_SRC)"
+
+# The ECO starts from the routed 1.0 top and the synthesized 1.1 reference.
+eco-patch eco-top: final-top abstract-part synth-eco
+eco-size: synth-top synth-eco
 
 # HAND-OFF
 # The views that chip integration takes. The parasitics are those that the sign-off

@@ -301,3 +301,20 @@ eco-top: $(ECO_PATCH_DIR)/patch.tcl
 eco-except:
 	python3 $(PROJECT_DIR)/scripts/eco/frozen_except.py --report $(ECO_DIR)/eco.txt \
 	  --toml $(PROJECT_DIR)/signoff/adccal_top_eco1.toml
+
+# Abstract and timing views of the ECO top, each corner's view in a session of its own
+ECO_ABSTRACT := $(ECO_DIR)/abstract
+.PHONY: eco-abstract
+eco-abstract: eco-top
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(ECO_ABSTRACT)/adccal_top.lef
+
+$(ECO_ABSTRACT)/adccal_top.lef $(ECO_ABSTRACT)/adccal_top_slow.lib $(ECO_ABSTRACT)/adccal_top_typical.lib \
+    $(ECO_ABSTRACT)/adccal_top_fast.lib &: $(ECO_FINAL)/adccal_top.odb $(FLOW_DIR)/scripts/timing_view.tcl
+	@mkdir -p $(ECO_ABSTRACT)
+	@for corner in slow typical fast; do \
+	  echo "adccal_top-eco1: $$corner view"; \
+	  $(adccal_top_ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(FLOW_DIR)/scripts/timing_view.tcl \
+	    RUN_LOG_NAME_STEM=7_view_$$corner VIEW_CORNER=$$corner VIEW_DIR=$(ECO_ABSTRACT) FINAL_DIR=$(ECO_FINAL) \
+	    > $(ECO_ABSTRACT)/$$corner.log 2>&1 || { tail -30 $(ECO_ABSTRACT)/$$corner.log; exit 1; }; \
+	done
+	@ls -l $(ECO_ABSTRACT)

@@ -37,6 +37,52 @@ proc rise_arrival { pin clock } {
   return [lindex [rise_arrivals $pin $clock] 1]
 }
 
+# NEW REGISTERS
+# Against a base netlist of the top, every register of the top that the base lacks is
+# new, and so is every one whose name matches a pattern.
+set base_netlist [expr { [info exists ::env(SKEW_BASE_NETLIST)] ? $::env(SKEW_BASE_NETLIST) : "" }]
+set new_patterns [expr { [info exists ::env(SKEW_NEW_REGISTERS)] ? $::env(SKEW_NEW_REGISTERS) : "" }]
+set check_new [expr { $base_netlist ne "" || $new_patterns ne "" }]
+set base_cells {}
+if { $base_netlist ne "" } {
+  set handle [open $base_netlist]
+  set text [read $handle]
+  close $handle
+  foreach {match name} [regexp -all -inline -line {^\s*[A-Za-z_]\w*\s+(\S+)\s*\(} $text] {
+    dict set base_cells [string map {\\ {}} $name] 1
+  }
+  unset text
+  if { [dict size $base_cells] == 0 } {
+    error "clock_skew: no cells in the base netlist $base_netlist"
+  }
+}
+
+proc register_of { pin_name } {
+  return [string map {\\ {}} [regsub {/[^/]+$} $pin_name {}]]
+}
+
+set new_registers {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set register [register_of [get_full_name $pin]]
+  if { [string first / $register] >= 0 } {
+    continue
+  }
+  set matched [expr { $base_netlist ne "" && ![dict exists $base_cells $register] }]
+  foreach pattern $new_patterns {
+    if { [string match $pattern $register] } {
+      set matched 1
+    }
+  }
+  if { $matched } {
+    lappend new_registers $register
+  }
+}
+
+# Fault cases change the timing here, once the new registers are known.
+if { [info exists ::env(SKEW_DAMAGE)] && $::env(SKEW_DAMAGE) ne "" } {
+  source $::env(SKEW_DAMAGE)
+}
+
 # SINKS
 # Every register and buffer macro clock pin, by the clock that reaches it.
 set sink_pins [concat [all_registers -edge_triggered -clock_pins] \
@@ -200,6 +246,56 @@ foreach port {trim_clk cfg_clk} {
   }
 }
 close $forwarded
+
+# NEW REGISTERS AGAINST THE DECODER
+# The new register takes its clock from a leaf that clocks the decoder's registers, so
+# its arrival must lie within their spread.
+if { $check_new } {
+  set decoder_times {}
+  dict for {name sink} $sinks {
+    lassign $sink base sink_level time
+    set register [register_of $name]
+    if { $base eq "ck_div4" && $sink_level eq "top" && [string match u_decoder.* $register] \
+      && $register ni $new_registers } {
+      lappend decoder_times $time
+    }
+  }
+  if { [llength $decoder_times] == 0 } {
+    error "clock_skew: no ck_div4 registers of the decoder"
+  }
+  set earliest [tcl::mathfunc::min {*}$decoder_times]
+  set latest [tcl::mathfunc::max {*}$decoder_times]
+  set table [open $out_dir/new_registers.tsv w]
+  puts $table "register\tclock\tarrival_ps\tdecoder_registers\tdecoder_earliest_ps\tdecoder_latest_ps\tresult"
+  if { [llength $new_registers] == 0 } {
+    lappend failures "no new register in the top against [expr { $base_netlist eq "" ? "the patterns $new_patterns" : $base_netlist }]"
+  }
+  foreach register $new_registers {
+    set name ""
+    dict for {pin sink} $sinks {
+      if { [lindex $sink 1] eq "top" && [register_of $pin] eq $register } {
+        set name $pin
+      }
+    }
+    if { $name eq "" } {
+      error "clock_skew: no clock pin of the new register $register"
+    }
+    lassign [dict get $sinks $name] base sink_level time clock
+    if { $base ne "ck_div4" } {
+      set result "clocked by $clock"
+      lappend failures "new register $register is clocked by $clock, not ck_div4"
+    } elseif { $time < $earliest || $time > $latest } {
+      set result outside
+      lappend failures [format "new register %s at %.1f ps, outside the decoder's ck_div4 spread %.1f to %.1f ps" \
+        $register $time $earliest $latest]
+    } else {
+      set result within
+    }
+    puts $table [format "%s\t%s\t%.1f\t%d\t%.1f\t%.1f\t%s" $register $clock $time [llength $decoder_times] \
+      $earliest $latest $result]
+  }
+  close $table
+}
 
 set verdict [open $out_dir/verdict.txt w]
 foreach failure $failures {

@@ -86,6 +86,16 @@ def main():
     lines += rst_table(["port", "arrival", "top ck_div4 mean", "offset"],
                        [[row["port"], row["arrival_ps"], row["top_ck_div4_mean_ps"], row["offset_ps"]]
                         for row in forwarded])
+    if os.path.exists(os.path.join(arguments.dir, "new_registers.tsv")):
+        lines += ["New registers", "-------------", ""]
+        lines += ["Registers of the top that its base netlist lacks, or whose names match the given "
+                  "patterns. Each must be a ck_div4 register and arrive within the spread of the decoder's "
+                  "other ck_div4 registers.", ""]
+        lines += rst_table(["register", "clock", "arrival", "decoder registers", "decoder earliest",
+                            "decoder latest", "result"],
+                           [[f"``{row['register']}``", row["clock"], row["arrival_ps"], row["decoder_registers"],
+                             row["decoder_earliest_ps"], row["decoder_latest_ps"], row["result"]]
+                            for row in read_table(arguments.dir, "new_registers.tsv")])
     if failures:
         lines += ["Result: fail.", ""] + [f"* {failure}" for failure in failures] + [""]
     else:

@@ -43,7 +43,8 @@ def main():
     arguments = parser.parse_args()
 
     failed = False
-    print(f"{'level':<12} {'cells':>7} {'RVT':>7} {'LVT':>7} {'SLVT':>7} {'SLVT %':>7}  macros  DEF")
+    width = max([12] + [len(entry.split("=", 1)[0]) for entry in arguments.level])
+    print(f"{'level':<{width}} {'cells':>7} {'RVT':>7} {'LVT':>7} {'SLVT':>7} {'SLVT %':>7}  macros  DEF")
     for entry in arguments.level:
         name, path = entry.split("=", 1)
         try:
@@ -56,7 +57,7 @@ def main():
         share = 100.0 * counts["SLVT"] / total
         verdict = "over" if share > arguments.limit else ""
         failed |= share > arguments.limit
-        print(f"{name:<12} {total:7d} {counts['RVT']:7d} {counts['LVT']:7d} {counts['SLVT']:7d} "
+        print(f"{name:<{width}} {total:7d} {counts['RVT']:7d} {counts['LVT']:7d} {counts['SLVT']:7d} "
               f"{share:7.1f} {macros:7d}  {path} {verdict}")
     if failed:
         print(f"VT SHARE FAIL: SLVT above {arguments.limit:g}% of cells")
