@@ -669,4 +669,36 @@ an all-layer change.
 
 The new register is a scan flop. It is stitched into the nearest top chain and takes
 its clock from the nearest ck_div4 leaf that clocks the decoder's registers, so its
-insertion delay lies within the spread of that domain.
+insertion delay lies within the spread of the decoder's ck_div4 registers. The chain
+it joins (top chain 3, ``scan_out[35]``) grows from 234 to 235 flops, as long as the
+other three top chains.
+
+Size of the change
+^^^^^^^^^^^^^^^^^^
+
+The patch is derived from netlists, not written by hand. Both netlists are simulated
+on the same 16,384 random states of their registers and ports, with the decoder's
+request words driven to the top addresses 0 and 4 in a share of them. A register or
+output whose next value differs is a changed sink. For each group of changed sinks
+the script first looks for one net of the old netlist that, gated with the new
+register, gives the new values at every sink it reaches. Elsewhere it copies the
+reference's gates back from the sink until it meets a net of the old netlist with the
+same value and the same leaves, and reuses that net. The old gates left without loads
+are removed. The result is checked by the equivalence proof, not by the simulation.
+
+We derived the change's size from the two synthesized netlists before writing the
+layout stage (``make eco-size``):
+
+* 171 register inputs change: 35 in each of the four trim lanes (pending bits,
+  frame counter, shifter and round-robin pointer), and 31 in the decoder (the response
+  bits 0, 1 and 29 in both slots, and the partition bus registers, which a top write
+  to 0x04 now loads).
+* Each lane is mended by one AND gate of the hold register's inverted output on the
+  net that starts its frames.
+* The decoder's changed cones add 57 cells with the lane gates, and 37 cells lose their
+  function.
+
+On the routed top the same derivation removes 75 cells, because the removed cones
+carried repair and hold buffers, and the new nets need 29 repair buffers, 9 of them on
+the hold register's net to the four lanes. The sign-off configuration of the ECO holds
+the change to at most 120 cells added, 80 removed, none moved and 400 nets rerouted.

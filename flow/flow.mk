@@ -318,3 +318,19 @@ $(ECO_ABSTRACT)/adccal_top.lef $(ECO_ABSTRACT)/adccal_top_slow.lib $(ECO_ABSTRAC
 	    > $(ECO_ABSTRACT)/$$corner.log 2>&1 || { tail -30 $(ECO_ABSTRACT)/$$corner.log; exit 1; }; \
 	done
 	@ls -l $(ECO_ABSTRACT)
+
+# The except list with one removed cell left out must fail the comparison.
+.PHONY: check-eco-except-fault
+check-eco-except-fault:
+	@mkdir -p $(ECO_DIR)/faults
+	@case=$(PROJECT_DIR)/tests/cases/eco_except_missing_cell.sed; \
+	sed -f $$case $(PROJECT_DIR)/signoff/adccal_top_eco1.toml > $(ECO_DIR)/faults/adccal_top_eco1.toml; \
+	if cmp -s $(ECO_DIR)/faults/adccal_top_eco1.toml $(PROJECT_DIR)/signoff/adccal_top_eco1.toml; then \
+	  echo "$$case changed nothing"; exit 1; fi; \
+	expect=$$(sed -n 's/^# Expect: //p' $$case); \
+	if python3 $(PROJECT_DIR)/scripts/eco/frozen_except.py --report $(ECO_DIR)/eco.txt \
+	    --toml $(ECO_DIR)/faults/adccal_top_eco1.toml --check > $(ECO_DIR)/faults/except.log 2>&1; then \
+	  echo "the except check passed the bad input $$case"; exit 1; \
+	elif ! grep -qF "$$expect" $(ECO_DIR)/faults/except.log; then \
+	  echo "the except check failed on $$case without \"$$expect\""; exit 1; \
+	else echo "fault caught: $$(tail -1 $(ECO_DIR)/faults/except.log)"; fi

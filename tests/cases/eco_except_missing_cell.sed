@@ -1,0 +1,2 @@
+# Expect: is not the ECO's
+/^except = \[/{n;d}
