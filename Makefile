@@ -97,39 +97,66 @@ eco-size: synth-top synth-eco
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_WORK := $(BUILD_DIR)/handoff_work
 HANDOFF_SIGNOFF ?= $(BUILD_DIR)/signoff
-HANDOFF_LEVELS := adccal_part adccal_top
+HANDOFF_SIGNOFF_ECO ?= $(HANDOFF_SIGNOFF)/adccal_top-eco1
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_SCRIPTS := $(PROJECT_DIR)/scripts/handoff
 HANDOFF_TIMER ?= timeout 1800 openroad -no_init -no_splash -threads 2 -exit
 HANDOFF_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
+# RELEASES
+# Release 1.1 is the ECO top over the unchanged 1.0 partition. Its views go to the
+# folder 1.1/ inside the 1.0 folder, under the same file names, and hold the top only.
+HANDOFF_RELEASES := 1.0 1.1
+1.0_HANDOFF_LEVELS := adccal_part adccal_top
+1.0_HANDOFF_DIR := $(HANDOFF_DIR)
+1.0_HANDOFF_WORK := $(HANDOFF_WORK)
+1.1_HANDOFF_LEVELS := adccal_top
+1.1_HANDOFF_DIR := $(HANDOFF_DIR)/1.1
+1.1_HANDOFF_WORK := $(HANDOFF_WORK)/1.1
+
+# Final layout, abstract and sign-off run of each level
+1.0_adccal_part_FINAL := $(BUILD_DIR)/adccal_part/final
+1.0_adccal_part_ABSTRACT := $(BUILD_DIR)/adccal_part/abstract
+1.0_adccal_part_SIGNOFF := $(HANDOFF_SIGNOFF)/adccal_part
+1.0_adccal_top_FINAL := $(BUILD_DIR)/adccal_top/final
+1.0_adccal_top_ABSTRACT := $(BUILD_DIR)/adccal_top/abstract
+1.0_adccal_top_SIGNOFF := $(HANDOFF_SIGNOFF)/adccal_top
+1.1_adccal_top_FINAL := $(ECO_FINAL)
+1.1_adccal_top_ABSTRACT := $(ECO_ABSTRACT)
+1.1_adccal_top_SIGNOFF := $(HANDOFF_SIGNOFF_ECO)
+
 .PHONY: handoff handoff-views handoff-sdc handoff-check pin-table test-handoff
-handoff: final-top abstract-part abstract-top
+handoff: final-top abstract-part abstract-top eco-abstract
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-sdc
 	$(MAKE) --no-print-directory handoff-check
 
+# The partitions are drawn in the top's GDS, so only the top has one.
+# $(1): release, $(2): level
+define handoff_copy
+	@mkdir -p $($(1)_HANDOFF_DIR)
+	cp $(if $(filter adccal_top,$(2)),$($(1)_$(2)_FINAL)/$(2).gds) $($(1)_$(2)_FINAL)/$(2).v \
+	  $($(1)_$(2)_ABSTRACT)/$(2).lef $(foreach corner,$(HANDOFF_CORNERS),$($(1)_$(2)_ABSTRACT)/$(2)_$(corner).lib) \
+	  $($(1)_HANDOFF_DIR)/
+	@for corner in SS TT FF; do \
+	  spef=$($(1)_$(2)_SIGNOFF)/parasitics/$$corner.spef; \
+	  test -f $$spef || { echo "no extracted parasitics $$spef: run make $(if $(filter 1.1,$(1)),signoff-eco,signoff-$(2))"; exit 1; }; \
+	  cp $$spef $($(1)_HANDOFF_DIR)/$(2)_$$corner.spef; \
+	done
+
+endef
+
 handoff-views:
 	@rm -rf $(HANDOFF_DIR)
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(BUILD_DIR)/adccal_top/final/adccal_top.gds $(BUILD_DIR)/adccal_top/final/adccal_top.v $(HANDOFF_DIR)/
-	cp $(BUILD_DIR)/adccal_part/final/adccal_part.v $(HANDOFF_DIR)/
-	@for level in $(HANDOFF_LEVELS); do \
-	  for view in $$level.lef $${level}_slow.lib $${level}_typical.lib $${level}_fast.lib; do \
-	    cp $(BUILD_DIR)/$$level/abstract/$$view $(HANDOFF_DIR)/ || exit 1; \
-	  done; \
-	  for corner in SS TT FF; do \
-	    spef=$(HANDOFF_SIGNOFF)/$$level/parasitics/$$corner.spef; \
-	    test -f $$spef || { echo "no extracted parasitics $$spef: run make signoff-$$level"; exit 1; }; \
-	    cp $$spef $(HANDOFF_DIR)/$${level}_$$corner.spef; \
-	  done; \
-	done
-	@ls -l $(HANDOFF_DIR)
+	$(foreach release,$(HANDOFF_RELEASES),$(foreach level,$($(release)_HANDOFF_LEVELS), \
+	  $(call handoff_copy,$(release),$(level))))
+	@ls -l $(HANDOFF_DIR) $(1.1_HANDOFF_DIR)
 
 # SESSIONS
 # Sign-off's name of each corner, and what a timing session of one level reads there.
-# The kit's libraries come first, since they set the units.
+# The kit's libraries come first, since they set the units. Both releases read the
+# partition's 1.0 views.
 handoff_kit = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 HANDOFF_CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(BUFFER_MACRO_LEF)
@@ -139,20 +166,23 @@ adccal_part_handoff_libs = $(call flat_libs,$(call handoff_kit,$(1)))
 adccal_top_handoff_libs = $(call flat_libs,$(call handoff_kit,$(1))) \
   $(BUILD_DIR)/adccal_part/abstract/adccal_part_$(1).lib
 
-# $(1): level, $(2): corner, $(3): parasitics
-handoff_session = HANDOFF_LEVEL=$(1) HANDOFF_LEFS='$($(1)_HANDOFF_LEFS)' \
-  HANDOFF_LIBS='$(call $(1)_handoff_libs,$(2))' HANDOFF_DEF=$(BUILD_DIR)/$(1)/final/$(1).def HANDOFF_SPEF=$(3)
+# $(1): release, $(2): level, $(3): corner, $(4): parasitics
+handoff_session = HANDOFF_LEVEL=$(2) HANDOFF_LEFS='$($(2)_HANDOFF_LEFS)' \
+  HANDOFF_LIBS='$(call $(2)_handoff_libs,$(3))' HANDOFF_DEF=$($(1)_$(2)_FINAL)/$(2).def HANDOFF_SPEF=$(4)
 
 # STAND-ALONE CONSTRAINTS
 # For each level, mode and corner, the committed SDC is read as sign-off reads it and
 # written out with every port budget resolved to a number. The final layout is then
-# timed with each file, and every endpoint must keep its slack within 1 ps.
-# $(1): level, $(2): mode, $(3): corner, $(4): work folder, $(5): hand-off SDC
+# timed with each file, and every endpoint must keep its slack within 1 ps. Release
+# 1.1 keeps the 1.0 constraints, so its files are written from the same SDC on the
+# ECO layout.
+# $(1): release, $(2): level, $(3): mode, $(4): corner
 define handoff_sdc_run
-	$(eval handoff_sdc_file := $(strip $(5)))
-	@rm -rf $(4) && mkdir -p $(4) $(HANDOFF_DIR)
-	@cd $(4) && export $(call handoff_session,$(1),$(3),$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(call handoff_kit,$(3)).spef) \
-	  HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_ROOT=$(PROJECT_DIR) HANDOFF_SDC=constraints/$(1).sdc; \
+	$(eval handoff_sdc_work := $($(1)_HANDOFF_WORK)/sdc/$(2).$(3).$(4))
+	$(eval handoff_sdc_file := $($(1)_HANDOFF_DIR)/$(2).$(3).$(4).sdc)
+	@rm -rf $(handoff_sdc_work) && mkdir -p $(handoff_sdc_work) $($(1)_HANDOFF_DIR)
+	@cd $(handoff_sdc_work) && export $(call handoff_session,$(1),$(2),$(4),$($(1)_$(2)_SIGNOFF)/parasitics/$(call handoff_kit,$(4)).spef) \
+	  HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) HANDOFF_ROOT=$(PROJECT_DIR) HANDOFF_SDC=constraints/$(2).sdc; \
 	HANDOFF_CONSTRAINTS=committed HANDOFF_OUT=committed.tsv \
 	  $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/sdc_timing.tcl > committed.log 2>&1 & \
 	HANDOFF_OUT=$(handoff_sdc_file) $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/write_sdc.tcl > write.log 2>&1 \
@@ -163,18 +193,18 @@ define handoff_sdc_run
 	grep -h "^write_sdc:\|^settle_sdc:" write.log settle.log; \
 	if [ $$written != 0 ] || [ $$committed != 0 ]; then \
 	  grep -h -A2 "^Error" write.log settle.log handoff.log committed.log | head -6; \
-	  echo "HANDOFF SDC FAIL $(1) $(2) $(3): a session stopped (logs in $(4))"; exit 1; \
+	  echo "HANDOFF SDC FAIL $(1) $(2) $(3) $(4): a session stopped (logs in $(handoff_sdc_work))"; exit 1; \
 	fi
-	@cd $(4) && python3 $(HANDOFF_SCRIPTS)/compare_timing.py --committed committed.tsv --handoff handoff.tsv \
-	  --title "$(1) $(2) $(3)" --out compare.txt > /dev/null || { tail -12 compare.txt; exit 1; }; \
+	@cd $(handoff_sdc_work) && python3 $(HANDOFF_SCRIPTS)/compare_timing.py --committed committed.tsv \
+	  --handoff handoff.tsv --title "$(1) $(2) $(3) $(4)" --out compare.txt > /dev/null || { tail -12 compare.txt; exit 1; }; \
 	tail -1 compare.txt
 
 endef
 
 handoff-sdc:
-	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-	  $(call handoff_sdc_run,$(level),$(mode),$(corner),$(HANDOFF_WORK)/sdc/$(level).$(mode).$(corner), \
-	    $(HANDOFF_DIR)/$(level).$(mode).$(corner).sdc))))
+	$(foreach release,$(HANDOFF_RELEASES),$(foreach level,$($(release)_HANDOFF_LEVELS), \
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	    $(call handoff_sdc_run,$(release),$(level),$(mode),$(corner))))))
 
 # READ-BACK
 # Every view is read once by the tools an integrator uses: the netlists, LEFs and
@@ -191,58 +221,84 @@ adccal_top_ARC_PORTS := adc_data[0] adc_data[511] ref_valid ref_data[9] cfg_in_d
 HANDOFF_DERATE := 0.95 1.05
 HANDOFF_ARC_LIMIT_PS := 3
 
-# $(1): level, $(2): corner, $(3): work folder, $(4): Liberty view
+# $(1): release, $(2): level, $(3): corner
 define handoff_arcs_run
-	@mkdir -p $(3)
-	@$(call handoff_session,$(1),$(2),$(BUILD_DIR)/$(1)/final/$(1).spef) \
-	  HANDOFF_VIEW_SDC=$(BUILD_DIR)/$(1)/abstract/$(1).view.sdc HANDOFF_ARC_PORTS='$($(1)_ARC_PORTS)' \
-	  HANDOFF_OUT=$(3)/arcs.$(2).tsv $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/view_arcs.tcl > $(3)/arcs.$(2).log 2>&1 \
-	  || { grep -A2 "^Error" $(3)/arcs.$(2).log | head -4; echo "LIBERTY ARCS FAIL $(1) $(2): the layout session stopped"; exit 1; }
-	@python3 $(HANDOFF_SCRIPTS)/liberty_arcs.py --liberty $(4) --cell $(1) --layout $(3)/arcs.$(2).tsv \
-	  --derate $(HANDOFF_DERATE) --tolerance $(HANDOFF_ARC_LIMIT_PS) --title "$(1) $(2)" > $(3)/arcs.$(2).txt \
-	  || { cat $(3)/arcs.$(2).txt; exit 1; }; tail -1 $(3)/arcs.$(2).txt
+	$(eval handoff_arcs_work := $($(1)_HANDOFF_WORK)/arcs/$(2))
+	@mkdir -p $(handoff_arcs_work)
+	@$(call handoff_session,$(1),$(2),$(3),$($(1)_$(2)_FINAL)/$(2).spef) \
+	  HANDOFF_VIEW_SDC=$($(1)_$(2)_ABSTRACT)/$(2).view.sdc HANDOFF_ARC_PORTS='$($(2)_ARC_PORTS)' \
+	  HANDOFF_OUT=$(handoff_arcs_work)/arcs.$(3).tsv \
+	  $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/view_arcs.tcl > $(handoff_arcs_work)/arcs.$(3).log 2>&1 \
+	  || { grep -A2 "^Error" $(handoff_arcs_work)/arcs.$(3).log | head -4; \
+	       echo "LIBERTY ARCS FAIL $(1) $(2) $(3): the layout session stopped"; exit 1; }
+	@python3 $(HANDOFF_SCRIPTS)/liberty_arcs.py --liberty $($(1)_HANDOFF_DIR)/$(2)_$(3).lib --cell $(2) \
+	  --layout $(handoff_arcs_work)/arcs.$(3).tsv --derate $(HANDOFF_DERATE) --tolerance $(HANDOFF_ARC_LIMIT_PS) \
+	  --title "$(1) $(2) $(3)" > $(handoff_arcs_work)/arcs.$(3).txt \
+	  || { cat $(handoff_arcs_work)/arcs.$(3).txt; exit 1; }; tail -1 $(handoff_arcs_work)/arcs.$(3).txt
 
 endef
 
-# $(1): level, $(2): work folder, $(3): LEF, $(4): Liberty views
+# $(1): release, $(2): level
 define handoff_views_run
-	@mkdir -p $(2)
-	@HANDOFF_LEVEL=$(1) HANDOFF_LEFS='$($(1)_HANDOFF_LEFS)' HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1).v \
-	  HANDOFF_VIEW_LEF=$(strip $(3)) HANDOFF_VIEW_LIBS='$(strip $(4))' \
-	  $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/read_views.tcl > $(2)/views.log 2>&1; status=$$?; \
-	grep -h "^read_views\|^FAIL\|^Error" $(2)/views.log; exit $$status
+	@mkdir -p $($(1)_HANDOFF_WORK)/views/$(2)
+	@HANDOFF_LEVEL=$(2) HANDOFF_LEFS='$($(2)_HANDOFF_LEFS)' HANDOFF_NETLIST=$($(1)_HANDOFF_DIR)/$(2).v \
+	  HANDOFF_VIEW_LEF=$($(1)_HANDOFF_DIR)/$(2).lef \
+	  HANDOFF_VIEW_LIBS='$(foreach corner,$(HANDOFF_CORNERS),$($(1)_HANDOFF_DIR)/$(2)_$(corner).lib)' \
+	  $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/read_views.tcl > $($(1)_HANDOFF_WORK)/views/$(2)/views.log 2>&1; \
+	status=$$?; grep -h "^read_views\|^FAIL\|^Error" $($(1)_HANDOFF_WORK)/views/$(2)/views.log; exit $$status
+
+endef
+
+# The partition cell in either GDS is held to the 1.0 partition LEF.
+# $(1): release
+define handoff_gds_run
+	$(HANDOFF_KLAYOUT_PYTHON) $(HANDOFF_SCRIPTS)/gds_outline.py --gds $($(1)_HANDOFF_DIR)/adccal_top.gds \
+	  --lef $($(1)_HANDOFF_DIR)/adccal_top.lef --cell adccal_top --block adccal_part=$(HANDOFF_DIR)/adccal_part.lef
+
+endef
+
+# Release 1.1 must keep every pin of 1.0, so its table is compared with the
+# committed one and never copied to doc/.
+handoff_pin_fix = $(if $(filter 1.0,$(1)),run make pin-table,the ECO must keep the pins of release 1.0)
+
+# $(1): release
+define handoff_pins_run
+	@$(MAKE) --no-print-directory $($(1)_HANDOFF_WORK)/pins/top_pins.rst
+	@cmp -s $($(1)_HANDOFF_WORK)/pins/top_pins.rst doc/top_pins.rst \
+	  || { diff doc/top_pins.rst $($(1)_HANDOFF_WORK)/pins/top_pins.rst | head -8; \
+	       echo "doc/top_pins.rst is not the pin placement of the release $(1) layout: $(handoff_pin_fix)"; exit 1; }
+	@echo "doc/top_pins.rst matches the release $(1) layout"
 
 endef
 
 handoff-check:
-	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_views_run,$(level),$(HANDOFF_WORK)/views/$(level), \
-	  $(HANDOFF_DIR)/$(level).lef,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)_$(corner).lib)))
-	$(HANDOFF_KLAYOUT_PYTHON) $(HANDOFF_SCRIPTS)/gds_outline.py --gds $(HANDOFF_DIR)/adccal_top.gds \
-	  --lef $(HANDOFF_DIR)/adccal_top.lef --cell adccal_top --block adccal_part=$(HANDOFF_DIR)/adccal_part.lef
-	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
-	  $(call handoff_arcs_run,$(level),$(corner),$(HANDOFF_WORK)/arcs/$(level),$(HANDOFF_DIR)/$(level)_$(corner).lib)))
-	@$(MAKE) --no-print-directory $(HANDOFF_WORK)/pins/top_pins.rst
-	@cmp -s $(HANDOFF_WORK)/pins/top_pins.rst doc/top_pins.rst \
-	  || { diff doc/top_pins.rst $(HANDOFF_WORK)/pins/top_pins.rst | head -8; \
-	       echo "doc/top_pins.rst is not the pin placement of this layout: run make pin-table"; exit 1; }
-	@echo "doc/top_pins.rst matches the layout"
+	$(foreach release,$(HANDOFF_RELEASES),$(foreach level,$($(release)_HANDOFF_LEVELS), \
+	  $(call handoff_views_run,$(release),$(level))))
+	$(foreach release,$(HANDOFF_RELEASES),$(call handoff_gds_run,$(release)))
+	$(foreach release,$(HANDOFF_RELEASES),$(foreach level,$($(release)_HANDOFF_LEVELS), \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_arcs_run,$(release),$(level),$(corner)))))
+	$(foreach release,$(HANDOFF_RELEASES),$(call handoff_pins_run,$(release)))
 
 # PIN TABLE
-# The top's ADC, DSP, trim and phase pins as placed, for doc/.
+# The top's ADC, DSP, trim and phase pins as placed, for doc/. Both releases name
+# their DEF alike, so that the two tables can be compared line by line.
 HANDOFF_PIN_BUSES := adc_data dsp_data trim_* div_sync
+HANDOFF_PIN_TABLES := $(foreach release,$(HANDOFF_RELEASES),$($(release)_HANDOFF_WORK)/pins/top_pins.rst)
 
-$(HANDOFF_WORK)/pins/top_pins.rst: $(BUILD_DIR)/adccal_top/final/adccal_top.def $(HANDOFF_SCRIPTS)/pin_table.py
+$(1.0_HANDOFF_WORK)/pins/top_pins.rst: $(1.0_adccal_top_FINAL)/adccal_top.def
+$(1.1_HANDOFF_WORK)/pins/top_pins.rst: $(1.1_adccal_top_FINAL)/adccal_top.def
+$(HANDOFF_PIN_TABLES): $(HANDOFF_SCRIPTS)/pin_table.py
 	@mkdir -p $(@D)
-	@python3 $(HANDOFF_SCRIPTS)/pin_table.py --def $< --buses $(HANDOFF_PIN_BUSES) \
+	@python3 $(HANDOFF_SCRIPTS)/pin_table.py --def $(filter %.def,$^) --buses $(HANDOFF_PIN_BUSES) \
 	  --source "the routed DEF of adccal_top" --out $@
 
-pin-table: $(HANDOFF_WORK)/pins/top_pins.rst
+pin-table: $(1.0_HANDOFF_WORK)/pins/top_pins.rst
 	cp $< doc/top_pins.rst
 
 # BAD INPUTS
 # Each case under tests/cases/handoff_* damages one hand-off file, and the check that
 # reads it must fail with the text on the case's first line. The constraint cases
-# use the partition's and the top's func mode at the slow corner, so handoff-sdc must
+# use each level's func mode at the slow corner in both releases, so handoff-sdc must
 # have run.
 HANDOFF_FAULTS := $(HANDOFF_WORK)/faults
 HANDOFF_CASE_SDC := $(sort $(wildcard tests/cases/handoff_sdc_*.sed))
@@ -253,24 +309,27 @@ handoff_expect = expect=$$(sed -n 's/^\# Expect: //p' $(1)); \
   elif ! grep -qF "$$expect" $(2); then echo "failed on $(1) without \"$$expect\" (see $(2))"; exit 1; \
   else echo "fails as expected on $(1) ($(3))"; fi
 
-# $(1): level, $(2): case, $(3): work folder
+# $(1): release, $(2): level, $(3): case
 define handoff_sdc_fault
-	@rm -rf $(3) && mkdir -p $(3)
-	@sed -f $(2) $(HANDOFF_DIR)/$(1).func.slow.sdc > $(3)/damaged.sdc; \
-	if cmp -s $(3)/damaged.sdc $(HANDOFF_DIR)/$(1).func.slow.sdc; then echo "$(2) changed nothing"; exit 1; fi; \
-	$(call handoff_session,$(1),slow,$(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef) HANDOFF_CONSTRAINTS=handoff \
-	  HANDOFF_SDC=$(3)/damaged.sdc HANDOFF_OUT=$(3)/handoff.tsv \
-	  $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/sdc_timing.tcl > $(3)/handoff.log 2>&1 \
-	  && python3 $(HANDOFF_SCRIPTS)/compare_timing.py --committed $(HANDOFF_WORK)/sdc/$(1).func.slow/committed.tsv \
-	    --handoff $(3)/handoff.tsv --title "$(1) func slow, $(notdir $(2))" --out $(3)/compare.txt \
-	    > $(3)/compare.log 2>&1; \
-	status=$$?; $(call handoff_expect,$(2),$(3)/compare.log,$(1).func.slow.sdc)
+	$(eval handoff_fault_work := $($(1)_HANDOFF_WORK)/faults/$(2).$(notdir $(basename $(3))))
+	$(eval handoff_fault_sdc := $($(1)_HANDOFF_DIR)/$(2).func.slow.sdc)
+	@rm -rf $(handoff_fault_work) && mkdir -p $(handoff_fault_work)
+	@sed -f $(3) $(handoff_fault_sdc) > $(handoff_fault_work)/damaged.sdc; \
+	if cmp -s $(handoff_fault_work)/damaged.sdc $(handoff_fault_sdc); then echo "$(3) changed nothing"; exit 1; fi; \
+	$(call handoff_session,$(1),$(2),slow,$($(1)_$(2)_SIGNOFF)/parasitics/SS.spef) HANDOFF_CONSTRAINTS=handoff \
+	  HANDOFF_SDC=$(handoff_fault_work)/damaged.sdc HANDOFF_OUT=$(handoff_fault_work)/handoff.tsv \
+	  $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/sdc_timing.tcl > $(handoff_fault_work)/handoff.log 2>&1 \
+	  && python3 $(HANDOFF_SCRIPTS)/compare_timing.py \
+	    --committed $($(1)_HANDOFF_WORK)/sdc/$(2).func.slow/committed.tsv --handoff $(handoff_fault_work)/handoff.tsv \
+	    --title "$(1) $(2) func slow, $(notdir $(3))" --out $(handoff_fault_work)/compare.txt \
+	    > $(handoff_fault_work)/compare.log 2>&1; \
+	status=$$?; $(call handoff_expect,$(3),$(handoff_fault_work)/compare.log,$(2).func.slow.sdc of release $(1))
 
 endef
 
 test-handoff:
-	$(foreach case,$(HANDOFF_CASE_SDC),$(foreach level,$(HANDOFF_LEVELS), \
-	  $(call handoff_sdc_fault,$(level),$(case),$(HANDOFF_FAULTS)/$(level).$(notdir $(basename $(case))))))
+	$(foreach case,$(HANDOFF_CASE_SDC),$(foreach release,$(HANDOFF_RELEASES),$(foreach level,$($(release)_HANDOFF_LEVELS), \
+	  $(call handoff_sdc_fault,$(release),$(level),$(case)))))
 	@mkdir -p $(HANDOFF_FAULTS)/views
 	@case=tests/cases/handoff_lef_missing_pin.sed; log=$(HANDOFF_FAULTS)/views/lef.log; \
 	sed -f $$case $(HANDOFF_DIR)/adccal_part.lef > $(HANDOFF_FAULTS)/views/adccal_part.lef; \
@@ -300,3 +359,10 @@ test-handoff:
 	sed -f $$case doc/top_pins.rst > $(HANDOFF_FAULTS)/views/top_pins.rst; \
 	cmp $(HANDOFF_FAULTS)/views/top_pins.rst $(HANDOFF_WORK)/pins/top_pins.rst > $$log 2>&1; \
 	status=$$?; $(call handoff_expect,$$case,$$log,doc/top_pins.rst)
+	@mkdir -p $(1.1_HANDOFF_WORK)/faults
+	@case=tests/cases/handoff_eco_pin_moved.sed; log=$(1.1_HANDOFF_WORK)/faults/pins.log; \
+	sed -f $$case $(1.1_adccal_top_FINAL)/adccal_top.def > $(1.1_HANDOFF_WORK)/faults/adccal_top.def; \
+	python3 $(HANDOFF_SCRIPTS)/pin_table.py --def $(1.1_HANDOFF_WORK)/faults/adccal_top.def --buses $(HANDOFF_PIN_BUSES) \
+	  --source "the routed DEF of adccal_top" --out $(1.1_HANDOFF_WORK)/faults/top_pins.rst > $$log 2>&1 \
+	  && cmp $(1.1_HANDOFF_WORK)/faults/top_pins.rst doc/top_pins.rst >> $$log 2>&1; \
+	status=$$?; $(call handoff_expect,$$case,$$log,the release 1.1 DEF against doc/top_pins.rst)
