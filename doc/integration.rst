@@ -147,6 +147,28 @@ must be freed (``set_logic_dc``), or the registers behind the always-enabled lea
 lose their clock. The reasons of the timing exceptions stand in the committed
 constraints only.
 
+Release 1.1
+-----------
+
+Release 1.1 adds ``TRIM_CTRL.HOLD`` (interface specification, section Trim hold) as an
+ECO on the routed 1.0 top. The outline, ports, pins, pin order and partitions are those
+of release 1.0, and no cell of the 1.0 top has moved. The chip can take the 1.1 top in
+place of the 1.0 one without other change. Software tells the two apart by ``ID``,
+which reads 0xAC01 in release 1.0 and 0xAC02 in release 1.1.
+
+``make handoff`` writes the 1.1 top's views to ``build/handoff/1.1/`` under the file
+names of the table above: GDS, LEF, netlist, Liberty views at the three corners,
+parasitics from the sign-off run of the ECO, and the six constraint files. The
+partition's views are the 1.0 ones. The 1.1 constraint files come from the same
+committed constraints and are held to the same 1 ps on the ECO layout. The pin
+placement table is generated again from the ECO's routed DEF, and the hand-off fails
+unless it equals the committed one.
+
+The new register is a scan flop in top chain 3 (``scan_in[35]`` to ``scan_out[35]``),
+right after the decoder's ``slot1_data[31]``. That chain grows from 234 to 235 flops,
+the length of the other three top chains, and a test program must use the 1.1 length
+and chain order for it.
+
 Estimates
 ---------
 
