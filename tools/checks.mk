@@ -352,3 +352,19 @@ UTILIZATION_LEFS = $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_2
 check-utilization:
 	@python3 scripts/utilization.py --def $(call level_def,adccal_top) $(if $(TOP_BASE_DEF),--base $(TOP_BASE_DEF)) \
 	  --lef $(UTILIZATION_LEFS)
+
+# MUTANTS PROVED EQUIVALENT
+# Each case writes a surviving mutant, or a mutation that must show, into a copy of
+# the RTL and proves the module against the RTL as it stands (run record 14).
+MUTANT_CASES := $(sort $(wildcard tests/cases/mutant_*.sed tests/cases/mutant_*.sv))
+MUTANT_DIR := $(CHECKS_DIR)/mutant_proofs
+
+.PHONY: check-mutant-proofs
+check-mutant-proofs:
+	@failed=0; for case in $(MUTANT_CASES); do \
+	  MUTANT_LIBS='$(filter %RVT_SS_nldm_211120.lib.gz %RVT_SS_nldm_220122.lib.gz %RVT_SS_nldm_220123.lib,$(CELL_LIBS))' \
+	  MUTANT_CLOCKS='ck_adc ck_div4' tools/mutant_proof.sh $$case $(MUTANT_DIR)/$$(basename $$case | sed 's/\.[a-z]*$$//') \
+	    || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "MUTANT PROOFS FAIL: $$failed of $(words $(MUTANT_CASES)) cases"; exit 1; fi; \
+	echo "MUTANT PROOFS PASS: $(words $(MUTANT_CASES)) cases"
