@@ -39,7 +39,7 @@ ci-early: place-part synth-top
 	  --out $(CI_DIR)/adccal_top.early -j 4
 
 ci-checks:
-	$(MAKE) --no-print-directory check-reset-phase check-reset-phase-fault
+	$(MAKE) --no-print-directory check-reset-phase check-reset-phase-fault check-mutant-proofs
 
 # SIGN-OFF
 # Both levels of release 1.0 from a clean checkout to GDS, then the release 1.1 ECO on
@@ -55,7 +55,8 @@ signoff-eco: signoff-part eco-src eco-top
 
 signoff-checks:
 	$(MAKE) --no-print-directory -k check-reset-phase check-reset-phase-netlist check-flat-timing \
-	  check-clock-skew check-vt-share check-scan-shift check-floorplan-part check-floorplan-top
+	  check-clock-skew check-vt-share check-scan-shift check-floorplan-part check-floorplan-top \
+	  check-mutant-proofs
 
 # The same checks on the release 1.1 top with the 1.0 partition. The ECO has no placed
 # database, so its utilization is counted on the routed layout.
