@@ -56,13 +56,13 @@
       "+test=reset",
       "+test=cal_reset",
       "+test=registers",
-      "+test=latency0",
-      "+test=latency203",
+      "+test=latency",
       "+test=converge",
       "+test=freeze",
       "+test=ref_first",
       "+test=overload",
       "+test=trims",
+      "+test=windows",
       "+test=shift"
     ]
   },

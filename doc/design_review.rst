@@ -80,7 +80,7 @@ project script or the sign-off check that must show the fault is gone.
      - No word is used until ``ref_first`` has been seen since the last reset and
        ``REF_LATENCY`` plus 12 cycles have passed. A write of ``REF_LATENCY`` restarts
        the wait.
-     - ref_first, latency0, four-state reset simulation
+     - ref_first, latency (its REF_LATENCY 0 half), four-state reset simulation
    * - 8
      - Positive overload drove offsets down and gains up. With the input clipped,
        ``y`` of 127 against a reference of 511 gave ``e`` of +3 on every word, while
@@ -153,7 +153,7 @@ project script or the sign-off check that must show the fault is gone.
      - high
      - ``REF_LATENCY`` anchors the instant only at each ``ref_first``, and later words
        advance by 16 or 17 cycles.
-     - latency203 with a fractional delay
+     - latency (its REF_LATENCY 203 half, with a fractional delay)
 
 Status at the RTL freeze
 ------------------------

@@ -308,8 +308,9 @@ Each lane computes
    y = sat8((d * (2**F + gain) + 2**(F-1)) >>> F)    F = GAIN_WIDTH + 2
 
 where ``x`` is the sample, ``>>>`` shifts right arithmetically and ``sat8`` clamps to
--128..127. ``offset`` is the lane's offset register as it stands one edge after the
-capture of ``x``, and ``gain`` the gain register as it stands two edges after. When
+-128..127. ``offset`` is the lane's offset register as it stands in the cycle after
+the capture of ``x``, and ``gain`` the gain register as it stands in the cycle after
+that. When
 an update moves both, one sample can therefore see the new offset with the old gain.
 A change is counted as in use from the first sample that sees both new values.
 
@@ -372,8 +373,10 @@ For a used word ``r`` at position ``p`` with corrected samples ``y[p-1]``, ``y[p
      - equal to 0
 
 The aligner sends one update to partition ``p mod 4`` with ``upd_lane = p div 4``.
-Words arrive every 16 or 17 ck_adc cycles, so each partition gets an update every 16
-or 17 ck_div4 cycles in steady operation, and never two within 4 ck_div4 cycles.
+The ADC must send its words 16 or 17 ck_adc cycles apart, as its sweep gives them, so
+each partition gets an update every 16 or 17 ck_div4 cycles in steady operation, and
+never two within 4 ck_div4 cycles. Words closer together are outside this
+specification.
 
 LMS updates
 ^^^^^^^^^^^
@@ -404,6 +407,8 @@ partition sends its trim on ``skew_valid`` until ``skew_busy`` has been seen hig
 then low. The partition registers ``skew_busy`` once, so the wait ends at the ck_div4
 edge after the one that samples it low. An update sampled at the edge that samples
 ``skew_busy`` low still finds the lane busy, and one sampled at the next edge does not.
+A trim that only the writer marked pending (after ``rst_n`` or a calibration reset)
+starts no wait, so the lane is busy only while its registered ``skew_busy`` is high.
 A positive trim delays the sub-converter's sampling instant, which with the skew move
 above drives the skew error to zero.
 
@@ -686,4 +691,6 @@ counts up, so that all five counters hold the same value at every edge. ``div_sy
 is high in the ck_adc cycle that follows each ck_div4 edge.
 
 In shift mode (``test_mode`` = 1, ``scan_en`` = 1) ck_scan drives every register, the
-divider gates are open and the forwarded clocks and ``trim_load`` are low.
+divider gates are open and the forwarded clocks and ``trim_load`` are low. After test
+mode the registers hold scan data, so functional operation starts again with
+``rst_n`` low, as after power-up.
