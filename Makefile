@@ -53,6 +53,9 @@ signoff: signoff-part signoff-top signoff-eco
 signoff-eco: signoff-part eco-src eco-top
 	$(SIGNOFF) run signoff/adccal_top_eco1.toml -j 4 $(SIGNOFF_FLAGS)
 
+# The top's levels check reads the partition's run on the same GDS.
+signoff-adccal_top: signoff-adccal_part
+
 signoff-checks:
 	$(MAKE) --no-print-directory -k check-reset-phase check-reset-phase-netlist check-flat-timing \
 	  check-clock-skew check-vt-share check-scan-shift check-floorplan-part check-floorplan-top \
