@@ -255,6 +255,9 @@ ECO_PATCH_ARGS = --top adccal_top --lib $(ECO_LIBS) --patterns 16384 --seed 1 --
 ECO_STAGE_INPUTS = $(FLOW_DIR)/adccal_top/eco1.tcl $(FLOW_DIR)/scripts/scan_cells.tcl $(FLOW_DIR)/adccal_top/config.mk
 
 .PHONY: eco-size eco-patch eco-top
+# The routed 1.0 top comes from its own flow, which runs first.
+$(BUILD_DIR)/adccal_top/final/adccal_top.v: | final-adccal_top
+
 # The change's expected size, from the 1.0 and 1.1 synthesized netlists
 eco-size: $(ECO_PATCH_DIR)/size.txt
 $(ECO_PATCH_DIR)/size.txt: $(BUILD_DIR)/adccal_top/synth/adccal_top.v $(ECO_REFERENCE) $(PROJECT_DIR)/scripts/eco/netlist_patch.py
