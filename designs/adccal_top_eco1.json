@@ -56,13 +56,13 @@
       "+test=reset +then=hold_reset",
       "+test=cal_reset +then=hold_ctrl",
       "+test=registers",
-      "+test=latency0",
-      "+test=latency203",
+      "+test=latency",
       "+test=converge",
       "+test=freeze +then=hold_long",
       "+test=ref_first",
       "+test=overload",
       "+test=trims +then=hold_frame",
+      "+test=windows",
       "+test=shift"
     ]
   },

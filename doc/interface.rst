@@ -558,7 +558,8 @@ Top registers (target 8)
      - 0 ``HOLD``
      - RW
      - 0
-     - release 1.1 only: 1 starts no trim frame (section Trim hold)
+     - release 1.1 only: 1 starts no trim frame (section Trim hold); bits 15:1 are
+       ignored on a write and read 0
 
 Partition registers (targets 0 to 3, and 4 for writes)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
