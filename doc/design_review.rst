@@ -3,10 +3,11 @@ Design review
 
 The plan was reviewed against the requirements before design work began. Each finding
 below was shown with a concrete failing case. Findings 1 to 12 came from the first
-review and 13 to 16 from a second reading of the plan. Every fix is in the
-specification, and its resolution at the ports is fixed in the interface
-specification. The last column names the testbench run (by its ``+test`` name), the
-project script or the sign-off check that must show the fault is gone.
+review and 13 to 16 from a second reading of the plan, and 17 to 21 are those of
+release 1.1. Every fix is in the specification, and its resolution at the ports is
+fixed in the interface specification. The last column names the testbench run (by its
+``+test`` name), the project script or the sign-off check that must show the fault is
+gone.
 
 .. list-table::
    :header-rows: 1
@@ -154,6 +155,70 @@ project script or the sign-off check that must show the fault is gone.
      - ``REF_LATENCY`` anchors the instant only at each ``ref_first``, and later words
        advance by 16 or 17 cycles.
      - latency (its REF_LATENCY 203 half, with a fractional delay)
+
+Release 1.1
+-----------
+
+The trim hold of release 1.1 was reviewed the same way, against the requirements and
+the plan's release 1.1 section, before its specification and RTL were written. Runs
+named with ``then`` are the second half of a bench run, after a mid-traffic ``rst_n``
+(``+test=trims +then=hold_frame``, for example). A named check is a line that the
+patched bench prints as passed in that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 8 34 21
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 17
+     - The routed 1.0 top is filled, so the new flop and gates have no free sites. A
+       frozen placement check that counts every start cell then fails, and a gate left
+       without a function would stay in the layout.
+     - medium
+     - Filler is taken out only for the new cells and placed again after routing.
+       Logic cells that lose their function are removed, listed in the ECO stage's
+       report and excepted by name in the frozen table.
+     - the ECO configuration's frozen check, its goals on cells moved and removed,
+       and ``check-eco-except-fault``
+   * - 18
+     - A hold placed as bit 2 of ``CTRL`` ends on any ``CTRL`` write. With the hold at
+       1, a write of 0x0002 for a calibration reset clears it, a pending trim starts
+       two edges later and is cut, and then all 64 trims go out while the hold was
+       meant to last. A ``FREEZE`` write does the same.
+     - medium
+     - The hold has its own register, ``TRIM_CTRL`` at 0x04.
+     - named check ``hold_ctrl_no_frame`` in ``cal_reset`` then ``hold_ctrl``, and
+       ``hold_no_start`` on every frame
+   * - 19
+     - "At most one skew step while held" is false. A step that leaves the
+       coefficient's top bits unchanged sends no trim and sets no busy bit, so with
+       ``MU`` at reset 63 steps land before the 64th changes the coefficient.
+     - low
+     - The rule reads that each skew coefficient changes at most once, by one LSB,
+       while held.
+     - named check ``hold_skew_once`` in ``freeze`` then ``hold_long``, with all 64
+       coefficients read during an eight-sweep hold
+   * - 20
+     - The trim latency figure lost its condition. A trim captured before a hold and
+       held 500 cycles, or one queued behind 15 others after a calibration reset during
+       a hold, misses 28 cycles.
+     - low
+     - The figure holds for trims that see the hold at 0 from capture to application,
+       with at most one other trim of the group pending.
+     - named check ``trim_latency_unheld`` in ``freeze`` then ``hold_long``
+   * - 21
+     - Software cannot tell when the delay lines have stopped: a frame that starts at
+       the edge that loads the hold gives its ``trim_load`` after the write's response,
+       and ``TRIM_BUSY`` stays 1 with held trims.
+     - low
+     - The specification bounds it: the last ``trim_load`` comes at most 10 ck_div4
+       cycles after the response.
+     - named check ``hold_last_load`` in ``trims`` then ``hold_frame``, over 24 holds
+       with one frame starting at the edge that loads ``HOLD``
 
 Status at the RTL freeze
 ------------------------
