@@ -699,6 +699,8 @@ layout stage (``make eco-size``):
   function.
 
 On the routed top the same derivation removes 75 cells, because the removed cones
-carried repair and hold buffers, and the new nets need 29 repair buffers, 9 of them on
-the hold register's net to the four lanes. The sign-off configuration of the ECO holds
+carried repair and hold buffers, and the new nets need 30 repair buffers, 4 of them on
+the hold register's net to the four lanes. Filler is taken out only under the new
+cells' starts, ten sites to each side and one row up and down, and placed again after
+routing. The sign-off configuration of the ECO holds
 the change to at most 120 cells added, 80 removed, none moved and 400 nets rerouted.

@@ -12,7 +12,6 @@ if { [env_var_exists_and_non_empty FASTROUTE_TCL] } {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-remove_fillers
 global_route -start_incremental
 
 set block [ord::get_db_block]
@@ -48,13 +47,21 @@ proc inst_center { inst } {
 }
 
 # START STATE
-# Every cell but filler, with its place, for the check at the end.
+# Every cell but filler, with its place, for the check at the end. Filler is kept by
+# row, so that it can be taken out only where a new cell goes.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set start_places [dict create]
+set filler_rows [dict create]
 foreach inst [$block getInsts] {
+  if { [string match FILLER* [$inst getName]] } {
+    set box [$inst getBBox]
+    dict lappend filler_rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+    continue
+  }
   dict set start_places [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient] \
     [$inst getPlacementStatus]]
 }
-note "start cells, filler removed: [dict size $start_places]"
+note "start cells, filler aside: [dict size $start_places]"
 set start_nets [dict create]
 foreach net [$block getNets] {
   dict set start_nets [$net getName] 1
@@ -276,10 +283,15 @@ foreach inst $new_registers {
   note "register [$inst getName] [[$inst getMaster] getName] clocked from [[[$nearest findITerm CLK] getNet] getName] after [$nearest getName] in its chain"
 }
 
-# Start cells are locked while new cells are legalized, then given back their status.
+# Start cells and filler are locked while new cells are legalized, then given back
+# their status.
 proc lock_start_cells { lock } {
   foreach inst [$::block getInsts] {
     set name [$inst getName]
+    if { [string match FILLER* $name] } {
+      $inst setPlacementStatus [expr { $lock ? "LOCKED" : "PLACED" }]
+      continue
+    }
     if { ![dict exists $::start_places $name] } {
       continue
     }
@@ -288,6 +300,46 @@ proc lock_start_cells { lock } {
       continue
     }
     $inst setPlacementStatus [expr { $lock ? "LOCKED" : $status }]
+  }
+}
+
+# A start on the rows' site grid, so that the filler of its row can be found
+set row_origin [[lindex [$block getRows] 0] getOrigin]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+proc on_grid { x y } {
+  lassign $::row_origin x0 y0
+  set x [expr { $x0 + round(double($x - $x0) / $::site_width) * $::site_width }]
+  set y [expr { $y0 + round(double($y - $y0) / $::row_height) * $::row_height }]
+  return [list $x $y]
+}
+
+# Filler under a new cell's start, widened by a few sites and one row each way, is
+# taken out so that the cell can be legalized there. The rest of the filler stays.
+set filler_removed 0
+proc clear_filler { inst } {
+  set box [$inst getBBox]
+  set row_height [[$inst getMaster] getHeight]
+  set margin [expr { 10 * $::site_width }]
+  set x_min [expr { [$box xMin] - $margin }]
+  set x_max [expr { [$box xMax] + $margin }]
+  foreach row [list [expr { [$box yMin] - $row_height }] [$box yMin] [expr { [$box yMin] + $row_height }]] {
+    if { ![dict exists $::filler_rows $row] } {
+      continue
+    }
+    set kept {}
+    foreach filler [dict get $::filler_rows $row] {
+      lassign $filler left right name
+      if { $right > $x_min && $left < $x_max } {
+        set filler_inst [$::block findInst $name]
+        if { $filler_inst ne "NULL" } {
+          odb::dbInst_destroy $filler_inst
+          incr ::filler_removed
+        }
+      } else {
+        lappend kept $filler
+      }
+    }
+    dict set ::filler_rows $row $kept
   }
 }
 
@@ -350,13 +402,13 @@ while { [llength $unplaced] > 0 } {
 }
 
 lock_start_cells 1
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 foreach inst [concat $new_registers $added] {
   lassign [dict get $places [$inst getName]] x y
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
-  $inst setLocation [expr { $x - $width / 2 }] [expr { $y - $height / 2 }]
+  $inst setLocation {*}[on_grid [expr { $x - $width / 2 }] [expr { $y - $height / 2 }]]
   $inst setPlacementStatus PLACED
+  clear_filler $inst
 }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -397,12 +449,21 @@ foreach net [$block getNets] {
     touch $net
   }
 }
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $start_places $name] && ![string match FILLER* $name]
+       && [$inst getPlacementStatus] ne "LOCKED" && [lsearch [concat $new_registers $added] $inst] < 0 } {
+    $inst setLocation {*}[on_grid {*}[$inst getLocation]]
+    clear_filler $inst
+  }
+}
 detailed_placement
 lock_start_cells 0
 report_check_types -max_slew -max_capacitance -violators > $::env(ECO_DIR)/electrical_placed.txt
 set added {}
 foreach inst [$block getInsts] {
-  if { ![dict exists $start_places [$inst getName]] && [lsearch $new_registers $inst] < 0 } {
+  set name [$inst getName]
+  if { ![dict exists $start_places $name] && ![string match FILLER* $name] && [lsearch $new_registers $inst] < 0 } {
     lappend added $inst
   }
 }
@@ -431,8 +492,10 @@ while { [check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DR
 }
 
 # FILL
+# Only the sites freed above and those of the removed cells are empty.
 filler_placement $::env(FILL_CELLS)
 global_connect
+note "filler taken out: $filler_removed"
 
 # START CELLS
 # No start cell may have moved or changed, and the removed ones are listed above.
