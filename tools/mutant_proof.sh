@@ -13,19 +13,27 @@ header() {
 expect=$(header Expect)
 top=$(header Top)
 target=$(header File)
+# A case may name another RTL folder, such as the release 1.1 copy.
+base=$(header Base)
+base=${base:-rtl}
 if [ -z "$expect" ] || [ -z "$top" ] || [ -z "$target" ]; then
   echo "$case_file: no Expect, Top or File line"
   exit 1
 fi
 
-rm -rf "$run" && mkdir -p "$run/rtl" "$run/proof/in"
-cp rtl/*.sv "$run/rtl/"
+rm -rf "$run" && mkdir -p "$run/golden/rtl" "$run/rtl" "$run/proof/in"
+if ! ls "$base"/*.sv > /dev/null 2>&1; then
+  echo "$case_file: no RTL in $base"
+  exit 1
+fi
+cp "$base"/*.sv "$run/golden/rtl/"
+cp "$base"/*.sv "$run/rtl/"
 case "$case_file" in
-  *.sed) sed -f "$case_file" "$target" > "$run/$target" ;;
+  *.sed) sed -f "$case_file" "$run/golden/$target" > "$run/$target" ;;
   *.sv) cp "$case_file" "$run/$target" ;;
   *) echo "$case_file: a case is a .sed or a .sv file"; exit 1 ;;
 esac
-if cmp -s "$target" "$run/$target"; then
+if cmp -s "$run/golden/$target" "$run/$target"; then
   echo "$case_file changes nothing in $target"
   exit 1
 fi
@@ -41,7 +49,7 @@ files() {
 
 # SYNTHESIS
 for side in golden mutant; do
-  root=$PWD
+  root=$run/golden
   [ "$side" = mutant ] && root=$run
   gatesyn --top "$top" "${lib_options[@]}" --threads 4 --dont-use 'DFFHQx4*' --same-polarity \
     -o "$run/proof/in/$side.v" $(files "$root") > "$run/$side.synth.log" 2>&1 \
