@@ -65,7 +65,8 @@ signoff-checks:
 # database, so its utilization is counted on the routed layout.
 signoff-checks-eco:
 	$(MAKE) --no-print-directory -k $(ECO_CHECK_SETTINGS) check-reset-phase-netlist check-flat-timing \
-	  check-clock-skew check-vt-share check-scan-shift check-utilization check-eco-except-fault
+	  check-clock-skew check-clock-skew-new-register-fault check-vt-share check-scan-shift check-utilization \
+	  check-eco-except-fault
 
 # RELEASE 1.1
 # The 1.1 sources are the 1.0 RTL and testbench with the patches in eco/ applied, in a

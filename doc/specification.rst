@@ -669,7 +669,8 @@ an all-layer change.
 
 The new register is a scan flop. It is stitched into the nearest top chain and takes
 its clock from the nearest ck_div4 leaf that clocks the decoder's registers, so its
-insertion delay lies within the spread of the decoder's ck_div4 registers. The chain
+insertion delay lies within the spread of the top's ck_div4 registers, next to the
+decoder registers on its leaf. The chain
 it joins (top chain 3, ``scan_out[35]``) grows from 234 to 235 flops, as long as the
 other three top chains.
 

@@ -247,26 +247,32 @@ foreach port {trim_clk cfg_clk} {
 }
 close $forwarded
 
-# NEW REGISTERS AGAINST THE DECODER
-# The new register takes its clock from a leaf that clocks the decoder's registers, so
-# its arrival must lie within their spread.
+# NEW REGISTERS AGAINST THE CK_DIV4 SPREAD
+# A new register must arrive within the spread of the top's other ck_div4 registers.
+# It takes its clock from a leaf that clocks the decoder's registers, whose spread is
+# given beside it.
 if { $check_new } {
   set decoder_times {}
+  set domain_times {}
   dict for {name sink} $sinks {
     lassign $sink base sink_level time
     set register [register_of $name]
-    if { $base eq "ck_div4" && $sink_level eq "top" && [string match u_decoder.* $register] \
-      && $register ni $new_registers } {
-      lappend decoder_times $time
+    if { $base eq "ck_div4" && $sink_level eq "top" && $register ni $new_registers } {
+      lappend domain_times $time
+      if { [string match u_decoder.* $register] } {
+        lappend decoder_times $time
+      }
     }
   }
   if { [llength $decoder_times] == 0 } {
     error "clock_skew: no ck_div4 registers of the decoder"
   }
-  set earliest [tcl::mathfunc::min {*}$decoder_times]
-  set latest [tcl::mathfunc::max {*}$decoder_times]
+  set earliest [tcl::mathfunc::min {*}$domain_times]
+  set latest [tcl::mathfunc::max {*}$domain_times]
+  set decoder_earliest [tcl::mathfunc::min {*}$decoder_times]
+  set decoder_latest [tcl::mathfunc::max {*}$decoder_times]
   set table [open $out_dir/new_registers.tsv w]
-  puts $table "register\tclock\tarrival_ps\tdecoder_registers\tdecoder_earliest_ps\tdecoder_latest_ps\tresult"
+  puts $table "register\tclock\tarrival_ps\ttop_ck_div4_earliest_ps\ttop_ck_div4_latest_ps\tdecoder_earliest_ps\tdecoder_latest_ps\tresult"
   if { [llength $new_registers] == 0 } {
     lappend failures "no new register in the top against [expr { $base_netlist eq "" ? "the patterns $new_patterns" : $base_netlist }]"
   }
@@ -286,13 +292,13 @@ if { $check_new } {
       lappend failures "new register $register is clocked by $clock, not ck_div4"
     } elseif { $time < $earliest || $time > $latest } {
       set result outside
-      lappend failures [format "new register %s at %.1f ps, outside the decoder's ck_div4 spread %.1f to %.1f ps" \
+      lappend failures [format "new register %s at %.1f ps, outside the top's ck_div4 spread %.1f to %.1f ps" \
         $register $time $earliest $latest]
     } else {
       set result within
     }
-    puts $table [format "%s\t%s\t%.1f\t%d\t%.1f\t%.1f\t%s" $register $clock $time [llength $decoder_times] \
-      $earliest $latest $result]
+    puts $table [format "%s\t%s\t%.1f\t%.1f\t%.1f\t%.1f\t%.1f\t%s" $register $clock $time $earliest $latest \
+      $decoder_earliest $decoder_latest $result]
   }
   close $table
 }

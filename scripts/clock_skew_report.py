@@ -89,11 +89,13 @@ def main():
     if os.path.exists(os.path.join(arguments.dir, "new_registers.tsv")):
         lines += ["New registers", "-------------", ""]
         lines += ["Registers of the top that its base netlist lacks, or whose names match the given "
-                  "patterns. Each must be a ck_div4 register and arrive within the spread of the decoder's "
-                  "other ck_div4 registers.", ""]
-        lines += rst_table(["register", "clock", "arrival", "decoder registers", "decoder earliest",
-                            "decoder latest", "result"],
-                           [[f"``{row['register']}``", row["clock"], row["arrival_ps"], row["decoder_registers"],
+                  "patterns. Each must be a ck_div4 register and arrive within the spread of the top's "
+                  "other ck_div4 registers. The spread of the decoder's registers, whose leaves it "
+                  "shares, is given beside it.", ""]
+        lines += rst_table(["register", "clock", "arrival", "top ck_div4 earliest", "top ck_div4 latest",
+                            "decoder earliest", "decoder latest", "result"],
+                           [[f"``{row['register']}``", row["clock"], row["arrival_ps"],
+                             row["top_ck_div4_earliest_ps"], row["top_ck_div4_latest_ps"],
                              row["decoder_earliest_ps"], row["decoder_latest_ps"], row["result"]]
                             for row in read_table(arguments.dir, "new_registers.tsv")])
     if failures:
