@@ -30,3 +30,7 @@ r28,2026-12-20,adccal_top,final,135.8,0,7.8,0,0,1886.6,57.8,reset fix netlist; o
 r29,2026-12-20,adccal_top,final,96.3,0,13.4,0,0,1719.9,56.3,M6 straps every 2.7 um; the first release run of r28 failed the drop limit at 2.007% VDD (group 0 macro 3) with the partitions counted; power and drop alone on r29: 1.384% VDD and 1.232% VSS at 97.8 mW
 r30,2026-12-20,adccal_part,signoff,62.0,0,8.1,0,0,2034.4,63.4,release run from a clean clone at 1bbcb3d; scan inputs buffered after placement; SIGNOFF PASS 27 checks; recorded; then SIGNOFF PASS with --release
 r30,2026-12-20,adccal_top,signoff,60.8,0,10.8,0,0,1779.6,56.8,release run from a clean clone at 1bbcb3d; input ports buffered after placement; SIGNOFF PASS 29 checks; drop 1.39% VDD and 1.23% VSS; 98.1 mW; recorded
+r31,2026-12-20,adccal_top-eco1,eco,60.8,0,10.7,,0,1780.7,56.9,ECO development on the routed 1.0 top; first patch failed equivalence on u_decoder.cfg_out_data[1] and slot1_data[1] (a reused net covered two trim lanes of TRIM_BUSY); reuse then needs every leaf of the reference net; equivalence passed; 86 added and 75 removed with all filler refilled
+r32,2026-12-20,adccal_part,signoff,62.0,0,8.1,0,0,2034.4,63.4,release run from a clean clone at 3298581; bench with the windows run; SIGNOFF PASS 27 checks; recorded; then SIGNOFF PASS with --release; DEF equal to r30
+r32,2026-12-20,adccal_top,signoff,60.8,0,10.8,0,0,1779.6,56.8,release run at 3298581; SIGNOFF PASS 29 checks; recorded; then SIGNOFF PASS with --release; DEF equal to r30
+r32,2026-12-20,adccal_top-eco1,signoff,60.8,0,10.6,0,0,1780.9,56.9,release run at 3298581; ECO 87 added 75 removed 0 moved 321 nets rerouted; SIGNOFF PASS 30 checks; recorded; then SIGNOFF PASS 31 checks with --release; clock skew check fixed at 8280c4e

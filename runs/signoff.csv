@@ -35,3 +35,23 @@ adccal_top,setup_slack_ns,0.060809
 adccal_top,synth_cells,5576
 adccal_top,timed_endpoints,9990
 adccal_top,wire_length_um,142236
+adccal_top-eco1,bench_adc_to_dsp_cycles,7
+adccal_top-eco1,bench_cycles,6598
+adccal_top-eco1,bench_hold_last_load_cycles,9
+adccal_top-eco1,bench_ref_to_coef_cycles,6
+adccal_top-eco1,bench_samples_per_cycle,64
+adccal_top-eco1,bench_trim_to_adc_cycles,19
+adccal_top-eco1,cell_area_um2,1780.87
+adccal_top-eco1,core_area_um2,25069
+adccal_top-eco1,die_area_um2,25862.9
+adccal_top-eco1,excepted_endpoints,4100
+adccal_top-eco1,exceptions,8
+adccal_top-eco1,hold_slack_ns,0.010645
+adccal_top-eco1,max_delays_ns,0.4
+adccal_top-eco1,multicycles,3
+adccal_top-eco1,period_ns,0.8889
+adccal_top-eco1,power_mw,98.1189
+adccal_top-eco1,setup_slack_ns,0.060782
+adccal_top-eco1,synth_cells,5343
+adccal_top-eco1,timed_endpoints,9994
+adccal_top-eco1,wire_length_um,144974

@@ -12,74 +12,79 @@ hardened as four `adccal_part` partitions (one per track-and-hold group) in one
 
 ![Routed top: four partitions, each with its macro column to the west, 276 by 94 um](doc/images/adccal_top_routed.png)
 
-**Release 1.0, signed off at commit `1bbcb3d`.** One `make signoff` from a clean
-checkout of that commit, with an empty build folder, gave SIGNOFF PASS at both levels
-(run r30: `adccal_part` 27 checks, `adccal_top` 29 checks), and `signoff run --release`
-then passed at both levels against the recorded figures. The project's own checks pass
-on the same layouts, the flat timing and clock checks after a fix to their make rule
-(`5a4deae`), which changed no design input. Later commits add records, documents and
-hand-off scripts only. The run is recorded in `runs/13-release.rst`.
+**Release 1.1, signed off at commit `3298581`.** Release 1.1 adds the trim hold
+(`TRIM_CTRL.HOLD` at top address 0x04, `ID` 0xAC02) as an ECO on the routed 1.0 top,
+with the 1.0 partition as it is. One `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of `3298581`, with an empty build folder, built both 1.0 levels and the ECO
+and gave SIGNOFF PASS for `adccal_part` (27 checks), `adccal_top` (29) and
+`adccal_top-eco1` (30), run r32. `signoff run --release` then passed for all three
+against the recorded figures. The project's own checks pass on the 1.0 levels and on
+the ECO layout. On the ECO the clock skew check passed only after the fix of
+`8280c4e`, which changed that check alone (`runs/15-release-1.1.rst`). Release 1.0
+stays buildable, and the 1.0 DEFs of r32 are bit for bit those of r30, the run that
+signed off 1.0 at `1bbcb3d`.
+
+## What changed from 1.0
+
+* The function, specification and interface of the trim hold, marked as release 1.1,
+  with the requests that meet a hold and the resets (interface specification, section
+  Trim hold).
+* The RTL and testbench changes are patches in `eco/`, applied to a copy in the build
+  folder. The 1.0 RTL, constraints and flow scripts are unchanged.
+* The ECO stage patches the routed 1.0 top: 87 cells added, 75 removed, none moved or
+  resized, 321 nets rerouted, and filler changed only where the new cells went. The
+  patch comes from a comparison of the 1.0 layout's netlist with the synthesized 1.1
+  RTL (specification, section Size of the change).
+* The 1.0 bench gained the run `windows`, which kills five of the ten survivors of
+  release 1.0. Four more are proved equivalent, and two rest on rules that the
+  interface specification now states (`runs/14-surviving-mutants.rst`).
 
 ## Targets and results
 
-Every figure below is from the release run r30 unless another run is named. Sign-off
-figures are in `runs/signoff.csv`.
+Figures of the partition and the 1.0 top are from r32 and equal those of r30. Figures
+of release 1.1 are from the ECO's run in r32. Sign-off figures are in
+`runs/signoff.csv`.
 
-| target | specification | measured |
-|---|---|---|
-| throughput | 64 samples per ck_adc cycle | 64 |
-| ADC input to DSP output | at most 12 ck_adc cycles, equal in every partition | 7 in every partition |
-| reference word to offset or gain in use | at most 10 ck_div4 cycles | 6 |
-| reference word to skew trim applied in the ADC | at most 28 ck_div4 cycles | 19 to 20 |
-| setup, slow corner, 30 ps uncertainty, 5% OCV | met | partition +62.0 ps, top +60.8 ps |
-| hold, fast corner, 8 ps uncertainty | met | partition +8.1 ps, top +10.8 ps |
-| flat timing across both levels, all paths between ck_adc, ck_div2 and ck_div4 | met at both corners | 45 groups, worst setup +60.8 ps, hold +10.5 ps (`runs/flat_timing.rst`) |
-| insertion from the corner pin | 595 ps ck_adc, 714 ps divided | 426, 424 and 465 ps (`runs/clock_skew.rst`) |
-| skew per domain and at crossing registers, all five instances | 100 ps | 14.8, 16.1 and 58.7 ps in a domain, at most 50.2 ps at crossings |
-| forwarded clocks against the mean ck_div4 arrival | 30 ps | +6.0 ps (`trim_clk`), -1.2 ps (`cfg_clk`) |
-| partition utilization | 58% | 60.0% placed, 63.4% routed |
-| top utilization (own cells and macros outside the partitions) | 52% | 51.8% placed, 56.8% routed |
-| top outline | 3:1 | 276.0 by 93.7 um (2.95:1, core 2.99:1) |
-| die area goals | partition 3,630 um2, top 26,300 um2 | 3,508 um2, 25,863 um2 |
-| SLVT share | at most 35% of cells | partition 2.8%, top 2.6% |
-| static IR drop | partition 1%, top 2% | partition 0.27%, top 1.39% VDD and 1.23% VSS |
-| power, workload at TT | | top 98.1 mW with four partitions of 6.04 mW |
-| DRC and LVS | clean | clean at both levels |
-| coverage, lines and branches | 90% | 100% and 100% |
-| mutants, all and control | 85% and 70% | partition 93% and 90%, top 90% and 85% |
-| cells after synthesis | at most 23,000 and 11,000 | partition 11,402, top 5,576 |
-| reset and divider phase, four states, RTL and routed netlists | in phase within two ck_div4 cycles, no control output unknown | 8 and 12 runs pass, in phase 8 cycles before release (`runs/12-reset-phase.rst`) |
-| scan shift through all 36 chains | every chain | pass on the signed-off netlists |
-
-The sizes in the specification's Levels table are the synthesized counts at
-`GAIN_WIDTH` 8 (11,402 and 5,315 cells), beside the requirements' estimates of 23,000
-and 14,000. The top's count rose to 5,576 with the reset fix of `b97ca3e`.
-
-## Closed in this release
-
-* The top outline meets its die-area goal and the 52% target (runs r24 to r28,
-  `runs/09-top-outline.rst`).
-* The master phase counter is cleared at a known edge, so the routed netlists come out
-  of an unknown power-up in phase (`runs/12-reset-phase.rst`).
-* The top's VDD drop with the partitions' power counted, 2.007% on the first release
-  layout, is 1.39% with M6 straps every 2.7 um (r29).
-* The rise of the top's power from 74 to 99 mW is the partitions' own power, which a
-  top run counts once the partition has passed on the same GDS
-  (`runs/10-top-power.rst`).
-* The flat clock report and the flow's clock report differ by construction; the flat
-  figures are the ones held to the limits (`runs/13-release.rst`).
-* The bench's twelve runs take 2.5 s, against 41 s before (`runs/11-bench-time-and-mutants.rst`).
-* The two skew-busy mutants meet the interface's wait rule, now written in its section
-  LMS updates, and are counted as equivalent.
-* Hand-off views of both levels, with stand-alone constraints per mode and corner, each
-  read back by `make handoff` (integration notes).
+| target | specification | release 1.0 (r32) | release 1.1 (r32) |
+|---|---|---|---|
+| throughput | 64 samples per ck_adc cycle | 64 | 64 |
+| ADC input to DSP output | at most 12 ck_adc cycles | 7 in every partition | 7 |
+| reference word to offset or gain in use | at most 10 ck_div4 cycles | 6 | 6 |
+| reference word to skew trim applied | at most 28 ck_div4 cycles (1.1: trims that never see the hold) | 19 | 19 |
+| last `trim_load` after the response to a hold | at most 10 ck_div4 cycles | | 9 |
+| setup, slow corner, 30 ps uncertainty, 5% OCV | met | partition +62.0 ps, top +60.8 ps | top +60.8 ps |
+| hold, fast corner, 8 ps uncertainty | met | partition +8.1 ps, top +10.8 ps | top +10.6 ps |
+| flat timing across both levels | met at both corners | 45 groups, worst setup +60.8 ps, hold +10.5 ps (`runs/flat_timing.rst`) | 45 groups, worst setup +60.8 ps, hold +10.5 ps (`runs/flat_timing_eco1.rst`) |
+| insertion from the corner pin | 595 ps ck_adc, 714 ps divided | 426, 424 and 465 ps (`runs/clock_skew.rst`) | 426, 424 and 465 ps (`runs/clock_skew_eco1.rst`) |
+| skew per domain and at crossings | 100 ps | at most 58.7 ps in a domain, 50.2 ps at crossings | at most 58.5 ps in a domain, 50.2 ps at crossings |
+| new register's ck_div4 arrival | within the ck_div4 spread | | 417.4 ps, within 406.1 to 464.6 ps |
+| forwarded clocks against the mean ck_div4 arrival | 30 ps | +6.0 ps, -1.2 ps | +5.9 ps, -0.8 ps |
+| partition utilization | 58% | 60.0% placed, 63.4% routed | unchanged |
+| top utilization | 52% | 51.8% placed, 56.8% routed | 56.9% routed |
+| die area goals | partition 3,630 um2, top 26,300 um2 | 3,508 um2, 25,863 um2 | 25,863 um2 |
+| size of the ECO | frozen outline, pins, pin order, placement | | 87 added, 75 removed, 0 moved, 0 resized, 321 nets rerouted |
+| SLVT share | at most 35% of cells | partition 2.8%, top 2.6% | top 2.6% |
+| static IR drop | partition 1%, top 2% | partition 0.27%, top 1.39% VDD and 1.23% VSS | 1.39% VDD, 1.23% VSS |
+| power, workload at TT | | 98.1 mW with four partitions of 6.04 mW | 98.1 mW |
+| DRC and LVS | clean | clean at both levels | clean |
+| coverage, lines and branches | 90% | 100% and 100% | 100% and 100% |
+| mutants, all and control | 85% and 70% | partition 100% and 95%, top 96.7% and 85% | 96.7% and 90% |
+| cells after synthesis | at most 23,000 and 11,000 | partition 11,402, top 5,576 | top 5,343 |
+| reset and divider phase, four states | in phase within two ck_div4 cycles | 8 RTL and 12 netlist runs pass | 12 netlist runs pass |
+| scan shift through all 36 chains | every chain | pass | pass, top chain 3 235 flops |
 
 ## Open items
 
-* Six mutants of the top and two of the partition's control sample survive
-  (`runs/11-bench-time-and-mutants.rst`). Both levels pass the mutation limits, and each
-  survivor still needs a better test.
-* Hold margins are thin: +8.1 ps in the partition and +10.8 ps at the top.
+* The base has no spare cells, so release 1.1 is an all-layer ECO. A later metal-only
+  change needs spare cells in the base layout.
+* Survivors that the sign-off command still counts: partition 103 and top 7, 101, 102
+  and 109 in release 1.0; 7, 102 and 103 in release 1.1. Each is proved equivalent by
+  `make check-mutant-proofs` or shown equivalent under a rule of the interface
+  specification (`runs/14-surviving-mutants.rst`); none has a test that kills it.
+* Hold margins are thin: +8.1 ps in the partition, +10.8 ps at the 1.0 top and
+  +10.6 ps at the 1.1 top.
+* The new register arrives within the top's ck_div4 spread but 0.1 ps after the latest
+  decoder register on its leaf.
 * The buffer macro has a typical view only, so its timing, power and IR figures are
   estimates (integration notes, section Estimates).
 * The hand-off constraints were read back only in OpenSTA.
@@ -99,16 +104,19 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the lock, design and bench checks of both levels with the top's coverage and
-mutants, places the partition with its placement, floorplan and equivalence checks,
-runs the early constraint checks of both levels, and runs the four-state reset and
-divider phase check with its planted fault. It took 12 minutes on a clean clone.
+mutants, and those of the release 1.1 ECO on its patched copy; places the partition
+with its placement, floorplan and equivalence checks; runs the early constraint checks
+of both levels; and runs the four-state reset and divider phase check with its planted
+fault and the mutant proofs. It took 13 minutes on a clean clone.
 
 | command | what it does |
 |---|---|
 | `make` | both levels through placement, with equivalence of the placed netlists |
 | `make final-part`, `make final-top` | routed database, DEF, netlist and GDS of a level |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command at each level, and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` is passed on |
-| `make handoff` | GDS, LEF, Liberty, netlists, parasitics and stand-alone SDC for chip integration, each read back |
+| `make signoff` | both 1.0 levels from a clean checkout to GDS, the release 1.1 ECO on the routed 1.0 top, the sign-off command on all three, and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` is passed on |
+| `make eco-top` | the release 1.1 ECO stage on the routed 1.0 top (`build/eco1/final`) |
+| `make eco-size` | the change's size from the synthesized 1.0 and 1.1 netlists |
+| `make handoff` | GDS, LEF, Liberty, netlists, parasitics and stand-alone SDC of releases 1.0 and 1.1 for chip integration, each read back |
 | `make test-handoff` | the hand-off checks on their bad inputs |
 
 ## Layout of the repository
@@ -116,6 +124,7 @@ divider phase check with its planted fault. It took 12 minutes on a clean clone.
 | folder | contents |
 |---|---|
 | `rtl/`, `models/` | RTL, one module per file, and the simulation model of the buffer macro |
+| `eco/` | the release 1.1 changes of the RTL and testbench, as patches |
 | `tb/` | self-checking top-level testbench and bit-exact reference model |
 | `tests/` | the project's own check benches, and bad inputs in `tests/cases/` |
 | `constraints/` | SDC of both levels for the `func` and `shift` modes |
