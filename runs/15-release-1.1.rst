@@ -121,6 +121,22 @@ utilization, routed             56.9%, 12 cells more than 1.0's 56.8%
 except list                     equals the 75 removed cells; one left out fails
 =============================== ===========================================================
 
+Hand-off
+--------
+
+``make handoff`` on the build of r32 (35 minutes) wrote the 1.1 top's views to
+``build/handoff/1.1`` beside the 1.0 views and read each back::
+
+    HANDOFF SDC PASS 1.1 adccal_top func slow      (and typical, fast, and the shift mode)
+    LIBERTY ARCS PASS 1.1 adccal_top slow (limit 3 ps)   (and typical, fast)
+    gds_outline: adccal_top PASS, 224 cells below the top
+    doc/top_pins.rst matches the release 1.0 layout
+    doc/top_pins.rst matches the release 1.1 layout
+
+The 1.1 pin table, generated from the ECO's routed DEF, is identical to the committed
+1.0 table. ``make test-handoff`` failed as expected on all 12 bad inputs, among them a
+pin moved in a copy of the ECO's DEF.
+
 What did not run, or is not judged
 ----------------------------------
 
