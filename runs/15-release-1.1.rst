@@ -1,5 +1,5 @@
-Runs r31 and r32: release 1.1, the trim hold as an ECO
-=====================================================
+Runs r31 to r33: release 1.1, the trim hold as an ECO
+====================================================
 
 Release 1.1 adds ``TRIM_CTRL.HOLD`` (specification, section Release 1.1) as an ECO on
 the routed 1.0 top. The 1.0 RTL, testbench, constraints and flow are unchanged, and
@@ -75,6 +75,22 @@ From the ECO's report, frozen check and goals::
             note: placement: frozen.except allows 75 changes
     goals   cells_added 87 (at most 120); cells_removed 75 (at most 80);
             cells_moved 0 (at most 0); nets_rerouted 321 (at most 400)
+
+The sign-off run at the final commit (r33)
+------------------------------------------
+
+We cloned commit ``715f1a7``, which holds the fixed check and these records, into an
+empty work tree with an empty build folder and ran ``make signoff``, without flags, so
+that each configuration's figures were held to the committed ``runs/signoff.csv``. It
+took 92 minutes and ended with every project check passing::
+
+    SIGNOFF PASS adccal_part: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS adccal_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS adccal_top-eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    RESET PHASE PASS: 12 runs
+    FLAT TIMING PASS
+    CLOCK SKEW PASS
+    MUTANT PROOFS PASS: 8 cases
 
 Release 1.0 against release 1.1
 -------------------------------

@@ -34,3 +34,4 @@ r31,2026-12-20,adccal_top-eco1,eco,60.8,0,10.7,,0,1780.7,56.9,ECO development on
 r32,2026-12-20,adccal_part,signoff,62.0,0,8.1,0,0,2034.4,63.4,release run from a clean clone at 3298581; bench with the windows run; SIGNOFF PASS 27 checks; recorded; then SIGNOFF PASS with --release; DEF equal to r30
 r32,2026-12-20,adccal_top,signoff,60.8,0,10.8,0,0,1779.6,56.8,release run at 3298581; SIGNOFF PASS 29 checks; recorded; then SIGNOFF PASS with --release; DEF equal to r30
 r32,2026-12-20,adccal_top-eco1,signoff,60.8,0,10.6,0,0,1780.9,56.9,release run at 3298581; ECO 87 added 75 removed 0 moved 321 nets rerouted; SIGNOFF PASS 30 checks; recorded; then SIGNOFF PASS 31 checks with --release; clock skew check fixed at 8280c4e
+r33,2026-12-21,all,signoff,60.8,0,8.1,0,0,,,make signoff from a clean clone at 715f1a7 without flags; SIGNOFF PASS adccal_part 28 adccal_top 30 adccal_top-eco1 31 with the record check; every project check passes on both 1.0 levels and the ECO; worst setup and hold over the three levels

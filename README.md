@@ -12,17 +12,17 @@ hardened as four `adccal_part` partitions (one per track-and-hold group) in one
 
 ![Routed top: four partitions, each with its macro column to the west, 276 by 94 um](doc/images/adccal_top_routed.png)
 
-**Release 1.1, signed off at commit `3298581`.** Release 1.1 adds the trim hold
+**Release 1.1, signed off at commit `715f1a7`.** Release 1.1 adds the trim hold
 (`TRIM_CTRL.HOLD` at top address 0x04, `ID` 0xAC02) as an ECO on the routed 1.0 top,
-with the 1.0 partition as it is. One `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of `3298581`, with an empty build folder, built both 1.0 levels and the ECO
-and gave SIGNOFF PASS for `adccal_part` (27 checks), `adccal_top` (29) and
-`adccal_top-eco1` (30), run r32. `signoff run --release` then passed for all three
-against the recorded figures. The project's own checks pass on the 1.0 levels and on
-the ECO layout. On the ECO the clock skew check passed only after the fix of
-`8280c4e`, which changed that check alone (`runs/15-release-1.1.rst`). Release 1.0
-stays buildable, and the 1.0 DEFs of r32 are bit for bit those of r30, the run that
-signed off 1.0 at `1bbcb3d`.
+with the 1.0 partition as it is. One `make signoff` from a clean checkout of `715f1a7`,
+with an empty build folder (run r33), built both 1.0 levels and the ECO and gave
+SIGNOFF PASS for `adccal_part` (28 checks), `adccal_top` (30) and `adccal_top-eco1`
+(31), each with its figures held to `runs/signoff.csv`, and the project's own checks
+passed on both 1.0 levels and on the ECO layout. The figures were recorded by run r32
+from a clean checkout of `3298581`, after which `signoff run --release` passed for all
+three. The later commits up to `715f1a7` changed only the ECO's clock skew check and
+records (`runs/15-release-1.1.rst`). Release 1.0 stays buildable, and the 1.0 DEFs of
+r32 and r33 are bit for bit those of r30, the run that signed off 1.0 at `1bbcb3d`.
 
 ## What changed from 1.0
 
@@ -42,8 +42,8 @@ signed off 1.0 at `1bbcb3d`.
 ## Targets and results
 
 Figures of the partition and the 1.0 top are from r32 and equal those of r30. Figures
-of release 1.1 are from the ECO's run in r32. Sign-off figures are in
-`runs/signoff.csv`.
+of release 1.1 are from the ECO's run in r32, which r33 repeated within the record
+check's 2%. Sign-off figures are in `runs/signoff.csv`.
 
 | target | specification | release 1.0 (r32) | release 1.1 (r32) |
 |---|---|---|---|
