@@ -20,8 +20,8 @@ SIGNOFF PASS for `adccal_part` (28 checks), `adccal_top` (30) and `adccal_top-ec
 (31), each with its figures held to `runs/signoff.csv`, and the project's own checks
 passed on both 1.0 levels and on the ECO layout. The figures were recorded by run r32
 from a clean checkout of `3298581`, after which `signoff run --release` passed for all
-three. The later commits up to `715f1a7` changed only the ECO's clock skew check and
-records (`runs/15-release-1.1.rst`). Release 1.0 stays buildable, and the 1.0 DEFs of
+three. The later commits up to `715f1a7` changed only the project's checks (the ECO's
+clock skew check and a mutant proof of 1.1) and records (`runs/15-release-1.1.rst`). Release 1.0 stays buildable, and the 1.0 DEFs of
 r32 and r33 are bit for bit those of r30, the run that signed off 1.0 at `1bbcb3d`.
 
 ## What changed from 1.0
@@ -36,7 +36,7 @@ r32 and r33 are bit for bit those of r30, the run that signed off 1.0 at `1bbcb3
   patch comes from a comparison of the 1.0 layout's netlist with the synthesized 1.1
   RTL (specification, section Size of the change).
 * The 1.0 bench gained the run `windows`, which kills five of the ten survivors of
-  release 1.0. Four more are proved equivalent, and two rest on rules that the
+  release 1.0. Three more are proved equivalent, and two rest on rules that the
   interface specification now states (`runs/14-surviving-mutants.rst`).
 
 ## Targets and results
