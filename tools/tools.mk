@@ -201,3 +201,71 @@ equiv-top-place: place-top
 	@$(MAKE) --no-print-directory equiv-top TOP_CHECKED=$(BUILD_DIR)/adccal_top/place/adccal_top.v
 
 FORCE:
+
+# RELEASE 2.0
+# The 2.0 sources synthesized at 800 ps. Every threshold flavour is offered, since the
+# R, L and SL cells of a function share a footprint.
+REL20_VT ?= R L SL
+REL20_CELL_LIBS := $(foreach vt,$(REL20_VT), \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+REL20_CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(REL20_VT),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+REL20_RTL_FILES := $(addprefix $(BUILD_DIR)/rel20/src/,$(RTL_FILES))
+PART20_SDC ?= constraints/adccal_part_1250.sdc
+TOP20_SDC ?= constraints/adccal_top_1250.sdc
+PART20_SYNTH := $(BUILD_DIR)/adccal_part_1250/synth
+TOP20_SYNTH := $(BUILD_DIR)/adccal_top_1250/synth
+PART20_NETLIST := $(PART20_SYNTH)/adccal_part.v
+TOP20_NETLIST := $(TOP20_SYNTH)/adccal_top.v
+PART20_VIEW := $(PART20_SYNTH)/adccal_part_synth.lib
+
+.PHONY: synth-1250 synth-part-1250 synth-top-1250
+synth-1250: synth-part-1250 synth-top-1250
+synth-part-1250: $(PART20_NETLIST)
+synth-top-1250: $(TOP20_NETLIST)
+
+PART20_SETTINGS = SYNTH_TOP=adccal_part SYNTH_OUT=$(PART20_SYNTH) SYNTH_SDC=$(PART20_SDC) \
+  SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+  SYNTH_LIBS='$(REL20_CELL_LIBS)' SYNTH_LEFS='$(REL20_CELL_LEFS)' \
+  SYNTH_BLACKBOXES='' SYNTH_FILES='$(REL20_RTL_FILES)'
+
+$(PART20_SYNTH)/inputs.sha256: $(BUILD_DIR)/rel20/src/applied FORCE
+	$(call content_stamp,$(REL20_RTL_FILES) $(PART20_SDC) tools/synth.tcl,$(PART20_SETTINGS))
+
+$(PART20_NETLIST): $(PART20_SYNTH)/inputs.sha256
+	@rm -f $@
+	@echo "synthesis of adccal_part for release 2.0, log in $(PART20_SYNTH)/synth.log"
+	@$(PART20_SETTINGS) $(GATESYN) tools/synth.tcl > $(PART20_SYNTH)/synth.log 2>&1 \
+	  || { tail -20 $(PART20_SYNTH)/synth.log; exit 1; }
+	@test -s $@
+	@grep -h "FLOW-040" $(PART20_SYNTH)/synth.log
+	@cat $(PART20_SYNTH)/cell_counts.txt $(PART20_SYNTH)/slack_by_clock.txt
+
+$(PART20_VIEW): $(PART20_NETLIST) tools/part_view.tcl
+	@rm -f $@
+	@VIEW_LIBS='$(REL20_CELL_LIBS)' VIEW_NETLIST=$(PART20_NETLIST) VIEW_SDC=$(PART20_SDC) VIEW_OUT=$@ \
+	  laypnr -exit tools/part_view.tcl > $(PART20_SYNTH)/part_view.log 2>&1 \
+	  || { tail -20 $(PART20_SYNTH)/part_view.log; exit 1; }
+	@test -s $@
+
+TOP20_SETTINGS = SYNTH_TOP=adccal_top SYNTH_OUT=$(TOP20_SYNTH) SYNTH_SDC=$(TOP20_SDC) \
+  SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+  SYNTH_LIBS='$(REL20_CELL_LIBS) $(BUFFER_MACRO_LIB) $(PART20_VIEW)' \
+  SYNTH_LEFS='$(REL20_CELL_LEFS) $(BUFFER_MACRO_LEF)' \
+  SYNTH_BLACKBOXES='adccal_part' SYNTH_FILES='$(REL20_RTL_FILES)'
+
+$(TOP20_SYNTH)/inputs.sha256: $(PART20_VIEW) $(BUILD_DIR)/rel20/src/applied FORCE
+	$(call content_stamp,$(REL20_RTL_FILES) $(TOP20_SDC) $(PART20_VIEW) tools/synth.tcl,$(TOP20_SETTINGS))
+
+$(TOP20_NETLIST): $(TOP20_SYNTH)/inputs.sha256
+	@rm -f $@
+	@echo "synthesis of adccal_top for release 2.0, log in $(TOP20_SYNTH)/synth.log"
+	@$(TOP20_SETTINGS) $(GATESYN) tools/synth.tcl > $(TOP20_SYNTH)/synth.log 2>&1 \
+	  || { tail -20 $(TOP20_SYNTH)/synth.log; exit 1; }
+	@test -s $@
+	@grep -h "FLOW-040" $(TOP20_SYNTH)/synth.log
+	@cat $(TOP20_SYNTH)/cell_counts.txt $(TOP20_SYNTH)/slack_by_clock.txt
