@@ -96,6 +96,29 @@ $(ECO_SRC)/applied: $(ECO_DIR)/src.sha256
 eco-patch eco-top: final-top abstract-part synth-eco
 eco-size: synth-top synth-eco
 
+# RELEASE 2.0
+# The 2.0 sources are the 1.1 sources with the patches in release2/ applied after
+# those of 1.1, in a copy of their own.
+REL20_DIR := $(BUILD_DIR)/rel20
+REL20_SRC := $(REL20_DIR)/src
+REL20_PATCHES := $(sort $(wildcard release2/*.patch))
+
+.PHONY: rel20-src
+rel20-src: $(REL20_SRC)/applied
+
+$(REL20_DIR)/src.sha256: FORCE
+	$(call content_stamp,$(ECO_SOURCES) $(ECO_PATCHES) $(REL20_PATCHES),release 2.0 sources)
+
+$(REL20_SRC)/applied: $(REL20_DIR)/src.sha256
+	@rm -rf $(REL20_SRC) && mkdir -p $(REL20_SRC)
+	@cp -r rtl tb $(REL20_SRC)/
+	@for patch in $(ECO_PATCHES) $(REL20_PATCHES); do \
+	  patch -d $(REL20_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch \
+	    || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+	@echo "release 2.0 sources in $(REL20_SRC)"
+
 # HAND-OFF
 # The views that chip integration takes. The parasitics are those that the sign-off
 # command extracted from the final layouts, so each level's sign-off must have run.

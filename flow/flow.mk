@@ -23,22 +23,26 @@ adccal_top_SDC ?= $(PROJECT_DIR)/constraints/adccal_top.sdc
 
 # STAGE INPUTS
 # Settings and scripts that each stage reads, besides the result of the stage before.
-STAGE_2_1_floorplan = $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/$(1)/floorplan.tcl \
-  $(wildcard $(FLOW_DIR)/$(1)/geometry.tcl) $(FLOW_DIR)/scripts/scan_cells.tcl \
-  $(FLOW_DIR)/scripts/scan_swap.tcl
-STAGE_2_2_floorplan_macro = $(wildcard $(FLOW_DIR)/$(1)/geometry.tcl $(FLOW_DIR)/$(1)/macro_place.tcl) \
-  $(FLOW_DIR)/$(1)/pins.tcl $(FLOW_DIR)/scripts/pin_helpers.tcl
+# A release 2.0 level reads its own settings, which include those of its 1.0 level
+# (its BASE), and takes each hook from its own folder or else from the base's.
+level_files = $(foreach name,$(2),$(firstword $(wildcard $(FLOW_DIR)/$(1)/$(name) \
+  $(if $($(1)_BASE),$(FLOW_DIR)/$($(1)_BASE)/$(name)))))
+STAGE_2_1_floorplan = $(call level_files,$(1),config.mk floorplan.tcl geometry.tcl) $(FLOW_DIR)/scripts/scan_cells.tcl \
+  $(FLOW_DIR)/scripts/scan_swap.tcl $(if $($(1)_BASE),$(FLOW_DIR)/$($(1)_BASE)/config.mk)
+STAGE_2_2_floorplan_macro = $(call level_files,$(1),geometry.tcl macro_place.tcl pins.tcl) \
+  $(FLOW_DIR)/scripts/pin_helpers.tcl
 STAGE_2_3_floorplan_tapcell = $(FLOW_DIR)/scripts/tapcell.tcl
-STAGE_2_4_floorplan_pdn = $(FLOW_DIR)/$(1)/pdn.tcl
+STAGE_2_4_floorplan_pdn = $(call level_files,$(1),pdn.tcl)
 STAGE_3_3_place_gp = $(FLOW_DIR)/scripts/scan_cells.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/port_buffers.tcl \
-  $(FLOW_DIR)/scripts/scan_enable_tree.tcl
+  $(FLOW_DIR)/scripts/scan_enable_tree.tcl $(if $($(1)_BASE),$(FLOW_DIR)/scripts/spares.tcl)
 # From the clock tree on, a level's own hooks are named after their stage
 # (cts*.tcl, global_route*.tcl, final*.tcl) so that they count here as well.
 STAGE_4_1_cts = $(FLOW_DIR)/scripts/cts_setup.tcl $(FLOW_DIR)/scripts/cts_repair.tcl \
-  $(FLOW_DIR)/scripts/clock_report.tcl $(wildcard $(FLOW_DIR)/$(1)/cts*.tcl)
+  $(FLOW_DIR)/scripts/clock_report.tcl $(call level_hooks,$(1),cts*.tcl)
 # Hooks of the detailed route count with the global route, which is rerun with them.
-STAGE_5_1_grt = $(wildcard $(FLOW_DIR)/$(1)/global_route*.tcl $(FLOW_DIR)/$(1)/detail_route*.tcl)
-STAGE_6_1_fill = $(wildcard $(FLOW_DIR)/$(1)/final*.tcl)
+STAGE_5_1_grt = $(call level_hooks,$(1),global_route*.tcl detail_route*.tcl)
+STAGE_6_1_fill = $(call level_hooks,$(1),final*.tcl)
+level_hooks = $(wildcard $(addprefix $(FLOW_DIR)/$(1)/,$(2)) $(if $($(1)_BASE),$(addprefix $(FLOW_DIR)/$($(1)_BASE)/,$(2))))
 STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_3_place_gp \
   4_1_cts 5_1_grt 6_1_fill
 
@@ -49,6 +53,7 @@ adccal_top_BEFORE = abstract-adccal_part
 
 define LEVEL_RULES
 $(1)_WORK := $(BUILD_DIR)/$(1)/orfs
+$(1)_DESIGN ?= $(1)
 $(1)_RESULTS := $$($(1)_WORK)/results/asap7/$(1)/base
 $(1)_PLACE := $(BUILD_DIR)/$(1)/place
 
@@ -82,16 +87,16 @@ floorplan-$(1): $(1)-inputs
 
 place-$(1): $(1)-inputs
 	$$($(1)_ORFS) place
-	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $$($(1)_PLACE)/$(1).odb
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $$($(1)_PLACE)/$$($(1)_DESIGN).odb
 
 # Placed database, DEF, netlist, timing and picture
-$$($(1)_PLACE)/$(1).odb: $$($(1)_RESULTS)/3_place.odb $(FLOW_DIR)/scripts/place_outputs.tcl \
+$$($(1)_PLACE)/$$($(1)_DESIGN).odb: $$($(1)_RESULTS)/3_place.odb $(FLOW_DIR)/scripts/place_outputs.tcl \
     $(FLOW_DIR)/scripts/picture.tcl
 	@mkdir -p $$($(1)_PLACE)
 	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/place_outputs.tcl RUN_LOG_NAME_STEM=3_9_place_outputs \
 	  PLACE_DIR=$$($(1)_PLACE) > $$($(1)_PLACE)/place_outputs.log 2>&1 \
 	  || { tail -30 $$($(1)_PLACE)/place_outputs.log; exit 1; }
-	@cat $$($(1)_PLACE)/$(1).timing.txt
+	@cat $$($(1)_PLACE)/$$($(1)_DESIGN).timing.txt
 	QT_QPA_PLATFORM=offscreen $$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/picture.tcl \
 	  RUN_LOG_NAME_STEM=3_9_picture OPENROAD_EXE=$(PICTURE_EXE) PLACE_DIR=$$($(1)_PLACE) \
 	  > $$($(1)_PLACE)/picture.log 2>&1 || { tail -30 $$($(1)_PLACE)/picture.log; exit 1; }
@@ -109,7 +114,7 @@ route-$(1): $(1)-inputs
 
 final-$(1): $(1)-inputs
 	$$($(1)_ORFS) $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/6_final.v $$($(1)_RESULTS)/6_final.sdc
-	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $$($(1)_FINAL)/$(1).odb
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $$($(1)_FINAL)/$$($(1)_DESIGN).odb
 
 # The flow's own GDS target merges again on every call, so the merge is called only
 # when the final DEF is newer than the GDS.
@@ -118,17 +123,17 @@ $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.def
 
 # Routed database, DEF, netlist, GDS and parasitics, with timing, clock tree,
 # routing figures and a picture
-$$($(1)_FINAL)/$(1).odb: $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final.gds \
+$$($(1)_FINAL)/$$($(1)_DESIGN).odb: $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final.gds \
     $(FLOW_DIR)/scripts/final_outputs.tcl $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/scripts/picture.tcl
 	@mkdir -p $$($(1)_FINAL)
-	cp $$($(1)_RESULTS)/6_final.def $$($(1)_FINAL)/$(1).def
-	cp $$($(1)_RESULTS)/6_final.v $$($(1)_FINAL)/$(1).v
-	cp $$($(1)_RESULTS)/6_final.gds $$($(1)_FINAL)/$(1).gds
-	cp $$($(1)_RESULTS)/6_final.spef $$($(1)_FINAL)/$(1).spef
+	cp $$($(1)_RESULTS)/6_final.def $$($(1)_FINAL)/$$($(1)_DESIGN).def
+	cp $$($(1)_RESULTS)/6_final.v $$($(1)_FINAL)/$$($(1)_DESIGN).v
+	cp $$($(1)_RESULTS)/6_final.gds $$($(1)_FINAL)/$$($(1)_DESIGN).gds
+	cp $$($(1)_RESULTS)/6_final.spef $$($(1)_FINAL)/$$($(1)_DESIGN).spef
 	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/final_outputs.tcl RUN_LOG_NAME_STEM=6_9_final_outputs \
 	  FINAL_DIR=$$($(1)_FINAL) > $$($(1)_FINAL)/final_outputs.log 2>&1 \
 	  || { tail -30 $$($(1)_FINAL)/final_outputs.log; exit 1; }
-	@cat $$($(1)_FINAL)/$(1).timing.txt
+	@cat $$($(1)_FINAL)/$$($(1)_DESIGN).timing.txt
 	QT_QPA_PLATFORM=offscreen $$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/picture.tcl \
 	  RUN_LOG_NAME_STEM=6_9_picture OPENROAD_EXE=$(PICTURE_EXE) PLACE_DIR=$$($(1)_FINAL) \
 	  > $$($(1)_FINAL)/picture.log 2>&1 || { tail -30 $$($(1)_FINAL)/picture.log; exit 1; }
@@ -137,10 +142,10 @@ $$($(1)_FINAL)/$(1).odb: $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final.g
 # Abstract and timing views of the routed level, each corner's view in a session
 # of its own
 abstract-$(1): final-$(1)
-	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $$($(1)_ABSTRACT)/$(1).lef
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $$($(1)_ABSTRACT)/$$($(1)_DESIGN).lef
 
-$$($(1)_ABSTRACT)/$(1).lef $$($(1)_ABSTRACT)/$(1)_slow.lib $$($(1)_ABSTRACT)/$(1)_typical.lib \
-    $$($(1)_ABSTRACT)/$(1)_fast.lib &: $$($(1)_FINAL)/$(1).odb $(FLOW_DIR)/scripts/timing_view.tcl
+$$($(1)_ABSTRACT)/$$($(1)_DESIGN).lef $$($(1)_ABSTRACT)/$$($(1)_DESIGN)_slow.lib $$($(1)_ABSTRACT)/$$($(1)_DESIGN)_typical.lib \
+    $$($(1)_ABSTRACT)/$$($(1)_DESIGN)_fast.lib &: $$($(1)_FINAL)/$$($(1)_DESIGN).odb $(FLOW_DIR)/scripts/timing_view.tcl
 	@mkdir -p $$($(1)_ABSTRACT)
 	@for corner in slow typical fast; do \
 	  echo "$(1): $$$$corner view"; \
@@ -156,13 +161,13 @@ signoff-$(1): final-$(1)
 .PHONY: check-floorplan-$(1) check-placement-$(1)
 check-floorplan-$(1): place-$(1)
 	$$($(1)_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_ODB=$$($(1)_PLACE)/$(1).odb > $$($(1)_PLACE)/check_floorplan.log 2>&1 \
+	  CHECK_ODB=$$($(1)_PLACE)/$$($(1)_DESIGN).odb > $$($(1)_PLACE)/check_floorplan.log 2>&1 \
 	  || { grep -E "^(FAIL|check_floorplan)" $$($(1)_PLACE)/check_floorplan.log | head -40; tail -3 $$($(1)_PLACE)/check_floorplan.log; exit 1; }
 	@grep -E "^(utilization|chain|check_floorplan)" $$($(1)_PLACE)/check_floorplan.log
 
 check-placement-$(1): place-$(1)
 	$$($(1)_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_placement.tcl RUN_LOG_NAME_STEM=check_placement \
-	  CHECK_ODB=$$($(1)_PLACE)/$(1).odb CHECK_SDC=$$($(1)_SDC) > $$($(1)_PLACE)/check_placement.log 2>&1 \
+	  CHECK_ODB=$$($(1)_PLACE)/$$($(1)_DESIGN).odb CHECK_SDC=$$($(1)_SDC) > $$($(1)_PLACE)/check_placement.log 2>&1 \
 	  || { grep -A3 -E "^(FAIL|check_placement)" $$($(1)_PLACE)/check_placement.log | head -40; exit 1; }
 	@grep -E "^check_placement" $$($(1)_PLACE)/check_placement.log
 endef
@@ -175,6 +180,22 @@ CHECK_STAGE = sum=$$({ cat /dev/null $(call STAGE_$(2),$(1)); echo "$(FLOW_DONT_
   if [ "$$sum" != "$$(cat $$stamp 2>/dev/null)" ]; then \
     echo "$(1): inputs of $(2) changed"; rm -f $($(1)_RESULTS)/$(2).odb; echo "$$sum" > $$stamp; \
   fi;
+
+# RELEASE 2.0
+# The 1.25 GHz base of each level, with settings of its own that include those of its
+# 1.0 level. The top reads the 2.0 partition's abstract and views.
+LEVELS += adccal_part_1250 adccal_top_1250
+adccal_part_1250_DESIGN := adccal_part
+adccal_part_1250_BASE := adccal_part
+adccal_part_1250_NETLIST ?= $(BUILD_DIR)/adccal_part_1250/synth/adccal_part.v
+adccal_part_1250_SDC ?= $(PROJECT_DIR)/constraints/adccal_part_1250.sdc
+adccal_top_1250_DESIGN := adccal_top
+adccal_top_1250_BASE := adccal_top
+adccal_top_1250_NETLIST ?= $(BUILD_DIR)/adccal_top_1250/synth/adccal_top.v
+adccal_top_1250_SDC ?= $(PROJECT_DIR)/constraints/adccal_top_1250.sdc
+adccal_top_1250_EXTRA = $(BUILD_DIR)/adccal_part_1250/abstract/adccal_part.lef \
+  $(BUILD_DIR)/adccal_part_1250/abstract/adccal_part_slow.lib $(BUILD_DIR)/adccal_part_1250/abstract/adccal_part_fast.lib
+adccal_top_1250_BEFORE = abstract-adccal_part_1250
 
 $(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
 
