@@ -163,7 +163,7 @@ check-floorplan-$(1): place-$(1)
 	$$($(1)_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_ODB=$$($(1)_PLACE)/$$($(1)_DESIGN).odb > $$($(1)_PLACE)/check_floorplan.log 2>&1 \
 	  || { grep -E "^(FAIL|check_floorplan)" $$($(1)_PLACE)/check_floorplan.log | head -40; tail -3 $$($(1)_PLACE)/check_floorplan.log; exit 1; }
-	@grep -E "^(utilization|chain|check_floorplan)" $$($(1)_PLACE)/check_floorplan.log
+	@grep -E "^(utilization|chain|spare|check_floorplan)" $$($(1)_PLACE)/check_floorplan.log
 
 check-placement-$(1): place-$(1)
 	$$($(1)_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_placement.tcl RUN_LOG_NAME_STEM=check_placement \
@@ -240,7 +240,8 @@ RUN_CHECK_CASE = check=$(notdir $(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(1)
   expect=$$(sed -n 's/^\# Expect: //p' $(1)); \
   case "$(1)" in *.sdc) input="CHECK_SDC=$(1)";; *) input="CHECK_DAMAGE=$(1) CHECK_SDC=$(PROJECT_DIR)/constraints/$$level.sdc";; esac; \
   if $($(notdir $(patsubst %/,%,$(dir $(1))))_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/$$check.tcl \
-    RUN_LOG_NAME_STEM=$$check.case CHECK_ODB=$(BUILD_DIR)/$$level/place/$$level.odb $$input > $$log 2>&1; then \
+    RUN_LOG_NAME_STEM=$$check.case CHECK_ODB=$(BUILD_DIR)/$$level/place/$($(notdir $(patsubst %/,%,$(dir $(1))))_DESIGN).odb \
+    $$input > $$log 2>&1; then \
     echo "$$check passed the bad input $(1)"; exit 1; \
   elif ! grep -qF "$$expect" $$log; then \
     echo "$$check failed on $(1) without \"$$expect\" (see $$log)"; exit 1; \
@@ -249,7 +250,7 @@ RUN_CHECK_CASE = check=$(notdir $(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(1)
   fi;
 
 .PHONY: test-checks
-test-checks: place-adccal_part place-adccal_top
+test-checks: place-adccal_part place-adccal_top place-adccal_part_1250 place-adccal_top_1250
 	@mkdir -p $(BUILD_DIR)/check_cases
 	@$(foreach case,$(CHECK_CASES),$(call RUN_CHECK_CASE,$(case)))
 

@@ -3,7 +3,9 @@ if { [info exists ::env(CHECK_DAMAGE)] && $::env(CHECK_DAMAGE) ne "" } {
   source $::env(CHECK_DAMAGE)
 }
 
-set level $::env(DESIGN_NAME)
+# Releases of one design share its targets and are told apart by nickname.
+set design $::env(DESIGN_NAME)
+set level $::env(DESIGN_NICKNAME)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -28,7 +30,7 @@ set targets {
   adccal_top { utilization 52 layer M7 supply_layer M7 chains 4 first_bit 32 }
 }
 set tolerance 3.0
-set target [dict get $targets $level]
+set target [dict get $targets $design]
 
 # PIN SIDES
 # Port patterns by edge. A pattern with a range keeps its pins within that share
@@ -129,7 +131,7 @@ foreach bterm [$block getBTerms] {
   }
   set name [$bterm getName]
   set rule ""
-  foreach candidate [dict get $sides $level] {
+  foreach candidate [dict get $sides $design] {
     if { [string match [lindex $candidate 0] $name] } {
       set rule $candidate
       break
@@ -419,8 +421,154 @@ foreach inst [$block getInsts] {
 if { [llength $lengths] > 0 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 2 } {
   fail "chain lengths differ by more than 2 ($lengths)"
 }
+
+# SPARE CELLS
+# Levels of release 2.0 only. Counts of groups and flops lie within a range, and
+# the coarse grid of regions (columns by rows over the core) has a group in each.
+# The partition's placed cells, spares included, keep to its area budget in um2.
+set spare_targets {
+  adccal_part_1250 { groups {8 12} flops {8 12} regions {2 3} cell_area 1978 }
+  adccal_top_1250 { groups {25 36} flops {50 72} regions {4 2} }
+}
+set group_contents { TIELO 1 NAND2 1 NOR2 1 AND2 1 OR2 1 XOR2 1 INV 2 BUF 1 AO22 1 }
+
+# Gate or input port at the root of a clock net, through buffers and inverters
+proc clock_source { net } {
+  for { set depth 0 } { $net ne "NULL" && $depth < 50 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set master_name [[$driver getMaster] getName]
+    if { [string match ICG* $master_name] } {
+      return [$driver getName]
+    } elseif { ![regexp {^(BUF|INV)} $master_name] } {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc tied_low { iterm } {
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    return 0
+  }
+  foreach driver [$net getITerms] {
+    if { [$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+set spare_summary ""
+if { [dict exists $spare_targets $level] } {
+  set spare_target [dict get $spare_targets $level]
+  set groups {}
+  set spare_area 0.0
+  foreach inst [$block getInsts] {
+    if { [regexp {^(spare_\d+)_} [$inst getName] -> group] } {
+      dict lappend groups $group $inst
+      set master [$inst getMaster]
+      set spare_area [expr { $spare_area + [um [$master getWidth]] * [um [$master getHeight]] }]
+    }
+  }
+
+  set spare_flops 0
+  set sources {}
+  lassign [dict get $spare_target regions] columns rows
+  set region_counts [lrepeat [expr { $columns * $rows }] 0]
+  dict for { group members } $groups {
+    set contents {}
+    set x 0.0
+    set y 0.0
+    foreach inst $members {
+      set name [$inst getName]
+      set box [$inst getBBox]
+      set x [expr { $x + double([$box xMin] + [$box xMax]) / 2 / [llength $members] }]
+      set y [expr { $y + double([$box yMin] + [$box yMax]) / 2 / [llength $members] }]
+      if { [is_scan_flop $inst] } {
+        incr spare_flops
+        if { [$inst isDoNotTouch] } {
+          fail "spare flop $name is dont_touch, which stops the tree builder"
+        }
+        if { ![tied_low [$inst findITerm D]] } {
+          fail "spare flop $name has D not tied low"
+        }
+        set source [clock_source [[$inst findITerm CLK] getNet]]
+        if { $source eq "" } {
+          fail "spare flop $name is not clocked from a clock gate or clock port"
+        } else {
+          dict incr sources $source
+        }
+        if { ![dict exists $in_chain $name] } {
+          fail "spare flop $name is in no scan chain"
+        }
+        continue
+      }
+      regexp {^([A-Z]+[0-9]*)x} [[$inst getMaster] getName] -> function
+      dict incr contents $function
+      if { ![$inst isDoNotTouch] } {
+        fail "spare cell $name is not dont_touch"
+      }
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] && ![tied_low $iterm] } {
+          fail "spare cell $name has input [[$iterm getMTerm] getName] not tied low"
+        }
+      }
+    }
+    dict for { function count } $group_contents {
+      if { ![dict exists $contents $function] || [dict get $contents $function] != $count } {
+        fail "spare group $group does not hold $count $function"
+      }
+    }
+    set column [expr { min($columns - 1, max(0, int(($x - [$core xMin]) * $columns / [$core dx]))) }]
+    set row [expr { min($rows - 1, max(0, int(($y - [$core yMin]) * $rows / [$core dy]))) }]
+    set region [expr { $row * $columns + $column }]
+    lset region_counts $region [expr { [lindex $region_counts $region] + 1 }]
+  }
+
+  foreach { name count } [list groups [dict size $groups] flops $spare_flops] {
+    lassign [dict get $spare_target $name] low high
+    if { $count < $low || $count > $high } {
+      fail "$count spare $name, outside $low to $high"
+    }
+  }
+  for { set row 0 } { $row < $rows } { incr row } {
+    for { set column 0 } { $column < $columns } { incr column } {
+      if { [lindex $region_counts [expr { $row * $columns + $column }]] == 0 } {
+        fail "no spare group in region column $column row $row of the $columns by $rows grid"
+      }
+    }
+  }
+  puts [format "spares %d groups, %d flops, %.1f um2" [dict size $groups] $spare_flops $spare_area]
+  puts "spare groups by region, $columns by $rows from the south-west, row by row: $region_counts"
+  puts "spare flops by clock source: $sources"
+  set spare_summary ", [dict size $groups] spare groups"
+
+  if { [dict exists $spare_target cell_area] } {
+    set budget [dict get $spare_target cell_area]
+    puts [format "utilization %.1f um2 of placed cells (budget %s um2)" $cell_area $budget]
+    if { $cell_area > $budget } {
+      fail [format "placed cells %.1f um2, over the budget of %s um2" $cell_area $budget]
+    }
+  }
+}
+
 if { $failures > 0 } {
   puts "check_floorplan $level: FAILED, $failures faults"
   exit 1
 }
-puts "check_floorplan $level: passed ($flop_count scan flops in $chain_count chains)"
+puts "check_floorplan $level: passed ($flop_count scan flops in $chain_count chains$spare_summary)"
