@@ -34,7 +34,8 @@ STAGE_2_2_floorplan_macro = $(call level_files,$(1),geometry.tcl macro_place.tcl
 STAGE_2_3_floorplan_tapcell = $(FLOW_DIR)/scripts/tapcell.tcl
 STAGE_2_4_floorplan_pdn = $(call level_files,$(1),pdn.tcl)
 STAGE_3_3_place_gp = $(FLOW_DIR)/scripts/scan_cells.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/port_buffers.tcl \
-  $(FLOW_DIR)/scripts/scan_enable_tree.tcl $(if $($(1)_BASE),$(FLOW_DIR)/scripts/spares.tcl)
+  $(FLOW_DIR)/scripts/scan_enable_tree.tcl $(if $($(1)_BASE),$(FLOW_DIR)/scripts/spares.tcl) \
+  $(call level_hooks,$(1),place*.tcl)
 # From the clock tree on, a level's own hooks are named after their stage
 # (cts*.tcl, global_route*.tcl, final*.tcl) so that they count here as well.
 STAGE_4_1_cts = $(FLOW_DIR)/scripts/cts_setup.tcl $(FLOW_DIR)/scripts/cts_repair.tcl \

@@ -24,3 +24,9 @@ export SPARE_DENSE_CELLS = u_decoder.* u_trim_writer.* u_aligner.*
 export SPARE_DENSE_GROUPS = 5
 export SPARE_CLOCK_DOMAINS = u_divider.u_gate_leaf.u_icg=u_aligner.u_capture.* \
   u_divider.u_gate_div4.u_icg=u_decoder.*,u_trim_writer.*,u_aligner.*
+
+# CLOCK GATES
+export PRE_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/adccal_top_1250/place_clock_gates.tcl
+export PRE_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/adccal_top_1250/place_clock_gates_free.tcl
+export CLOCK_GATE_ROW_OFFSET_UM = 2.7
+export CLOCK_GATE_PITCH_UM = 2.16
