@@ -4,25 +4,46 @@ all: synth equiv place-part place-top equiv-part-place equiv-top-place
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/netlist_bench.mk
 include flow/flow.mk
 
 # CONTINUOUS INTEGRATION
-# The function checks of both levels and of the release 1.1 ECO, the partition's flow
-# through global placement with its placement, floorplan and equivalence checks, the
-# early constraint checks of both levels, and the project's own checks with their
-# planted faults.
+# The function checks of both levels, of the release 1.1 ECO and of both release 2.0
+# levels, the partition's flow through global placement with its placement, floorplan
+# and equivalence checks, the early constraint checks of the 1.0 and 2.0 levels, and
+# the project's own checks with their planted faults. The releases run side by side,
+# each with a log of its own.
 SIGNOFF ?= signoff
 CI_DIR := $(BUILD_DIR)/ci
+CI_CHAINS := release1 release2
 # The top's bench reaches every module, so its coverage and mutants run here; the
 # partition's own are left to the full sign-off.
 CI_ONLY_PART ?= lock,design,bench
 CI_ONLY_TOP ?= lock,design,bench,coverage,mutants
-# The release 1.1 ECO: its lock, design and bench on the patched copy
+# The release 1.1 ECO and the 2.0 levels: lock, design and bench on their own sources
 CI_ONLY_ECO ?= lock,design,bench
+CI_ONLY_1250 ?= lock,design,bench
 
-.PHONY: ci ci-function ci-layout ci-early ci-checks
-ci: ci-function ci-layout ci-early ci-checks
+.PHONY: ci $(addprefix ci-,$(CI_CHAINS)) ci-function ci-layout ci-early ci-checks ci-function-1250 ci-early-1250
+ci:
+	@mkdir -p $(CI_DIR)
+	@jobs=""; for chain in $(CI_CHAINS); do \
+	  $(MAKE) --no-print-directory ci-$$chain > $(CI_DIR)/$$chain.log 2>&1 & jobs="$$jobs $$!"; \
+	done; \
+	failed=0; for job in $$jobs; do wait $$job || failed=$$((failed + 1)); done; \
+	for chain in $(CI_CHAINS); do \
+	  echo "== $$chain ($(CI_DIR)/$$chain.log)"; \
+	  grep -aE "^SIGNOFF |^[A-Z][A-Z ]+ (PASS|FAIL)|^fault (caught|not caught)|^check_[a-z]+:|^ci: |^make.*Error" \
+	    $(CI_DIR)/$$chain.log; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "ci: $$failed of $(words $(CI_CHAINS)) chains failed"; exit 1; fi
 	@echo "ci: all steps passed"
+
+ci-release1: ci-function ci-layout ci-early ci-checks
+	@echo "ci: release 1.0 and 1.1 passed"
+
+ci-release2: ci-function-1250 ci-early-1250
+	@echo "ci: release 2.0 passed"
 
 ci-function: eco-src
 	$(SIGNOFF) run signoff/adccal_part.toml --only $(CI_ONLY_PART) --out $(CI_DIR)/adccal_part -j 4
@@ -41,12 +62,43 @@ ci-early: place-part synth-top
 ci-checks:
 	$(MAKE) --no-print-directory check-reset-phase check-reset-phase-fault check-mutant-proofs
 
+ci-function-1250: rel20-src
+	$(SIGNOFF) run signoff/adccal_part_1250.toml --only $(CI_ONLY_1250) --out $(CI_DIR)/adccal_part_1250 -j 4
+	$(SIGNOFF) run signoff/adccal_top_1250.toml --only $(CI_ONLY_1250) --out $(CI_DIR)/adccal_top_1250 -j 4
+
+# The 2.0 partition placed with its spares, and the floorplan check that holds them
+ci-early-1250: place-adccal_part_1250 synth-top-1250
+	$(MAKE) --no-print-directory check-floorplan-adccal_part_1250
+	$(SIGNOFF) run signoff/adccal_part_1250.toml --early build/adccal_part_1250/place/adccal_part.def \
+	  --out $(CI_DIR)/adccal_part_1250.early -j 4
+	$(SIGNOFF) run signoff/adccal_top_1250.toml --early build/adccal_top_1250/synth/adccal_top.v \
+	  --out $(CI_DIR)/adccal_top_1250.early -j 4
+
 # SIGN-OFF
-# Both levels of release 1.0 from a clean checkout to GDS, then the release 1.1 ECO on
-# the routed 1.0 top, the sign-off command on all three, and the project's own checks
-# on the results. The partition's run comes first, since the tops need it.
-.PHONY: signoff signoff-checks signoff-checks-eco signoff-eco
-signoff: signoff-part signoff-top signoff-eco
+# Every level from a clean checkout to GDS, the sign-off command on each, and the
+# project's own checks on the results. Releases 1.0 and 1.1 share no layout with
+# release 2.0, so the two chains run side by side, each with a log of its own. In each
+# chain the partition's run comes first, since the top's levels check reads it.
+SIGNOFF_LOGS := $(BUILD_DIR)/signoff_logs
+SIGNOFF_CHAINS := release1 release2
+
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_CHAINS)) signoff-checks signoff-checks-eco signoff-eco \
+  signoff-1250 signoff-checks-1250
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "sign-off chains $(SIGNOFF_CHAINS), logs in $(SIGNOFF_LOGS)"
+	@jobs=""; for chain in $(SIGNOFF_CHAINS); do \
+	  $(MAKE) --no-print-directory signoff-$$chain > $(SIGNOFF_LOGS)/$$chain.log 2>&1 & jobs="$$jobs $$!"; \
+	done; \
+	failed=0; for job in $$jobs; do wait $$job || failed=$$((failed + 1)); done; \
+	for chain in $(SIGNOFF_CHAINS); do \
+	  echo "== $$chain"; grep -aE "^SIGNOFF |^[A-Z][A-Z ]+ (PASS|FAIL)|^fault (caught|not caught)|^make.*Error" \
+	    $(SIGNOFF_LOGS)/$$chain.log; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "sign-off: $$failed of $(words $(SIGNOFF_CHAINS)) chains failed"; exit 1; fi
+
+# Both 1.0 levels, then the release 1.1 ECO on the routed 1.0 top
+signoff-release1: signoff-part signoff-top signoff-eco
 	$(MAKE) --no-print-directory signoff-checks
 	$(MAKE) --no-print-directory signoff-checks-eco
 
@@ -67,6 +119,24 @@ signoff-checks-eco:
 	$(MAKE) --no-print-directory -k $(ECO_CHECK_SETTINGS) check-reset-phase-netlist check-flat-timing \
 	  check-clock-skew check-clock-skew-new-register-fault check-vt-share check-scan-shift check-utilization \
 	  check-eco-except-fault
+
+# Both 2.0 levels, the 2.0 top timed with the 2.0 partition's views
+signoff-release2: signoff-1250
+	$(MAKE) --no-print-directory signoff-checks-1250
+
+signoff-1250: signoff-adccal_part_1250 signoff-adccal_top_1250
+signoff-adccal_top_1250: signoff-adccal_part_1250
+
+# The same checks on both 2.0 levels, with their floorplan checks and the locked
+# bench's REF_LATENCY runs on the synthesized and the routed netlists
+signoff-checks-1250:
+	$(MAKE) --no-print-directory -k $(REL20_CHECK_SETTINGS) check-reset-phase-netlist check-flat-timing \
+	  check-flat-relations check-clock-skew check-vt-share check-scan-shift check-utilization \
+	  check-floorplan-adccal_part_1250 check-floorplan-adccal_top_1250
+	$(MAKE) --no-print-directory CHECKS_DIR=$(REL20_CHECK_DIR) check-bench-netlist-1250
+	$(MAKE) --no-print-directory CHECKS_DIR=$(REL20_CHECK_DIR) check-bench-netlist-1250 \
+	  BENCH_1250_PART_NETLIST=$(BUILD_DIR)/adccal_part_1250/final/adccal_part.v \
+	  BENCH_1250_TOP_NETLIST=$(BUILD_DIR)/adccal_top_1250/final/adccal_top.v
 
 # RELEASE 1.1
 # The 1.1 sources are the 1.0 RTL and testbench with the patches in eco/ applied, in a
@@ -135,13 +205,26 @@ HANDOFF_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # RELEASES
 # Release 1.1 is the ECO top over the unchanged 1.0 partition. Its views go to the
 # folder 1.1/ inside the 1.0 folder, under the same file names, and hold the top only.
-HANDOFF_RELEASES := 1.0 1.1
+# Release 2.0 has both levels of its own, in the folder 2.0/, with its own constraints.
+HANDOFF_RELEASES := 1.0 1.1 2.0
 1.0_HANDOFF_LEVELS := adccal_part adccal_top
 1.0_HANDOFF_DIR := $(HANDOFF_DIR)
 1.0_HANDOFF_WORK := $(HANDOFF_WORK)
 1.1_HANDOFF_LEVELS := adccal_top
 1.1_HANDOFF_DIR := $(HANDOFF_DIR)/1.1
 1.1_HANDOFF_WORK := $(HANDOFF_WORK)/1.1
+2.0_HANDOFF_LEVELS := adccal_part adccal_top
+2.0_HANDOFF_DIR := $(HANDOFF_DIR)/2.0
+2.0_HANDOFF_WORK := $(HANDOFF_WORK)/2.0
+
+# The partition that each release's top holds, and the constraints of its levels
+1.0_PART_ABSTRACT := $(BUILD_DIR)/adccal_part/abstract
+1.1_PART_ABSTRACT := $(1.0_PART_ABSTRACT)
+2.0_PART_ABSTRACT := $(BUILD_DIR)/adccal_part_1250/abstract
+1.0_PART_VIEW := $(HANDOFF_DIR)/adccal_part.lef
+1.1_PART_VIEW := $(1.0_PART_VIEW)
+2.0_PART_VIEW := $(2.0_HANDOFF_DIR)/adccal_part.lef
+2.0_SDC_SUFFIX := _1250
 
 # Final layout, abstract and sign-off run of each level
 1.0_adccal_part_FINAL := $(BUILD_DIR)/adccal_part/final
@@ -153,9 +236,15 @@ HANDOFF_RELEASES := 1.0 1.1
 1.1_adccal_top_FINAL := $(ECO_FINAL)
 1.1_adccal_top_ABSTRACT := $(ECO_ABSTRACT)
 1.1_adccal_top_SIGNOFF := $(HANDOFF_SIGNOFF_ECO)
+2.0_adccal_part_FINAL := $(BUILD_DIR)/adccal_part_1250/final
+2.0_adccal_part_ABSTRACT := $(2.0_PART_ABSTRACT)
+2.0_adccal_part_SIGNOFF := $(HANDOFF_SIGNOFF)/adccal_part_1250
+2.0_adccal_top_FINAL := $(BUILD_DIR)/adccal_top_1250/final
+2.0_adccal_top_ABSTRACT := $(BUILD_DIR)/adccal_top_1250/abstract
+2.0_adccal_top_SIGNOFF := $(HANDOFF_SIGNOFF)/adccal_top_1250
 
 .PHONY: handoff handoff-views handoff-sdc handoff-check pin-table test-handoff
-handoff: final-top abstract-part abstract-top eco-abstract
+handoff: final-top abstract-part abstract-top eco-abstract abstract-adccal_part_1250 abstract-adccal_top_1250
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-sdc
 	$(MAKE) --no-print-directory handoff-check
@@ -169,7 +258,7 @@ define handoff_copy
 	  $($(1)_HANDOFF_DIR)/
 	@for corner in SS TT FF; do \
 	  spef=$($(1)_$(2)_SIGNOFF)/parasitics/$$corner.spef; \
-	  test -f $$spef || { echo "no extracted parasitics $$spef: run make $(if $(filter 1.1,$(1)),signoff-eco,signoff-$(2))"; exit 1; }; \
+	  test -f $$spef || { echo "no extracted parasitics $$spef: run make $(if $(filter 1.1,$(1)),signoff-eco,signoff-$(2)$($(1)_SDC_SUFFIX))"; exit 1; }; \
 	  cp $$spef $($(1)_HANDOFF_DIR)/$(2)_$$corner.spef; \
 	done
 
@@ -179,38 +268,38 @@ handoff-views:
 	@rm -rf $(HANDOFF_DIR)
 	$(foreach release,$(HANDOFF_RELEASES),$(foreach level,$($(release)_HANDOFF_LEVELS), \
 	  $(call handoff_copy,$(release),$(level))))
-	@ls -l $(HANDOFF_DIR) $(1.1_HANDOFF_DIR)
+	@ls -l $(HANDOFF_DIR) $(1.1_HANDOFF_DIR) $(2.0_HANDOFF_DIR)
 
 # SESSIONS
 # Sign-off's name of each corner, and what a timing session of one level reads there.
-# The kit's libraries come first, since they set the units. Both releases read the
-# partition's 1.0 views.
+# The kit's libraries come first, since they set the units. A top reads the views of
+# its own release's partition.
 handoff_kit = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 HANDOFF_CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(BUFFER_MACRO_LEF)
 adccal_part_HANDOFF_LEFS := $(HANDOFF_CELL_LEFS)
-adccal_top_HANDOFF_LEFS := $(HANDOFF_CELL_LEFS) $(BUILD_DIR)/adccal_part/abstract/adccal_part.lef
-adccal_part_handoff_libs = $(call flat_libs,$(call handoff_kit,$(1)))
-adccal_top_handoff_libs = $(call flat_libs,$(call handoff_kit,$(1))) \
-  $(BUILD_DIR)/adccal_part/abstract/adccal_part_$(1).lib
+# $(1): release, $(2): level, and $(3): corner
+handoff_lefs = $(HANDOFF_CELL_LEFS) $(if $(filter adccal_top,$(2)),$($(1)_PART_ABSTRACT)/adccal_part.lef)
+handoff_libs = $(call flat_libs,$(call handoff_kit,$(3))) \
+  $(if $(filter adccal_top,$(2)),$($(1)_PART_ABSTRACT)/adccal_part_$(3).lib)
 
 # $(1): release, $(2): level, $(3): corner, $(4): parasitics
-handoff_session = HANDOFF_LEVEL=$(2) HANDOFF_LEFS='$($(2)_HANDOFF_LEFS)' \
-  HANDOFF_LIBS='$(call $(2)_handoff_libs,$(3))' HANDOFF_DEF=$($(1)_$(2)_FINAL)/$(2).def HANDOFF_SPEF=$(4)
+handoff_session = HANDOFF_LEVEL=$(2) HANDOFF_LEFS='$(call handoff_lefs,$(1),$(2))' \
+  HANDOFF_LIBS='$(call handoff_libs,$(1),$(2),$(3))' HANDOFF_DEF=$($(1)_$(2)_FINAL)/$(2).def HANDOFF_SPEF=$(4)
 
 # STAND-ALONE CONSTRAINTS
 # For each level, mode and corner, the committed SDC is read as sign-off reads it and
 # written out with every port budget resolved to a number. The final layout is then
 # timed with each file, and every endpoint must keep its slack within 1 ps. Release
 # 1.1 keeps the 1.0 constraints, so its files are written from the same SDC on the
-# ECO layout.
+# ECO layout. Release 2.0 has its own.
 # $(1): release, $(2): level, $(3): mode, $(4): corner
 define handoff_sdc_run
 	$(eval handoff_sdc_work := $($(1)_HANDOFF_WORK)/sdc/$(2).$(3).$(4))
 	$(eval handoff_sdc_file := $($(1)_HANDOFF_DIR)/$(2).$(3).$(4).sdc)
 	@rm -rf $(handoff_sdc_work) && mkdir -p $(handoff_sdc_work) $($(1)_HANDOFF_DIR)
 	@cd $(handoff_sdc_work) && export $(call handoff_session,$(1),$(2),$(4),$($(1)_$(2)_SIGNOFF)/parasitics/$(call handoff_kit,$(4)).spef) \
-	  HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) HANDOFF_ROOT=$(PROJECT_DIR) HANDOFF_SDC=constraints/$(2).sdc; \
+	  HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) HANDOFF_ROOT=$(PROJECT_DIR) HANDOFF_SDC=constraints/$(2)$($(1)_SDC_SUFFIX).sdc; \
 	HANDOFF_CONSTRAINTS=committed HANDOFF_OUT=committed.tsv \
 	  $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/sdc_timing.tcl > committed.log 2>&1 & \
 	HANDOFF_OUT=$(handoff_sdc_file) $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/write_sdc.tcl > write.log 2>&1 \
@@ -269,7 +358,7 @@ endef
 # $(1): release, $(2): level
 define handoff_views_run
 	@mkdir -p $($(1)_HANDOFF_WORK)/views/$(2)
-	@HANDOFF_LEVEL=$(2) HANDOFF_LEFS='$($(2)_HANDOFF_LEFS)' HANDOFF_NETLIST=$($(1)_HANDOFF_DIR)/$(2).v \
+	@HANDOFF_LEVEL=$(2) HANDOFF_LEFS='$(call handoff_lefs,$(1),$(2))' HANDOFF_NETLIST=$($(1)_HANDOFF_DIR)/$(2).v \
 	  HANDOFF_VIEW_LEF=$($(1)_HANDOFF_DIR)/$(2).lef \
 	  HANDOFF_VIEW_LIBS='$(foreach corner,$(HANDOFF_CORNERS),$($(1)_HANDOFF_DIR)/$(2)_$(corner).lib)' \
 	  $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/read_views.tcl > $($(1)_HANDOFF_WORK)/views/$(2)/views.log 2>&1; \
@@ -277,17 +366,17 @@ define handoff_views_run
 
 endef
 
-# The partition cell in either GDS is held to the 1.0 partition LEF.
+# The partition cell in each GDS is held to its release's partition LEF.
 # $(1): release
 define handoff_gds_run
 	$(HANDOFF_KLAYOUT_PYTHON) $(HANDOFF_SCRIPTS)/gds_outline.py --gds $($(1)_HANDOFF_DIR)/adccal_top.gds \
-	  --lef $($(1)_HANDOFF_DIR)/adccal_top.lef --cell adccal_top --block adccal_part=$(HANDOFF_DIR)/adccal_part.lef
+	  --lef $($(1)_HANDOFF_DIR)/adccal_top.lef --cell adccal_top --block adccal_part=$($(1)_PART_VIEW)
 
 endef
 
-# Release 1.1 must keep every pin of 1.0, so its table is compared with the
-# committed one and never copied to doc/.
-handoff_pin_fix = $(if $(filter 1.0,$(1)),run make pin-table,the ECO must keep the pins of release 1.0)
+# Releases 1.1 and 2.0 must keep every pin of 1.0, so their tables are compared with
+# the committed one and never copied to doc/.
+handoff_pin_fix = $(if $(filter 1.0,$(1)),run make pin-table,release $(1) must keep the pins of release 1.0)
 
 # $(1): release
 define handoff_pins_run
@@ -315,6 +404,7 @@ HANDOFF_PIN_TABLES := $(foreach release,$(HANDOFF_RELEASES),$($(release)_HANDOFF
 
 $(1.0_HANDOFF_WORK)/pins/top_pins.rst: $(1.0_adccal_top_FINAL)/adccal_top.def
 $(1.1_HANDOFF_WORK)/pins/top_pins.rst: $(1.1_adccal_top_FINAL)/adccal_top.def
+$(2.0_HANDOFF_WORK)/pins/top_pins.rst: $(2.0_adccal_top_FINAL)/adccal_top.def
 $(HANDOFF_PIN_TABLES): $(HANDOFF_SCRIPTS)/pin_table.py
 	@mkdir -p $(@D)
 	@python3 $(HANDOFF_SCRIPTS)/pin_table.py --def $(filter %.def,$^) --buses $(HANDOFF_PIN_BUSES) \

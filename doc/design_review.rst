@@ -4,10 +4,11 @@ Design review
 The plan was reviewed against the requirements before design work began. Each finding
 below was shown with a concrete failing case. Findings 1 to 12 came from the first
 review and 13 to 16 from a second reading of the plan, and 17 to 21 are those of
-release 1.1. Every fix is in the specification, and its resolution at the ports is
-fixed in the interface specification. The last column names the testbench run (by its
-``+test`` name), the project script or the sign-off check that must show the fault is
-gone.
+release 1.1. The release 2.0 review numbered its findings 18 to 20, and its table
+keeps those numbers. Every fix is in the specification, and its
+resolution at the ports is fixed in the interface specification. The last column names
+the testbench run (by its ``+test`` name), the project script or the sign-off check that
+must show the fault is gone.
 
 .. list-table::
    :header-rows: 1
@@ -219,6 +220,69 @@ patched bench prints as passed in that run.
        cycles after the response.
      - named check ``hold_last_load`` in ``trims`` then ``hold_frame``, over 24 holds
        with one frame starting at the edge that loads ``HOLD``
+
+Release 2.0
+-----------
+
+The 1.25 GHz speed grade with spare cells was reviewed against the requirements, the
+plan's release 2.0 section and the measured 1.0 record: the targets table, the flat
+timing at 888.9 ps and the clock report. Every flat timing row was worked again at
+800 ps. Only the two ck_adc register-to-register rows went negative (partition
+-26.9 ps, top -28.1 ps), which the plan closes in the implementation. The three
+findings below came with numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 8 34 21
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 18
+     - The partition cannot take 2% of spare cells and the upsizing for 800 ps in the
+       1.0 outline. Its cells fill 1,946.7 of 3,244.1 um2 (60.0%), and the floorplan
+       check's bound of 61% leaves 32 um2. About 22 spare groups of about 1.5 um2 fill
+       that alone, and 1% more cell area for sizing gives 61.6%.
+     - high
+     - The partition gets about 10 spare groups with one flop each (about 15 um2) and a
+       placed cell area of at most 1,978 um2. The top takes the denser share of spares.
+       Lane paths are closed by threshold voltage swaps, which keep the footprint,
+       before any upsizing.
+     - ``make check-floorplan-adccal_part_1250`` on the placed 2.0 partition, and the
+       utilization figures of the 2.0 run record
+   * - 19
+     - Spare flops with tied-off clocks break the scan and clock checks. The scan shift
+       check counts every scan flop of the netlist, so about 44 unchained spares in a
+       partition fail it, and a chained flop without a clock shifts a constant. The
+       clock skew check stops on a register clock pin that has no clock.
+     - high
+     - Each spare flop is clocked from the nearest leaf of its area's domain, has its
+       D input tied low and is stitched into the nearest chain.
+     - the scan shift run through every chain (``make rel20-check-scan-shift``) and the
+       clock insertion and skew check (``make rel20-check-clock-skew``) on both 2.0
+       levels
+   * - 20
+     - A ``REF_LATENCY`` of 0 to 203 cycles covers only 162 ns at 800 ps, against the
+       requirement of up to 180 ns. A reference converter with 170 ns of latency needs
+       213, which the decoder refuses, and the aligner then pairs each word with a
+       sample 8 ns away, so offset and gain do not converge.
+     - medium
+     - ``REF_LATENCY_MAX`` is 225 in the 2.0 patch. The 8-bit register and the wait
+       counter (225 + 11 = 236) hold it, and the specification derives the read
+       window's margin in the 128-row buffer (4 rows inside the request window, 28
+       cycles before a row is written again).
+     - ``registers`` (225 written and read back, 226 refused) and ``latency``
+       (convergence at 225), in sign-off on the 2.0 RTL and by
+       ``make check-bench-netlist-1250`` on both 2.0 netlists, which
+       ``make check-bench-netlist-1250-fault`` shows failing on a netlist that takes
+       226
+
+Finding 20 is covered on the RTL and on the synthesized netlists. The bench checks of
+both 2.0 sign-off configurations pass every run on the 2.0 RTL, and
+``check-bench-netlist-1250`` passes its 24 runs on the synthesized netlists, while its
+fault case fails on the answer to 226. Findings 18 and 19 wait for the 2.0 layouts.
 
 Status at the RTL freeze
 ------------------------

@@ -169,6 +169,47 @@ right after the decoder's ``slot1_data[31]``. That chain grows from 234 to 235 f
 the length of the other three top chains, and a test program must use the 1.1 length
 and chain order for it.
 
+Release 2.0
+-----------
+
+Release 2.0 is the function of release 1.1 at a ck_adc of 1.25 GHz. Both levels are
+synthesized again at 800 ps and placed, clocked and routed afresh, with spare cells for
+later metal-only changes. The outline, ports, pin shapes and pin order are those of
+release 1.0, and the top keeps the 1.0 macro places, so the 2.0 top takes the place of
+the 1.0 or 1.1 top in the same chip floorplan. The sign-off configurations hold both 2.0
+layouts to the routed 1.0 DEFs for ports, pins, pin order and outline. For chip
+integration release 2.0 differs in these points:
+
+* ``ck_adc`` runs at 1.25 GHz (800 ps), so ck_div2 is 1,600 ps and ck_div4, with
+  ``cfg_clk`` and ``trim_clk``, 3,200 ps. ``ck_scan`` stays at 100 MHz. The port budgets
+  keep their picosecond figures from the mean register arrival. The clock tree is built
+  again, so the insertion delay must be taken from the 2.0 clock report and not from
+  release 1.0.
+* ``REF_LATENCY`` takes 0 to 225 (180 ns at 800 ps) and refuses a write above 225.
+  Software writes the value of the reference converter in use, as in step 4 of section
+  Reset and divider phase.
+* ``ID`` reads 0xAC02 as in release 1.1, so software cannot tell release 2.0 from 1.1 by
+  it. A ``REF_LATENCY`` write from 204 to 225 is refused by release 1.1 and taken by
+  release 2.0, where it restarts the wait after ``ref_first`` as any write of
+  ``REF_LATENCY`` does.
+* The scan chains are stitched again by placement and take in the spare flops, so
+  their lengths and orders differ from those of 1.0 and 1.1. A test program must take
+  them from the 2.0 netlists.
+* Sign-off power and static drop count each buffer macro at 2.25 mW beyond its Liberty
+  power, the 2 mW of release 1.0 scaled to the faster clock.
+
+The views of release 2.0 go to ``build/handoff/2.0/`` under the file names of the table
+in section Views, for both levels:
+
+* ``adccal_top.gds``, the top with the 2.0 partitions merged in
+* ``adccal_top.lef`` and ``adccal_part.lef``
+* Liberty views of both levels at the slow, typical and fast corners, where the top's
+  views read the 2.0 partition's view of the same corner
+* the netlists ``adccal_top.v`` and ``adccal_part.v``
+* parasitics of both levels at SS, TT and FF from the 2.0 sign-off runs
+* stand-alone constraints of both levels for the ``func`` and ``shift`` modes at each
+  corner, with ck_adc at 800 ps
+
 Estimates
 ---------
 

@@ -21,6 +21,9 @@ Conventions
   one phase.
 * "Edge" below means a rising edge of the named clock. A signal "in cycle n" is the
   value that the edge ending cycle n samples.
+* Release 2.0 has the function of release 1.1 at a faster ck_adc. What is marked
+  release 1.1 holds in release 2.0 too, and what is marked release 2.0 holds there
+  alone.
 
 Pin orders
 ----------
@@ -69,7 +72,7 @@ Top ports
      - 1
      -
      - southwest corner
-     - ADC clock, 888.9 ps
+     - ADC clock, 888.9 ps (800 ps in release 2.0)
    * - ``ck_scan``
      - in
      - 1
@@ -500,7 +503,8 @@ on ``cfg_out_data``, in request order.
 
 A request is refused for an unknown ``OP`` or ``TARGET``, a read of target 4, an
 address that the map below lacks (``TRIM_CTRL`` is refused in release 1.0), a write to a read-only register, or a value out of
-its range. The decoder takes one request at a time and holds two responses.
+its range (a ``REF_LATENCY`` above 203, or above 225 in release 2.0). The decoder takes
+one request at a time and holds two responses.
 ``cfg_in_ready`` is 0 while a request is in progress, while both response slots are
 full, and in reset. With ``cfg_out_ready`` held at 1, a response is valid within 8
 ck_div4 cycles of its request.
@@ -522,7 +526,7 @@ Top registers (target 8)
      - 15:0
      - RO
      - 0xAC01
-     - block identity, 0xAC02 in release 1.1
+     - block identity, 0xAC02 in release 1.1 and release 2.0
    * - 0x01
      - ``CTRL``
      - 0 ``FREEZE``
@@ -541,6 +545,7 @@ Top registers (target 8)
      - RW
      - 0
      - ck_adc cycles from a sample's capture to its reference word's, 0 to 203
+       (0 to 225 in release 2.0, ``REF_LATENCY_MAX`` of the package)
    * - 0x03
      - ``STATUS``
      - 0 ``ALIGNED``
@@ -558,7 +563,7 @@ Top registers (target 8)
      - 0 ``HOLD``
      - RW
      - 0
-     - release 1.1 only: 1 starts no trim frame (section Trim hold); bits 15:1 are
+     - from release 1.1 on: 1 starts no trim frame (section Trim hold); bits 15:1 are
        ignored on a write and read 0
 
 Partition registers (targets 0 to 3, and 4 for writes)
@@ -662,7 +667,7 @@ Resets
      - cause
      - what it does
    * - ``rst_n``
-     - pin low for at least 2 ck_adc cycles (1.78 ns)
+     - pin low for at least 2 ck_adc cycles (1.78 ns, 1.6 ns in release 2.0)
      - every register to its reset value (``HOLD`` to 0 in release 1.1), coefficients and accumulators to 0, every
        trim copy to 0 and pending, so that the ADC's delay lines are sent 0
    * - calibration reset

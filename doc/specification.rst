@@ -131,9 +131,9 @@ m   half of the ck_div2 cycle  sub-converters
 === ========================== ================
 
 Row ``r`` holds ck_div2 cycle ``r`` modulo 128, so the buffer keeps 256 ck_adc cycles
-(227.6 ns). With ``REF_LATENCY`` at 203 the aligner reads a row about 215 cycles after
-the instant, and the row is overwritten 256 cycles after it was written, which leaves
-about 40 cycles of margin.
+(227.6 ns). With ``REF_LATENCY`` at 203 the aligner reads the oldest sample of a word at
+most 214 cycles after its capture, at least 50 cycles before its row is written again.
+Section Read window derives these figures with those of release 2.0.
 
 Aligner
 ^^^^^^^
@@ -705,3 +705,103 @@ the hold register's net to the four lanes. Filler is taken out only under the ne
 cells' starts, ten sites to each side and one row up and down, and placed again after
 routing. The sign-off configuration of the ECO holds
 the change to at most 120 cells added, 80 removed, none moved and 400 nets rerouted.
+
+Release 2.0: 1.25 GHz speed grade
+---------------------------------
+
+Release 2.0 runs the function of release 1.1 with ck_adc at 1.25 GHz, for a receiver
+that runs the same 64-way ADC at 80 GS/s. It keeps the ports, outlines, pin shapes and
+pin order of release 1.0, so that it drops into the same chip floorplan, and both levels
+carry spare cells so that later fixes can be made in metal alone. ``ID`` reads 0xAC02, as
+in release 1.1. The rules seen at the ports are in the interface specification, where
+they are marked release 2.0.
+
+Clocks
+^^^^^^
+
+=========== ====================== ==========
+clock       release 1.0 and 1.1    release 2.0
+=========== ====================== ==========
+``ck_adc``  888.9 ps               800 ps
+``ck_div2`` 1,777.8 ps             1,600 ps
+``ck_div4`` 3,555.6 ps             3,200 ps
+``ck_scan`` 10 ns                  10 ns
+=========== ====================== ==========
+
+Every other target keeps its release 1.0 figure, including the port budgets in
+picoseconds, the latencies in cycles and the utilization against the same outlines. The
+port delays are the partners' own clock-to-output and setup times, so they do not scale
+with the period, and the share of each port path inside the block shrinks by the whole
+change of its clock's period (88.9 ps on ck_adc, 177.8 ps on ck_div2, 355.6 ps on
+ck_div4). The forwarded clocks run at 3,200 ps. The partition's ck_div4 buses keep half
+the ck_div4 period, 1,600 ps. ``dsp_data`` now has 890 ps of output delay against an
+800 ps period, more than a whole period, and keeps the two-cycle setup of section
+Timing views. Each buffer macro is counted at 2.25 mW for the static drop, its 2 mW scaled by
+the clock ratio, because it reads and writes 11% faster. The shortest ``rst_n`` pulse
+stays 2 ck_adc cycles, which is 1.6 ns.
+
+REF_LATENCY range
+^^^^^^^^^^^^^^^^^
+
+The reference converter still returns each word up to 180 ns late, which is 225 ck_adc
+cycles at 800 ps. With the release 1.1 bound of 203 a converter with 170 ns of latency
+(213 cycles) could not be set, and each word would be compared with a sample 8 ns away.
+``REF_LATENCY_MAX`` in the package ``adccal_pkg`` is therefore 225 in release 2.0, and
+the decoder refuses a write above 225 as release 1.1 refuses one above 203. The release
+2.0 patch makes this change after the release 1.1 patch. The register keeps its 8 bits, and the wait after ``ref_first`` counts to 225 + 11 = 236 in
+its 8-bit counter, which stops at 255. The testbench and its model take the bound from
+the package.
+
+Read window
+^^^^^^^^^^^
+
+The buffer keeps its 128 rows, which hold 256 ck_adc cycles (204.8 ns at 800 ps). We
+derive the margin of the aligner's reads from ``ref_capture``, ``ref_aligner`` and
+``alignment_buffer``, counting ck_adc edges.
+
+* A sample captured at edge ``c`` reaches the gearbox output at ``c + 6`` (earlier half)
+  or ``c + 5`` (later half) and is written into its row at the next top ck_div2 edge,
+  ``c + 8`` or ``c + 7``. The row is written again 256 edges later, at ``c + 264`` or
+  ``c + 263``.
+* A reference word on the pins at edge ``a`` is in the input flops after ``a``. Edge
+  ``a + 1`` gives it its position and instant and decides its use, and edge ``a + 2``
+  registers the three read addresses and the ready row and sets the request pending.
+  The ready row is the row of the word's latest sample less 3.
+* The request is issued at a ck_div4 edge while the write row leads the ready row by 2
+  to 119 rows. This is the read request window. A lead of 2 means that the latest row
+  is written at the ck_div2 edge before the read. A lead of 120 to 127, 0 or 1 stands
+  for an instant still ahead of the write row, and the request waits.
+* With the lead in the window the request is issued at the first ck_div4 edge from
+  ``a + 3`` on, which is ``a + 3`` to ``a + 6``, and the macros are read at the next
+  ck_div4 edge, ``a + 7`` to ``a + 10``.
+* The instant of a ``ref_first`` word is ``a`` less ``REF_LATENCY``. A later word whose
+  conversion delay crosses one more cycle boundary than the ``ref_first`` word's arrives
+  one edge later against its instant (positions 32 to 63 with a delay of
+  ``REF_LATENCY`` plus half a cycle). The neighbour ``p - 1`` of position 0 lies one
+  cycle before the instant.
+
+Over all 64 positions, both arrival cases and the four phases of edge ``a`` this gives:
+
+===================================================== ================ ================
+figure                                                ``REF_LATENCY``  ``REF_LATENCY``
+                                                      203              225
+===================================================== ================ ================
+lead at the issue, rows (window 2 to 119)             102 to 104       113 to 115
+rows left below the window's upper end                15               4
+read of the oldest sample, edges after its capture    214 at most      236 at most
+its row written again, edges after its capture        263 or 264       263 or 264
+edges from the read to that write                     50 at least      28 at least
+===================================================== ================ ================
+
+At 225 the read stays 4 rows (8 ck_adc cycles) inside the window and at least 28 cycles
+(14 rows) ahead of the next write of its row. The window is the tighter of the two
+bounds. Every word stays inside it up to a ``REF_LATENCY`` of 233, and from 234 on some
+words would wait a full turn of the buffer and read rows that were written again. The
+decoder refuses those values. The testbench's latency run calibrates at 225 on the 2.0
+RTL and on both synthesized 2.0 netlists.
+
+Spare cells
+^^^^^^^^^^^
+
+The table of the spare cells of both levels is generated from the release 2.0 layouts
+and goes here.
