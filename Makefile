@@ -189,6 +189,15 @@ $(REL20_SRC)/applied: $(REL20_DIR)/src.sha256
 	@touch $@
 	@echo "release 2.0 sources in $(REL20_SRC)"
 
+# SPARE CELLS
+# The tables of the specification, written from the routed 2.0 DEFs
+.PHONY: spare-tables
+spare-tables: final-adccal_top_1250
+	python3 scripts/spare_table.py --def $(BUILD_DIR)/adccal_part_1250/final/adccal_part.def \
+	  --source "the routed DEF of adccal_part_1250" --out doc/spares_part.rst
+	python3 scripts/spare_table.py --def $(BUILD_DIR)/adccal_top_1250/final/adccal_top.def \
+	  --source "the routed DEF of adccal_top_1250" --out doc/spares_top.rst
+
 # HAND-OFF
 # The views that chip integration takes. The parasitics are those that the sign-off
 # command extracted from the final layouts, so each level's sign-off must have run.

@@ -16,6 +16,24 @@ adccal_part,setup_slack_ns,0.062045
 adccal_part,synth_cells,11402
 adccal_part,timed_endpoints,12362
 adccal_part,wire_length_um,64810.9
+adccal_part_1250,bench_adc_to_dsp_cycles,7
+adccal_part_1250,bench_cycles,6598
+adccal_part_1250,bench_hold_last_load_cycles,9
+adccal_part_1250,bench_ref_to_coef_cycles,6
+adccal_part_1250,bench_samples_per_cycle,64
+adccal_part_1250,bench_trim_to_adc_cycles,19
+adccal_part_1250,cell_area_um2,2054.32
+adccal_part_1250,core_area_um2,3244.11
+adccal_part_1250,die_area_um2,3507.95
+adccal_part_1250,excepted_endpoints,0
+adccal_part_1250,exceptions,2
+adccal_part_1250,hold_slack_ns,0.00757
+adccal_part_1250,period_ns,0.8
+adccal_part_1250,power_mw,6.31622
+adccal_part_1250,setup_slack_ns,0.037086
+adccal_part_1250,synth_cells,11296
+adccal_part_1250,timed_endpoints,12382
+adccal_part_1250,wire_length_um,65753.3
 adccal_top,bench_adc_to_dsp_cycles,7
 adccal_top,bench_cycles,6598
 adccal_top,bench_ref_to_coef_cycles,6
@@ -55,3 +73,23 @@ adccal_top-eco1,setup_slack_ns,0.060782
 adccal_top-eco1,synth_cells,5343
 adccal_top-eco1,timed_endpoints,9994
 adccal_top-eco1,wire_length_um,144974
+adccal_top_1250,bench_adc_to_dsp_cycles,7
+adccal_top_1250,bench_cycles,6598
+adccal_top_1250,bench_hold_last_load_cycles,9
+adccal_top_1250,bench_ref_to_coef_cycles,6
+adccal_top_1250,bench_samples_per_cycle,64
+adccal_top_1250,bench_trim_to_adc_cycles,19
+adccal_top_1250,cell_area_um2,1801.53
+adccal_top_1250,core_area_um2,25069
+adccal_top_1250,die_area_um2,25862.9
+adccal_top_1250,excepted_endpoints,4100
+adccal_top_1250,exceptions,8
+adccal_top_1250,hold_slack_ns,0.013319
+adccal_top_1250,max_delays_ns,0.4
+adccal_top_1250,multicycles,3
+adccal_top_1250,period_ns,0.8
+adccal_top_1250,power_mw,107.804
+adccal_top_1250,setup_slack_ns,0.057877
+adccal_top_1250,synth_cells,5364
+adccal_top_1250,timed_endpoints,10118
+adccal_top_1250,wire_length_um,143514
