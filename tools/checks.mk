@@ -11,12 +11,17 @@ CHECKS_DIR := $(BUILD_DIR)/checks
 # A level is read from its sign-off run when it has one, else from the flow's routed
 # database, else from its placed database. TOP_RUN, TOP_FINAL and TOP_PLACE name
 # another layout of the top, such as the release 1.1 ECO, which has no placed stage.
+# PART_RUN, PART_FINAL and PART_PLACE do the same for the partition.
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
 TOP_RUN ?= adccal_top
 TOP_FINAL ?= $(BUILD_DIR)/adccal_top/final
 TOP_PLACE ?= $(BUILD_DIR)/adccal_top/place
-level_run = $(if $(filter adccal_top,$(1)),$(TOP_RUN),$(1))
-level_dir = $(if $(filter adccal_top,$(1)),$(if $(filter final,$(2)),$(TOP_FINAL),$(TOP_PLACE)),$(BUILD_DIR)/$(1)/$(2))
+PART_RUN ?= adccal_part
+PART_FINAL ?= $(BUILD_DIR)/adccal_part/final
+PART_PLACE ?= $(BUILD_DIR)/adccal_part/place
+level_run = $(if $(filter adccal_top,$(1)),$(TOP_RUN),$(if $(filter adccal_part,$(1)),$(PART_RUN),$(1)))
+level_dir = $(if $(filter adccal_top,$(1)),$(if $(filter final,$(2)),$(TOP_FINAL),$(TOP_PLACE)),$(if \
+  $(filter adccal_part,$(1)),$(if $(filter final,$(2)),$(PART_FINAL),$(PART_PLACE)),$(BUILD_DIR)/$(1)/$(2)))
 
 flat_signoff = $(and $(wildcard $(SIGNOFF_OUT)/$(call level_run,$(1))/layout/final.v),$(wildcard $(SIGNOFF_OUT)/$(call level_run,$(1))/parasitics/SS.spef),$(wildcard $(SIGNOFF_OUT)/$(call level_run,$(1))/parasitics/FF.spef))
 flat_source = $(if $(call flat_signoff,$(1)),signoff,$(if $(or $(wildcard $(call level_dir,$(1),final)/$(1).odb),$(if $(call level_dir,$(1),place),,none)),final,place))
@@ -214,6 +219,7 @@ check-vt-share-fault:
 # levels are routed.
 FLAT_DIR := $(CHECKS_DIR)/flat_timing
 FLAT_SDC ?= constraints/adccal_top.sdc
+FLAT_FAULT_SDC ?= tests/cases/flat_timing_late_div4.sdc
 FLAT_REPORT ?= $(FLAT_DIR)/flat_timing.rst
 ASAP7_NLDM := $(PLATFORM)/lib/NLDM
 flat_libs = $(foreach vt,R L SL,$(foreach group,AO OA SIMPLE, \
@@ -230,7 +236,7 @@ FLAT_CLOCKS ?= $(if $(filter place,$(call flat_source,adccal_part) $(call flat_s
 FLAT_INPUTS = $(call flat_netlist,adccal_part) $(call flat_netlist,adccal_top) \
   $(foreach corner,SS FF,$(call flat_spef,adccal_part,$(corner)) $(call flat_spef,adccal_top,$(corner)))
 flat_words = $(if $(filter signoff,$(1)),sign-off run,$(if $(filter final,$(1)),routed database,placed database))
-FLAT_LEVELS = adccal_part from its $(call flat_words,$(call flat_source,adccal_part)) and $(TOP_RUN) from its $(call flat_words,$(call flat_source,adccal_top)), clocks $(FLAT_CLOCKS)
+FLAT_LEVELS = $(call level_run,adccal_part) from its $(call flat_words,$(call flat_source,adccal_part)) and $(TOP_RUN) from its $(call flat_words,$(call flat_source,adccal_top)), clocks $(FLAT_CLOCKS)
 
 # The flow's databases are read here but never rebuilt. Parasitics are made again
 # whenever their database is newer or another one, which the file .inputs records.
@@ -278,8 +284,8 @@ check-flat-timing: flat-timing-inputs
 
 # The same run with partition 2's ck_div4 given 500 ps of source latency must fail.
 check-flat-timing-fault: flat-timing-inputs
-	@( $(call flat_timing_corner,slow,$(FLAT_DIR)/fault,tests/cases/flat_timing_late_div4.sdc) ) & \
-	( $(call flat_timing_corner,fast,$(FLAT_DIR)/fault,tests/cases/flat_timing_late_div4.sdc) ) & wait
+	@( $(call flat_timing_corner,slow,$(FLAT_DIR)/fault,$(FLAT_FAULT_SDC)) ) & \
+	( $(call flat_timing_corner,fast,$(FLAT_DIR)/fault,$(FLAT_FAULT_SDC)) ) & wait
 	@python3 scripts/flat_timing_report.py --dir $(FLAT_DIR)/fault --out $(FLAT_DIR)/fault/flat_timing.rst \
 	  --source "Fault case" > $(FLAT_DIR)/fault/report.txt 2>&1; \
 	tail -4 $(FLAT_DIR)/fault/report.txt; \
@@ -320,7 +326,7 @@ check-clock-skew: $(FLAT_DIR)/flat.SS.spef
 
 # The same measurement with partition 2's ck_div4 given 500 ps of source latency must fail.
 check-clock-skew-fault: $(FLAT_DIR)/flat.SS.spef
-	@$(call clock_skew_run,$(SKEW_DIR)/fault,tests/cases/flat_timing_late_div4.sdc)
+	@$(call clock_skew_run,$(SKEW_DIR)/fault,$(FLAT_FAULT_SDC))
 	@python3 scripts/clock_skew_report.py --dir $(SKEW_DIR)/fault --out $(SKEW_DIR)/fault/clock_skew.rst \
 	  --source "Fault case" > $(SKEW_DIR)/fault/report.txt 2>&1; \
 	grep -A8 "^Result" $(SKEW_DIR)/fault/clock_skew.rst; tail -1 $(SKEW_DIR)/fault/report.txt; \
@@ -368,3 +374,126 @@ check-mutant-proofs: eco-src
 	done; \
 	if [ $$failed -ne 0 ]; then echo "MUTANT PROOFS FAIL: $$failed of $(words $(MUTANT_CASES)) cases"; exit 1; fi; \
 	echo "MUTANT PROOFS PASS: $(words $(MUTANT_CASES)) cases"
+
+# RELEASE 2.0
+# The 1.25 GHz layouts of both levels, each from its sign-off run, else from its own
+# flow folders, timed with the 2.0 constraints. Their results go to a folder of their
+# own. The spare flops are clocked, tied and chained, so every check takes them as
+# ordinary registers. No base netlist is given, because the 2.0 top is built afresh
+# and would otherwise count every spare flop as a new register of the 1.1 kind. The
+# routed 1.0 top is the base of the utilization figure.
+REL20_PART_SDC := constraints/adccal_part_1250.sdc
+REL20_TOP_SDC := constraints/adccal_top_1250.sdc
+REL20_PERIOD := 800
+REL20_PART_FINAL ?= $(BUILD_DIR)/adccal_part_1250/final
+REL20_PART_PLACE ?= $(BUILD_DIR)/adccal_part_1250/place
+REL20_PART_ABSTRACT ?= $(BUILD_DIR)/adccal_part_1250/abstract
+REL20_TOP_FINAL ?= $(BUILD_DIR)/adccal_top_1250/final
+REL20_TOP_PLACE ?= $(BUILD_DIR)/adccal_top_1250/place
+REL20_CHECK_DIR ?= $(CHECKS_DIR)/rel20
+REL20_CHECK_SETTINGS = PART_RUN=adccal_part_1250 PART_FINAL=$(REL20_PART_FINAL) PART_PLACE=$(REL20_PART_PLACE) \
+  TOP_RUN=adccal_top_1250 TOP_FINAL=$(REL20_TOP_FINAL) TOP_PLACE=$(REL20_TOP_PLACE) CHECKS_DIR=$(REL20_CHECK_DIR) \
+  FLAT_SDC=$(REL20_TOP_SDC) SKEW_SDC=$(REL20_TOP_SDC) FLAT_PERIOD=$(REL20_PERIOD) \
+  FLAT_FAULT_SDC=tests/cases/flat_timing_late_div4_1250.sdc \
+  FLAT_REPORT=$(REL20_CHECK_DIR)/flat_timing/flat_timing.rst SKEW_REPORT=$(REL20_CHECK_DIR)/clock_skew/clock_skew.rst \
+  TOP_BASE_NETLIST= TOP_BASE_DEF=$(call level_def,adccal_top) \
+  'UTILIZATION_LEFS=$(subst $(BUILD_DIR)/adccal_part/abstract/,$(REL20_PART_ABSTRACT)/,$(UTILIZATION_LEFS))' \
+  WORST_PART_SDC=$(REL20_PART_SDC) WORST_PART_VIEW=$(REL20_PART_ABSTRACT)/adccal_part_slow.lib
+
+# Any check of this file on the 2.0 layouts, for example make rel20-check-clock-skew.
+rel20-check-%:
+	@$(MAKE) --no-print-directory $(REL20_CHECK_SETTINGS) check-$*
+
+.PHONY: rel20-worst-paths
+rel20-worst-paths:
+	@$(MAKE) --no-print-directory $(REL20_CHECK_SETTINGS) worst-paths
+
+# CLOCK RELATIONS OF THE FLAT TIMING
+# Every pair of the three functional clocks must be timed at both corners, each path
+# at one period of the faster clock for setup and at the same edge for hold, unless
+# the flat report states its exception.
+FLAT_PERIOD ?= 888.9
+
+.PHONY: check-flat-relations check-flat-relations-fault
+check-flat-relations:
+	@python3 scripts/flat_relations.py --dir $(FLAT_DIR) --period $(FLAT_PERIOD) --out $(FLAT_DIR)/relations.rst
+
+# The same tables held to a ck_adc period 10% longer must fail.
+check-flat-relations-fault:
+	@python3 scripts/flat_relations.py --dir $(FLAT_DIR) --period $$(awk 'BEGIN { print $(FLAT_PERIOD) * 1.1 }') \
+	  --out $(FLAT_DIR)/relations_fault.rst > $(FLAT_DIR)/relations_fault.txt 2>&1; \
+	grep -m3 "^finding" $(FLAT_DIR)/relations_fault.txt; tail -1 $(FLAT_DIR)/relations_fault.txt; \
+	if tail -1 $(FLAT_DIR)/relations_fault.txt | grep -q "FLAT RELATIONS FAIL"; then echo "fault caught"; \
+	else echo "fault not caught"; exit 1; fi
+
+# WORST SETUP PATHS
+# The worst endpoints of each level alone and of the flat view at the slow corner, with
+# their logic depth, cells, wire and clock shares and a class of cause. A level is timed
+# from its own flow folder with its own parasitics, and the top with the partition's
+# timing view. The flat view is that of the flat timing. With WORST_TRIAL set to L or
+# SL, each level is then timed again with the RVT cells of its paths below WORST_MARGIN
+# swapped for that threshold, in the timer only. The flat view takes no trial, because
+# it would swap each partition instance apart.
+WORST_COUNT ?= 20
+WORST_TRIAL ?=
+WORST_MARGIN ?= 20
+WORST_DIR = $(CHECKS_DIR)/worst_paths
+WORST_PART_SDC ?= constraints/adccal_part.sdc
+WORST_PART_VIEW ?= $(BUILD_DIR)/adccal_part/abstract/adccal_part_slow.lib
+WORST_PART = $(call level_dir,adccal_part,final)/adccal_part
+WORST_TOP = $(call level_dir,adccal_top,final)/adccal_top
+
+# $(1): level, $(2): settings of the session
+worst_paths_run = rm -rf $(WORST_DIR)/$(1) && mkdir -p $(WORST_DIR)/$(1) && \
+  WORST_OUT=$(WORST_DIR)/$(1) WORST_COUNT=$(WORST_COUNT) WORST_LEVEL=$(1) WORST_MARGIN=$(WORST_MARGIN) $(2) \
+  timeout 1800 sta -no_init -no_splash -exit scripts/worst_paths.tcl > $(WORST_DIR)/$(1)/sta.log 2>&1 \
+  || { grep -a "^Error" $(WORST_DIR)/$(1)/sta.log | tail -3; echo "worst paths: the $(1) session stopped"; exit 1; }
+
+.PHONY: worst-paths
+worst-paths: flat-timing-inputs
+	@for file in $(WORST_PART).v $(WORST_PART).spef $(WORST_TOP).v $(WORST_TOP).spef $(WORST_PART_VIEW); do \
+	  test -f $$file || { echo "worst paths: no $$file"; exit 1; }; done
+	@( $(call worst_paths_run,adccal_part,WORST_TRIAL=$(WORST_TRIAL) WORST_LIBS='$(FLAT_LIBS_slow)' WORST_NETLIST=$(WORST_PART).v \
+	    WORST_SPEF=$(WORST_PART).spef WORST_SDC=$(WORST_PART_SDC)) ) & part=$$!; \
+	( $(call worst_paths_run,adccal_top,WORST_TRIAL=$(WORST_TRIAL) WORST_LIBS='$(FLAT_LIBS_slow) $(WORST_PART_VIEW)' \
+	    WORST_NETLIST=$(WORST_TOP).v \
+	    WORST_SPEF=$(WORST_TOP).spef WORST_SDC=$(FLAT_SDC)) ) & top=$$!; \
+	( $(call worst_paths_run,flat,WORST_TRIAL= FLAT_LIBS='$(FLAT_LIBS_slow)' FLAT_SDC=$(FLAT_SDC) FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	    FLAT_NETLISTS='$(call flat_netlist,adccal_part) $(call flat_netlist,adccal_top)' \
+	    FLAT_SPEF=$(FLAT_DIR)/flat.SS.spef) ) & flat=$$!; \
+	wait $$part; status=$$?; wait $$top; status=$$((status + $$?)); wait $$flat; exit $$((status + $$?))
+	@python3 scripts/worst_paths_report.py --out $(WORST_DIR)/worst_paths.rst --excerpts $(WORST_DIR) \
+	  --level adccal_part $(WORST_DIR)/adccal_part "adccal_part from $(WORST_PART).v and .spef, $(WORST_PART_SDC)." \
+	  --level adccal_top $(WORST_DIR)/adccal_top \
+	    "$(TOP_RUN) from $(WORST_TOP).v and .spef with the view $(WORST_PART_VIEW), $(FLAT_SDC)." \
+	  --level flat $(WORST_DIR)/flat "Flat, $(FLAT_LEVELS), $(FLAT_SDC)."
+
+# THE 1.0 PARTITION AND 1.1 TOP AT 800 PS
+# The release 2.0 constraints on the layouts that it replaces, before any change. The
+# flat timing is expected to fail, so its verdict is kept and the target stops only
+# where a run gives none.
+TIMING800_DIR := $(BUILD_DIR)/checks/timing800
+TIMING800_SETTINGS = TOP_RUN=$(ECO_CHECK_RUN) TOP_FINAL=$(ECO_CHECK_FINAL) TOP_PLACE= CHECKS_DIR=$(TIMING800_DIR) \
+  FLAT_SDC=$(REL20_TOP_SDC) FLAT_PERIOD=$(REL20_PERIOD) FLAT_REPORT=$(TIMING800_DIR)/flat_timing/flat_timing.rst \
+  WORST_PART_SDC=$(REL20_PART_SDC) WORST_TRIAL=L
+
+# The same flat timing at 888.9 ps, on the same layouts and parasitics, is the
+# reference for each row's loss.
+TIMING888_SETTINGS = TOP_RUN=$(ECO_CHECK_RUN) TOP_FINAL=$(ECO_CHECK_FINAL) TOP_PLACE= \
+  CHECKS_DIR=$(TIMING800_DIR)/reference FLAT_REPORT=$(TIMING800_DIR)/reference/flat_timing/flat_timing.rst
+
+# $(1): settings, $(2): log
+timing800_flat = $(MAKE) --no-print-directory $(1) check-flat-timing > $(2) 2>&1; \
+  grep "^negative" $(2); grep -E "^FLAT TIMING (PASS|FAIL: [0-9]+ negative slacks)$$" $(2) || { tail -5 $(2); exit 1; }
+
+.PHONY: timing-800-base
+timing-800-base:
+	@mkdir -p $(TIMING800_DIR)
+	@$(call timing800_flat,$(TIMING888_SETTINGS),$(TIMING800_DIR)/reference.txt)
+	@$(call timing800_flat,$(TIMING800_SETTINGS),$(TIMING800_DIR)/flat_timing.txt)
+	@$(MAKE) --no-print-directory $(TIMING800_SETTINGS) check-flat-relations > $(TIMING800_DIR)/relations.txt 2>&1 \
+	  || { tail -5 $(TIMING800_DIR)/relations.txt; exit 1; }; tail -1 $(TIMING800_DIR)/relations.txt
+	@$(MAKE) --no-print-directory $(TIMING800_SETTINGS) worst-paths > $(TIMING800_DIR)/worst_paths.txt 2>&1 \
+	  || { tail -5 $(TIMING800_DIR)/worst_paths.txt; exit 1; }
+	@grep -E "^(adccal_part|adccal_top|flat)$$|endpoints fail setup|^Trial" $(TIMING800_DIR)/worst_paths.txt
+	@echo "tables in $(TIMING800_DIR)/worst_paths/worst_paths.rst, excerpts beside them"
