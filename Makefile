@@ -132,6 +132,8 @@ signoff-adccal_top_1250: signoff-adccal_part_1250
 signoff-checks-1250:
 	$(MAKE) --no-print-directory -k $(REL20_CHECK_SETTINGS) check-reset-phase-netlist check-flat-timing \
 	  check-flat-relations check-clock-skew check-vt-share check-scan-shift check-utilization \
+	  check-reset-phase-netlist-fault check-flat-timing-fault check-flat-relations-fault check-clock-skew-fault \
+	  check-scan-shift-fault check-vt-share-fault \
 	  check-floorplan-adccal_part_1250 check-floorplan-adccal_top_1250
 	$(MAKE) --no-print-directory CHECKS_DIR=$(REL20_CHECK_DIR) check-bench-netlist-1250
 	$(MAKE) --no-print-directory CHECKS_DIR=$(REL20_CHECK_DIR) check-bench-netlist-1250 \

@@ -803,5 +803,24 @@ RTL and on both synthesized 2.0 netlists.
 Spare cells
 ^^^^^^^^^^^
 
-The table of the spare cells of both levels is generated from the release 2.0 layouts
-and goes here.
+Both 2.0 levels carry spare groups for a later fix in metal alone. A group holds a
+NAND2, a NOR2, an AND2, an OR2, an XOR2, two inverters, a buffer, an AO22 and scan
+flops, with a tie cell that holds every logic input low. The logic outputs are open,
+and the logic is marked don't-touch so that repair leaves it alone. Each spare flop
+has its D input tied low, takes its clock from the nearest leaf of the domain around
+it and sits in the nearest scan chain, so the scan shift run, the clock checks and
+the chain limits treat it as an ordinary register. A fix rewires D, Q and, where
+another domain is needed, the clock pin. Cells are named after their group and role
+(``spare_4_nand2``, ``spare_4_flop1``).
+
+The partition has 10 groups of one flop on a 2 by 5 grid over its core. The top has
+31 groups of two flops, 16 on an 8 by 2 grid and 5 more among the cells of each of
+the decoder, the trim writer and the aligner, where a later change is most likely.
+The floorplan check of each 2.0 level holds the count, the spread (a group in every
+region of a 2 by 3 grid in the partition and a 4 by 2 grid in the top), the ties,
+the clocks and the chains. The places below are the means of the lower left corners
+of each group's cells in the routed layouts.
+
+.. include:: spares_part.rst
+
+.. include:: spares_top.rst
