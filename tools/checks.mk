@@ -366,7 +366,7 @@ MUTANT_CASES := $(sort $(wildcard tests/cases/mutant_*.sed tests/cases/mutant_*.
 MUTANT_DIR := $(CHECKS_DIR)/mutant_proofs
 
 .PHONY: check-mutant-proofs
-check-mutant-proofs: eco-src
+check-mutant-proofs: eco-src rel20-src
 	@failed=0; for case in $(MUTANT_CASES); do \
 	  MUTANT_LIBS='$(filter %RVT_SS_nldm_211120.lib.gz %RVT_SS_nldm_220122.lib.gz %RVT_SS_nldm_220123.lib,$(CELL_LIBS))' \
 	  MUTANT_CLOCKS='ck_adc ck_div4' tools/mutant_proof.sh $$case $(MUTANT_DIR)/$$(basename $$case | sed 's/\.[a-z]*$$//') \
