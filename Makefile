@@ -86,6 +86,9 @@ SIGNOFF_CHAINS := release1 release2
   signoff-1250 signoff-checks-1250
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "routed 1.0 levels, the frozen starts of 2.0, log in $(SIGNOFF_LOGS)/frozen_starts.log"
+	@$(MAKE) --no-print-directory frozen-starts > $(SIGNOFF_LOGS)/frozen_starts.log 2>&1 \
+	  || { tail -20 $(SIGNOFF_LOGS)/frozen_starts.log; exit 1; }
 	@echo "sign-off chains $(SIGNOFF_CHAINS), logs in $(SIGNOFF_LOGS)"
 	@jobs=""; for chain in $(SIGNOFF_CHAINS); do \
 	  $(MAKE) --no-print-directory signoff-$$chain > $(SIGNOFF_LOGS)/$$chain.log 2>&1 & jobs="$$jobs $$!"; \
@@ -124,8 +127,15 @@ signoff-checks-eco:
 signoff-release2: signoff-1250
 	$(MAKE) --no-print-directory signoff-checks-1250
 
+# The 2.0 layouts are held to the routed 1.0 layouts, which the other chain signs off.
+# make signoff routes them before either chain starts, so that no flow runs twice at
+# once.
+.PHONY: frozen-starts
+frozen-starts: final-adccal_part final-adccal_top
+
 signoff-1250: signoff-adccal_part_1250 signoff-adccal_top_1250
 signoff-adccal_top_1250: signoff-adccal_part_1250
+signoff-adccal_part_1250 signoff-adccal_top_1250: frozen-starts
 
 # The same checks on both 2.0 levels, with their floorplan checks and the locked
 # bench's REF_LATENCY runs on the synthesized and the routed netlists
