@@ -289,7 +289,7 @@ handoff-views:
 	@rm -rf $(HANDOFF_DIR)
 	$(foreach release,$(HANDOFF_RELEASES),$(foreach level,$($(release)_HANDOFF_LEVELS), \
 	  $(call handoff_copy,$(release),$(level))))
-	@ls -l $(HANDOFF_DIR) $(1.1_HANDOFF_DIR) $(2.0_HANDOFF_DIR)
+	@ls -l $(sort $(foreach release,$(HANDOFF_RELEASES),$($(release)_HANDOFF_DIR)))
 
 # SESSIONS
 # Sign-off's name of each corner, and what a timing session of one level reads there.
