@@ -35,3 +35,13 @@ r32,2026-12-20,adccal_part,signoff,62.0,0,8.1,0,0,2034.4,63.4,release run from a
 r32,2026-12-20,adccal_top,signoff,60.8,0,10.8,0,0,1779.6,56.8,release run at 3298581; SIGNOFF PASS 29 checks; recorded; then SIGNOFF PASS with --release; DEF equal to r30
 r32,2026-12-20,adccal_top-eco1,signoff,60.8,0,10.6,0,0,1780.9,56.9,release run at 3298581; ECO 87 added 75 removed 0 moved 321 nets rerouted; SIGNOFF PASS 30 checks; recorded; then SIGNOFF PASS 31 checks with --release; clock skew check fixed at 8280c4e
 r33,2026-12-21,all,signoff,60.8,0,8.1,0,0,,,make signoff from a clean clone at 715f1a7 without flags; SIGNOFF PASS adccal_part 28 adccal_top 30 adccal_top-eco1 31 with the record check; every project check passes on both 1.0 levels and the ECO; worst setup and hold over the three levels
+r34a,2026-12-21,adccal_part_1250,final,28.0,0,10.2,0,0,2036.3,62.8,first 2.0 partition route without spares: synthesis at 800 ps with R L SL cells (8.4% SLVT); sign-off slack on this layout +33.3 setup and +9.7 hold
+r34b,2026-12-21,adccal_top_1250,final,28.2,0,5.2,0,0,20299.7,81.0,first 2.0 top route without spares; ck_div4 +15.3; sign-off slack +22.8 setup and +10.0 hold; utilization counts the partitions
+r34c,2026-12-21,adccal_top_1250,final,21.5,0,-7.3,0,0,20559.2,82.0,with spares: global placement drew the ck_div4 gate 140 um west to the clock corner; balanced branches waited 889 ps for it; 13 hold misses in the flow; utilization counts the partitions
+r34d,2026-12-21,adccal_top_1250,final,50.9,0,13.7,0,0,20327.7,81.1,clock gates fixed in one row above the trunk middle through global placement; latest branch 480 ps; utilization counts the partitions
+r34,2026-12-21,adccal_part_1250,signoff,37.1,0,7.6,0,0,2054.3,64.0,work tree at ae6aa29; SIGNOFF PASS 28 checks; recorded; 10 spare groups; placed 1951.4 um2 of the 1978 um2 budget
+r34,2026-12-21,adccal_top_1250,signoff,57.9,0,13.3,0,0,1801.5,57.0,work tree at ae6aa29; SIGNOFF PASS 30 checks; recorded; 31 spare groups; ck_div4 skew 90.1 ps of 100 in the project check
+r35,2026-12-21,all,signoff,,,,,,,,make signoff from a clean clone at fb370b5; both partitions and the 1.0 top passed; the 2.0 top's frozen check found no routed 1.0 top because the other chain had not built it; stopped; 1d70300 routes the 1.0 levels first
+r36,2026-12-21,all,signoff,37.1,0,7.6,0,0,,,make signoff from a clean clone at 1d70300 without flags in 106 minutes; SIGNOFF PASS adccal_part 28 adccal_top 30 adccal_top-eco1 31 adccal_part_1250 29 adccal_top_1250 31 with the record check; every project check passes on 1.0 1.1 and 2.0; 2.0 DEFs equal r34; worst 2.0 setup and hold
+r36,2026-12-21,adccal_part_1250,release,37.1,0,7.6,0,0,2054.3,64.0,signoff run --release on the r34 layout in the work tree (equal to r36): SIGNOFF PASS 29 checks
+r36,2026-12-21,adccal_top_1250,release,57.9,0,13.3,0,0,1801.5,57.0,signoff run --release on the r34 layout in the work tree (equal to r36): SIGNOFF PASS 31 checks; 2.0 hand-off built and read back there
