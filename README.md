@@ -20,6 +20,7 @@ levels for later metal-only changes. One `make signoff` from a clean checkout of
 configurations, with the release 1.0 and 1.1 chain and the release 2.0 chain side by
 side, and held each configuration's figures to `runs/signoff.csv`. See section Release
 runs for its verdicts. The 2.0 figures were recorded by run r34 in the work tree.
+The commits after `1d70300` change only the hand-off's folder listing and records.
 
 **Release 1.1, signed off at commit `715f1a7`.** Release 1.1 adds the trim hold
 (`TRIM_CTRL.HOLD` at top address 0x04, `ID` 0xAC02) as an ECO on the routed 1.0 top,
