@@ -279,10 +279,13 @@ findings below came with numbers.
        ``make check-bench-netlist-1250-fault`` shows failing on a netlist that takes
        226
 
-Finding 20 is covered on the RTL and on the synthesized netlists. The bench checks of
-both 2.0 sign-off configurations pass every run on the 2.0 RTL, and
-``check-bench-netlist-1250`` passes its 24 runs on the synthesized netlists, while its
-fault case fails on the answer to 226. Findings 18 and 19 wait for the 2.0 layouts.
+In the release run of 2.0 all three checks pass. The placed 2.0 partition holds
+1,951.4 um2 of cells, spares included, against the budget of 1,978 um2 (finding 18),
+and the floorplan check fails on a partition over it. The scan shift run passes
+through all 36 chains with the 72 spare flops in them, and the clock insertion and
+skew check counts the spare flops with every other register and passes (finding 19). The bench checks of both 2.0 configurations pass on the 2.0 RTL, and
+``check-bench-netlist-1250`` passes its 24 runs on the synthesized and on the routed
+2.0 netlists, while its fault case fails on the answer to 226 (finding 20).
 
 Status at the RTL freeze
 ------------------------
