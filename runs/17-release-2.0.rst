@@ -183,6 +183,12 @@ back. Excerpts::
     LIBERTY ARCS PASS 2.0 adccal_top slow (limit 3 ps)
     doc/top_pins.rst matches the release 2.0 layout
 
+The two bad constraint inputs of ``make test-handoff`` (the late derate and the
+``scan_out`` budget taken out) fail on the 2.0 files of both levels::
+
+    fails as expected on tests/cases/handoff_sdc_no_late_derate.sed (adccal_part.func.slow.sdc of release 2.0)
+    fails as expected on tests/cases/handoff_sdc_no_scan_out_budget.sed (adccal_top.func.slow.sdc of release 2.0)
+
 Release 1.1 against release 2.0
 -------------------------------
 
@@ -252,5 +258,7 @@ What was not run
 * No metal-only change was tried on the spare cells.
 * The equivalence checker was not run on the 2.0 netlists. The sign-off command's
   equivalence and RTL checks passed on both.
+* The four-state reset and phase runs on the 2.0 netlists keep their bench's 888.9 ps
+  clock. They run without cell delays, so the period does not change what they check.
 * The threshold trial of ``runs/16-timing-at-800ps.rst`` was not checked for hold or
   leakage, and the 2.0 levels do not use it: synthesis chose the thresholds.
