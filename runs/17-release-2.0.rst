@@ -172,6 +172,18 @@ the layouts of r34 in the work tree, which r36 reproduced bit for bit::
 Hand-off
 --------
 
+After r36, ``make handoff`` in its work tree built the views of releases 1.0, 1.1 and
+2.0 from the r36 layouts and sign-off runs and read each back in 73 minutes. Every
+stand-alone SDC kept each endpoint's slack within 1 ps, every Liberty arc stayed
+within 3 ps of the layout, each GDS matched its LEF, and each release's pin table
+equals ``doc/top_pins.rst``::
+
+    HANDOFF SDC PASS 2.0 adccal_top func fast
+    LIBERTY ARCS PASS 2.0 adccal_top fast (limit 3 ps)
+    doc/top_pins.rst matches the release 2.0 layout
+
+Before that, on the r34 layouts in the work tree:
+
 ``make handoff-views handoff-sdc handoff-check HANDOFF_RELEASES=2.0`` built the 2.0
 views in ``build/handoff/2.0`` of the work tree, on the same layouts, and read each
 back. Excerpts::

@@ -126,8 +126,8 @@ The project's checks passed on the 1.0, 1.1 and 2.0 layouts, and the planted fau
 of the 2.0 checks failed as they must. The frozen checks of both 2.0 levels passed
 against the routed 1.0 DEFs. The 2.0 DEFs of r36 are bit for bit those of r34.
 `signoff run --release` passed for both 2.0 levels (29 and 31 checks) on the r34
-layouts in the work tree, and the 2.0 hand-off was built there and read back, with
-the pin table equal to 1.0's. An earlier clean run, r35 at `fb370b5`, stopped when the
+layouts in the work tree. After r36, `make handoff` in its tree built the views of
+releases 1.0, 1.1 and 2.0 and read each back, with every pin table equal to 1.0's. An earlier clean run, r35 at `fb370b5`, stopped when the
 2.0 top's frozen check found no routed 1.0 top yet, since the other chain had not
 built it. `1d70300` routes the 1.0 levels before the chains start
 (`runs/17-release-2.0.rst`).
