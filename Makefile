@@ -201,6 +201,30 @@ $(REL20_SRC)/applied: $(REL20_DIR)/src.sha256
 	@touch $@
 	@echo "release 2.0 sources in $(REL20_SRC)"
 
+# RELEASE 2.1
+# The 2.1 sources are the 2.0 sources with the patches in eco/2.1/ applied after
+# those of 2.0, in a copy of their own. The RTL patch is synthesized only as the
+# reference of the metal-only ECO.
+REL21_DIR := $(BUILD_DIR)/rel21
+REL21_SRC := $(REL21_DIR)/src
+REL21_PATCHES := $(sort $(wildcard eco/2.1/*.patch))
+
+.PHONY: rel21-src
+rel21-src: $(REL21_SRC)/applied
+
+$(REL21_DIR)/src.sha256: FORCE
+	$(call content_stamp,$(ECO_SOURCES) $(ECO_PATCHES) $(REL20_PATCHES) $(REL21_PATCHES),release 2.1 sources)
+
+$(REL21_SRC)/applied: $(REL21_DIR)/src.sha256
+	@rm -rf $(REL21_SRC) && mkdir -p $(REL21_SRC)
+	@cp -r rtl tb $(REL21_SRC)/
+	@for patch in $(ECO_PATCHES) $(REL20_PATCHES) $(REL21_PATCHES); do \
+	  patch -d $(REL21_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch \
+	    || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+	@echo "release 2.1 sources in $(REL21_SRC)"
+
 # SPARE CELLS
 # The tables of the specification, written from the routed 2.0 DEFs
 .PHONY: spare-tables

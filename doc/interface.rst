@@ -21,9 +21,10 @@ Conventions
   one phase.
 * "Edge" below means a rising edge of the named clock. A signal "in cycle n" is the
   value that the edge ending cycle n samples.
-* Release 2.0 has the function of release 1.1 at a faster ck_adc. What is marked
-  release 1.1 holds in release 2.0 too, and what is marked release 2.0 holds there
-  alone.
+* Release 2.0 has the function of release 1.1 at a faster ck_adc. Release 2.1 is
+  release 2.0 with a configuration error flag and a new ``ID``. What is marked release
+  1.1 holds in every later release, what is marked release 2.0 holds in release 2.1
+  too, and what is marked release 2.1 holds there alone.
 
 Pin orders
 ----------
@@ -487,7 +488,8 @@ on ``cfg_out_data``, in request order.
      - ``OP`` of the request
    * - ``[29]``
      - ignored
-     - ``ERR``: the request was refused and changed nothing
+     - ``ERR``: the request was refused and changed nothing (in release 2.1, nothing
+       except setting ``STATUS.CFG_ERR``)
    * - ``[28]``
      - ignored
      - 0
@@ -503,8 +505,9 @@ on ``cfg_out_data``, in request order.
 
 A request is refused for an unknown ``OP`` or ``TARGET``, a read of target 4, an
 address that the map below lacks (``TRIM_CTRL`` is refused in release 1.0), a write to a read-only register, or a value out of
-its range (a ``REF_LATENCY`` above 203, or above 225 in release 2.0). The decoder takes
-one request at a time and holds two responses.
+its range (a ``REF_LATENCY`` above 203, or above 225 in release 2.0). In release 2.1
+every refused request sets ``STATUS.CFG_ERR`` (section Configuration error flag). The
+decoder takes one request at a time and holds two responses.
 ``cfg_in_ready`` is 0 while a request is in progress, while both response slots are
 full, and in reset. With ``cfg_out_ready`` held at 1, a response is valid within 8
 ck_div4 cycles of its request.
@@ -526,7 +529,7 @@ Top registers (target 8)
      - 15:0
      - RO
      - 0xAC01
-     - block identity, 0xAC02 in release 1.1 and release 2.0
+     - block identity, 0xAC02 in releases 1.1 and 2.0 and 0xAC03 in release 2.1
    * - 0x01
      - ``CTRL``
      - 0 ``FREEZE``
@@ -558,6 +561,13 @@ Top registers (target 8)
      - RO
      - 1
      - some trim is pending or on the wire, held or not
+   * -
+     -
+     - 2 ``CFG_ERR``
+     - RO
+     - 0
+     - release 2.1: a request was refused after the last read of ``STATUS``, which
+       clears it (section Configuration error flag). Bits 15:3 read 0.
    * - 0x04
      - ``TRIM_CTRL``
      - 0 ``HOLD``
@@ -615,6 +625,24 @@ On the partition bus a request is sampled at ck_div4 edge ``n``; a write takes e
 at edge ``n + 1``, and a read returns ``reg_rvalid`` and ``reg_rdata`` in the cycle
 after edge ``n + 1``.
 
+Configuration error flag (release 2.1)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.1 adds ``STATUS.CFG_ERR``, so that a master that posts writes without
+checking each response can see with one read that a request was refused.
+
+* ``CFG_ERR`` is set at the ck_div4 edge that queues the response of a refused
+  request, for every cause of refusal in section Requests and responses. A write to
+  ``STATUS`` is refused and therefore sets it.
+* It is cleared at the edge that queues the response to a read of ``STATUS`` (``OP``
+  2, ``TARGET`` 8, ``ADDR`` 0x03). That response carries the value from before the
+  clear.
+* ``rst_n`` clears it with every other register. A calibration reset and writes to
+  ``TRIM_CTRL`` leave it as it is.
+
+The decoder takes one request at a time, so a set and a clear never fall on the same
+edge. ``ALIGNED`` and ``TRIM_BUSY`` are as in release 2.0.
+
 Requests that meet
 ^^^^^^^^^^^^^^^^^^
 
@@ -656,6 +684,28 @@ Requests that meet
        after any ``rst_n``
    * - request to ``TRIM_CTRL`` in the first cycle after a reset ends (release 1.1)
      - taken like any other request
+   * - read of ``STATUS`` queued behind a refused request's response (release 2.1)
+     - returns ``CFG_ERR`` = 1 and clears it, whether or not the refused request's
+       response has left the queue
+   * - refused request after a read of ``STATUS`` (release 2.1)
+     - the read returns the value from before the refusal, and ``CFG_ERR`` is 1 after
+       the refusal
+   * - two reads of ``STATUS`` with no refused request between them (release 2.1)
+     - the second returns ``CFG_ERR`` = 0
+   * - refused request before or during ``rst_n`` (release 2.1)
+     - ``CFG_ERR`` is 0 when the reset ends
+   * - refused request before or during a calibration reset (release 2.1)
+     - ``CFG_ERR`` is 1 after the calibration reset, and the next read of ``STATUS``
+       returns 1
+   * - read of ``STATUS`` in the first cycle after ``rst_n`` ends (release 2.1)
+     - ``CFG_ERR`` is 0 and the other bits are as in release 2.0, so the read returns
+       0x0002 (``TRIM_BUSY`` is 1 while the 64 zero trims go out)
+   * - read of ``STATUS`` in the first cycle after a calibration reset ends (release
+       2.1)
+     - ``CFG_ERR`` has its value from before the calibration reset, and the other bits
+       are as in release 2.0
+   * - refused request in the first cycle after either reset ends (release 2.1)
+     - sets ``CFG_ERR`` as at any other time
 
 Resets
 ------
@@ -668,13 +718,15 @@ Resets
      - what it does
    * - ``rst_n``
      - pin low for at least 2 ck_adc cycles (1.78 ns, 1.6 ns in release 2.0)
-     - every register to its reset value (``HOLD`` to 0 in release 1.1), coefficients and accumulators to 0, every
+     - every register to its reset value (``HOLD`` to 0 in release 1.1, ``CFG_ERR`` to 0
+       in release 2.1), coefficients and accumulators to 0, every
        trim copy to 0 and pending, so that the ADC's delay lines are sent 0
    * - calibration reset
      - write of 1 to ``CTRL.CAL_RESET``
      - accumulator fractions to 0 with the coefficients kept, the aligner's pipeline
        and wait cleared, the trim writer's frames stopped and all 64 trims marked
-       pending with their copies kept, ``HOLD`` unchanged in release 1.1
+       pending with their copies kept, ``HOLD`` unchanged in release 1.1 and
+       ``CFG_ERR`` unchanged in release 2.1
 
 ``rst_n`` is synchronized to ck_adc in the top. The internal reset follows it within 3
 ck_adc edges, lasts 12 ck_adc cycles after the synchronized ``rst_n`` rises, and ends

@@ -824,3 +824,74 @@ of each group's cells in the routed layouts.
 .. include:: spares_part.rst
 
 .. include:: spares_top.rst
+
+Release 2.1: configuration error flag
+-------------------------------------
+
+Release 2.1 adds a sticky error flag and a new ``ID`` to release 2.0, and is made in
+metal alone on the routed 2.0 top. The chip's configuration master posts register
+writes and does not check each response, so a refused write (a ``REF_LATENCY`` of
+226, for example) goes unseen in release 2.0. ``STATUS`` bit 2, ``CFG_ERR``, now
+records every refused request until software reads ``STATUS``, and the response's
+``ERR`` bit means that the request was refused and changed nothing except setting
+``CFG_ERR``. ``ID`` reads 0xAC03, so that software can tell release 2.1 from 1.1 and
+2.0, which both read 0xAC02. Every other register, port, clock and cycle is as in
+release 2.0. The rules seen at the ports are in the interface specification, sections
+Configuration error flag and Requests that meet, where they are marked release 2.1.
+
+Design
+^^^^^^
+
+The change is confined to the top's ``cfg_decoder``:
+
+* One ck_div4 register holds ``CFG_ERR``. The decoder's reset input register clears
+  it, a refused request in the decode stage sets it, and an executed top read of
+  address 0x03 clears it. Both terms act at the edge that queues the request's
+  response. The decoder holds one request at a time, so they never meet.
+* The read data of ``STATUS`` gains bit 2, taken from the register before the edge,
+  so the response of a ``STATUS`` read carries the flag from before its clear.
+* The ``ID`` constant changes to 0xAC03.
+
+``rst_n`` clears the flag with the decoder's other registers. The calibration reset
+acts on the aligner, the trim writer and the partitions' banks and does not reach the
+decoder's registers, and a ``TRIM_CTRL`` write loads only ``HOLD``, so both leave the
+flag as it is.
+
+The new read-data terms go into the top-read branch of the response data, ahead of the
+selection of the partitions' ``reg_rdata``. The top times a partition's read data from
+the partition's view as launched on ck_adc (section Timing views), so that path keeps
+its 2.0 cells and wires. Paths that start and end at the decoder's own registers have
+a whole ck_div4 period.
+
+Implementation as a metal-only ECO
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.0 stays buildable and signed off, so its RTL, testbench, constraints and
+flow scripts are not edited. The 2.1 RTL change is a patch in ``eco/``, which the build
+applies after the 2.0 patch to a copy of its own. The copy is synthesized with the 2.0
+settings, only to give the reference netlist for equivalence. The partition is the 2.0
+partition, used as it is with its views.
+
+The ECO is a scripted stage on the routed 2.0 top:
+
+* The ``CFG_ERR`` register is a spare flop of a group by the decoder, on the decoder's
+  own ck_div4 leaf, so its clock pin and its place in the scan chain are those of 2.0.
+  Its D input moves from its tie to the new next-state logic, and in shift it shifts
+  like any other scan flop.
+* The gates are spare cells near the decoder's refusal and read-data nets, found by
+  query in the routed 2.0 database and mapped onto the spare types, one connection a
+  line.
+* No cell is added, removed, moved or resized, filler included. Hold and slew are
+  mended only with spare buffers and inverters.
+* Only the changed nets are routed, on M1 to M4. The wires, vias and fill on V4 and
+  above are those of 2.0. A tapped net keeps its 2.0 wiring and gains a branch, and a
+  net that loses a load loses only the wire to that pin. Each candidate net's 2.0
+  shapes are listed by layer before the taps are chosen. Where a change cannot be made
+  below V4, the held layers are cut to those it leaves alone, and the run record names
+  the net and its layers.
+
+The sign-off configuration of the ECO takes the locked 2.0 top limits unchanged and
+times the 2.0 partition's views. It compares the layout with the routed 2.0 top (base
+layers, ports, pins, pin order, outline, clock tree, and every layer from V4 up), holds
+the change to no cell added, removed, moved or resized, and proves the final netlist
+equal to the synthesized 2.1 reference.
