@@ -269,3 +269,31 @@ $(TOP20_NETLIST): $(TOP20_SYNTH)/inputs.sha256
 	@test -s $@
 	@grep -h "FLOW-040" $(TOP20_SYNTH)/synth.log
 	@cat $(TOP20_SYNTH)/cell_counts.txt $(TOP20_SYNTH)/slack_by_clock.txt
+
+# RELEASE 2.1
+# The 2.1 RTL synthesized with the 2.0 settings and the 2.0 partition's view. The
+# netlist is only the reference of the metal-only ECO's equivalence checks.
+REL21_RTL_FILES := $(addprefix $(BUILD_DIR)/rel21/src/,$(RTL_FILES))
+TOP21_SYNTH := $(BUILD_DIR)/rel21/synth
+TOP21_NETLIST := $(TOP21_SYNTH)/adccal_top.v
+
+.PHONY: synth-top-1250-eco1
+synth-top-1250-eco1: $(TOP21_NETLIST)
+
+TOP21_SETTINGS = SYNTH_TOP=adccal_top SYNTH_OUT=$(TOP21_SYNTH) SYNTH_SDC=$(TOP20_SDC) \
+  SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+  SYNTH_LIBS='$(REL20_CELL_LIBS) $(BUFFER_MACRO_LIB) $(PART20_VIEW)' \
+  SYNTH_LEFS='$(REL20_CELL_LEFS) $(BUFFER_MACRO_LEF)' \
+  SYNTH_BLACKBOXES='adccal_part' SYNTH_FILES='$(REL21_RTL_FILES)'
+
+$(TOP21_SYNTH)/inputs.sha256: $(PART20_VIEW) $(BUILD_DIR)/rel21/src/applied FORCE
+	$(call content_stamp,$(REL21_RTL_FILES) $(TOP20_SDC) $(PART20_VIEW) tools/synth.tcl,$(TOP21_SETTINGS))
+
+$(TOP21_NETLIST): $(TOP21_SYNTH)/inputs.sha256
+	@rm -f $@
+	@echo "synthesis of adccal_top for release 2.1, log in $(TOP21_SYNTH)/synth.log"
+	@$(TOP21_SETTINGS) $(GATESYN) tools/synth.tcl > $(TOP21_SYNTH)/synth.log 2>&1 \
+	  || { tail -20 $(TOP21_SYNTH)/synth.log; exit 1; }
+	@test -s $@
+	@grep -h "FLOW-040" $(TOP21_SYNTH)/synth.log
+	@cat $(TOP21_SYNTH)/cell_counts.txt $(TOP21_SYNTH)/slack_by_clock.txt
