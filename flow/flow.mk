@@ -360,3 +360,54 @@ check-eco-except-fault:
 	elif ! grep -qF "$$expect" $(ECO_DIR)/faults/except.log; then \
 	  echo "the except check failed on $$case without \"$$expect\""; exit 1; \
 	else echo "fault caught: $$(tail -1 $(ECO_DIR)/faults/except.log)"; fi
+# RELEASE 2.1 ECO
+# A metal-only change on the routed 2.0 top. The connections are changed on its
+# database with spare cells, the changed nets are routed in a scratch session where
+# every other net is held, and the patched DEF becomes the database of a flow
+# variant of its own, whose final stage writes the views.
+ECO21_DIR := $(BUILD_DIR)/rel21/eco
+ECO21_FINAL := $(BUILD_DIR)/rel21/final
+ECO21_RESULTS := $(adccal_top_1250_WORK)/results/asap7/adccal_top_1250/eco1
+ECO21_START := $(BUILD_DIR)/adccal_top_1250/final/adccal_top
+ECO21_CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ECO21_INPUTS = $(ECO21_START).odb $(ECO21_START).def $(FLOW_DIR)/adccal_top_1250/eco1_connect.tcl \
+  $(FLOW_DIR)/adccal_top_1250/eco1_connections.tcl $(FLOW_DIR)/adccal_top_1250/eco1_route.tcl \
+  $(FLOW_DIR)/adccal_top_1250/eco1_database.tcl $(PROJECT_DIR)/scripts/eco/metal_eco.py \
+  $(PROJECT_DIR)/scripts/eco/def_wiring.py $(FLOW_DIR)/adccal_top_1250/config.mk $(FLOW_DIR)/adccal_top/config.mk
+ECO21_ROUTE = $(adccal_top_1250_ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(FLOW_DIR)/adccal_top_1250/eco1_route.tcl \
+  RUN_LOG_NAME_STEM=6_0_route ECO_SCRATCH={scratch} ECO_ROUTED={routed} ECO_SCRATCH_DRC={scratch}.drc > {log} 2>&1
+
+.PHONY: eco-top-1250
+# The stage runs again when the content of its start or scripts changes.
+eco-top-1250: final-adccal_top_1250
+	@mkdir -p $(ECO21_RESULTS) $(ECO21_FINAL) $(ECO21_DIR)
+	@sum=$$(cat $(ECO21_INPUTS) | md5sum); \
+	if [ "$$sum" != "$$(cat $(ECO21_DIR)/stage.md5 2>/dev/null)" ] || [ ! -f $(ECO21_FINAL)/adccal_top.def ]; then \
+	  rm -rf $(ECO21_DIR)/stage.md5 $(ECO21_DIR)/sessions $(ECO21_RESULTS)/6_*; \
+	  cp $(adccal_top_1250_RESULTS)/6_final.odb $(ECO21_RESULTS)/6_eco_start.odb; \
+	  cp $(adccal_top_1250_RESULTS)/6_final.sdc $(ECO21_RESULTS)/6_eco_start.sdc; \
+	  cp $(adccal_top_1250_RESULTS)/6_final.sdc $(ECO21_RESULTS)/6_1_fill.sdc; \
+	  echo "release 2.1: connections, log in $(ECO21_DIR)/connect.log"; \
+	  $(adccal_top_1250_ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(FLOW_DIR)/adccal_top_1250/eco1_connect.tcl \
+	    RUN_LOG_NAME_STEM=6_0_connect ECO_DIR=$(ECO21_DIR) \
+	    ECO_CONNECTIONS=$(FLOW_DIR)/adccal_top_1250/eco1_connections.tcl > $(ECO21_DIR)/connect.log 2>&1 \
+	    || { grep -E "^eco|ERROR" $(ECO21_DIR)/connect.log | tail -20; exit 1; }; \
+	  grep "^eco" $(ECO21_DIR)/connect.log; \
+	  echo "release 2.1: wiring, log in $(ECO21_DIR)/wiring.log"; \
+	  python3 $(PROJECT_DIR)/scripts/eco/metal_eco.py --start $(ECO21_START).def \
+	    --connected $(ECO21_DIR)/connected.def --changes $(ECO21_DIR)/connections.tsv --lef $(ECO21_CELL_LEFS) \
+	    --work $(ECO21_DIR)/sessions --route-command '$(ECO21_ROUTE)' \
+	    --out $(ECO21_DIR)/patched.def --report $(ECO21_DIR)/wiring.txt > $(ECO21_DIR)/wiring.log 2>&1 \
+	    || { tail -20 $(ECO21_DIR)/wiring.log; exit 1; }; \
+	  $(adccal_top_1250_ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(FLOW_DIR)/adccal_top_1250/eco1_database.tcl \
+	    RUN_LOG_NAME_STEM=6_0_database ECO_PATCHED=$(ECO21_DIR)/patched.def > $(ECO21_DIR)/database.log 2>&1 \
+	    || { tail -20 $(ECO21_DIR)/database.log; exit 1; }; \
+	  $(adccal_top_1250_ORFS) FLOW_VARIANT=eco1 do-6_report > $(ECO21_DIR)/report.log 2>&1 \
+	    || { tail -20 $(ECO21_DIR)/report.log; exit 1; }; \
+	  $(adccal_top_1250_ORFS) FLOW_VARIANT=eco1 do-gds > $(ECO21_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(ECO21_DIR)/gds.log; exit 1; }; \
+	  for view in odb def v gds spef; do cp $(ECO21_RESULTS)/6_final.$$view $(ECO21_FINAL)/adccal_top.$$view; done; \
+	  echo "$$sum" > $(ECO21_DIR)/stage.md5; \
+	fi
+	@sed -n '1,/^held/p' $(ECO21_DIR)/wiring.txt
+
