@@ -43,7 +43,7 @@ ci-release1: ci-function ci-layout ci-early ci-checks
 	@echo "ci: release 1.0 and 1.1 passed"
 
 ci-release2: ci-function-1250 ci-early-1250
-	@echo "ci: release 2.0 passed"
+	@echo "ci: releases 2.0 and 2.1 passed"
 
 ci-function: eco-src
 	$(SIGNOFF) run signoff/adccal_part.toml --only $(CI_ONLY_PART) --out $(CI_DIR)/adccal_part -j 4
@@ -62,9 +62,10 @@ ci-early: place-part synth-top
 ci-checks:
 	$(MAKE) --no-print-directory check-reset-phase check-reset-phase-fault check-mutant-proofs
 
-ci-function-1250: rel20-src
+ci-function-1250: rel20-src rel21-src
 	$(SIGNOFF) run signoff/adccal_part_1250.toml --only $(CI_ONLY_1250) --out $(CI_DIR)/adccal_part_1250 -j 4
 	$(SIGNOFF) run signoff/adccal_top_1250.toml --only $(CI_ONLY_1250) --out $(CI_DIR)/adccal_top_1250 -j 4
+	$(SIGNOFF) run signoff/adccal_top_1250_eco1.toml --only $(CI_ONLY_1250) --out $(CI_DIR)/adccal_top_1250-eco1 -j 4
 
 # The 2.0 partition placed with its spares, and the floorplan check that holds them
 ci-early-1250: place-adccal_part_1250 synth-top-1250
@@ -104,6 +105,7 @@ signoff:
 signoff-release1: signoff-part signoff-top signoff-eco
 	$(MAKE) --no-print-directory signoff-checks
 	$(MAKE) --no-print-directory signoff-checks-eco
+	$(MAKE) --no-print-directory equiv-eco
 
 signoff-eco: signoff-part eco-src eco-top
 	$(SIGNOFF) run signoff/adccal_top_eco1.toml -j 4 $(SIGNOFF_FLAGS)
@@ -123,9 +125,20 @@ signoff-checks-eco:
 	  check-clock-skew check-clock-skew-new-register-fault check-vt-share check-scan-shift check-utilization \
 	  check-eco-except-fault
 
-# Both 2.0 levels, the 2.0 top timed with the 2.0 partition's views
-signoff-release2: signoff-1250
+# Both 2.0 levels, the 2.0 top timed with the 2.0 partition's views, then the release
+# 2.1 ECO on the routed 2.0 top. Both tops read the partition's run, so they are
+# signed off side by side once the partition's run and both layouts are done.
+signoff-release2:
+	$(MAKE) --no-print-directory signoff-adccal_part_1250
+	$(MAKE) --no-print-directory final-adccal_top_1250 rel21-src synth-top-1250-eco1 eco-top-1250
+	$(MAKE) --no-print-directory -j 2 signoff-adccal_top_1250 signoff-eco21
 	$(MAKE) --no-print-directory signoff-checks-1250
+	$(MAKE) --no-print-directory signoff-checks-1250-eco1
+	$(MAKE) --no-print-directory equiv-eco-1250 check-bench21-faults
+
+.PHONY: signoff-eco21
+signoff-eco21: rel21-src synth-top-1250-eco1 eco-top-1250
+	$(SIGNOFF) run signoff/adccal_top_1250_eco1.toml -j 4 $(SIGNOFF_FLAGS)
 
 # The 2.0 layouts are held to the routed 1.0 layouts, which the other chain signs off.
 # make signoff routes them before either chain starts, so that no flow runs twice at
@@ -225,6 +238,51 @@ $(REL21_SRC)/applied: $(REL21_DIR)/src.sha256
 	@touch $@
 	@echo "release 2.1 sources in $(REL21_SRC)"
 
+# The 2.1 bench on the RTL with one 2.1 change taken back must fail with the message
+# that the case's first line expects. Each case runs in a copy of its own.
+BENCH21_CASES := $(sort $(wildcard tests/cases/bench21_*.sed))
+
+.PHONY: check-bench21-faults
+check-bench21-faults: rel21-src
+	@for case in $(BENCH21_CASES); do \
+	  copy=$(REL21_DIR)/faults/$$(basename $$case .sed); \
+	  rm -rf $$copy && mkdir -p $$copy/build/rel21 && cp -r constraints designs doc flow models signoff tb $$copy/ \
+	    && cp -r $(REL21_SRC) $$copy/build/rel21/ || exit 1; \
+	  sed -i -f $$case $$copy/build/rel21/src/rtl/cfg_decoder.sv; \
+	  if cmp -s $(REL21_SRC)/rtl/cfg_decoder.sv $$copy/build/rel21/src/rtl/cfg_decoder.sv; then \
+	    echo "$$case changed nothing"; exit 1; fi; \
+	  (cd $$copy && $(SIGNOFF) run signoff/adccal_top_1250_eco1.toml --only design,bench --out $$copy/out -j 4) \
+	    > $$copy/run.log 2>&1; \
+	  expect=$$(sed -n 's/^# Expect: //p' $$case); \
+	  if grep -q "^PASS  bench" $$copy/run.log; then echo "fault not caught: $$case"; exit 1; \
+	  elif ! grep -qF "$$expect" $$copy/out/bench/*.log; then echo "$$case failed without \"$$expect\""; exit 1; \
+	  else echo "fault caught: $$(basename $$case .sed)"; fi; \
+	done
+
+# PARTITION READ PATHS
+# The slack of every register input that a partition's reg_rdata reaches, on the
+# routed 2.0 top and on the 2.1 top, at both corners, each top read with the
+# parasitics of its sign-off run and the 2.0 partition's views.
+READ_DIR := $(REL21_DIR)/read_endpoints
+READ_TOPS := 2.0=adccal_top_1250:$(BUILD_DIR)/adccal_top_1250/final 2.1=adccal_top_1250-eco1:$(BUILD_DIR)/rel21/final
+
+.PHONY: read-endpoints
+read-endpoints:
+	@mkdir -p $(READ_DIR)
+	@for top in $(READ_TOPS); do \
+	  release=$${top%%=*}; run=$${top#*=}; final=$${run#*:}; run=$${run%%:*}; \
+	  for corner in slow fast; do \
+	    case $$corner in slow) libs='$(FLAT_LIBS_slow)'; rc=SS;; fast) libs='$(FLAT_LIBS_fast)'; rc=FF;; esac; \
+	    READ_LIBS="$$libs $(BUILD_DIR)/adccal_part_1250/abstract/adccal_part_$$corner.lib" \
+	    READ_NETLIST=$$final/adccal_top.v READ_SPEF=$(HANDOFF_SIGNOFF)/$$run/parasitics/$$rc.spef \
+	    READ_SDC=constraints/adccal_top_1250.sdc READ_OUT=$(READ_DIR)/$$release.$$corner.tsv \
+	    timeout 1800 sta -no_init -no_splash -exit scripts/read_endpoints.tcl > $(READ_DIR)/$$release.$$corner.log 2>&1 \
+	      || { grep -a "^Error" $(READ_DIR)/$$release.$$corner.log | tail -3; exit 1; }; \
+	  done; \
+	done
+	@python3 scripts/read_endpoints_table.py --before slow $(READ_DIR)/2.0.slow.tsv --before fast $(READ_DIR)/2.0.fast.tsv \
+	  --after slow $(READ_DIR)/2.1.slow.tsv --after fast $(READ_DIR)/2.1.fast.tsv --out $(READ_DIR)/read_endpoints.rst
+
 # SPARE CELLS
 # The tables of the specification, written from the routed 2.0 DEFs
 .PHONY: spare-tables
@@ -241,6 +299,7 @@ HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_WORK := $(BUILD_DIR)/handoff_work
 HANDOFF_SIGNOFF ?= $(BUILD_DIR)/signoff
 HANDOFF_SIGNOFF_ECO ?= $(HANDOFF_SIGNOFF)/adccal_top-eco1
+HANDOFF_SIGNOFF_ECO21 ?= $(HANDOFF_SIGNOFF)/adccal_top_1250-eco1
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_SCRIPTS := $(PROJECT_DIR)/scripts/handoff
@@ -251,7 +310,9 @@ HANDOFF_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # Release 1.1 is the ECO top over the unchanged 1.0 partition. Its views go to the
 # folder 1.1/ inside the 1.0 folder, under the same file names, and hold the top only.
 # Release 2.0 has both levels of its own, in the folder 2.0/, with its own constraints.
-HANDOFF_RELEASES := 1.0 1.1 2.0
+# Release 2.1 is the metal-only ECO top over the unchanged 2.0 partition, with the 2.0
+# constraints. Its folder 2.1/ holds the top only.
+HANDOFF_RELEASES := 1.0 1.1 2.0 2.1
 1.0_HANDOFF_LEVELS := adccal_part adccal_top
 1.0_HANDOFF_DIR := $(HANDOFF_DIR)
 1.0_HANDOFF_WORK := $(HANDOFF_WORK)
@@ -261,15 +322,23 @@ HANDOFF_RELEASES := 1.0 1.1 2.0
 2.0_HANDOFF_LEVELS := adccal_part adccal_top
 2.0_HANDOFF_DIR := $(HANDOFF_DIR)/2.0
 2.0_HANDOFF_WORK := $(HANDOFF_WORK)/2.0
+2.1_HANDOFF_LEVELS := adccal_top
+2.1_HANDOFF_DIR := $(HANDOFF_DIR)/2.1
+2.1_HANDOFF_WORK := $(HANDOFF_WORK)/2.1
 
-# The partition that each release's top holds, and the constraints of its levels
+# The partition that each release's top holds, and the constraints of its levels.
+# The 2.1 GDS is held to the 2.0 partition's abstract itself, so that release 2.1 can
+# be handed off alone.
 1.0_PART_ABSTRACT := $(BUILD_DIR)/adccal_part/abstract
 1.1_PART_ABSTRACT := $(1.0_PART_ABSTRACT)
 2.0_PART_ABSTRACT := $(BUILD_DIR)/adccal_part_1250/abstract
+2.1_PART_ABSTRACT := $(2.0_PART_ABSTRACT)
 1.0_PART_VIEW := $(HANDOFF_DIR)/adccal_part.lef
 1.1_PART_VIEW := $(1.0_PART_VIEW)
 2.0_PART_VIEW := $(2.0_HANDOFF_DIR)/adccal_part.lef
+2.1_PART_VIEW := $(2.1_PART_ABSTRACT)/adccal_part.lef
 2.0_SDC_SUFFIX := _1250
+2.1_SDC_SUFFIX := _1250
 
 # Final layout, abstract and sign-off run of each level
 1.0_adccal_part_FINAL := $(BUILD_DIR)/adccal_part/final
@@ -287,9 +356,21 @@ HANDOFF_RELEASES := 1.0 1.1 2.0
 2.0_adccal_top_FINAL := $(BUILD_DIR)/adccal_top_1250/final
 2.0_adccal_top_ABSTRACT := $(BUILD_DIR)/adccal_top_1250/abstract
 2.0_adccal_top_SIGNOFF := $(HANDOFF_SIGNOFF)/adccal_top_1250
+2.1_adccal_top_FINAL := $(ECO21_FINAL)
+2.1_adccal_top_ABSTRACT := $(ECO21_ABSTRACT)
+2.1_adccal_top_SIGNOFF := $(HANDOFF_SIGNOFF_ECO21)
+
+# What writes each release's parasitics
+1.0_adccal_part_SIGNOFF_RUN := make signoff-adccal_part
+1.0_adccal_top_SIGNOFF_RUN := make signoff-adccal_top
+1.1_adccal_top_SIGNOFF_RUN := make signoff-eco
+2.0_adccal_part_SIGNOFF_RUN := make signoff-adccal_part_1250
+2.0_adccal_top_SIGNOFF_RUN := make signoff-adccal_top_1250
+2.1_adccal_top_SIGNOFF_RUN := make signoff-eco21
 
 .PHONY: handoff handoff-views handoff-sdc handoff-check pin-table test-handoff
-handoff: final-top abstract-part abstract-top eco-abstract abstract-adccal_part_1250 abstract-adccal_top_1250
+handoff: final-top abstract-part abstract-top eco-abstract abstract-adccal_part_1250 abstract-adccal_top_1250 \
+    eco21-abstract
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-sdc
 	$(MAKE) --no-print-directory handoff-check
@@ -303,7 +384,7 @@ define handoff_copy
 	  $($(1)_HANDOFF_DIR)/
 	@for corner in SS TT FF; do \
 	  spef=$($(1)_$(2)_SIGNOFF)/parasitics/$$corner.spef; \
-	  test -f $$spef || { echo "no extracted parasitics $$spef: run make $(if $(filter 1.1,$(1)),signoff-eco,signoff-$(2)$($(1)_SDC_SUFFIX))"; exit 1; }; \
+	  test -f $$spef || { echo "no extracted parasitics $$spef: run $($(1)_$(2)_SIGNOFF_RUN)"; exit 1; }; \
 	  cp $$spef $($(1)_HANDOFF_DIR)/$(2)_$$corner.spef; \
 	done
 
@@ -322,7 +403,6 @@ handoff-views:
 handoff_kit = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 HANDOFF_CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(BUFFER_MACRO_LEF)
-adccal_part_HANDOFF_LEFS := $(HANDOFF_CELL_LEFS)
 # $(1): release, $(2): level, and $(3): corner
 handoff_lefs = $(HANDOFF_CELL_LEFS) $(if $(filter adccal_top,$(2)),$($(1)_PART_ABSTRACT)/adccal_part.lef)
 handoff_libs = $(call flat_libs,$(call handoff_kit,$(3))) \
@@ -419,7 +499,7 @@ define handoff_gds_run
 
 endef
 
-# Releases 1.1 and 2.0 must keep every pin of 1.0, so their tables are compared with
+# The later releases must keep every pin of 1.0, so their tables are compared with
 # the committed one and never copied to doc/.
 handoff_pin_fix = $(if $(filter 1.0,$(1)),run make pin-table,release $(1) must keep the pins of release 1.0)
 
@@ -450,6 +530,7 @@ HANDOFF_PIN_TABLES := $(foreach release,$(HANDOFF_RELEASES),$($(release)_HANDOFF
 $(1.0_HANDOFF_WORK)/pins/top_pins.rst: $(1.0_adccal_top_FINAL)/adccal_top.def
 $(1.1_HANDOFF_WORK)/pins/top_pins.rst: $(1.1_adccal_top_FINAL)/adccal_top.def
 $(2.0_HANDOFF_WORK)/pins/top_pins.rst: $(2.0_adccal_top_FINAL)/adccal_top.def
+$(2.1_HANDOFF_WORK)/pins/top_pins.rst: $(2.1_adccal_top_FINAL)/adccal_top.def
 $(HANDOFF_PIN_TABLES): $(HANDOFF_SCRIPTS)/pin_table.py
 	@mkdir -p $(@D)
 	@python3 $(HANDOFF_SCRIPTS)/pin_table.py --def $(filter %.def,$^) --buses $(HANDOFF_PIN_BUSES) \
@@ -461,10 +542,19 @@ pin-table: $(1.0_HANDOFF_WORK)/pins/top_pins.rst
 # BAD INPUTS
 # Each case under tests/cases/handoff_* damages one hand-off file, and the check that
 # reads it must fail with the text on the case's first line. The constraint cases
-# use each level's func mode at the slow corner in both releases, so handoff-sdc must
-# have run.
+# use each level's func mode at the slow corner in every release, so handoff-sdc must
+# have run. The view cases damage the 1.0 partition's views and the 2.1 top's, and
+# the arc case needs handoff-check's layout arcs of the same level.
 HANDOFF_FAULTS := $(HANDOFF_WORK)/faults
 HANDOFF_CASE_SDC := $(sort $(wildcard tests/cases/handoff_sdc_*.sed))
+1.0_HANDOFF_FAULT_LEVEL := adccal_part
+2.1_HANDOFF_FAULT_LEVEL := adccal_top
+1.0_HANDOFF_CASE_LEF := tests/cases/handoff_lef_missing_pin.sed
+2.1_HANDOFF_CASE_LEF := tests/cases/handoff_top_lef_missing_pin.sed
+
+# A pin moved in a copy of an ECO top's DEF must change the pin table.
+1.1_HANDOFF_CASE_DEF := tests/cases/handoff_eco_pin_moved.sed
+2.1_HANDOFF_CASE_DEF := tests/cases/handoff_rel21_pin_moved.sed
 
 # $(1): case, $(2): log, $(3): what was damaged; after the command, with its status
 handoff_expect = expect=$$(sed -n 's/^\# Expect: //p' $(1)); \
@@ -472,13 +562,16 @@ handoff_expect = expect=$$(sed -n 's/^\# Expect: //p' $(1)); \
   elif ! grep -qF "$$expect" $(2); then echo "failed on $(1) without \"$$expect\" (see $(2))"; exit 1; \
   else echo "fails as expected on $(1) ($(3))"; fi
 
+# $(1): case, $(2): file, $(3): damaged copy
+handoff_damage = sed -f $(1) $(2) > $(3); \
+  if cmp -s $(3) $(2); then echo "$(1) changed nothing in $(2)"; exit 1; fi
+
 # $(1): release, $(2): level, $(3): case
 define handoff_sdc_fault
 	$(eval handoff_fault_work := $($(1)_HANDOFF_WORK)/faults/$(2).$(notdir $(basename $(3))))
 	$(eval handoff_fault_sdc := $($(1)_HANDOFF_DIR)/$(2).func.slow.sdc)
 	@rm -rf $(handoff_fault_work) && mkdir -p $(handoff_fault_work)
-	@sed -f $(3) $(handoff_fault_sdc) > $(handoff_fault_work)/damaged.sdc; \
-	if cmp -s $(handoff_fault_work)/damaged.sdc $(handoff_fault_sdc); then echo "$(3) changed nothing"; exit 1; fi; \
+	@$(call handoff_damage,$(3),$(handoff_fault_sdc),$(handoff_fault_work)/damaged.sdc); \
 	$(call handoff_session,$(1),$(2),slow,$($(1)_$(2)_SIGNOFF)/parasitics/SS.spef) HANDOFF_CONSTRAINTS=handoff \
 	  HANDOFF_SDC=$(handoff_fault_work)/damaged.sdc HANDOFF_OUT=$(handoff_fault_work)/handoff.tsv \
 	  $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/sdc_timing.tcl > $(handoff_fault_work)/handoff.log 2>&1 \
@@ -490,42 +583,65 @@ define handoff_sdc_fault
 
 endef
 
+# The LEF and the slow Liberty view of one level, read back with the netlist; the
+# top's LEF against its GDS; the slow view's arcs against the layout.
+# $(1): release, $(2): level
+define handoff_view_faults
+	$(eval handoff_fault_views := $($(1)_HANDOFF_WORK)/faults/views)
+	@mkdir -p $(handoff_fault_views)
+	@case=$($(1)_HANDOFF_CASE_LEF); log=$(handoff_fault_views)/lef.log; \
+	$(call handoff_damage,$$case,$($(1)_HANDOFF_DIR)/$(2).lef,$(handoff_fault_views)/$(2).lef); \
+	HANDOFF_LEVEL=$(2) HANDOFF_LEFS='$(call handoff_lefs,$(1),$(2))' HANDOFF_NETLIST=$($(1)_HANDOFF_DIR)/$(2).v \
+	  HANDOFF_VIEW_LEF=$(handoff_fault_views)/$(2).lef HANDOFF_VIEW_LIBS=$($(1)_HANDOFF_DIR)/$(2)_slow.lib \
+	  $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/read_views.tcl > $$log 2>&1; \
+	status=$$?; $(call handoff_expect,$$case,$$log,$(2).lef of release $(1))
+	@case=tests/cases/handoff_liberty_cut.sed; log=$(handoff_fault_views)/liberty.log; \
+	$(call handoff_damage,$$case,$($(1)_HANDOFF_DIR)/$(2)_slow.lib,$(handoff_fault_views)/$(2)_slow.lib); \
+	HANDOFF_LEVEL=$(2) HANDOFF_LEFS='$(call handoff_lefs,$(1),$(2))' HANDOFF_NETLIST=$($(1)_HANDOFF_DIR)/$(2).v \
+	  HANDOFF_VIEW_LEF=$($(1)_HANDOFF_DIR)/$(2).lef HANDOFF_VIEW_LIBS=$(handoff_fault_views)/$(2)_slow.lib \
+	  $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/read_views.tcl > $$log 2>&1; \
+	status=$$?; $(call handoff_expect,$$case,$$log,$(2)_slow.lib of release $(1))
+	@case=tests/cases/handoff_gds_outline.sed; log=$(handoff_fault_views)/gds.log; \
+	$(call handoff_damage,$$case,$($(1)_HANDOFF_DIR)/adccal_top.lef,$(handoff_fault_views)/adccal_top.lef); \
+	$(HANDOFF_KLAYOUT_PYTHON) $(HANDOFF_SCRIPTS)/gds_outline.py --gds $($(1)_HANDOFF_DIR)/adccal_top.gds \
+	  --lef $(handoff_fault_views)/adccal_top.lef --cell adccal_top \
+	  --block adccal_part=$($(1)_PART_VIEW) > $$log 2>&1; \
+	status=$$?; $(call handoff_expect,$$case,$$log,adccal_top.lef against adccal_top.gds of release $(1))
+	@case=tests/cases/handoff_liberty_load_axis.sed; log=$(handoff_fault_views)/arcs.log; \
+	$(call handoff_damage,$$case,$($(1)_HANDOFF_DIR)/$(2)_slow.lib,$(handoff_fault_views)/$(2)_slow.lib); \
+	python3 $(HANDOFF_SCRIPTS)/liberty_arcs.py --liberty $(handoff_fault_views)/$(2)_slow.lib \
+	  --cell $(2) --layout $($(1)_HANDOFF_WORK)/arcs/$(2)/arcs.slow.tsv --derate $(HANDOFF_DERATE) \
+	  --tolerance $(HANDOFF_ARC_LIMIT_PS) --title "$(1) $(2) slow, damaged" > $$log 2>&1; \
+	status=$$?; $(call handoff_expect,$$case,$$log,$(2)_slow.lib of release $(1) against its layout)
+
+endef
+
+# $(1): release
+define handoff_def_fault
+	@mkdir -p $($(1)_HANDOFF_WORK)/faults
+	@case=$($(1)_HANDOFF_CASE_DEF); log=$($(1)_HANDOFF_WORK)/faults/pins.log; \
+	$(call handoff_damage,$$case,$($(1)_adccal_top_FINAL)/adccal_top.def,$($(1)_HANDOFF_WORK)/faults/adccal_top.def); \
+	python3 $(HANDOFF_SCRIPTS)/pin_table.py --def $($(1)_HANDOFF_WORK)/faults/adccal_top.def --buses $(HANDOFF_PIN_BUSES) \
+	  --source "the routed DEF of adccal_top" --out $($(1)_HANDOFF_WORK)/faults/top_pins.rst > $$log 2>&1 \
+	  && cmp $($(1)_HANDOFF_WORK)/faults/top_pins.rst doc/top_pins.rst >> $$log 2>&1; \
+	status=$$?; $(call handoff_expect,$$case,$$log,the release $(1) DEF against doc/top_pins.rst)
+
+endef
+
+# The committed table with a pin moved must differ from the 1.0 layout's.
+define handoff_table_fault
+	@mkdir -p $(HANDOFF_FAULTS)/views
+	@case=tests/cases/handoff_pin_moved.sed; log=$(HANDOFF_FAULTS)/views/pins.log; \
+	$(call handoff_damage,$$case,doc/top_pins.rst,$(HANDOFF_FAULTS)/views/top_pins.rst); \
+	cmp $(HANDOFF_FAULTS)/views/top_pins.rst $(HANDOFF_WORK)/pins/top_pins.rst > $$log 2>&1; \
+	status=$$?; $(call handoff_expect,$$case,$$log,doc/top_pins.rst)
+
+endef
+
 test-handoff:
 	$(foreach case,$(HANDOFF_CASE_SDC),$(foreach release,$(HANDOFF_RELEASES),$(foreach level,$($(release)_HANDOFF_LEVELS), \
 	  $(call handoff_sdc_fault,$(release),$(level),$(case)))))
-	@mkdir -p $(HANDOFF_FAULTS)/views
-	@case=tests/cases/handoff_lef_missing_pin.sed; log=$(HANDOFF_FAULTS)/views/lef.log; \
-	sed -f $$case $(HANDOFF_DIR)/adccal_part.lef > $(HANDOFF_FAULTS)/views/adccal_part.lef; \
-	HANDOFF_LEVEL=adccal_part HANDOFF_LEFS='$(adccal_part_HANDOFF_LEFS)' HANDOFF_NETLIST=$(HANDOFF_DIR)/adccal_part.v \
-	  HANDOFF_VIEW_LEF=$(HANDOFF_FAULTS)/views/adccal_part.lef HANDOFF_VIEW_LIBS=$(HANDOFF_DIR)/adccal_part_slow.lib \
-	  $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/read_views.tcl > $$log 2>&1; \
-	status=$$?; $(call handoff_expect,$$case,$$log,adccal_part.lef)
-	@case=tests/cases/handoff_liberty_cut.sed; log=$(HANDOFF_FAULTS)/views/liberty.log; \
-	sed -f $$case $(HANDOFF_DIR)/adccal_part_slow.lib > $(HANDOFF_FAULTS)/views/adccal_part_slow.lib; \
-	HANDOFF_LEVEL=adccal_part HANDOFF_LEFS='$(adccal_part_HANDOFF_LEFS)' HANDOFF_NETLIST=$(HANDOFF_DIR)/adccal_part.v \
-	  HANDOFF_VIEW_LEF=$(HANDOFF_DIR)/adccal_part.lef HANDOFF_VIEW_LIBS=$(HANDOFF_FAULTS)/views/adccal_part_slow.lib \
-	  $(HANDOFF_TIMER) $(HANDOFF_SCRIPTS)/read_views.tcl > $$log 2>&1; \
-	status=$$?; $(call handoff_expect,$$case,$$log,adccal_part_slow.lib)
-	@case=tests/cases/handoff_gds_outline.sed; log=$(HANDOFF_FAULTS)/views/gds.log; \
-	sed -f $$case $(HANDOFF_DIR)/adccal_top.lef > $(HANDOFF_FAULTS)/views/adccal_top.lef; \
-	$(HANDOFF_KLAYOUT_PYTHON) $(HANDOFF_SCRIPTS)/gds_outline.py --gds $(HANDOFF_DIR)/adccal_top.gds \
-	  --lef $(HANDOFF_FAULTS)/views/adccal_top.lef --cell adccal_top \
-	  --block adccal_part=$(HANDOFF_DIR)/adccal_part.lef > $$log 2>&1; \
-	status=$$?; $(call handoff_expect,$$case,$$log,adccal_top.lef against adccal_top.gds)
-	@case=tests/cases/handoff_liberty_load_axis.sed; log=$(HANDOFF_FAULTS)/views/arcs.log; \
-	sed -f $$case $(HANDOFF_DIR)/adccal_part_slow.lib > $(HANDOFF_FAULTS)/views/adccal_part_slow.lib; \
-	python3 $(HANDOFF_SCRIPTS)/liberty_arcs.py --liberty $(HANDOFF_FAULTS)/views/adccal_part_slow.lib \
-	  --cell adccal_part --layout $(HANDOFF_WORK)/arcs/adccal_part/arcs.slow.tsv --derate $(HANDOFF_DERATE) \
-	  --tolerance $(HANDOFF_ARC_LIMIT_PS) --title "adccal_part slow, damaged" > $$log 2>&1; \
-	status=$$?; $(call handoff_expect,$$case,$$log,adccal_part_slow.lib against its layout)
-	@case=tests/cases/handoff_pin_moved.sed; log=$(HANDOFF_FAULTS)/views/pins.log; \
-	sed -f $$case doc/top_pins.rst > $(HANDOFF_FAULTS)/views/top_pins.rst; \
-	cmp $(HANDOFF_FAULTS)/views/top_pins.rst $(HANDOFF_WORK)/pins/top_pins.rst > $$log 2>&1; \
-	status=$$?; $(call handoff_expect,$$case,$$log,doc/top_pins.rst)
-	@mkdir -p $(1.1_HANDOFF_WORK)/faults
-	@case=tests/cases/handoff_eco_pin_moved.sed; log=$(1.1_HANDOFF_WORK)/faults/pins.log; \
-	sed -f $$case $(1.1_adccal_top_FINAL)/adccal_top.def > $(1.1_HANDOFF_WORK)/faults/adccal_top.def; \
-	python3 $(HANDOFF_SCRIPTS)/pin_table.py --def $(1.1_HANDOFF_WORK)/faults/adccal_top.def --buses $(HANDOFF_PIN_BUSES) \
-	  --source "the routed DEF of adccal_top" --out $(1.1_HANDOFF_WORK)/faults/top_pins.rst > $$log 2>&1 \
-	  && cmp $(1.1_HANDOFF_WORK)/faults/top_pins.rst doc/top_pins.rst >> $$log 2>&1; \
-	status=$$?; $(call handoff_expect,$$case,$$log,the release 1.1 DEF against doc/top_pins.rst)
+	$(foreach release,$(filter 1.0 2.1,$(HANDOFF_RELEASES)), \
+	  $(call handoff_view_faults,$(release),$($(release)_HANDOFF_FAULT_LEVEL)))
+	$(foreach release,$(filter 1.0,$(HANDOFF_RELEASES)),$(handoff_table_fault))
+	$(foreach release,$(filter 1.1 2.1,$(HANDOFF_RELEASES)),$(call handoff_def_fault,$(release)))

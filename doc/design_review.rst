@@ -287,6 +287,70 @@ skew check counts the spare flops with every other register and passes (finding 
 ``check-bench-netlist-1250`` passes its 24 runs on the synthesized and on the routed
 2.0 netlists, while its fault case fails on the answer to 226 (finding 20).
 
+Release 2.1
+-----------
+
+The configuration error flag and the 2.x identity, made as a metal-only change on the
+routed 2.0 top, were reviewed against the requirements, the plan's release 2.1
+section, the released interface, the decoder RTL with its patches, the 2.0 spare
+table, the 2.0 flat timing and the sign-off command's notes on frozen layouts. The
+cases were worked by reading only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 8 34 21
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 21
+     - Rerouting a tapped net breaks the held upper layers. The decoder's spares stand
+       mostly in the north channel and the configuration pins on the east edge, so a
+       response net can run 20 to 67 um on M5. Rerouting it on M3 removes its M5
+       segment and V4 vias, and the frozen check of V4 and above fails.
+     - high
+     - A tapped net keeps its 2.0 wiring and gains a branch, and a net that loses a
+       load loses only the wire to that pin. Each candidate net's shapes are listed by
+       layer before taps are chosen. Where no tap leaves V4 and above alone, the held
+       set is cut to the layers that the change does not touch, with the reason in
+       the run record.
+     - the frozen check of ``adccal_top_1250-eco1`` (base layers, and V4 to M9 held)
+       and the ECO stage's wiring report of changed shapes by layer and of the nets
+       that gain a branch
+   * - 22
+     - Read-data ORs on the response bits sit on the partitions' read path. The top
+       times a partition's ``reg_rdata`` from its view as launched on ck_adc, with
+       about 103 ps left against 800 ps in 2.0, so a spare OR, its detour and an M3
+       reroute eat that margin.
+     - medium
+     - The new terms go into the top-read branch ahead of the ``reg_rdata``
+       selection, and the partition read path keeps its 2.0 cells and wires.
+     - the sign-off timing of ``adccal_top_1250-eco1`` at both corners, and
+       ``make read-endpoints``, which times the 32 read endpoints on the 2.0 and 2.1
+       tops
+   * - 23
+     - "A ``STATUS`` read in the first cycle after ``rst_n`` ends returns 0" is false.
+       ``rst_n`` marks all 64 trims pending, so ``TRIM_BUSY`` is 1 for about 160
+       ck_div4 cycles and the read returns 0x0002. A bench check written from the
+       sentence fails on correct RTL.
+     - low
+     - The rule reads that ``CFG_ERR`` is 0 in that response and the other bits are
+       as in 2.0.
+     - the check ``cfg_err_rst_n`` of the bench run ``overload,then=cfg_err_reset``
+   * - 24
+     - The response's ``ERR`` bit still says the request changed nothing, yet a
+       refused write of 226 now sets ``CFG_ERR``. The locked model compares
+       ``STATUS`` bits 15:2 with 0 after refused writes, so it fails on the 2.1 RTL.
+     - low
+     - ``ERR`` means refused with no change except setting ``CFG_ERR``. The 2.1
+       bench patch makes the model set the flag when a refused request's response is
+       queued.
+     - the checks ``cfg_err_op``, ``cfg_err_target``, ``cfg_err_read_all``,
+       ``cfg_err_address``, ``cfg_err_read_only`` and ``cfg_err_range`` of the bench
+       run ``registers,then=cfg_err``, each with ``STATUS`` read before and after
+
 Status at the RTL freeze
 ------------------------
 

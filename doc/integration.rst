@@ -210,6 +210,82 @@ in section Views, for both levels:
 * stand-alone constraints of both levels for the ``func`` and ``shift`` modes at each
   corner, with ck_adc at 800 ps
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with a configuration error flag and a new ``ID``. It is
+made as a metal-only ECO on the routed 2.0 top, in which spare cells of the 2.0 layout
+are rewired, and the 2.0 partition is used as it is. No cell of the 2.0 top is added,
+removed, moved or resized, so the outline, ports, pins, pin order, partitions, macros,
+clock tree and power grid are those of release 2.0. The 2.1 top takes the place of the
+2.0 top without other change, with the clocks, port budgets and constraints of release
+2.0. For chip integration release 2.1 differs in these points:
+
+* ``STATUS`` (top address 0x03) gains bit 2, ``CFG_ERR``, which is read-only and resets
+  to 0. A master that posts its writes without checking each response reads
+  ``STATUS`` once to learn whether a request was refused since its last read of
+  ``STATUS``. Bits 15:3 read 0.
+* The response's ``ERR`` bit now means that the request was refused and changed
+  nothing except setting ``CFG_ERR``.
+* ``ID`` reads 0xAC03, so software can tell release 2.1 from releases 1.1 and 2.0,
+  which both read 0xAC02.
+
+``CFG_ERR`` changes only at these events:
+
+=============================== ==========================================================
+event                           ``CFG_ERR``
+=============================== ==========================================================
+refused request                 set at the ck_div4 edge that queues the response, for
+                                every cause of refusal (unknown ``OP`` or ``TARGET``, a
+                                read of target 4, an unmapped address, a write to ``ID``
+                                or ``STATUS``, a ``REF_LATENCY`` above 225)
+read of ``STATUS``              cleared at the edge that queues the response, which
+                                carries the value from before the clear
+``rst_n``                       cleared with every other register
+calibration reset               unchanged
+``TRIM_CTRL`` write             unchanged
+=============================== ==========================================================
+
+The decoder takes one request at a time, so a set and a clear never fall on the same
+edge, and a read of ``STATUS`` queued behind a refused request's response returns 1. A
+read of ``STATUS`` in the first cycle after ``rst_n`` ends returns ``CFG_ERR`` at 0 and
+the other bits as in release 2.0. The interface specification, section Configuration
+error flag, gives every case in which requests meet.
+
+The flag's register is a 2.0 spare scan flop in top chain 2 (``scan_in[34]`` to
+``scan_out[34]``) and keeps its place there, so the chain lengths and orders are those
+of release 2.0. Its D input was tied low in release 2.0 and now takes the flag's next
+state, so capture patterns must be generated from the 2.1 netlist.
+
+Only the masks of M1 to M4 and of the vias V1 to V3 change. The base layers, V4 and
+every layer above it are those of release 2.0, and the ECO's sign-off configuration
+compares them with the routed 2.0 top. The ECO stage's wiring report counts the route
+shapes that the change adds and removes on each layer:
+
+===== ===== =======
+layer added removed
+===== ===== =======
+M2    215   76
+M3    288   42
+M4    150   15
+V1    40    24
+V2    95    23
+V3    94    4
+===== ===== =======
+
+A 2.0 branch that reaches M6 now serves the new net that drives its pin. Its 20 M5, 6
+M6, 6 V4 and 4 V5 shapes stay where they were, so those masks do not change.
+
+``make handoff`` writes the 2.1 top's views to ``build/handoff/2.1/`` under the file
+names of the table in section Views: the GDS with the 2.0 partitions merged in, the
+LEF, the netlist, Liberty views at the three corners, which read the 2.0 partition's
+view of the same corner, parasitics at SS, TT and FF from the sign-off run of the ECO,
+and the six constraint files. The partition's views are those in ``2.0/``. The
+constraint files are written from the 2.0 constraints on the 2.1 layout and held to
+the same 1 ps. The timing views are written again from the 2.1 layout, so the chip
+must time the 2.1 top with them. The pin placement table is generated again from the
+2.1 routed DEF, and the hand-off fails unless it equals the committed one.
+
 Estimates
 ---------
 

@@ -360,6 +360,7 @@ check-eco-except-fault:
 	elif ! grep -qF "$$expect" $(ECO_DIR)/faults/except.log; then \
 	  echo "the except check failed on $$case without \"$$expect\""; exit 1; \
 	else echo "fault caught: $$(tail -1 $(ECO_DIR)/faults/except.log)"; fi
+
 # RELEASE 2.1 ECO
 # A metal-only change on the routed 2.0 top. The connections are changed on its
 # database with spare cells, the changed nets are routed in a scratch session where
@@ -411,3 +412,22 @@ eco-top-1250: final-adccal_top_1250
 	fi
 	@sed -n '1,/^held/p' $(ECO21_DIR)/wiring.txt
 
+# RELEASE 2.1 VIEWS
+# Abstract and timing views of the 2.1 top, each corner's view in a session of its
+# own. The top's views read the 2.0 partition's view of the same corner.
+ECO21_ABSTRACT := $(BUILD_DIR)/rel21/abstract
+
+.PHONY: eco21-abstract
+eco21-abstract: eco-top-1250
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $(ECO21_ABSTRACT)/adccal_top.lef
+
+$(ECO21_ABSTRACT)/adccal_top.lef $(ECO21_ABSTRACT)/adccal_top_slow.lib $(ECO21_ABSTRACT)/adccal_top_typical.lib \
+    $(ECO21_ABSTRACT)/adccal_top_fast.lib &: $(ECO21_FINAL)/adccal_top.odb $(FLOW_DIR)/scripts/timing_view.tcl
+	@mkdir -p $(ECO21_ABSTRACT)
+	@for corner in slow typical fast; do \
+	  echo "adccal_top_1250-eco1: $$corner view"; \
+	  $(adccal_top_1250_ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(FLOW_DIR)/scripts/timing_view.tcl \
+	    RUN_LOG_NAME_STEM=7_view_$$corner VIEW_CORNER=$$corner VIEW_DIR=$(ECO21_ABSTRACT) FINAL_DIR=$(ECO21_FINAL) \
+	    > $(ECO21_ABSTRACT)/$$corner.log 2>&1 || { tail -30 $(ECO21_ABSTRACT)/$$corner.log; exit 1; }; \
+	done
+	@ls -l $(ECO21_ABSTRACT)
