@@ -183,15 +183,18 @@ check-scan-shift: $(SCAN_VT_MODELS)
 	@tail -1 $(CHECKS_DIR)/scan_shift/sim.log | grep -qx "SCAN SHIFT PASS"
 
 # The same run with one top chain cut at a flop's scan input must fail.
+SCAN_FAULT_CASE ?= tests/cases/scan_chain_cut.sed
+SCAN_FAULT_RUN ?= scan_shift_fault
+
 check-scan-shift-fault: $(SCAN_VT_MODELS)
-	@mkdir -p $(CHECKS_DIR)/scan_shift_fault
-	@sed -f tests/cases/scan_chain_cut.sed $(SCAN_TOP_NETLIST) > $(CHECKS_DIR)/scan_shift_fault/adccal_top.v
-	@cmp -s $(SCAN_TOP_NETLIST) $(CHECKS_DIR)/scan_shift_fault/adccal_top.v \
+	@mkdir -p $(CHECKS_DIR)/$(SCAN_FAULT_RUN)
+	@sed -f $(SCAN_FAULT_CASE) $(SCAN_TOP_NETLIST) > $(CHECKS_DIR)/$(SCAN_FAULT_RUN)/adccal_top.v
+	@cmp -s $(SCAN_TOP_NETLIST) $(CHECKS_DIR)/$(SCAN_FAULT_RUN)/adccal_top.v \
 	  && { echo "the cut matched nothing"; exit 1; } || true
-	$(call scan_shift_run,scan_shift_fault,$(CHECKS_DIR)/scan_shift_fault/adccal_top.v,$(SCAN_PART_NETLIST))
-	@grep "^ERROR" $(CHECKS_DIR)/scan_shift_fault/sim.log | head -5
-	@tail -1 $(CHECKS_DIR)/scan_shift_fault/sim.log
-	@if tail -1 $(CHECKS_DIR)/scan_shift_fault/sim.log | grep -q "SCAN SHIFT FAIL"; then \
+	$(call scan_shift_run,$(SCAN_FAULT_RUN),$(CHECKS_DIR)/$(SCAN_FAULT_RUN)/adccal_top.v,$(SCAN_PART_NETLIST))
+	@grep "^ERROR" $(CHECKS_DIR)/$(SCAN_FAULT_RUN)/sim.log | head -5
+	@tail -1 $(CHECKS_DIR)/$(SCAN_FAULT_RUN)/sim.log
+	@if tail -1 $(CHECKS_DIR)/$(SCAN_FAULT_RUN)/sim.log | grep -q "SCAN SHIFT FAIL"; then \
 	  echo "fault caught"; else echo "fault not caught"; exit 1; fi
 
 # SLVT SHARE
@@ -203,12 +206,15 @@ VT_DEFS = $(foreach level,adccal_part adccal_top,$(call level_run,$(level))=$(ca
 check-vt-share:
 	@python3 scripts/vt_share.py $(VT_DEFS)
 
-# The partition with every RVT cell turned SLVT must fail.
+# The partition, or the level that VT_FAULT_LEVEL names, with every RVT cell turned
+# SLVT must fail.
+VT_FAULT_LEVEL ?= adccal_part
+
 check-vt-share-fault:
 	@mkdir -p $(CHECKS_DIR)/vt_share_fault
-	@sed -f tests/cases/vt_share_all_slvt.sed $(call level_def,adccal_part) \
-	  > $(CHECKS_DIR)/vt_share_fault/adccal_part.def
-	@if python3 scripts/vt_share.py adccal_part=$(CHECKS_DIR)/vt_share_fault/adccal_part.def; then \
+	@sed -f tests/cases/vt_share_all_slvt.sed $(call level_def,$(VT_FAULT_LEVEL)) \
+	  > $(CHECKS_DIR)/vt_share_fault/$(VT_FAULT_LEVEL).def
+	@if python3 scripts/vt_share.py $(VT_FAULT_LEVEL)=$(CHECKS_DIR)/vt_share_fault/$(VT_FAULT_LEVEL).def; then \
 	  echo "fault not caught"; exit 1; else echo "fault caught"; fi
 
 # FLAT TIMING
@@ -497,3 +503,91 @@ timing-800-base:
 	  || { tail -5 $(TIMING800_DIR)/worst_paths.txt; exit 1; }
 	@grep -E "^(adccal_part|adccal_top|flat)$$|endpoints fail setup|^Trial" $(TIMING800_DIR)/worst_paths.txt
 	@echo "tables in $(TIMING800_DIR)/worst_paths/worst_paths.rst, excerpts beside them"
+
+# RELEASE 2.1
+# The metal-only ECO of the 2.0 top over the 2.0 partition and its views, from the
+# ECO's sign-off run, else from its final folder, timed with the 2.0 constraints. Its
+# results go to a folder of their own. The routed 2.0 top that the ECO starts from is
+# the base. No register is new against its netlist, so the spare flops that the ECO
+# uses are named, and each is held to the decoder's ck_div4 spread as the 1.1 register
+# was. The utilization is given beside the base's.
+REL21_TOP_RUN := adccal_top_1250-eco1
+REL21_TOP_FINAL ?= $(BUILD_DIR)/rel21/final
+REL21_SPARES_USED ?= $(BUILD_DIR)/rel21/eco/spares_used.txt
+REL21_BASE ?= $(REL20_TOP_FINAL)/adccal_top
+REL21_CHECK_DIR ?= $(CHECKS_DIR)/rel21
+REL21_NEW_REGISTERS = $(shell sed -n '/^spare_[0-9]*_flop[0-9]*$$/p' $(REL21_SPARES_USED) 2>/dev/null)
+REL21_CHECK_SETTINGS = PART_RUN=adccal_part_1250 PART_FINAL=$(REL20_PART_FINAL) PART_PLACE=$(REL20_PART_PLACE) \
+  TOP_RUN=$(REL21_TOP_RUN) TOP_FINAL=$(REL21_TOP_FINAL) TOP_PLACE= CHECKS_DIR=$(REL21_CHECK_DIR) \
+  REL21_CHECK_DIR=$(REL21_CHECK_DIR) FLAT_SDC=$(REL20_TOP_SDC) SKEW_SDC=$(REL20_TOP_SDC) FLAT_PERIOD=$(REL20_PERIOD) \
+  FLAT_FAULT_SDC=tests/cases/flat_timing_late_div4_1250.sdc \
+  FLAT_REPORT=$(REL21_CHECK_DIR)/flat_timing/flat_timing.rst SKEW_REPORT=$(REL21_CHECK_DIR)/clock_skew/clock_skew.rst \
+  TOP_BASE_NETLIST=$(REL21_BASE).v TOP_BASE_DEF=$(REL21_BASE).def 'SKEW_NEW_REGISTERS=$(REL21_NEW_REGISTERS)' \
+  'UTILIZATION_LEFS=$(subst $(BUILD_DIR)/adccal_part/abstract/,$(REL20_PART_ABSTRACT)/,$(UTILIZATION_LEFS))' \
+  WORST_PART_SDC=$(REL20_PART_SDC) WORST_PART_VIEW=$(REL20_PART_ABSTRACT)/adccal_part_slow.lib \
+  VT_FAULT_LEVEL=adccal_top
+
+# Any check of this file on the 2.1 layout, for example make rel21-check-clock-skew.
+rel21-check-%:
+	@$(MAKE) --no-print-directory $(REL21_CHECK_SETTINGS) check-$*
+
+# The 2.0 cut and a cut at the scan input of the ECO's spare flop must each fail.
+.PHONY: check-scan-shift-spare-fault
+check-scan-shift-spare-fault:
+	@$(MAKE) --no-print-directory SCAN_FAULT_CASE=tests/cases/scan_chain_cut_eco21_flop.sed \
+	  SCAN_FAULT_RUN=scan_shift_fault_spare check-scan-shift-fault
+
+# FLOORPLAN OF THE 2.1 LAYOUT
+# The 2.0 top's floorplan check on the routed ECO layout, which must hold every cell
+# and chain place of the base, and the spares that the ECO lists as used. It counts
+# the spares left free in each region of the 2.0 grid.
+REL21_FLOORPLAN_DIR = $(REL21_CHECK_DIR)/floorplan
+REL21_FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan_eco21_*))
+
+# $(1): log, $(2): name of the session's log, $(3): list of used spares, $(4): damage
+floorplan_eco21_run = $(adccal_top_1250_ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \
+  RUN_LOG_NAME_STEM=$(2) CHECK_ODB=$(abspath $(REL21_TOP_FINAL))/adccal_top.odb CHECK_BASE_ODB=$(abspath $(REL21_BASE)).odb \
+  CHECK_SPARES_USED=$(3) CHECK_DAMAGE=$(4) > $(1) 2>&1
+
+.PHONY: check-floorplan-1250-eco1 check-floorplan-1250-eco1-fault
+check-floorplan-1250-eco1:
+	@mkdir -p $(REL21_FLOORPLAN_DIR)
+	@$(call floorplan_eco21_run,$(REL21_FLOORPLAN_DIR)/check_floorplan.log,check_floorplan,$(abspath $(REL21_SPARES_USED)),) \
+	  || { grep -E "^(FAIL|check_floorplan)" $(REL21_FLOORPLAN_DIR)/check_floorplan.log | head -40; \
+	       tail -3 $(REL21_FLOORPLAN_DIR)/check_floorplan.log; exit 1; }
+	@grep -E "^(utilization|chain|spare|placement|check_floorplan)" $(REL21_FLOORPLAN_DIR)/check_floorplan.log
+
+# Each case under tests/cases/floorplan_eco21_* edits the list of used spares (a .sed
+# file) or damages the layout (a .tcl file), and the check must fail with the text on
+# the case's first line.
+check-floorplan-1250-eco1-fault:
+	@mkdir -p $(REL21_FLOORPLAN_DIR)/faults
+	@failed=0; for case in $(REL21_FLOORPLAN_CASES); do \
+	  name=$$(basename $$case | sed 's/\.[a-z]*$$//'); log=$(REL21_FLOORPLAN_DIR)/faults/$$name.log; \
+	  expect=$$(sed -n 's/^# Expect: //p' $$case); used=$(abspath $(REL21_SPARES_USED)); damage=; \
+	  case $$case in \
+	    *.sed) used=$(abspath $(REL21_FLOORPLAN_DIR))/faults/$$name.txt; sed -f $$case $(REL21_SPARES_USED) > $$used; \
+	      if cmp -s $$used $(REL21_SPARES_USED); then echo "$$case changed nothing"; failed=$$((failed + 1)); continue; fi;; \
+	    *) damage=$(abspath .)/$$case;; \
+	  esac; \
+	  if $(call floorplan_eco21_run,$$log,check_floorplan_case,$$used,$$damage); then \
+	    echo "the floorplan check passed the bad input $$case"; failed=$$((failed + 1)); \
+	  elif ! grep -qF "$$expect" $$log; then \
+	    echo "the floorplan check failed on $$case without \"$$expect\" (see $$log)"; failed=$$((failed + 1)); \
+	  else echo "fails as expected on $$(basename $$case): $$expect"; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "fault not caught in $$failed of $(words $(REL21_FLOORPLAN_CASES)) cases"; exit 1; fi; \
+	echo "fault caught in all $(words $(REL21_FLOORPLAN_CASES)) cases"
+
+# SIGN-OFF CHECKS OF RELEASE 2.1
+# The 2.0 chain's checks and planted faults on the 2.1 layout, the new register's late
+# clock as for release 1.1, the cut at the spare flop, and the floorplan check with
+# its bad inputs. The ECO has no placed database, so its utilization is counted on the
+# routed layout.
+.PHONY: signoff-checks-1250-eco1
+signoff-checks-1250-eco1:
+	$(MAKE) --no-print-directory -k $(REL21_CHECK_SETTINGS) check-reset-phase-netlist check-flat-timing \
+	  check-flat-relations check-clock-skew check-vt-share check-scan-shift check-utilization \
+	  check-floorplan-1250-eco1 check-reset-phase-netlist-fault check-flat-timing-fault check-flat-relations-fault \
+	  check-clock-skew-fault check-clock-skew-new-register-fault check-scan-shift-fault check-scan-shift-spare-fault \
+	  check-vt-share-fault check-floorplan-1250-eco1-fault
