@@ -284,13 +284,15 @@ read-endpoints:
 	  --after slow $(READ_DIR)/2.1.slow.tsv --after fast $(READ_DIR)/2.1.fast.tsv --out $(READ_DIR)/read_endpoints.rst
 
 # SPARE CELLS
-# The tables of the specification, written from the routed 2.0 DEFs
+# The tables of the specification, the partition's from its routed 2.0 DEF, the top's
+# from the routed 2.1 DEF with the spares that the 2.1 ECO uses
 .PHONY: spare-tables
-spare-tables: final-adccal_top_1250
+spare-tables: final-adccal_top_1250 eco-top-1250
 	python3 scripts/spare_table.py --def $(BUILD_DIR)/adccal_part_1250/final/adccal_part.def \
 	  --source "the routed DEF of adccal_part_1250" --out doc/spares_part.rst
-	python3 scripts/spare_table.py --def $(BUILD_DIR)/adccal_top_1250/final/adccal_top.def \
-	  --source "the routed DEF of adccal_top_1250" --out doc/spares_top.rst
+	python3 scripts/spare_table.py --def $(BUILD_DIR)/rel21/final/adccal_top.def \
+	  --source "the routed DEF of adccal_top_1250-eco1" --used $(BUILD_DIR)/rel21/eco/spares_used.txt \
+	  --connections $(BUILD_DIR)/rel21/eco/connections.tsv --release 2.1 --out doc/spares_top.rst
 
 # HAND-OFF
 # The views that chip integration takes. The parasitics are those that the sign-off

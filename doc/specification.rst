@@ -821,6 +821,11 @@ region of a 2 by 3 grid in the partition and a 4 by 2 grid in the top), the ties
 the clocks and the chains. The places below are the means of the lower left corners
 of each group's cells in the routed layouts.
 
+The top's table is written from the routed 2.1 layout. Its last column marks the spare
+cells that release 2.1 uses, and the table after it gives each one's connections and
+function. The floorplan check of the 2.1 layout counts the spares still free in each
+region (331 of 341 in all, 57 of 66 in the decoder's region).
+
 .. include:: spares_part.rst
 
 .. include:: spares_top.rst

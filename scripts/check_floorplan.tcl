@@ -67,6 +67,7 @@ foreach { variable key } { MAX_ROUTING_LAYER layer SCAN_CHAINS chains CORE_UTILI
 set core [$block getCoreArea]
 set core_area [expr { [um [$core dx]] * [um [$core dy]] }]
 set cell_area 0.0
+set spacer_area 0.0
 set outline_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -77,13 +78,27 @@ foreach inst [$block getInsts] {
     set outline_area [expr { $outline_area + $area }]
   } else {
     set cell_area [expr { $cell_area + $area }]
+    if { [$master getType] eq "CORE_SPACER" } {
+      set spacer_area [expr { $spacer_area + $area }]
+    }
   }
 }
-set utilization [expr { 100.0 * $cell_area / ($core_area - $outline_area) }]
-puts [format "utilization %.1f%% (target %s%%)" $utilization [dict get $target utilization]]
-if { abs($utilization - [dict get $target utilization]) > $tolerance } {
-  fail [format "utilization %.1f%%, more than %.0f points from %s%%" $utilization $tolerance \
-    [dict get $target utilization]]
+
+# A metal-only change keeps every cell of the routed layout that it starts from,
+# which is compared with it cell by cell at the end. Its figure is that of a filled
+# layout with the clock tree and repair, so the placement target is not held to it.
+set base_odb [expr { [info exists ::env(CHECK_BASE_ODB)] ? $::env(CHECK_BASE_ODB) : "" }]
+if { $base_odb eq "" } {
+  set utilization [expr { 100.0 * $cell_area / ($core_area - $outline_area) }]
+  puts [format "utilization %.1f%% (target %s%%)" $utilization [dict get $target utilization]]
+  if { abs($utilization - [dict get $target utilization]) > $tolerance } {
+    fail [format "utilization %.1f%%, more than %.0f points from %s%%" $utilization $tolerance \
+      [dict get $target utilization]]
+  }
+} else {
+  set utilization [expr { 100.0 * ($cell_area - $spacer_area) / ($core_area - $outline_area) }]
+  puts [format "utilization %.1f%% routed, without fill and decaps (target %s%%, held at placement)" \
+    $utilization [dict get $target utilization]]
 }
 
 # ROUTING LAYERS
@@ -422,6 +437,38 @@ if { [llength $lengths] > 0 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc
   fail "chain lengths differ by more than 2 ($lengths)"
 }
 
+# Place of each scan flop in its chain, from 1 at the scan input, as the chain is
+# traced above but without its checks
+proc chain_places { block } {
+  global chain_count first_bit
+  set places {}
+  for { set chain 0 } { $chain < $chain_count } { incr chain } {
+    set bit [expr { $first_bit + $chain }]
+    set scan_in [$block findBTerm "scan_in\[$bit\]"]
+    if { $scan_in eq "NULL" } {
+      continue
+    }
+    set net [$scan_in getNet]
+    set place 0
+    while { 1 } {
+      set flops {}
+      foreach load [chain_loads $net 0] {
+        if { ![string match *dbBTerm* $load] } {
+          lappend flops [$load getInst]
+        }
+      }
+      if { [llength $flops] != 1 || [dict exists $places [[lindex $flops 0] getName]] } {
+        break
+      }
+      set flop [lindex $flops 0]
+      incr place
+      dict set places [$flop getName] [list $bit $place]
+      set net [[$flop findITerm QN] getNet]
+    }
+  }
+  return $places
+}
+
 # SPARE CELLS
 # Levels of release 2.0 only. Counts of groups and flops lie within a range, and
 # the coarse grid of regions (columns by rows over the core) has a group in each.
@@ -473,6 +520,53 @@ proc tied_low { iterm } {
   return 0
 }
 
+# Spares that a metal-only change uses, one instance a line. Each must be a spare
+# cell of the layout, named once, and rewired, and every other spare must still be
+# tied off with its output open.
+set spares_used_file [expr { [info exists ::env(CHECK_SPARES_USED)] ? $::env(CHECK_SPARES_USED) : "" }]
+set listed [expr { $spares_used_file ne "" }]
+set used {}
+if { $listed } {
+  if { ![file readable $spares_used_file] } {
+    fail "no list of used spares $spares_used_file"
+  } else {
+    set handle [open $spares_used_file]
+    foreach line [split [read $handle] "\n"] {
+      set name [string trim $line]
+      if { $name ne "" && ![string match #* $name] } {
+        dict incr used $name
+      }
+    }
+    close $handle
+  }
+}
+set not_listed [expr { $listed ? " and is not marked used" : "" }]
+
+proc output_loads { inst } {
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if { [$load isInputSignal] } {
+        incr loads
+      }
+    }
+    incr loads [llength [[$iterm getNet] getBTerms]]
+  }
+  return $loads
+}
+
+proc output_net { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      return [[$iterm getNet] getName]
+    }
+  }
+  return "open"
+}
+
 set spare_summary ""
 if { [dict exists $spare_targets $level] } {
   set spare_target [dict get $spare_targets $level]
@@ -486,28 +580,70 @@ if { [dict exists $spare_targets $level] } {
     }
   }
 
+  dict for { name count } $used {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      fail "used spare $name is not in the layout"
+      continue
+    } elseif { ![regexp {^spare_\d+_} $name] || [string match TIELO* [[$inst getMaster] getName]] } {
+      fail "$name is marked used but is no spare cell"
+    }
+    if { $count > 1 } {
+      fail "spare $name is marked used $count times"
+    }
+  }
+  if { $listed } {
+    set places_now [chain_places $block]
+  }
+
   set spare_flops 0
   set sources {}
   lassign [dict get $spare_target regions] columns rows
   set region_counts [lrepeat [expr { $columns * $rows }] 0]
+  set held {}
+  set taken {}
+  set used_lines {}
   dict for { group members } $groups {
-    set contents {}
     set x 0.0
     set y 0.0
     foreach inst $members {
-      set name [$inst getName]
       set box [$inst getBBox]
       set x [expr { $x + double([$box xMin] + [$box xMax]) / 2 / [llength $members] }]
       set y [expr { $y + double([$box yMin] + [$box yMax]) / 2 / [llength $members] }]
+    }
+    set column [expr { min($columns - 1, max(0, int(($x - [$core xMin]) * $columns / [$core dx]))) }]
+    set row [expr { min($rows - 1, max(0, int(($y - [$core yMin]) * $rows / [$core dy]))) }]
+    set region [expr { $row * $columns + $column }]
+    lset region_counts $region [expr { [lindex $region_counts $region] + 1 }]
+
+    set contents {}
+    foreach inst $members {
+      set name [$inst getName]
+      set master_name [[$inst getMaster] getName]
+      set is_used [dict exists $used $name]
+      set where "in region column $column row $row"
       if { [is_scan_flop $inst] } {
         incr spare_flops
-        if { [$inst isDoNotTouch] } {
+        dict incr held "$region flop"
+        if { $is_used } {
+          dict incr taken "$region flop" [dict get $used $name]
+        }
+        # Only a tree still to be built is stopped by dont_touch.
+        if { $base_odb eq "" && [$inst isDoNotTouch] } {
           fail "spare flop $name is dont_touch, which stops the tree builder"
         }
-        if { ![tied_low [$inst findITerm D]] } {
-          fail "spare flop $name has D not tied low"
-        }
         set source [clock_source [[$inst findITerm CLK] getNet]]
+        if { $is_used } {
+          if { [tied_low [$inst findITerm D]] } {
+            fail "spare flop $name is marked used but has D tied low"
+          }
+          set place [expr { [dict exists $places_now $name] ? "chain [join [dict get $places_now $name] " flop "]" : "in no chain" }]
+          set d_net [[$inst findITerm D] getNet]
+          lappend used_lines "spare used $name $master_name $where: D [expr { $d_net eq "NULL" ? "open" : [$d_net getName] }],\
+            $place, clock [expr { $source eq "" ? "none" : $source }]"
+        } elseif { ![tied_low [$inst findITerm D]] } {
+          fail "spare flop $name has D not tied low$not_listed"
+        }
         if { $source eq "" } {
           fail "spare flop $name is not clocked from a clock gate or clock port"
         } else {
@@ -518,15 +654,42 @@ if { [dict exists $spare_targets $level] } {
         }
         continue
       }
-      regexp {^([A-Z]+[0-9]*)x} [[$inst getMaster] getName] -> function
+      regexp {^([A-Z]+[0-9]*)x} $master_name -> function
       dict incr contents $function
+      if { $function eq "TIELO" } {
+        if { ![$inst isDoNotTouch] } {
+          fail "spare cell $name is not dont_touch"
+        }
+        continue
+      }
+      dict incr held "$region $function"
+      if { $is_used } {
+        dict incr taken "$region $function" [dict get $used $name]
+        set rewired 0
+        foreach iterm [$inst getITerms] {
+          if { [$iterm isInputSignal] && ![tied_low $iterm] } {
+            set rewired 1
+          }
+        }
+        if { !$rewired } {
+          fail "spare cell $name is marked used but has every input tied low"
+        }
+        if { [output_loads $inst] == 0 } {
+          fail "spare cell $name is marked used but drives nothing"
+        }
+        lappend used_lines "spare used $name $master_name $where: output [output_net $inst]"
+        continue
+      }
       if { ![$inst isDoNotTouch] } {
         fail "spare cell $name is not dont_touch"
       }
       foreach iterm [$inst getITerms] {
         if { [$iterm isInputSignal] && ![tied_low $iterm] } {
-          fail "spare cell $name has input [[$iterm getMTerm] getName] not tied low"
+          fail "spare cell $name has input [[$iterm getMTerm] getName] not tied low$not_listed"
         }
+      }
+      if { $listed && [output_loads $inst] > 0 } {
+        fail "spare cell $name drives [output_net $inst]$not_listed"
       }
     }
     dict for { function count } $group_contents {
@@ -534,10 +697,6 @@ if { [dict exists $spare_targets $level] } {
         fail "spare group $group does not hold $count $function"
       }
     }
-    set column [expr { min($columns - 1, max(0, int(($x - [$core xMin]) * $columns / [$core dx]))) }]
-    set row [expr { min($rows - 1, max(0, int(($y - [$core yMin]) * $rows / [$core dy]))) }]
-    set region [expr { $row * $columns + $column }]
-    lset region_counts $region [expr { [lindex $region_counts $region] + 1 }]
   }
 
   foreach { name count } [list groups [dict size $groups] flops $spare_flops] {
@@ -556,7 +715,45 @@ if { [dict exists $spare_targets $level] } {
   puts [format "spares %d groups, %d flops, %.1f um2" [dict size $groups] $spare_flops $spare_area]
   puts "spare groups by region, $columns by $rows from the south-west, row by row: $region_counts"
   puts "spare flops by clock source: $sources"
+
+  # FREE SPARES BY REGION
+  # The tie cells are not counted. A region cannot give more cells of a type than
+  # it holds.
+  set free_counts {}
+  set held_total 0
+  set taken_total 0
+  for { set row 0 } { $row < $rows } { incr row } {
+    for { set column 0 } { $column < $columns } { incr column } {
+      set region [expr { $row * $columns + $column }]
+      set region_held 0
+      set region_taken 0
+      set by_type {}
+      foreach function [concat [lsort [dict keys [dict remove $group_contents TIELO]]] flop] {
+        set have [expr { [dict exists $held "$region $function"] ? [dict get $held "$region $function"] : 0 }]
+        set gone [expr { [dict exists $taken "$region $function"] ? [dict get $taken "$region $function"] : 0 }]
+        if { $gone > $have } {
+          fail "region column $column row $row: $gone $function spares marked used, it holds $have"
+        }
+        incr region_held $have
+        incr region_taken $gone
+        lappend by_type "$function [expr { $have - $gone }]"
+      }
+      lappend free_counts [expr { $region_held - $region_taken }]
+      incr held_total $region_held
+      incr taken_total $region_taken
+      puts "spare cells in region column $column row $row: $region_held held, $region_taken used,\
+        [expr { $region_held - $region_taken }] free ([join $by_type {, }])"
+    }
+  }
+  puts "spare cells free by region, $columns by $rows from the south-west, row by row: $free_counts"
+  foreach line $used_lines {
+    puts $line
+  }
   set spare_summary ", [dict size $groups] spare groups"
+  if { $listed } {
+    puts "spare cells used $taken_total of $held_total, [expr { $held_total - $taken_total }] free"
+    append spare_summary ", $taken_total spare cells used, [expr { $held_total - $taken_total }] free"
+  }
 
   if { [dict exists $spare_target cell_area] } {
     set budget [dict get $spare_target cell_area]
@@ -565,6 +762,86 @@ if { [dict exists $spare_targets $level] } {
       fail [format "placed cells %.1f um2, over the budget of %s um2" $cell_area $budget]
     }
   }
+}
+
+# BASE OF A METAL-ONLY CHANGE
+# Every cell, filler included, keeps the master, place and orientation that it has
+# in the base, and every scan flop its place in its chain. The layout is listed,
+# then the base is read in its place.
+if { $base_odb ne "" } {
+  # A DEF keeps fixed cells fixed, but not how firmly.
+  proc placement { inst } {
+    return [expr { [$inst isFixed] ? "fixed" : [string tolower [$inst getPlacementStatus]] }]
+  }
+
+  set cells_now {}
+  foreach inst [$block getInsts] {
+    dict set cells_now [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+      [$inst getOrient] [placement $inst]]
+  }
+  set places_now [chain_places $block]
+  ord::clear
+  read_db $base_odb
+  set block [ord::get_db_block]
+
+  # Each kind of change is listed up to ten times.
+  set changes {added 0 removed 0 moved 0 changed 0 turned 0 status 0 chain 0}
+  proc change { kind message } {
+    global changes
+    dict incr changes $kind
+    if { [dict get $changes $kind] <= 10 } {
+      fail $message
+    }
+  }
+  set base_count 0
+  foreach inst [$block getInsts] {
+    incr base_count
+    set name [$inst getName]
+    if { ![dict exists $cells_now $name] } {
+      change removed "cell $name of the base is removed"
+      continue
+    }
+    lassign [dict get $cells_now $name] master x y orient status
+    lassign [$inst getLocation] base_x base_y
+    if { $master ne [[$inst getMaster] getName] } {
+      change changed "cell $name changed from [[$inst getMaster] getName] to $master"
+    }
+    if { $x != $base_x || $y != $base_y } {
+      change moved [format "cell %s moved from (%.3f %.3f) to (%.3f %.3f) um" $name [um $base_x] [um $base_y] \
+        [um $x] [um $y]]
+    }
+    if { $orient ne [$inst getOrient] } {
+      change turned "cell $name turned from [$inst getOrient] to $orient"
+    }
+    if { $status ne [placement $inst] } {
+      change status "cell $name is $status, [placement $inst] in the base"
+    }
+    dict unset cells_now $name
+  }
+  foreach name [dict keys $cells_now] {
+    change added "cell $name is not in the base"
+  }
+  set base_places [chain_places $block]
+  dict for { name place } $base_places {
+    set now [expr { [dict exists $places_now $name] ? [dict get $places_now $name] : "none" }]
+    if { $now ne $place } {
+      change chain "scan flop $name at chain [join $place { flop }] in the base, now [expr { $now eq "none" \
+        ? "in no chain" : "at chain [join $now { flop }]" }]"
+    }
+  }
+  set kinds {added "cells added" removed "cells removed" moved "cells moved" changed "cells changed"
+    turned "cells turned" status "cells with another placement status" chain "scan flops at another chain place"}
+  dict for { kind count } $changes {
+    if { $count > 10 } {
+      fail "[expr { $count - 10 }] more [dict get $kinds $kind]"
+    }
+  }
+  puts "placement against $base_odb: $base_count cells in the base, [dict get $changes added] added,\
+    [dict get $changes removed] removed, [dict get $changes moved] moved, [dict get $changes changed] changed,\
+    [dict get $changes turned] turned"
+  puts "chains against the base: [dict size $base_places] scan flops in the base,\
+    [dict get $changes chain] of them at another place"
+  append spare_summary ", every cell and chain place as in the base"
 }
 
 if { $failures > 0 } {
