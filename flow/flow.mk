@@ -412,6 +412,18 @@ eco-top-1250: final-adccal_top_1250
 	fi
 	@sed -n '1,/^held/p' $(ECO21_DIR)/wiring.txt
 
+# Pictures of the 2.1 top and of its change: the wires that it adds (red) and drops
+# (blue) on M2 to M4 over those that it keeps, with the spares that it uses.
+.PHONY: eco21-pictures
+eco21-pictures: eco-top-1250
+	QT_QPA_PLATFORM=offscreen $(adccal_top_1250_ORFS) FLOW_VARIANT=eco1 run \
+	  RUN_SCRIPT=$(FLOW_DIR)/adccal_top_1250/eco1_picture.tcl RUN_LOG_NAME_STEM=6_9_picture \
+	  OPENROAD_EXE=$(PICTURE_EXE) ECO_FINAL=$(ECO21_FINAL) > $(ECO21_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(ECO21_DIR)/picture.log; exit 1; }
+	$(or $(PYTHON_EXE),python3) $(PROJECT_DIR)/scripts/eco/change_picture.py --start $(ECO21_START).def \
+	  --final $(ECO21_FINAL)/adccal_top.def --lef $(ECO21_CELL_LEFS) --spares $(ECO21_DIR)/spares_used.txt \
+	  --window 186 64 236 93.69 --out $(ECO21_FINAL)/adccal_top_change.png
+
 # RELEASE 2.1 VIEWS
 # Abstract and timing views of the 2.1 top, each corner's view in a session of its
 # own. The top's views read the 2.0 partition's view of the same corner.

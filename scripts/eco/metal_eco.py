@@ -74,6 +74,9 @@ VIA_SHAPES = {
     "VIA12": [("M1", -9, -11, 9, 11), ("V1", -9, -9, 9, 9), ("M2", -14, -9, 14, 9)],
     "VIA23": [("M2", -14, -9, 14, 9), ("V2", -9, -9, 9, 9), ("M3", -9, -14, 9, 14)],
     "VIA34": [("M3", -9, -17, 9, 17), ("V3", -9, -12, 9, 12), ("M4", -20, -12, 20, 12)],
+    "VIA45": [("M4", -23, -12, 23, 12), ("V4", -12, -12, 12, 12), ("M5", -12, -23, 12, 23)],
+    "VIA56": [("M5", -12, -27, 12, 27), ("V5", -12, -16, 12, 16), ("M6", -23, -16, 23, 16)],
+    "VIA67": [("M6", -27, -16, 27, 16), ("V6", -16, -16, 16, 16), ("M7", -16, -27, 16, 27)],
 }
 
 
@@ -211,6 +214,20 @@ def main():
     design = def_wiring.Def(arguments.connected)
     changes = read_changes(arguments.changes)
     report = []
+
+    # 2.0 SHAPES OF THE NETS THAT THE CHANGE TOUCHES
+    listed = []
+    for _, _, old, new in changes:
+        for name in (old, new):
+            if name and name in start.nets and name not in listed:
+                listed.append(name)
+    order = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+    shapes = []
+    for name in listed:
+        counts = start.nets[name].layer_counts()
+        text = " ".join(f"{layer} {counts[layer]}" for layer in order if counts[layer]) or "no wires"
+        upper = "from V4 up" if any(counts[layer] for layer in order[order.index("V4"):]) else "M1 to M4 only"
+        shapes.append(f"start {name}: {text} ({upper})")
 
     # PINS THAT LEAVE A NET
     anchors = {}
@@ -410,7 +427,7 @@ def main():
         for layer in layers:
             sink.write(f"shapes {layer} added {layer_added[layer]} removed {layer_removed[layer]}\n")
         sink.write(f"held shapes changed {len(moved_held)}\n")
-        for line in report:
+        for line in shapes + report:
             sink.write(line + "\n")
         for name in changed_nets:
             sink.write(f"net {name}\n")
