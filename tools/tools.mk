@@ -297,3 +297,48 @@ $(TOP21_NETLIST): $(TOP21_SYNTH)/inputs.sha256
 	@test -s $@
 	@grep -h "FLOW-040" $(TOP21_SYNTH)/synth.log
 	@cat $(TOP21_SYNTH)/cell_counts.txt $(TOP21_SYNTH)/slack_by_clock.txt
+
+# RELEASE 2.1 ECO EQUIVALENCE
+# The ECO's final netlist against the synthesized 2.1 reference, the pair that the
+# sign-off configuration compares. The flag register is a spare flop under its own
+# name, so the flop whose D pin is on the connection script's next-state net takes the
+# reference register's name. Spare flops that stay tied have no partner and are not
+# seen at any compared point.
+ECO21_CHECKED ?= $(BUILD_DIR)/rel21/final/adccal_top.v
+ECO21_EQ := $(BUILD_DIR)/rel21/equiv/$(basename $(notdir $(patsubst %/,%,$(dir $(ECO21_CHECKED)))))
+ECO21_REGISTER_MAP := eco21_flag_next=u_decoder.cfg_err
+ECO21_EQ_SETTINGS = EQ_TOP=adccal_top EQ_RUN=$(ECO21_EQ) EQ_GOLDEN=$(TOP21_NETLIST) \
+  EQ_NETLIST=$(ECO21_CHECKED) EQ_CLOCKS='ck_adc ck_scan' EQ_LIBS='$(CHECK_LIBS) $(BUFFER_MACRO_LIB)' \
+  EQ_BLACKBOXES='adccal_part' EQ_BOX_LIBS=$(PART20_VIEW) EQ_REGISTER_MAP='$(ECO21_REGISTER_MAP)'
+
+.PHONY: equiv-eco-1250
+equiv-eco-1250: $(ECO21_EQ)/passed
+
+$(ECO21_EQ)/inputs.sha256: $(ECO21_CHECKED) $(TOP21_NETLIST) $(PART20_VIEW) FORCE
+	$(call content_stamp,$(TOP21_NETLIST) $(ECO21_CHECKED) $(PART20_VIEW) tools/eqcheck.sh,$(ECO21_EQ_SETTINGS))
+
+$(ECO21_EQ)/passed: $(ECO21_EQ)/inputs.sha256
+	@rm -f $@
+	@echo "equivalence of $(ECO21_CHECKED) with the synthesized release 2.1 reference, run in $(ECO21_EQ)"
+	@$(ECO21_EQ_SETTINGS) tools/eqcheck.sh
+	@touch $@
+
+# The synthesized 2.1 reference against the 2.1 RTL, which closes the chain from the
+# RTL to the ECO's netlist.
+TOP21_EQ := $(BUILD_DIR)/rel21/equiv/synth
+TOP21_EQ_SETTINGS = EQ_TOP=adccal_top EQ_RUN=$(TOP21_EQ) EQ_NETLIST=$(TOP21_NETLIST) \
+  EQ_STAGES=$(TOP21_SYNTH)/stages EQ_CLOCKS='ck_adc ck_scan' \
+  EQ_LIBS='$(CHECK_LIBS) $(BUFFER_MACRO_LIB)' \
+  EQ_BLACKBOXES='adccal_part' EQ_BOX_LIBS=$(PART20_VIEW) EQ_FILES='$(REL21_RTL_FILES)'
+
+.PHONY: equiv-top-1250-eco1
+equiv-top-1250-eco1: $(TOP21_EQ)/passed
+
+$(TOP21_EQ)/inputs.sha256: $(TOP21_NETLIST) FORCE
+	$(call content_stamp,$(REL21_RTL_FILES) $(TOP21_NETLIST) $(PART20_VIEW) tools/eqcheck.sh,$(TOP21_EQ_SETTINGS))
+
+$(TOP21_EQ)/passed: $(TOP21_EQ)/inputs.sha256
+	@rm -f $@
+	@echo "equivalence of $(TOP21_NETLIST) with the release 2.1 RTL, run in $(TOP21_EQ)"
+	@$(TOP21_EQ_SETTINGS) tools/eqcheck.sh
+	@touch $@
