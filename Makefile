@@ -134,7 +134,7 @@ signoff-release2:
 	$(MAKE) --no-print-directory -j 2 signoff-adccal_top_1250 signoff-eco21
 	$(MAKE) --no-print-directory signoff-checks-1250
 	$(MAKE) --no-print-directory signoff-checks-1250-eco1
-	$(MAKE) --no-print-directory equiv-eco-1250 check-bench21-faults
+	$(MAKE) --no-print-directory equiv-top-1250-eco1 equiv-eco-1250 check-bench21-faults
 
 .PHONY: signoff-eco21
 signoff-eco21: rel21-src synth-top-1250-eco1 eco-top-1250
