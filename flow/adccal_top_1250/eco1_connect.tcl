@@ -45,17 +45,14 @@ proc nets_center { names } {
 }
 
 # SPARE QUERIES
-# The nearest spare of a type that no earlier line has taken
-proc spare_gate { type near_nets } {
-  lassign [nets_center $near_nets] x y
+# The nearest of the instances that match a pattern and that no earlier line has
+# taken, with its distance
+proc nearest_free { insts pattern x y } {
   set best ""
   set best_distance 0
-  foreach inst [$::block getInsts] {
+  foreach inst $insts {
     set name [$inst getName]
-    if { ![string match spare_* $name] || [lsearch -exact $::used_spares $name] >= 0 } {
-      continue
-    }
-    if { ![string match ${type}_* [[$inst getMaster] getName]] } {
+    if { ![string match $pattern $name] || [lsearch -exact $::used_spares $name] >= 0 } {
       continue
     }
     lassign [center [$inst getBBox]] inst_x inst_y
@@ -65,6 +62,19 @@ proc spare_gate { type near_nets } {
       set best_distance $distance
     }
   }
+  return [list $best $best_distance]
+}
+
+# The nearest free spare gate of a type to the pins of the nets that it joins
+proc spare_gate { type near_nets } {
+  lassign [nets_center $near_nets] x y
+  set gates [list]
+  foreach inst [$::block getInsts] {
+    if { [string match ${type}_* [[$inst getMaster] getName]] } {
+      lappend gates $inst
+    }
+  }
+  lassign [nearest_free $gates spare_* $x $y] best best_distance
   if { $best eq "" } {
     utl::error FLW 983 "ECO: no free spare $type."
   }
@@ -78,21 +88,8 @@ proc spare_gate { type near_nets } {
 proc spare_flop { register } {
   set clock [[[find_inst $register] findITerm CLK] getNet]
   lassign [center [[find_inst $register] getBBox]] x y
-  set best ""
-  set best_distance 0
-  foreach iterm [$clock getITerms] {
-    set inst [$iterm getInst]
-    set name [$inst getName]
-    if { ![string match spare_*_flop* $name] || [lsearch -exact $::used_spares $name] >= 0 } {
-      continue
-    }
-    lassign [center [$inst getBBox]] inst_x inst_y
-    set distance [expr { abs($inst_x - $x) + abs($inst_y - $y) }]
-    if { $best eq "" || $distance < $best_distance } {
-      set best $inst
-      set best_distance $distance
-    }
-  }
+  set flops [lmap iterm [$clock getITerms] { $iterm getInst }]
+  lassign [nearest_free $flops spare_*_flop* $x $y] best best_distance
   if { $best eq "" } {
     utl::error FLW 984 "ECO: no free spare flop on [$clock getName]."
   }
