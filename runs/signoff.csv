@@ -93,3 +93,23 @@ adccal_top_1250,setup_slack_ns,0.057877
 adccal_top_1250,synth_cells,5364
 adccal_top_1250,timed_endpoints,10118
 adccal_top_1250,wire_length_um,143514
+adccal_top_1250-eco1,bench_adc_to_dsp_cycles,7
+adccal_top_1250-eco1,bench_cycles,6598
+adccal_top_1250-eco1,bench_hold_last_load_cycles,9
+adccal_top_1250-eco1,bench_ref_to_coef_cycles,6
+adccal_top_1250-eco1,bench_samples_per_cycle,64
+adccal_top_1250-eco1,bench_trim_to_adc_cycles,19
+adccal_top_1250-eco1,cell_area_um2,1801.53
+adccal_top_1250-eco1,core_area_um2,25069
+adccal_top_1250-eco1,die_area_um2,25862.9
+adccal_top_1250-eco1,excepted_endpoints,4100
+adccal_top_1250-eco1,exceptions,8
+adccal_top_1250-eco1,hold_slack_ns,0.013319
+adccal_top_1250-eco1,max_delays_ns,0.4
+adccal_top_1250-eco1,multicycles,3
+adccal_top_1250-eco1,period_ns,0.8
+adccal_top_1250-eco1,power_mw,107.804
+adccal_top_1250-eco1,setup_slack_ns,0.057877
+adccal_top_1250-eco1,synth_cells,5358
+adccal_top_1250-eco1,timed_endpoints,10120
+adccal_top_1250-eco1,wire_length_um,143735
