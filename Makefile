@@ -131,13 +131,22 @@ signoff-checks-eco:
 signoff-release2:
 	$(MAKE) --no-print-directory signoff-adccal_part_1250
 	$(MAKE) --no-print-directory final-adccal_top_1250 rel21-src synth-top-1250-eco1 eco-top-1250
-	$(MAKE) --no-print-directory -j 2 signoff-adccal_top_1250 signoff-eco21
+	$(MAKE) --no-print-directory -j 2 signoff-tops-1250
 	$(MAKE) --no-print-directory signoff-checks-1250
 	$(MAKE) --no-print-directory signoff-checks-1250-eco1
 	$(MAKE) --no-print-directory equiv-top-1250-eco1 equiv-eco-1250 check-bench21-faults
 
 .PHONY: signoff-eco21
 signoff-eco21: rel21-src synth-top-1250-eco1 eco-top-1250
+	$(SIGNOFF) run signoff/adccal_top_1250_eco1.toml -j 4 $(SIGNOFF_FLAGS)
+
+# The two tops' runs alone. Through their make targets a sub-make would run the
+# partition's sign-off again, which empties the folder that both tops read.
+.PHONY: signoff-tops-1250 signoff-run-adccal_top_1250 signoff-run-eco21
+signoff-tops-1250: signoff-run-adccal_top_1250 signoff-run-eco21
+signoff-run-adccal_top_1250:
+	$(SIGNOFF) run signoff/adccal_top_1250.toml -j 4 $(SIGNOFF_FLAGS)
+signoff-run-eco21:
 	$(SIGNOFF) run signoff/adccal_top_1250_eco1.toml -j 4 $(SIGNOFF_FLAGS)
 
 # The 2.0 layouts are held to the routed 1.0 layouts, which the other chain signs off.
