@@ -351,6 +351,15 @@ cases were worked by reading only.
        ``cfg_err_address``, ``cfg_err_read_only`` and ``cfg_err_range`` of the bench
        run ``registers,then=cfg_err``, each with ``STATUS`` read before and after
 
+In the recorded 2.1 run (r38), and again in the release run r40, the frozen check of ``adccal_top_1250-eco1`` passes with
+the base layers and V4 to M9 held, and the wiring report shows the one net that
+reached V4 handing its branch on whole (finding 21). ``make read-endpoints`` times the
+32 read endpoints at +112.0 ps before and +110.2 ps after at the slow corner, and hold
+at +86.2 and +86.4 ps at the fast one (finding 22). The bench runs with the checks named
+above pass in the sign-off of the 2.1 configuration, and ``make check-bench21-faults``
+shows the bench failing on RTL with the flag or the 2.0 ``ID`` taken back (findings 23
+and 24).
+
 Status at the RTL freeze
 ------------------------
 

@@ -265,6 +265,7 @@ shapes that the change adds and removes on each layer:
 ===== ===== =======
 layer added removed
 ===== ===== =======
+M1    40    24
 M2    215   76
 M3    288   42
 M4    150   15

@@ -21,7 +21,7 @@ r18,2026-12-20,adccal_top,final,94.6,0,13.4,0,0,1748.8,53.3,M7 straps every 5.4 
 r19,2026-12-20,adccal_top,final,107.9,0,10.5,0,0,1799.9,53.7,M7 straps 1.6 um wide; drop 2.06% VDD (column 0) and 1.65% VSS
 r20,2026-12-20,adccal_top,final,107.9,0,10.5,0,0,1799.9,53.7,feed points staggered by 10.8 um between successive M8 straps; drop 1.23% VDD and 1.01% VSS by the sign-off drop check alone
 r22,2026-12-20,adccal_top,signoff,77.9,0,13.4,0,0,1844.8,54.1,M7 straps 0.64 um every 2.7 um after r20 broke the M7 width rule; drop 1.58% VDD and 1.46% VSS; every check passes and only the stale levels row failed; recorded
-r23,2026-12-20,adccal_top,signoff,77.9,0,13.4,0,0,1844.8,54.1,same layout as r22 with the levels row removed; SIGNOFF PASS, 29 checks; recorded
+r23,2026-12-20,adccal_top,signoff,77.9,0,13.4,0,0,1844.8,54.1,same layout as r22 with the levels row removed; SIGNOFF PASS 29 checks; recorded
 r24,2026-12-20,adccal_top,final,66.3,0,11.2,0,0,1844.8,54.1,clean rebuild of the committed flow on an empty build folder; same layout as r23; die 26555 um2 and 48.8% at the floorplan against the 26300 um2 goal and 52%
 r25,2026-12-20,adccal_top,final,75.5,0,9.9,9,0,1830.3,57.1,no gap behind the west macro columns and a 2.16 um east strip; 51.6% at the floorplan; 9 gcell edges over at the north end of the east strip
 r26,2026-12-20,adccal_top,final,47.3,0,12.5,1,0,1696.6,56.3,1.08 um between macro column and partition and the east strip back to its 2.7 um least width (6.4 um at the target); 52.0% at the floorplan; one gcell edge over in the south channel at partition 0
@@ -45,3 +45,10 @@ r35,2026-12-21,all,signoff,,,,,,,,make signoff from a clean clone at fb370b5; bo
 r36,2026-12-21,all,signoff,37.1,0,7.6,0,0,,,make signoff from a clean clone at 1d70300 without flags in 106 minutes; SIGNOFF PASS adccal_part 28 adccal_top 30 adccal_top-eco1 31 adccal_part_1250 29 adccal_top_1250 31 with the record check; every project check passes on 1.0 1.1 and 2.0; 2.0 DEFs equal r34; worst 2.0 setup and hold
 r36,2026-12-21,adccal_part_1250,release,37.1,0,7.6,0,0,2054.3,64.0,signoff run --release on the r34 layout in the work tree (equal to r36): SIGNOFF PASS 29 checks
 r36,2026-12-21,adccal_top_1250,release,57.9,0,13.3,0,0,1801.5,57.0,signoff run --release on the r34 layout in the work tree (equal to r36): SIGNOFF PASS 31 checks; 2.0 hand-off built and read back there
+r37a,2026-12-21,adccal_top_1250-eco1,eco,57.9,0,13.3,0,0,1801.5,57.0,first metal-only ECO netlist in the work tree; frozen routing slack pass; equiv fails on u_decoder.cfg_out_data[2] and slot1_data[2] (flag read term not held by the qualified top read); routing fails a V2 cut short at the handed-on branch's joint
+r37,2026-12-21,adccal_top_1250-eco1,signoff,57.9,0,13.3,0,0,1801.5,57.0,work tree at 6dc5f20 with the qualified read term; 29 checks pass; levels fails (2.0 partition GDS written again since its run) and record has no row yet; 25 nets rerouted; 0 cells changed
+r38,2026-12-21,adccal_top_1250-eco1,signoff,57.9,0,13.3,0,0,1801.5,57.0,work tree at 3af0d8f after the 2.0 partition's run; SIGNOFF PASS 30 checks; recorded; frozen against the routed 2.0 top incl. base layers and V4 to M9; 25 nets rerouted; 10 spares used
+r39,2026-12-21,all,signoff,,,,,,,,make signoff from a clean clone at 1460b63; both partitions and the 1.0 top pass; the 2.1 top fails power ir levels and record because the 2.0 chain's -j 2 sub-make ran the 2.0 partition's sign-off a second time and emptied its folder; stopped
+r40,2026-12-21,all,signoff,37.1,0,7.6,0,0,,,make signoff from a clean clone at 881045f without flags in 110 minutes; SIGNOFF PASS adccal_part 28 adccal_top 30 adccal_top-eco1 31 adccal_part_1250 29 adccal_top_1250 31 adccal_top_1250-eco1 31; every project check passes on 1.0 1.1 2.0 and 2.1; DEFs equal r36 and r38
+r40,2026-12-21,adccal_top_1250-eco1,signoff,57.9,0,13.3,0,0,1801.5,57.0,the 2.1 top in r40: frozen 16 of 16; 0 cells changed; 25 nets rerouted; IR 1.55% VDD 1.38% VSS; 107.804 mW; read endpoints slow setup 110.2 fast hold 86.4 ps
+r40,2026-12-21,adccal_top_1250-eco1,release,57.9,0,13.3,0,0,1801.5,57.0,signoff run --release -j 4 on the r40 layout in its tree: SIGNOFF PASS 31 checks
