@@ -1,25 +1,8 @@
 # READ ENDPOINTS
 # Setup and hold slack of every register input that a partition's reg_rdata reaches,
 # with the top read alone and the partitions' timing views at one corner.
-foreach lib $::env(READ_LIBS) {
-  read_liberty $lib
-}
-read_verilog $::env(READ_NETLIST)
-link_design adccal_top
-read_spef $::env(READ_SPEF)
-
-set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
-source $::env(READ_SDC)
-set_propagated_clock [all_clocks]
-
-# The leaf gate that passes ck_adc has its enable tied high, and the timer would keep
-# only its conditional arc and leave the registers behind it without a clock.
-set leaf_enables [get_pins -quiet *u_gate_leaf*u_icg/ENA]
-if { [llength $leaf_enables] != 1 } {
-  error "read endpoints: expected one leaf gate, found [llength $leaf_enables]"
-}
-set_logic_dc $leaf_enables
+source [file join [file dirname [info script]] level_session.tcl]
+read_level_session $::env(READ_LIBS) $::env(READ_NETLIST) adccal_top $::env(READ_SPEF) $::env(READ_SDC)
 
 set read_pins [get_pins u_part*/reg_rdata*]
 if { [llength $read_pins] != 64 } {

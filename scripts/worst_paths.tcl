@@ -8,25 +8,9 @@ file mkdir $out_dir
 if { $::env(WORST_LEVEL) eq "flat" } {
   source [file join [file dirname [info script]] flat_session.tcl]
 } else {
-  foreach lib $::env(WORST_LIBS) {
-    read_liberty $lib
-  }
-  read_verilog $::env(WORST_NETLIST)
-  link_design $::env(WORST_LEVEL)
-  read_spef $::env(WORST_SPEF)
-
-  set ::env(SIGNOFF_MODE) func
-  set ::clock_tree_built 1
-  source $::env(WORST_SDC)
-  set_propagated_clock [all_clocks]
-
-  # The leaf gate that passes ck_adc has its enable tied high, and the timer would keep
-  # only its conditional arc and leave the registers behind it without a clock.
-  set leaf_enables [get_pins -quiet *u_gate_leaf*u_icg/ENA]
-  if { [llength $leaf_enables] != 1 } {
-    error "worst_paths: expected one leaf gate, found [llength $leaf_enables]"
-  }
-  set_logic_dc $leaf_enables
+  source [file join [file dirname [info script]] level_session.tcl]
+  read_level_session $::env(WORST_LIBS) $::env(WORST_NETLIST) $::env(WORST_LEVEL) $::env(WORST_SPEF) \
+    $::env(WORST_SDC)
 }
 
 proc report_text { command } {
