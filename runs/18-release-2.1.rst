@@ -266,3 +266,23 @@ a folder of its own, applied the release bars to the r40 layout::
 
 ``make read-endpoints`` in the same tree gave the table of section The partition read
 paths again, to the 0.1 ps.
+
+``make handoff`` then ran in the same tree for 100 minutes and ended without error. It
+wrote the views of releases 1.0, 1.1, 2.0 and 2.1 and read each back. For 2.1
+(``build/handoff/2.1``): the netlist, LEF and the three Liberty views have the same
+1,704 ports; the GDS spans the LEF's 276.048 by 93.69 um with the 2.0 partitions at
+their LEF outlines; the Liberty arcs lie within 0.88, 0.71 and 0.75 ps of the layout's
+timing at the slow, typical and fast corners (limit 3 ps); the six stand-alone
+constraint files give every endpoint's slack within 0.001 ps of the committed
+constraints (limit 1 ps); and the pin table generated from the 2.1 routed DEF equals
+the committed one of release 1.0::
+
+    LIBERTY ARCS PASS 2.1 adccal_top slow (limit 3 ps)
+    HANDOFF SDC PASS 2.1 adccal_top shift fast
+    doc/top_pins.rst matches the release 2.1 layout
+
+``make test-handoff`` in the same tree runs the hand-off checks on 23 bad inputs, 7 of
+them on the 2.1 views (a scan output's budget dropped from a constraint file, a pin
+left out of the LEF, a cut Liberty view, a GDS outline that is not the LEF's, a
+Liberty load axis changed against the layout, and a pin moved in the 2.1 DEF), and
+each fails as it must.

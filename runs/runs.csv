@@ -52,3 +52,4 @@ r39,2026-12-21,all,signoff,,,,,,,,make signoff from a clean clone at 1460b63; bo
 r40,2026-12-21,all,signoff,37.1,0,7.6,0,0,,,make signoff from a clean clone at 881045f without flags in 110 minutes; SIGNOFF PASS adccal_part 28 adccal_top 30 adccal_top-eco1 31 adccal_part_1250 29 adccal_top_1250 31 adccal_top_1250-eco1 31; every project check passes on 1.0 1.1 2.0 and 2.1; DEFs equal r36 and r38
 r40,2026-12-21,adccal_top_1250-eco1,signoff,57.9,0,13.3,0,0,1801.5,57.0,the 2.1 top in r40: frozen 16 of 16; 0 cells changed; 25 nets rerouted; IR 1.55% VDD 1.38% VSS; 107.804 mW; read endpoints slow setup 110.2 fast hold 86.4 ps
 r40,2026-12-21,adccal_top_1250-eco1,release,57.9,0,13.3,0,0,1801.5,57.0,signoff run --release -j 4 on the r40 layout in its tree: SIGNOFF PASS 31 checks
+r40,2026-12-21,all,handoff,,,,,,,,make handoff in the r40 tree in 100 minutes: views of 1.0 1.1 2.0 and 2.1 built and read back; pin tables equal 1.0's; 2.1 Liberty arcs within 0.88 ps; 2.1 SDC within 0.001 ps; make test-handoff: 23 bad inputs fail (7 on 2.1)

@@ -12,6 +12,17 @@ hardened as four `adccal_part` partitions (one per track-and-hold group) in one
 
 ![Routed top: four partitions, each with its macro column to the west, 276 by 94 um](doc/images/adccal_top_routed.png)
 
+**Release 2.1, signed off at commit `881045f`.** Release 2.1 adds the sticky
+configuration error flag `STATUS.CFG_ERR` and reads `ID` as 0xAC03. It is a metal-only
+ECO on the routed 2.0 top, made with its spare cells: every cell, filler included,
+keeps its 2.0 place, only M1 to M4 and the vias V1 to V3 change, and the 2.0 partition
+is used as it is. One `make signoff` from a clean checkout of `881045f`, with an
+empty build folder (run r40, 110 minutes), built and signed off all six configurations
+and ran every project check on the 1.0, 1.1, 2.0 and 2.1 layouts, and `make handoff` then
+built and read back the views of all four releases there. See section Release runs for
+its verdicts. The 2.1 figures were recorded by run r38 in the work tree, and r40 repeated
+them.
+
 **Release 2.0, signed off at commit `1d70300`.** Release 2.0 is the 1.25 GHz speed
 grade: the function of release 1.1 with ck_adc at 800 ps, `REF_LATENCY` up to 225, a
 new base of both levels in the 1.0 outlines and pin order, and spare cells in both
@@ -27,6 +38,31 @@ The commits after `1d70300` change only the hand-off's folder listing and record
 with the 1.0 partition as it is (runs r32 and r33, `runs/15-release-1.1.rst`). Releases
 1.0 and 1.1 stay buildable from this checkout, and their DEFs in r36 are bit for bit
 those of r30 and r32.
+
+## What changed from 2.0 to 2.1
+
+* `STATUS` bit 2 `CFG_ERR` is set when a refused request's response is queued and
+  cleared by a read of `STATUS`, which returns the value from before the clear
+  (interface specification, section Configuration error flag). `ID` reads 0xAC03.
+* The RTL and bench changes are `eco/2.1/rtl.patch` and `eco/2.1/bench.patch`, applied
+  after the 2.0 patches to a copy of the sources. The 2.1 RTL is synthesized only as
+  the reference of the equivalence checks. The bench gained the runs `cfg_err`,
+  `cfg_err_reset` and `saturate`; the last reaches lines 28 and 29 of `lms_step.sv`.
+* `make eco-top-1250` makes the change on the routed 2.0 top. A readable script
+  (`flow/adccal_top_1250/eco1_connections.tcl`) takes a spare flop on the decoder's
+  ck_div4 leaf as the flag register and nine spare gates for the set, clear and read
+  terms. Each pin that leaves a net takes only the wire that served it, each net that
+  gains a pin keeps its 2.0 wiring and gains a branch, and the changed nets are drawn
+  on M1 to M4 in a scratch session where every other net is held
+  (`runs/18-release-2.1.rst`).
+* 0 cells added, removed, moved or resized, 25 nets rerouted, 10 of 341 spare cells
+  used. The specification's spare table marks them and what each now does.
+* `make signoff` signs off all six configurations, with the 2.0 and 2.1 tops side by
+  side once the 2.0 partition is done, and proves the ECO's netlist equal to the
+  synthesized 2.1 reference with the equivalence checker. `make handoff` also writes
+  the 2.1 views.
+
+![The 2.1 change over the decoder's corner: wires added in red and dropped in blue on M2 to M4, spares used in yellow, 50 by 30 um](doc/images/adccal_top_1250_eco1_change.png)
 
 ## What changed from 1.1 to 2.0
 
@@ -74,90 +110,111 @@ those of r30 and r32.
 ## Targets and results
 
 Figures of 1.0 and 1.1 are from r32, which r33 and r36 repeated. Figures of 2.0 are
-from r34, which r36 repeated within the record check's 2%. Sign-off figures are in
-`runs/signoff.csv`, and `runs/17-release-2.0.rst` compares 1.1 with 2.0 level by level.
+from r34, which r36 repeated within the record check's 2%. The 2.1 sign-off figures
+are from r38, which r40 repeated, and the 2.1 project checks from r40. Sign-off figures are in
+`runs/signoff.csv`. `runs/17-release-2.0.rst` compares 1.1 with 2.0 level by level,
+and `runs/18-release-2.1.rst` compares 2.0 with 2.1.
 
-| target | specification | release 1.0 (r32) | release 1.1 (r32) | release 2.0 (r34) |
-|---|---|---|---|---|
-| clock | 1.125 GHz, 2.0: 1.25 GHz | 888.9 ps | 888.9 ps | 800 ps |
-| throughput | 64 samples per ck_adc cycle | 64 | 64 | 64 |
-| ADC input to DSP output | at most 12 ck_adc cycles | 7 in every partition | 7 | 7 |
-| reference word to offset or gain in use | at most 10 ck_div4 cycles | 6 | 6 | 6 |
-| reference word to skew trim applied | at most 28 ck_div4 cycles (1.1: trims that never see the hold) | 19 | 19 | 19 |
-| last `trim_load` after the response to a hold | at most 10 ck_div4 cycles | | 9 | 9 |
-| `REF_LATENCY` range | up to 180 ns | 0 to 203 | 0 to 203 | 0 to 225 |
-| setup, slow corner, 30 ps uncertainty, 5% OCV | met | partition +62.0 ps, top +60.8 ps | top +60.8 ps | partition +37.1 ps, top +57.9 ps |
-| hold, fast corner, 8 ps uncertainty | met | partition +8.1 ps, top +10.8 ps | top +10.6 ps | partition +7.6 ps, top +13.3 ps |
-| flat timing across both levels | met at both corners | 45 groups, worst setup +60.8 ps, hold +10.5 ps (`runs/flat_timing.rst`) | 45 groups, worst setup +60.8 ps, hold +10.5 ps (`runs/flat_timing_eco1.rst`) | 46 groups, worst setup +37.1 ps, hold +7.2 ps (`runs/flat_timing_1250.rst`) |
-| insertion from the corner pin | 595 ps ck_adc, 714 ps divided | 426, 424 and 465 ps (`runs/clock_skew.rst`) | 426, 424 and 465 ps (`runs/clock_skew_eco1.rst`) | 469, 468 and 538 ps (`runs/clock_skew_1250.rst`) |
-| skew per domain and at crossings | 100 ps | at most 58.7 ps in a domain, 50.2 ps at crossings | at most 58.5 ps in a domain, 50.2 ps at crossings | at most 90.1 ps in a domain, 86.3 ps at crossings |
-| new register's ck_div4 arrival | within the ck_div4 spread | | 417.4 ps, within 406.1 to 464.6 ps | |
-| forwarded clocks against the mean ck_div4 arrival | 30 ps | +6.0 ps, -1.2 ps | +5.9 ps, -0.8 ps | +11.5 ps, -1.2 ps |
-| partition utilization | 58%; 2.0: placed cells within 1,978 um2 | 60.0% placed, 63.4% routed | unchanged | 60.2% placed (1,951.4 um2), 64.0% routed |
-| top utilization | 52% | 51.8% placed, 56.8% routed | 56.9% routed | 52.3% placed, 57.0% routed |
-| die area goals | partition 3,630 um2, top 26,300 um2 | 3,508 um2, 25,863 um2 | 25,863 um2 | 3,508 um2, 25,863 um2 (1.0 outlines) |
-| size of the ECO | frozen outline, pins, pin order, placement | | 87 added, 75 removed, 0 moved, 0 resized, 321 nets rerouted | |
-| frozen against the routed 1.0 DEFs | ports, pins, pin order, outline | | | unchanged at both levels |
-| spare cells | about 10 groups in the partition, about 30 in the top | | | 10 groups of 1 flop (12.1 um2), 31 groups of 2 flops (48.8 um2) |
-| SLVT share | at most 35% of cells | partition 2.8%, top 2.6% | top 2.6% | partition 5.9%, top 3.5% |
-| static IR drop | partition 1%, top 2% | partition 0.27%, top 1.39% VDD and 1.23% VSS | 1.39% VDD, 1.23% VSS | partition 0.29%, top 1.55% VDD and 1.38% VSS |
-| power, workload at TT | | 98.1 mW with four partitions of 6.04 mW | 98.1 mW | 107.8 mW with four partitions of 6.32 mW, macros at 2.25 mW |
-| DRC and LVS | clean | clean at both levels | clean | clean at both levels |
-| coverage, lines and branches | 90% | 100% and 100% | 100% and 100% | top 99.5% and 99.4% |
-| mutants, all and control | 85% and 70% | partition 100% and 95%, top 96.7% and 85% | 96.7% and 90% | partition 100% and 95%, top 96.7% and 90% |
-| cells after synthesis | at most 23,000 and 11,000 | partition 11,402, top 5,576 | top 5,343 | partition 11,296, top 5,364 |
-| reset and divider phase, four states | in phase within two ck_div4 cycles | 8 RTL and 12 netlist runs pass | 12 netlist runs pass | 12 netlist runs pass |
-| scan shift through all 36 chains | every chain | pass | pass, top chain 3 235 flops | pass, spare flops included |
-| `REF_LATENCY_MAX` on the netlists | 225 taken, 226 refused | | | 24 runs pass on the synthesized and on the routed netlists |
+| target | specification | release 1.0 (r32) | release 1.1 (r32) | release 2.0 (r34) | release 2.1 (r38) |
+|---|---|---|---|---|---|
+| clock | 1.125 GHz, 2.0: 1.25 GHz | 888.9 ps | 888.9 ps | 800 ps | 800 ps |
+| throughput | 64 samples per ck_adc cycle | 64 | 64 | 64 | 64 |
+| ADC input to DSP output | at most 12 ck_adc cycles | 7 in every partition | 7 | 7 | 7 |
+| reference word to offset or gain in use | at most 10 ck_div4 cycles | 6 | 6 | 6 | 6 |
+| reference word to skew trim applied | at most 28 ck_div4 cycles (1.1: trims that never see the hold) | 19 | 19 | 19 | 19 |
+| last `trim_load` after the response to a hold | at most 10 ck_div4 cycles | | 9 | 9 | 9 |
+| `REF_LATENCY` range | up to 180 ns | 0 to 203 | 0 to 203 | 0 to 225 | 0 to 225 |
+| setup, slow corner, 30 ps uncertainty, 5% OCV | met | partition +62.0 ps, top +60.8 ps | top +60.8 ps | partition +37.1 ps, top +57.9 ps | top +57.9 ps; the 32 partition read endpoints +110.2 ps (2.0: +112.0 ps) |
+| hold, fast corner, 8 ps uncertainty | met | partition +8.1 ps, top +10.8 ps | top +10.6 ps | partition +7.6 ps, top +13.3 ps | top +13.3 ps; read endpoints +86.4 ps (2.0: +86.2 ps) |
+| flat timing across both levels | met at both corners | 45 groups, worst setup +60.8 ps, hold +10.5 ps (`runs/flat_timing.rst`) | 45 groups, worst setup +60.8 ps, hold +10.5 ps (`runs/flat_timing_eco1.rst`) | 46 groups, worst setup +37.1 ps, hold +7.2 ps (`runs/flat_timing_1250.rst`) | 46 groups, worst setup +37.1 ps, hold +7.2 ps (`runs/flat_timing_1250_eco1.rst`) |
+| insertion from the corner pin | 595 ps ck_adc, 714 ps divided | 426, 424 and 465 ps (`runs/clock_skew.rst`) | 426, 424 and 465 ps (`runs/clock_skew_eco1.rst`) | 469, 468 and 538 ps (`runs/clock_skew_1250.rst`) | 469, 468 and 538 ps (`runs/clock_skew_1250_eco1.rst`) |
+| skew per domain and at crossings | 100 ps | at most 58.7 ps in a domain, 50.2 ps at crossings | at most 58.5 ps in a domain, 50.2 ps at crossings | at most 90.1 ps in a domain, 86.3 ps at crossings | at most 90.1 ps in a domain, 86.3 ps at crossings |
+| new register's ck_div4 arrival | within the ck_div4 spread | | 417.4 ps, within 406.1 to 464.6 ps | | flag flop `spare_14_flop1` 458.6 ps, within 448.0 to 538.1 ps |
+| forwarded clocks against the mean ck_div4 arrival | 30 ps | +6.0 ps, -1.2 ps | +5.9 ps, -0.8 ps | +11.5 ps, -1.2 ps | +11.5 ps, -1.2 ps |
+| partition utilization | 58%; 2.0: placed cells within 1,978 um2 | 60.0% placed, 63.4% routed | unchanged | 60.2% placed (1,951.4 um2), 64.0% routed | 2.0 partition |
+| top utilization | 52% | 51.8% placed, 56.8% routed | 56.9% routed | 52.3% placed, 57.0% routed | 57.0% routed, no cell added |
+| die area goals | partition 3,630 um2, top 26,300 um2 | 3,508 um2, 25,863 um2 | 25,863 um2 | 3,508 um2, 25,863 um2 (1.0 outlines) | 25,863 um2 (1.0 outline) |
+| size of the ECO | frozen outline, pins, pin order, placement | | 87 added, 75 removed, 0 moved, 0 resized, 321 nets rerouted | | 0 added, 0 removed, 0 moved, 0 resized, 25 nets rerouted, changes on M1 to M4 and V1 to V3 only |
+| frozen against the routed 1.0 DEFs | ports, pins, pin order, outline | | | unchanged at both levels | against the routed 2.0 top: base layers, ports, pins, pin order, outline, clock tree and V4 to M9 unchanged |
+| spare cells | about 10 groups in the partition, about 30 in the top | | | 10 groups of 1 flop (12.1 um2), 31 groups of 2 flops (48.8 um2) | 10 of 341 used (a flop and 9 gates), 331 free |
+| SLVT share | at most 35% of cells | partition 2.8%, top 2.6% | top 2.6% | partition 5.9%, top 3.5% | top 3.5% |
+| static IR drop | partition 1%, top 2% | partition 0.27%, top 1.39% VDD and 1.23% VSS | 1.39% VDD, 1.23% VSS | partition 0.29%, top 1.55% VDD and 1.38% VSS | 1.55% VDD, 1.38% VSS |
+| power, workload at TT | | 98.1 mW with four partitions of 6.04 mW | 98.1 mW | 107.8 mW with four partitions of 6.32 mW, macros at 2.25 mW | 107.8 mW |
+| DRC and LVS | clean | clean at both levels | clean | clean at both levels | clean |
+| coverage, lines and branches | 90% | 100% and 100% | 100% and 100% | top 99.5% and 99.4% | 100% and 100% |
+| mutants, all and control | 85% and 70% | partition 100% and 95%, top 96.7% and 85% | 96.7% and 90% | partition 100% and 95%, top 96.7% and 90% | 96.7% and 90% |
+| cells after synthesis | at most 23,000 and 11,000 | partition 11,402, top 5,576 | top 5,343 | partition 11,296, top 5,364 | top 5,358 (reference only) |
+| reset and divider phase, four states | in phase within two ck_div4 cycles | 8 RTL and 12 netlist runs pass | 12 netlist runs pass | 12 netlist runs pass | 12 netlist runs pass |
+| scan shift through all 36 chains | every chain | pass | pass, top chain 3 235 flops | pass, spare flops included | pass, the flag flop at place 141 of top chain 34 |
+| `REF_LATENCY_MAX` on the netlists | 225 taken, 226 refused | | | 24 runs pass on the synthesized and on the routed netlists |  |
 
 ## Release runs
 
-Run r36 cloned `1d70300` into an empty work tree with an empty build folder and ran
-`make signoff` without flags, so that every configuration's figures were held to
-`runs/signoff.csv`. It ended:
+Run r40 cloned `881045f` into an empty work tree with an empty build folder and ran
+`make signoff` without flags. It ended after 110 minutes:
 
     SIGNOFF PASS adccal_part: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS adccal_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF PASS adccal_top-eco1: 31 passed; not applicable: antenna, rebuilt, faults
     SIGNOFF PASS adccal_part_1250: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS adccal_top_1250-eco1: 31 passed; not applicable: antenna, rebuilt, faults
     SIGNOFF PASS adccal_top_1250: 31 passed; not applicable: antenna, rebuilt, faults
 
-The project's checks passed on the 1.0, 1.1 and 2.0 layouts, and the planted faults
-of the 2.0 checks failed as they must. The frozen checks of both 2.0 levels passed
-against the routed 1.0 DEFs. The 2.0 DEFs of r36 are bit for bit those of r34.
-`signoff run --release` passed for both 2.0 levels (29 and 31 checks) on the r34
-layouts in the work tree. After r36, `make handoff` in its tree built the views of
-releases 1.0, 1.1 and 2.0 and read each back, with every pin table equal to 1.0's. An earlier clean run, r35 at `fb370b5`, stopped when the
-2.0 top's frozen check found no routed 1.0 top yet, since the other chain had not
-built it. `1d70300` routes the 1.0 levels before the chains start
-(`runs/17-release-2.0.rst`).
+The project's checks passed on the 1.0, 1.1, 2.0 and 2.1 layouts, and every planted
+fault failed as it must. The frozen check of the 2.1 top passed against the routed 2.0
+top, and the equivalence checker proved the 2.1 reference equal to the 2.1 RTL and the
+ECO's netlist equal to the reference. The DEFs of the 1.0, 1.1 and 2.0 levels are bit
+for bit those of r36, and the 2.1 DEF is that of r38. In the same tree, `signoff run --release` passed the 2.1 top
+(31 checks), and `make handoff` built the views of releases 1.0, 1.1, 2.0 and 2.1 and
+read each back in 100 minutes: every pin table equals 1.0's, the 2.1 Liberty arcs lie
+within 0.88 ps of the layout's timing, and the 2.1 constraints give every endpoint's
+slack within 0.001 ps of the committed ones. Details are in
+`runs/18-release-2.1.rst`.
+
+Run r36 at `1d70300` signed off the five configurations of releases 1.0, 1.1 and 2.0
+in the same way, `signoff run --release` passed for both 2.0 levels (29 and 31
+checks), and `make handoff` in its tree built and read back the views of releases 1.0,
+1.1 and 2.0 (`runs/17-release-2.0.rst`). Of the two clean runs that stopped, r35
+at `fb370b5` found no routed 1.0 top for the 2.0 top's frozen check, since the other
+chain had not built it, and r39 at `1460b63` lost the 2.0 partition's report while the
+2.1 top read it, because a sub-make ran the partition's sign-off a second time. `1d70300`
+routes the 1.0 levels before the chains start, and `881045f` runs the two 2.0 tops'
+sign-off without that prerequisite.
 
 ## Open items
 
 * Hold margins are thin: +8.1 ps in the 1.0 partition, +10.8 ps at the 1.0 top and
   +10.6 ps at the 1.1 top, and +7.6 ps in the 2.0 partition (a scan path at the fast
-  corner), +7.2 ps in its flat timing.
+  corner), +7.2 ps in its flat timing; release 2.1 leaves them as they are.
 * The 2.0 top's ck_div4 registers spread over 90.1 ps of the 100 ps limit, and a
-  crossing takes 86.3 ps. The aligner's branch arrives last (538 ps): its clock gate
-  stands in the row above the trunk, about 80 um south of its registers, and the
-  routed branch came out about 50 ps later than the tree builder's estimate.
+  crossing takes 86.3 ps, in 2.1 as in 2.0. The aligner's branch arrives last (538 ps):
+  its clock gate stands in the row above the trunk, about 80 um south of its registers,
+  and the routed branch came out about 50 ps later than the tree builder's estimate.
 * Survivors that the sign-off command still counts: partition 103 and top 7, 101, 102
-  and 109 in release 1.0; 7, 102 and 103 in releases 1.1 and 2.0. Each is proved
+  and 109 in release 1.0; 7, 102 and 103 in releases 1.1, 2.0 and 2.1. Each is proved
   equivalent by `make check-mutant-proofs` (on the 2.0 copy too for 7 and 102) or shown
   equivalent under a rule of the interface specification (`runs/14-surviving-mutants.rst`);
   none has a test that kills it.
+* None of the sign-off command's 50 mutants of the 2.1 copy lies in the new logic.
+  Fourteen mutants of the flag, `STATUS` bit 2 and `ID` were written by hand and run once
+  outside the make targets: eleven fail the bench and three survive, which reading the
+  RTL shows equivalent (`runs/18-release-2.1.rst`, section The bench). They are not
+  kept as a check.
 * On the 2.0 RTL the top's bench leaves lines 28 and 29 of `lms_step.sv` and one branch
-  unreached (99.5% of lines), which 1.1 reached.
-* The 1.1 base had no spare cells, so release 1.1 is an all-layer ECO. The 2.0 base has
-  them, but no metal-only change has been tried on it.
+  unreached (99.5% of lines). The 2.1 bench's run `saturate` reaches them on the 2.1 RTL
+  (100%); the locked 2.0 bench is unchanged.
+* In the 2.1 ECO, two nets that lose a pin had 5 shapes each redrawn where their wire
+  passed over the freed pin (`_03603_` and the tie net of spare group 19). Every net
+  that gains a pin keeps its 2.0 wiring.
 * The 1.1 ECO's new register arrives within the top's ck_div4 spread but 0.1 ps after
   the latest decoder register on its leaf.
 * The buffer macro has a typical view only, so its timing, power and IR figures are
   estimates (integration notes, section Estimates).
 * The hand-off constraints were read back only in OpenSTA.
-* The equivalence checker has proved the ECO netlist (`make equiv-eco`) in the work
-  tree only, and no 2.0 netlist. The sign-off command's equivalence and RTL checks pass
-  on every layout.
+* The equivalence checker proves the 1.1 and 2.1 ECO netlists and the 2.1 reference in
+  `make signoff`, each in its replace mode with registers not paired one to one; it has
+  proved no 2.0 netlist. The sign-off command's equivalence and RTL checks pass on every
+  layout.
 
 ## Building and testing
 
@@ -178,23 +235,28 @@ both 1.0 levels with the top's coverage and mutants, and those of the release 1.
 on its patched copy; places the 1.0 partition with its placement, floorplan and
 equivalence checks; runs the early constraint checks of both 1.0 levels; and runs the
 four-state reset and divider phase check with its planted fault and the mutant
-proofs. The second runs the lock, design and bench checks of both 2.0 levels, places
-the 2.0 partition with its spares and its floorplan check, and runs the early checks
-of both 2.0 levels. It took 16 minutes on a clean clone of `c950bd2` with an empty
-HOME.
+proofs. The second runs the lock, design and bench checks of both 2.0 levels and of
+the 2.1 top on its patched copy, places the 2.0 partition with its spares and its
+floorplan check, and runs the early checks of both 2.0 levels. It took 16 minutes on
+a clean clone of `881045f` with an empty HOME.
 
 | command | what it does |
 |---|---|
 | `make` | both 1.0 levels through placement, with equivalence of the placed netlists |
 | `make final-part`, `make final-top` | routed database, DEF, netlist and GDS of a 1.0 level |
 | `make final-adccal_part_1250`, `make final-adccal_top_1250` | the same for a 2.0 level |
-| `make signoff` | every level from a clean checkout to GDS, the release 1.1 ECO on the routed 1.0 top, the sign-off command on all five configurations and the project's own checks, in two chains side by side with logs in `build/signoff_logs`; `SIGNOFF_FLAGS=--record` or `--release` is passed on |
+| `make signoff` | every level from a clean checkout to GDS, the release 1.1 and 2.1 ECOs, the sign-off command on all six configurations and the project's own checks, in two chains side by side with logs in `build/signoff_logs`; `SIGNOFF_FLAGS=--record` or `--release` is passed on |
 | `make signoff-1250`, `make signoff-checks-1250` | the 2.0 levels and their checks alone |
 | `make eco-top` | the release 1.1 ECO stage on the routed 1.0 top (`build/eco1/final`) |
+| `make eco-top-1250` | the release 2.1 metal-only ECO stage on the routed 2.0 top (`build/rel21/final`), with its wiring report in `build/rel21/eco/wiring.txt` |
+| `make signoff-eco21`, `make signoff-checks-1250-eco1` | the 2.1 top's sign-off and its project checks |
+| `make equiv-eco`, `make equiv-eco-1250` | the equivalence checker's proofs of the 1.1 and 2.1 ECO netlists |
+| `make read-endpoints` | the partition read endpoints' slack on the 2.0 and 2.1 tops |
+| `make eco21-pictures` | pictures of the 2.1 top and of its change |
 | `make eco-size` | the change's size from the synthesized 1.0 and 1.1 netlists |
 | `make timing-800-base` | the 1.0 partition and 1.1 top timed with the 2.0 constraints |
-| `make spare-tables` | the specification's tables of spare cells from the routed 2.0 DEFs |
-| `make handoff` | GDS, LEF, Liberty, netlists, parasitics and stand-alone SDC of releases 1.0, 1.1 and 2.0 for chip integration, each read back |
+| `make spare-tables` | the specification's tables of spare cells, the top's from the routed 2.1 DEF with the spares it uses |
+| `make handoff` | GDS, LEF, Liberty, netlists, parasitics and stand-alone SDC of releases 1.0, 1.1, 2.0 and 2.1 for chip integration, each read back |
 | `make test-handoff` | the hand-off checks on their bad inputs |
 
 ## Layout of the repository
@@ -202,7 +264,7 @@ HOME.
 | folder | contents |
 |---|---|
 | `rtl/`, `models/` | RTL, one module per file, and the simulation model of the buffer macro |
-| `eco/` | the release 1.1 changes of the RTL and testbench, as patches |
+| `eco/` | the release 1.1 changes of the RTL and testbench, as patches, and in `eco/2.1/` those of release 2.1 |
 | `release2/` | the release 2.0 change of the RTL, as a patch after those of 1.1 |
 | `tb/` | self-checking top-level testbench and bit-exact reference model |
 | `tests/` | the project's own check benches, and bad inputs in `tests/cases/` |
