@@ -62,6 +62,8 @@ those of r30 and r32.
   synthesized 2.1 reference with the equivalence checker. `make handoff` also writes
   the 2.1 views.
 
+![Routed 2.1 top, 276 by 94 um: the 2.0 top with the change on M1 to M4](doc/images/adccal_top_1250_eco1_routed.png)
+
 ![The 2.1 change over the decoder's corner: wires added in red and dropped in blue on M2 to M4, spares used in yellow, 50 by 30 um](doc/images/adccal_top_1250_eco1_change.png)
 
 ## What changed from 1.1 to 2.0
