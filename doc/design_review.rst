@@ -290,11 +290,11 @@ skew check counts the spare flops with every other register and passes (finding 
 Release 2.1
 -----------
 
-The configuration error flag and the 2.x identity, made as a metal-only change on the
-routed 2.0 top, were reviewed against the requirements, the plan's release 2.1
-section, the released interface, the decoder RTL with its patches, the 2.0 spare
-table, the 2.0 flat timing and the sign-off command's notes on frozen layouts. The
-cases were worked by reading only.
+The findings below concern the configuration error flag and the 2.x identity, made as
+a metal-only change on the routed 2.0 top. Each was worked by reading the requirements,
+the plan's release 2.1 section, the released interface, the decoder RTL with its
+patches, the 2.0 spare table, the 2.0 flat timing and the sign-off command's notes on
+frozen layouts; the check or run that covers it is named in its row.
 
 .. list-table::
    :header-rows: 1
