@@ -26,13 +26,13 @@ adccal_top_SDC ?= $(PROJECT_DIR)/constraints/adccal_top.sdc
 # A release 2.0 level reads its own settings, which include those of its 1.0 level
 # (its BASE), and takes each hook from its own folder or else from the base's.
 level_files = $(foreach name,$(2),$(firstword $(wildcard $(FLOW_DIR)/$(1)/$(name) \
-  $(if $($(1)_BASE),$(FLOW_DIR)/$($(1)_BASE)/$(name)))))
+  $(foreach base,$($(1)_BASE),$(FLOW_DIR)/$(base)/$(name)))))
 STAGE_2_1_floorplan = $(call level_files,$(1),config.mk floorplan.tcl geometry.tcl) $(FLOW_DIR)/scripts/scan_cells.tcl \
-  $(FLOW_DIR)/scripts/scan_swap.tcl $(if $($(1)_BASE),$(FLOW_DIR)/$($(1)_BASE)/config.mk)
+  $(FLOW_DIR)/scripts/scan_swap.tcl $(foreach base,$($(1)_BASE),$(FLOW_DIR)/$(base)/config.mk)
 STAGE_2_2_floorplan_macro = $(call level_files,$(1),geometry.tcl macro_place.tcl pins.tcl) \
   $(FLOW_DIR)/scripts/pin_helpers.tcl
 STAGE_2_3_floorplan_tapcell = $(FLOW_DIR)/scripts/tapcell.tcl
-STAGE_2_4_floorplan_pdn = $(call level_files,$(1),pdn.tcl)
+STAGE_2_4_floorplan_pdn = $(call level_files,$(1),pdn.tcl) $(call level_hooks,$(1),pdn_*.tcl)
 STAGE_3_3_place_gp = $(FLOW_DIR)/scripts/scan_cells.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/port_buffers.tcl \
   $(FLOW_DIR)/scripts/scan_enable_tree.tcl $(if $($(1)_BASE),$(FLOW_DIR)/scripts/spares.tcl) \
   $(call level_hooks,$(1),place*.tcl)
@@ -43,7 +43,7 @@ STAGE_4_1_cts = $(FLOW_DIR)/scripts/cts_setup.tcl $(FLOW_DIR)/scripts/cts_repair
 # Hooks of the detailed route count with the global route, which is rerun with them.
 STAGE_5_1_grt = $(call level_hooks,$(1),global_route*.tcl detail_route*.tcl)
 STAGE_6_1_fill = $(call level_hooks,$(1),final*.tcl)
-level_hooks = $(wildcard $(addprefix $(FLOW_DIR)/$(1)/,$(2)) $(if $($(1)_BASE),$(addprefix $(FLOW_DIR)/$($(1)_BASE)/,$(2))))
+level_hooks = $(wildcard $(addprefix $(FLOW_DIR)/$(1)/,$(2)) $(foreach base,$($(1)_BASE),$(addprefix $(FLOW_DIR)/$(base)/,$(2))))
 STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 3_3_place_gp \
   4_1_cts 5_1_grt 6_1_fill
 
@@ -197,6 +197,18 @@ adccal_top_1250_SDC ?= $(PROJECT_DIR)/constraints/adccal_top_1250.sdc
 adccal_top_1250_EXTRA = $(BUILD_DIR)/adccal_part_1250/abstract/adccal_part.lef \
   $(BUILD_DIR)/adccal_part_1250/abstract/adccal_part_slow.lib $(BUILD_DIR)/adccal_part_1250/abstract/adccal_part_fast.lib
 adccal_top_1250_BEFORE = abstract-adccal_part_1250
+
+# RELEASE 3.0
+# The narrow-slot top: the 2.1 reference netlist in two rows of tiles, with the 2.0
+# partition's abstract and views. Hooks not in its own folder come from the 2.0 top,
+# then from the 1.0 top.
+LEVELS += adccal_top_narrow
+adccal_top_narrow_DESIGN := adccal_top
+adccal_top_narrow_BASE := adccal_top_1250 adccal_top
+adccal_top_narrow_NETLIST ?= $(BUILD_DIR)/rel21/synth/adccal_top.v
+adccal_top_narrow_SDC ?= $(PROJECT_DIR)/constraints/adccal_top_1250.sdc
+adccal_top_narrow_EXTRA = $(adccal_top_1250_EXTRA)
+adccal_top_narrow_BEFORE = abstract-adccal_part_1250
 
 $(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
 

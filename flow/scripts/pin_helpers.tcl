@@ -81,3 +81,37 @@ proc check_pins_placed { } {
     utl::error FLW 922 "Ports without a pin: [join [lrange $open 0 19] {, }]"
   }
 }
+
+# The partition instance and the centre x of the partition pin that a port
+# reaches, through buffers if the netlist put any between them.
+proc partition_pin { port } {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm $port] getNet]]
+  set seen {}
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if { $master_name eq $::env(PARTITION_CELL) } {
+        set box [$iterm getBBox]
+        return [list [$inst getName] [expr { double([$box xMin] + [$box xMax]) / 2 / [$block getDbUnitsPerMicron] }]]
+      }
+      if { [regexp {^(BUF|INV)} $master_name] } {
+        foreach other [$inst getITerms] {
+          set next [$other getNet]
+          if { $next ne "NULL" && ![dict exists $seen $next] && [[$other getMTerm] getSigType] eq "SIGNAL" } {
+            lappend nets $next
+          }
+        }
+      }
+    }
+  }
+  utl::error FLW 960 "$port reaches no partition pin."
+}
+
+proc partition_pin_x { port } {
+  return [lindex [partition_pin $port] 1]
+}
