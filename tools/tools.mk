@@ -342,3 +342,25 @@ $(TOP21_EQ)/passed: $(TOP21_EQ)/inputs.sha256
 	@echo "equivalence of $(TOP21_NETLIST) with the release 2.1 RTL, run in $(TOP21_EQ)"
 	@$(TOP21_EQ_SETTINGS) tools/eqcheck.sh
 	@touch $@
+
+# RELEASE 3.0 EQUIVALENCE
+# The narrow-slot top's routed netlist against the synthesized 2.1 reference, which is
+# also its flow's input and the pair that its sign-off configuration compares. The
+# spare flops stay tied and have no partner at any compared point.
+NARROW_CHECKED ?= $(BUILD_DIR)/adccal_top_narrow/final/adccal_top.v
+NARROW_EQ := $(BUILD_DIR)/adccal_top_narrow/equiv/$(basename $(notdir $(patsubst %/,%,$(dir $(NARROW_CHECKED)))))
+NARROW_EQ_SETTINGS = EQ_TOP=adccal_top EQ_RUN=$(NARROW_EQ) EQ_GOLDEN=$(TOP21_NETLIST) \
+  EQ_NETLIST=$(NARROW_CHECKED) EQ_CLOCKS='ck_adc ck_scan' EQ_LIBS='$(CHECK_LIBS) $(BUFFER_MACRO_LIB)' \
+  EQ_BLACKBOXES='adccal_part' EQ_BOX_LIBS=$(PART20_VIEW)
+
+.PHONY: equiv-top-narrow
+equiv-top-narrow: $(NARROW_EQ)/passed
+
+$(NARROW_EQ)/inputs.sha256: $(NARROW_CHECKED) $(TOP21_NETLIST) $(PART20_VIEW) FORCE
+	$(call content_stamp,$(TOP21_NETLIST) $(NARROW_CHECKED) $(PART20_VIEW) tools/eqcheck.sh,$(NARROW_EQ_SETTINGS))
+
+$(NARROW_EQ)/passed: $(NARROW_EQ)/inputs.sha256
+	@rm -f $@
+	@echo "equivalence of $(NARROW_CHECKED) with the synthesized release 2.1 reference, run in $(NARROW_EQ)"
+	@$(NARROW_EQ_SETTINGS) tools/eqcheck.sh
+	@touch $@
