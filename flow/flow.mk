@@ -206,7 +206,7 @@ LEVELS += adccal_top_narrow
 adccal_top_narrow_DESIGN := adccal_top
 adccal_top_narrow_BASE := adccal_top_1250 adccal_top
 adccal_top_narrow_NETLIST ?= $(BUILD_DIR)/rel21/synth/adccal_top.v
-adccal_top_narrow_SDC ?= $(PROJECT_DIR)/constraints/adccal_top_1250.sdc
+adccal_top_narrow_SDC ?= $(PROJECT_DIR)/constraints/adccal_top_narrow.sdc
 adccal_top_narrow_EXTRA = $(adccal_top_1250_EXTRA)
 adccal_top_narrow_BEFORE = abstract-adccal_part_1250
 

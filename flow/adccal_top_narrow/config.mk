@@ -31,3 +31,8 @@ export SPARE_ROWS = 4
 
 # CLOCK TREE
 export CLOCK_TRUNK_TCL = $(LAYOUT_DIR)/adccal_top_narrow/cts_trunk_rows.tcl
+
+# ROUTING
+# After the detailed route, the aligner's branch is set again from extraction.
+export POST_DETAIL_ROUTE_TCL = $(LAYOUT_DIR)/adccal_top_narrow/detail_route_clock_branches.tcl
+export CLOCK_BRANCH_GATES = u_aligner.u_align_gate.u_icg=ck_div4

@@ -2,7 +2,9 @@ source $::env(LAYOUT_DIR)/adccal_top_narrow/geometry.tcl
 
 # ALIGNER REGION
 # The aligner stands in the middle channel between the two columns' crossing
-# spans. Left to itself, placement drew it over the west column's span.
+# spans. Left to itself, placement drew it over the west column's span. Its clock
+# gate goes with it: kept in the row of gates above the trunk, the gate drove its
+# whole tree through a delay cell over the 85 um to the middle channel.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set geometry [narrow_geometry]
