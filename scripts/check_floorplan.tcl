@@ -32,6 +32,20 @@ set targets {
 set tolerance 3.0
 set target [dict get $targets $design]
 
+# TWO ROWS OF TILES
+# The narrow derivative stands its groups in two rows, groups 0 and 1 in the south
+# row. Each group's slice of the sample bus leaves the south edge and its slice of
+# the DSP bus the north edge. A slice whose partition stands in the far row crosses
+# the near partition on M7, the only layer that the top has over a partition, and
+# the M7 straps over each column must leave at least 400 tracks for its 384 wires.
+set row_plans {
+  adccal_top_narrow {
+    rows {{0 1} {2 3}} slices {adc_data {128 south} dsp_data {256 north}}
+    near_layer M5 crossing_layer M7 crossing_tracks 400 partition_layer M6 macro_layer M4
+  }
+}
+set row_plan [expr { [dict exists $row_plans $level] ? [dict get $row_plans $level] : {} }]
+
 # PIN SIDES
 # Port patterns by edge. A pattern with a range keeps its pins within that share
 # of the edge, west to east or south to north.
@@ -51,7 +65,16 @@ set sides {
     {scan_en west 0 0.5} {scan_in* west 0 0.5} {scan_out* west 0 0.5} {ref_* west 0 0.5}
     {cfg_* east 0 1}
   }
+  adccal_top_narrow {
+    {adc_data* south 0 1} {trim_* south 0 1}
+    {dsp_data* north 0 1} {div_sync north 0 1}
+    {ck_adc west 0 0.05} {ck_scan west 0 0.25} {rst_n west 0 0.25} {test_mode west 0 0.25}
+    {scan_en west 0 0.25} {scan_in* west 0 0.25} {scan_out* west 0 0.25} {ref_* west 0 0.25}
+    {cfg_* east 0 1}
+  }
 }
+# A layout with a pin plan of its own finds it under its nickname.
+set side_plan [expr { [dict exists $sides $level] ? $level : $design }]
 
 # SETTINGS
 foreach { variable key } { MAX_ROUTING_LAYER layer SCAN_CHAINS chains CORE_UTILIZATION_TARGET utilization \
@@ -146,7 +169,7 @@ foreach bterm [$block getBTerms] {
   }
   set name [$bterm getName]
   set rule ""
-  foreach candidate [dict get $sides $design] {
+  foreach candidate [dict get $sides $side_plan] {
     if { [string match [lindex $candidate 0] $name] } {
       set rule $candidate
       break
@@ -176,8 +199,12 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Buses run in bit order, west to east or south to north.
+# Buses run in bit order, west to east or south to north. The narrow top's sample
+# and DSP buses are held to it slice by slice further down.
 foreach { bus bits } $buses {
+  if { [dict exists $row_plan slices $bus] } {
+    continue
+  }
   set previous -1.0
   foreach bit [lsort -integer -index 0 $bits] {
     if { [lindex $bit 1] < $previous } {
@@ -226,7 +253,9 @@ foreach inst [$block getInsts] {
 
 # PLAIN CHANNELS
 # Between a macro and the next macro or core edge to its east or north, a
-# channel with almost no cells in it may be at most 12 um wide.
+# channel with almost no cells in it may be at most 12 um wide. In two rows the
+# middle channel holds the crossing wires and the aligner, so the stretch from a
+# south row block up to the north row is not held to that width.
 proc cell_area_in { x0 y0 x1 y1 } {
   global block
   set area 0.0
@@ -271,6 +300,10 @@ foreach macro $macros {
     if { $width <= 12.0 } {
       continue
     }
+    if { $row_plan ne "" && $direction eq "north" && $y1 < [$core yMax] } {
+      puts [format "channels: %.1f um from %s up to the north row, the middle channel" $width [$macro getName]]
+      continue
+    }
     set fill [expr { [cell_area_in $x0 $y0 $x1 $y1] / (double($x1 - $x0) * ($y1 - $y0)) }]
     if { $fill < 0.05 } {
       fail [format "plain channel %.1f um wide %s of %s" $width $direction [$macro getName]]
@@ -307,6 +340,447 @@ if { [info exists ::env(BUFFER_MACRO_CELL)] } {
       fail "macro [$ram getName] ([$ram getOrient]) has no macro facing its pins within 12 um"
     } elseif { [expr { [$partner getOrient] in {MY R180} }] == $facing_east } {
       fail "macros [$ram getName] and [$partner getName] face the same way"
+    }
+  }
+}
+
+# TWO ROWS: PARTITIONS, MACROS, CHANNELS, LAYERS, PINS AND CROSSING TRACKS
+# A range of figures, or one figure where they agree
+proc rows_text { values } {
+  if { [llength $values] == 0 } {
+    return "none"
+  }
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  if { $high - $low < 0.0005 } {
+    return [format "%.3f" $low]
+  }
+  return [format "%.3f to %.3f" $low $high]
+}
+
+# A setting without the comment's spacing
+proc setting { name } {
+  return [string trim $::env($name)]
+}
+
+if { $row_plan ne "" } {
+  set rows [dict get $row_plan rows]
+  set row_names {south north}
+  # Places are snapped up to their grids, which adds less than half a micron to a
+  # channel or gap.
+  set snap_um 0.5
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq $::env(PARTITION_CELL) && [regexp {(\d+)$} [$inst getName] -> group] } {
+      dict set partitions $group $inst
+    }
+  }
+
+  # Partitions
+  # Every partition stands in R0, so that its pins and straps are as signed off.
+  # Each row shares one y, and the north row's partition of a column stands at the
+  # x of the south row's.
+  set row_text {}
+  foreach row $rows row_name $row_names {
+    set first ""
+    set places {}
+    foreach group $row {
+      if { ![dict exists $partitions $group] } {
+        fail "no partition of group $group in the $row_name row"
+        continue
+      }
+      set inst [dict get $partitions $group]
+      set box [$inst getBBox]
+      if { [$inst getOrient] ne "R0" } {
+        fail "partition [$inst getName] is [$inst getOrient], not R0"
+      }
+      if { $first eq "" } {
+        set first $inst
+      } elseif { [$box yMin] != [[$first getBBox] yMin] } {
+        fail [format "partition %s out of the %s row: at y %.3f um, %s at y %.3f um" [$inst getName] $row_name \
+          [um [$box yMin]] [$first getName] [um [[$first getBBox] yMin]]]
+      }
+      lappend places [format "%s %s (%.3f %.3f)" [$inst getName] [$inst getOrient] [um [$box xMin]] [um [$box yMin]]]
+    }
+    lappend row_text "$row_name row [join $places {, }]"
+  }
+  foreach south_group [lindex $rows 0] north_group [lindex $rows 1] {
+    if { ![dict exists $partitions $south_group] || ![dict exists $partitions $north_group] } {
+      continue
+    }
+    set south_box [[dict get $partitions $south_group] getBBox]
+    set north_box [[dict get $partitions $north_group] getBBox]
+    if { [$north_box xMin] != [$south_box xMin] } {
+      fail [format "partition %s out of its column: at x %.3f um, %s at x %.3f um" \
+        [[dict get $partitions $north_group] getName] [um [$north_box xMin]] \
+        [[dict get $partitions $south_group] getName] [um [$south_box xMin]]]
+    }
+  }
+  puts "partitions [dict size $partitions], [join $row_text {; }] um"
+
+  # Buffer macros
+  # A group's four macros stand west of its partition in two columns around their
+  # pin channel, the west column mirrored, and the upper pair ends level with the
+  # partition's north end.
+  set rams {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne $::env(BUFFER_MACRO_CELL) } {
+      continue
+    }
+    if { ![regexp $::env(BUFFER_MACRO_INDEX) [$inst getName] -> group index] } {
+      fail "macro [$inst getName] has no group and macro number"
+      continue
+    }
+    dict set rams "$group $index" $inst
+  }
+  set macro_count 0
+  set macro_widths {east {} west {} top {}}
+  foreach group [concat {*}$rows] {
+    if { ![dict exists $partitions $group] } {
+      continue
+    }
+    set part_box [[dict get $partitions $group] getBBox]
+    for { set index 0 } { $index < 4 } { incr index } {
+      if { ![dict exists $rams "$group $index"] } {
+        fail "no buffer macro $index of group $group"
+        continue
+      }
+      set ram [dict get $rams "$group $index"]
+      set box [$ram getBBox]
+      incr macro_count
+      set column [expr { $index % 2 == 0 ? "west" : "east" }]
+      set orient [expr { $index % 2 == 0 ? "MY" : "R0" }]
+      if { [$ram getOrient] ne $orient } {
+        fail "macro [$ram getName] of group $group is [$ram getOrient], the $column column's macros are $orient"
+      }
+      set top [expr { [$part_box yMax] - (1 - $index / 2) * [$box dy] }]
+      dict lappend macro_widths top [um [expr { abs([$box yMax] - $top) }]]
+      if { abs([$box yMax] - $top) > 0.1 * $dbu } {
+        fail [format "macro %s of group %d off its place level with the partition's north end: it ends at y\
+          %.3f um, not %.3f um" [$ram getName] $group [um [$box yMax]] [um $top]]
+      }
+      set partner "$group [expr { $index + 1 }]"
+      if { $column eq "east" } {
+        set gap [um [expr { [$part_box xMin] - [$box xMax] }]]
+        set planned [setting MACRO_PARTITION_GAP_UM]
+        set between "its partition"
+      } elseif { [dict exists $rams $partner] } {
+        set gap [um [expr { [[[dict get $rams $partner] getBBox] xMin] - [$box xMax] }]]
+        set planned [setting MACRO_PIN_CHANNEL_UM]
+        set between "the east column across the pin channel"
+      } else {
+        continue
+      }
+      dict lappend macro_widths $column $gap
+      if { $gap < $planned - 0.001 || $gap > $planned + $snap_um } {
+        fail [format "macro %s of group %d off its column: %.3f um from %s, the setting is %s um" [$ram getName] \
+          $group $gap $between $planned]
+      }
+    }
+  }
+  if { $macro_count > 0 } {
+    puts [format "macros %d in their tiles, pin channels %s um (setting %s), gaps to the partitions %s um\
+      (setting %s), tops %s um off their places level with the partitions' north ends" $macro_count \
+      [rows_text [dict get $macro_widths west]] [setting MACRO_PIN_CHANNEL_UM] [rows_text [dict get $macro_widths east]] \
+      [setting MACRO_PARTITION_GAP_UM] [rows_text [dict get $macro_widths top]]]
+  }
+
+  # Channels
+  # The south channel under the south row, the middle channel between the rows, the
+  # north channel over the north row and the east strip, against the settings. The
+  # strip holds the decoder and is as wide as the utilization target needs, so only
+  # its least width is set.
+  set widths {south {} middle {} north {}}
+  foreach south_group [lindex $rows 0] north_group [lindex $rows 1] column {0 1} {
+    if { ![dict exists $partitions $south_group] || ![dict exists $partitions $north_group] } {
+      continue
+    }
+    set south_box [[dict get $partitions $south_group] getBBox]
+    set north_box [[dict get $partitions $north_group] getBBox]
+    foreach { channel width } [list \
+      south [um [expr { [$south_box yMin] - [$core yMin] }]] \
+      middle [um [expr { [$north_box yMin] - [$south_box yMax] }]] \
+      north [um [expr { [$core yMax] - [$north_box yMax] }]]] {
+      dict lappend widths $channel $width
+      set planned [setting [string toupper $channel]_CHANNEL_UM]
+      if { $width < $planned - 0.001 || $width > $planned + $snap_um } {
+        fail [format "%s channel %.3f um in column %d, the setting is %s um" $channel $width $column $planned]
+      }
+    }
+  }
+  set east_edge [$core xMin]
+  foreach inst [concat [dict values $partitions] [dict values $rams]] {
+    set east_edge [expr { max($east_edge, [[$inst getBBox] xMax]) }]
+  }
+  set strip [um [expr { [$core xMax] - $east_edge }]]
+  if { $strip < [setting EAST_STRIP_UM] - 0.001 } {
+    fail [format "east strip %.3f um, narrower than the setting of %s um" $strip [setting EAST_STRIP_UM]]
+  }
+  set margins [list [um [expr { [$core xMin] - [$die xMin] }]] [um [expr { [$core yMin] - [$die yMin] }]] \
+    [um [expr { [$die xMax] - [$core xMax] }]] [um [expr { [$die yMax] - [$core yMax] }]]]
+  foreach margin $margins side {west south east north} {
+    if { abs($margin - [setting CORE_MARGIN_UM]) > 0.001 } {
+      fail [format "core margin %.3f um on the %s side, the setting is %s um" $margin $side [setting CORE_MARGIN_UM]]
+    }
+  }
+  set channel_text {}
+  foreach channel {south middle north} {
+    if { [llength [dict get $widths $channel]] > 0 } {
+      lappend channel_text "$channel [rows_text [dict get $widths $channel]] um\
+        (setting [setting [string toupper $channel]_CHANNEL_UM])"
+    }
+  }
+  puts [format "channels %s, east strip %.3f um (at least %s), core margin %s um" [join $channel_text {, }] $strip \
+    [setting EAST_STRIP_UM] [rows_text $margins]]
+
+  # Layers
+  # The top crosses a partition on M7 and a macro column on M5 to M7, so the
+  # partition may use nothing above M6 and the macro nothing above M4.
+  set m7_masters {}
+  set layer_text {}
+  foreach { cell key } [list $::env(PARTITION_CELL) partition_layer $::env(BUFFER_MACRO_CELL) macro_layer] {
+    set master [[ord::get_db] findMaster $cell]
+    set limit [$tech findLayer [dict get $row_plan $key]]
+    if { $master eq "NULL" } {
+      fail "no master $cell"
+      continue
+    }
+    set shapes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        lappend shapes {*}[$mpin getGeometry]
+      }
+    }
+    set highest ""
+    foreach shape $shapes {
+      set layer [$shape getTechLayer]
+      if { $layer eq "NULL" || [$layer getRoutingLevel] == 0 } {
+        continue
+      }
+      if { $highest eq "" || [$layer getRoutingLevel] > [$highest getRoutingLevel] } {
+        set highest $layer
+      }
+    }
+    if { $highest ne "" && [$highest getRoutingLevel] > [$limit getRoutingLevel] } {
+      fail "master $cell has shapes on [$highest getName], above [$limit getName]"
+    }
+    if { $highest ne "" && [$highest getName] eq [dict get $row_plan crossing_layer] } {
+      lappend m7_masters $master
+    }
+    lappend layer_text "$cell up to [expr { $highest eq "" ? "no layer" : [$highest getName] }]"
+  }
+  puts "layers: signal pins up to [$top_layer getName] (MAX_ROUTING_LAYER [setting MAX_ROUTING_LAYER]), supply pins\
+    on $supply_layer, [join $layer_text {, }]"
+
+  # Crossing spans
+  # A column's span runs from its partitions' westmost to their eastmost sample or
+  # corrected-data pin, with the margin that the straps keep on each side.
+  set spans {}
+  foreach south_group [lindex $rows 0] north_group [lindex $rows 1] {
+    set low ""
+    set high ""
+    foreach group [list $south_group $north_group] {
+      if { ![dict exists $partitions $group] } {
+        continue
+      }
+      foreach iterm [[dict get $partitions $group] getITerms] {
+        if { [regexp {^(adc_data|corr_data)\[} [[$iterm getMTerm] getName]] } {
+          set box [$iterm getBBox]
+          set low [expr { $low eq "" ? [$box xMin] : min($low, [$box xMin]) }]
+          set high [expr { $high eq "" ? [$box xMax] : max($high, [$box xMax]) }]
+        }
+      }
+    }
+    if { $low eq "" } {
+      fail "no sample or corrected-data pins in the column of groups $south_group and $north_group"
+      lappend spans {0 0}
+      continue
+    }
+    set margin [expr { round([setting CROSSING_MARGIN_UM] * $dbu) }]
+    lappend spans [list [expr { $low - $margin }] [expr { $high + $margin }]]
+  }
+
+  # Pins
+  # A group's bits stand over its own column: on M5 at the edge of its own row, on
+  # M7 at the far edge.
+  set crossing_layer [dict get $row_plan crossing_layer]
+  set near_layer [dict get $row_plan near_layer]
+  set pin_counts {}
+  set crossing_pins {}
+  set crossing_names {}
+  set side_count 0
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getSigType] in {POWER GROUND} || [llength [$bterm getBPins]] == 0 } {
+      continue
+    }
+    incr side_count
+    set name [$bterm getName]
+    if { ![regexp {^(.*)\[(\d+)\]$} $name -> bus bit] || ![dict exists $row_plan slices $bus] } {
+      continue
+    }
+    lassign [dict get $row_plan slices $bus] size edge
+    set group [expr { $bit / $size }]
+    set near_row [lindex $rows [expr { $edge eq "south" ? 0 : 1 }]]
+    set far_row [lindex $rows [expr { $edge eq "south" ? 1 : 0 }]]
+    set crossing [expr { $group ni $near_row }]
+    set column [lsearch [expr { $crossing ? $far_row : $near_row }] $group]
+    set shape [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set layer [[$shape getTechLayer] getName]
+    set layer_planned [expr { $crossing ? $crossing_layer : $near_layer }]
+    dict incr pin_counts "$bus $layer"
+    if { $layer ne $layer_planned } {
+      fail "pin $name of group $group on $layer, not $layer_planned"
+    }
+    set x [expr { ([$shape xMin] + [$shape xMax]) / 2 }]
+    if { $column < 0 } {
+      fail "pin $name of group $group, a group in neither row"
+      continue
+    }
+    lassign [lindex $spans $column] low high
+    if { $x < $low || $x > $high } {
+      fail [format "pin %s of group %d at x %.3f um, outside column %d (x %.3f to %.3f um)" $name $group [um $x] \
+        $column [um $low] [um $high]]
+    }
+    if { $layer eq $crossing_layer } {
+      dict lappend crossing_pins $column [list $name $x]
+      dict set crossing_names $name 1
+    }
+  }
+  set count_text {}
+  dict for { bus spec } [dict get $row_plan slices] {
+    set layers {}
+    foreach key [lsort [dict keys $pin_counts]] {
+      if { [lindex $key 0] eq $bus } {
+        lappend layers "[dict get $pin_counts $key] on [lindex $key 1]"
+      }
+    }
+    lappend count_text "$bus [join $layers { and }]"
+  }
+  puts "pins $side_count held to the sides of the $side_plan pin plan, [join $count_text {, }], each bit held\
+    to its group's column"
+
+  # Bit order
+  # Each group's slice runs west to east, as the partition's own pins do.
+  set order_text {}
+  dict for { bus spec } [dict get $row_plan slices] {
+    set size [lindex $spec 0]
+    set bits [expr { [dict exists $buses $bus] ? [lsort -integer -index 0 [dict get $buses $bus]] : {} }]
+    set slice -1
+    set slice_count 0
+    set previous -1.0
+    set broken -1
+    foreach bit $bits {
+      lassign $bit index along
+      if { $index / $size != $slice } {
+        set slice [expr { $index / $size }]
+        set previous -1.0
+        incr slice_count
+      }
+      if { $along < $previous && $broken != $slice } {
+        fail "$bus\[$index\] is out of bit order in the slice of group $slice"
+        set broken $slice
+      }
+      set previous $along
+    }
+    lappend order_text "$bus in $slice_count slices of $size bits"
+  }
+  puts "order [join $order_text {, }], each slice west to east"
+
+  # Crossing tracks
+  # A crossing wire holds its M7 track from the south channel to the north channel,
+  # so any M7 shape along the column blocks a track: special wires of every net,
+  # routing obstructions, the pins of other ports, and an instance whose master has
+  # M7 shapes. A track is blocked when its centre lies within the spacing that the
+  # shape's width asks for plus half a wire of the shape.
+  set m7 [$tech findLayer $crossing_layer]
+  set half_wire [expr { [$m7 getWidth] / 2 }]
+  set blocked {}
+  proc block_shape { x0 y0 x1 y1 } {
+    global m7 half_wire blocked
+    set keep_out [expr { [$m7 getSpacing [expr { $x1 - $x0 }] [expr { $y1 - $y0 }]] + $half_wire }]
+    lappend blocked [list [expr { $x0 - $keep_out }] [expr { $x1 + $keep_out }]]
+  }
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { [$box isVia] } {
+          set via [expr { [$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia] }]
+          if { $via eq "NULL" || $crossing_layer ni [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]] } {
+            continue
+          }
+        } elseif { [[$box getTechLayer] getName] ne $crossing_layer } {
+          continue
+        }
+        block_shape [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if { [$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $crossing_layer } {
+      block_shape [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if { [dict exists $crossing_names [$bterm getName]] } {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if { [[$box getTechLayer] getName] eq $crossing_layer } {
+          block_shape [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if { [$inst getMaster] in $m7_masters } {
+      set box [$inst getBBox]
+      block_shape [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+
+  set tracks [[$block findTrackGrid $m7] getGridX]
+  set least [dict get $row_plan crossing_tracks]
+  foreach span $spans column {0 1} {
+    lassign $span low high
+    set total 0
+    set free {}
+    foreach track $tracks {
+      if { $track < $low || $track > $high } {
+        continue
+      }
+      incr total
+      set open 1
+      foreach interval $blocked {
+        if { $track > [lindex $interval 0] && $track < [lindex $interval 1] } {
+          set open 0
+          break
+        }
+      }
+      if { $open } {
+        dict set free $track 1
+      }
+    }
+    set pins [expr { [dict exists $crossing_pins $column] ? [dict get $crossing_pins $column] : {} }]
+    set off_track 0
+    foreach pin $pins {
+      lassign $pin name x
+      if { ![dict exists $free $x] && [incr off_track] <= 10 } {
+        fail [format "pin %s on %s at x %.3f um, not on a free track of column %d" $name $crossing_layer [um $x] $column]
+      }
+    }
+    if { $off_track > 10 } {
+      fail "[expr { $off_track - 10 }] more crossing pins of column $column not on a free track"
+    }
+    puts [format "crossing column %d: %d free %s tracks of %d over x %.3f to %.3f um (at least %d), %d crossing pins" \
+      $column [dict size $free] $crossing_layer $total [um $low] [um $high] $least [llength $pins]]
+    if { [dict size $free] < $least } {
+      fail [format "crossing column %d: fewer than %d free %s tracks, %d over x %.3f to %.3f um" $column $least \
+        $crossing_layer [dict size $free] [um $low] [um $high]]
+    }
+    if { [llength $pins] > [dict size $free] } {
+      fail "crossing column $column: [llength $pins] crossing pins for [dict size $free] free tracks"
     }
   }
 }
@@ -470,12 +944,15 @@ proc chain_places { block } {
 }
 
 # SPARE CELLS
-# Levels of release 2.0 only. Counts of groups and flops lie within a range, and
-# the coarse grid of regions (columns by rows over the core) has a group in each.
+# Levels of release 2.0 and the derivatives built on them only. Counts of groups
+# and flops lie within a range, and the coarse grid of regions (columns by rows over
+# the core) has a group in each. The narrow top's grid of 2 by 4 gives regions of
+# the 2.0 top's size.
 # The partition's placed cells, spares included, keep to its area budget in um2.
 set spare_targets {
   adccal_part_1250 { groups {8 12} flops {8 12} regions {2 3} cell_area 1978 }
   adccal_top_1250 { groups {25 36} flops {50 72} regions {4 2} }
+  adccal_top_narrow { groups {25 36} flops {50 72} regions {2 4} }
 }
 set group_contents { TIELO 1 NAND2 1 NOR2 1 AND2 1 OR2 1 XOR2 1 INV 2 BUF 1 AO22 1 }
 

@@ -124,7 +124,7 @@ set table [open $out_dir/domains.tsv w]
 puts $table "domain\tlevel\tsinks\tearliest_ps\tlatest_ps\tmean_ps\tlatest_pin"
 foreach domain {ck_adc ck_div2 ck_div4} {
   set all {}
-  foreach level {top u_part0 u_part1 u_part2 u_part3 all} {
+  foreach level [concat top [lsort -dictionary $partitions] all] {
     set times {}
     set latest_pin ""
     dict for {name sink} $sinks {
