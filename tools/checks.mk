@@ -591,3 +591,86 @@ signoff-checks-1250-eco1:
 	  check-floorplan-1250-eco1 check-reset-phase-netlist-fault check-flat-timing-fault check-flat-relations-fault \
 	  check-clock-skew-fault check-clock-skew-new-register-fault check-scan-shift-fault check-scan-shift-spare-fault \
 	  check-vt-share-fault check-floorplan-1250-eco1-fault
+
+# RELEASE 3.0
+# The narrow derivative's top over the 2.0 partition and its views, from the top's
+# sign-off run, else from its own flow folders, timed with the 2.0 constraints. Its
+# results go to a folder of their own. As for release 2.0, no base netlist is given,
+# because the top is built afresh and every spare flop would count as a new register,
+# and the routed 1.0 top is the base of the utilization figure.
+NARROW_TOP_FINAL ?= $(BUILD_DIR)/adccal_top_narrow/final
+NARROW_TOP_PLACE ?= $(BUILD_DIR)/adccal_top_narrow/place
+NARROW_CHECK_DIR ?= $(CHECKS_DIR)/narrow
+NARROW_BASE_DEF ?= $(call level_def,adccal_top)
+NARROW_CHECK_SETTINGS = PART_RUN=adccal_part_1250 PART_FINAL=$(REL20_PART_FINAL) PART_PLACE=$(REL20_PART_PLACE) \
+  TOP_RUN=adccal_top_narrow TOP_FINAL=$(NARROW_TOP_FINAL) TOP_PLACE=$(NARROW_TOP_PLACE) \
+  CHECKS_DIR=$(NARROW_CHECK_DIR) NARROW_CHECK_DIR=$(NARROW_CHECK_DIR) \
+  FLAT_SDC=$(REL20_TOP_SDC) SKEW_SDC=$(REL20_TOP_SDC) FLAT_PERIOD=$(REL20_PERIOD) \
+  FLAT_FAULT_SDC=tests/cases/flat_timing_late_div4_1250.sdc \
+  FLAT_REPORT=$(NARROW_CHECK_DIR)/flat_timing/flat_timing.rst SKEW_REPORT=$(NARROW_CHECK_DIR)/clock_skew/clock_skew.rst \
+  TOP_BASE_NETLIST= TOP_BASE_DEF=$(NARROW_BASE_DEF) \
+  'UTILIZATION_LEFS=$(subst $(BUILD_DIR)/adccal_part/abstract/,$(REL20_PART_ABSTRACT)/,$(UTILIZATION_LEFS))' \
+  WORST_PART_SDC=$(REL20_PART_SDC) WORST_PART_VIEW=$(REL20_PART_ABSTRACT)/adccal_part_slow.lib \
+  VT_FAULT_LEVEL=adccal_top
+
+# Any check of this file on the narrow top, for example make narrow-check-clock-skew.
+narrow-check-%:
+	@$(MAKE) --no-print-directory $(NARROW_CHECK_SETTINGS) check-$*
+
+# FLOORPLAN OF THE NARROW TOP
+# The floorplan check on the derivative's placed database, with the rules of its two
+# rows. The session's flow folder is the checks' own, so the flow's folders are only
+# read, and no flow stage runs for it. Each case under tests/cases/floorplan_narrow_*
+# damages the database in the session, and the check must fail with the text on the
+# case's first line, which the undamaged database must not give.
+NARROW_FLOORPLAN_DIR = $(NARROW_CHECK_DIR)/floorplan
+NARROW_FLOORPLAN_ODB ?= $(NARROW_TOP_PLACE)/adccal_top.odb
+NARROW_FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan_narrow_*.tcl))
+NARROW_FLOORPLAN_LINES := ^(utilization|partitions|macros|channels|layers|pins|order|crossing|chain|spare|check_floorplan)
+
+# $(1): log, $(2): name of the session's log, $(3): damage
+floorplan_narrow_run = $(adccal_top_narrow_ORFS) WORK_HOME=$(abspath $(NARROW_FLOORPLAN_DIR))/orfs NUM_CORES=4 \
+  run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=$(2) \
+  CHECK_ODB=$(abspath $(NARROW_FLOORPLAN_ODB)) CHECK_DAMAGE=$(3) > $(1) 2>&1
+
+.PHONY: check-floorplan-narrow check-floorplan-narrow-fault
+check-floorplan-narrow:
+	@mkdir -p $(NARROW_FLOORPLAN_DIR)
+	@test -f $(NARROW_FLOORPLAN_ODB) || { echo "no placed database $(NARROW_FLOORPLAN_ODB)"; exit 1; }
+	@$(call floorplan_narrow_run,$(NARROW_FLOORPLAN_DIR)/check_floorplan.log,check_floorplan,); status=$$?; \
+	grep -E "^FAIL|$(NARROW_FLOORPLAN_LINES)" $(NARROW_FLOORPLAN_DIR)/check_floorplan.log | head -60; \
+	grep -q "^check_floorplan adccal_top_narrow: " $(NARROW_FLOORPLAN_DIR)/check_floorplan.log \
+	  || { tail -5 $(NARROW_FLOORPLAN_DIR)/check_floorplan.log; exit 1; }; \
+	[ $$status -eq 0 ] && grep -q "^check_floorplan adccal_top_narrow: passed" $(NARROW_FLOORPLAN_DIR)/check_floorplan.log
+
+check-floorplan-narrow-fault:
+	@mkdir -p $(NARROW_FLOORPLAN_DIR)/faults
+	@test -f $(NARROW_FLOORPLAN_ODB) || { echo "no placed database $(NARROW_FLOORPLAN_ODB)"; exit 1; }
+	@test -n "$(NARROW_FLOORPLAN_CASES)" || { echo "no cases tests/cases/floorplan_narrow_*.tcl"; exit 1; }
+	@clean=$(NARROW_FLOORPLAN_DIR)/faults/undamaged.log; \
+	$(call floorplan_narrow_run,$$clean,check_floorplan_undamaged,); \
+	grep -q "^check_floorplan adccal_top_narrow: " $$clean || { echo "the undamaged check did not finish (see $$clean)"; exit 1; }; \
+	failed=0; for case in $(NARROW_FLOORPLAN_CASES); do \
+	  name=$$(basename $$case .tcl); log=$(NARROW_FLOORPLAN_DIR)/faults/$$name.log; \
+	  expect=$$(sed -n 's/^# Expect: //p' $$case); \
+	  if [ -z "$$expect" ]; then echo "$$case has no Expect line"; failed=$$((failed + 1)); continue; fi; \
+	  if grep -qF -- "$$expect" $$clean; then \
+	    echo "the undamaged database already gives \"$$expect\", so $$case proves nothing"; failed=$$((failed + 1)); \
+	  elif $(call floorplan_narrow_run,$$log,check_floorplan_case,$(abspath .)/$$case); then \
+	    echo "the floorplan check passed the bad input $$case"; failed=$$((failed + 1)); \
+	  elif ! grep -qF -- "$$expect" $$log; then \
+	    echo "the floorplan check failed on $$case without \"$$expect\" (see $$log)"; failed=$$((failed + 1)); \
+	  else echo "fails as expected on $$(basename $$case): $$(grep -F -- "$$expect" $$log | head -1)"; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "fault not caught in $$failed of $(words $(NARROW_FLOORPLAN_CASES)) cases"; exit 1; fi; \
+	echo "fault caught in all $(words $(NARROW_FLOORPLAN_CASES)) cases"
+
+# SIGN-OFF CHECKS OF RELEASE 3.0
+# The 2.0 chain's checks and planted faults on the narrow top, with the SLVT fault
+# planted in the derivative's own DEF, and its floorplan check with its bad inputs.
+.PHONY: signoff-checks-narrow
+signoff-checks-narrow:
+	$(MAKE) --no-print-directory -k $(NARROW_CHECK_SETTINGS) check-reset-phase-netlist check-flat-timing \
+	  check-flat-relations check-clock-skew check-vt-share check-scan-shift check-utilization \
+	  check-floorplan-narrow check-reset-phase-netlist-fault check-flat-timing-fault check-flat-relations-fault \
+	  check-clock-skew-fault check-scan-shift-fault check-vt-share-fault check-floorplan-narrow-fault
