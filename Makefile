@@ -24,7 +24,8 @@ CI_ONLY_TOP ?= lock,design,bench,coverage,mutants
 CI_ONLY_ECO ?= lock,design,bench
 CI_ONLY_1250 ?= lock,design,bench
 
-.PHONY: ci $(addprefix ci-,$(CI_CHAINS)) ci-function ci-layout ci-early ci-checks ci-function-1250 ci-early-1250
+.PHONY: ci $(addprefix ci-,$(CI_CHAINS)) ci-function ci-layout ci-early ci-checks ci-function-1250 ci-early-1250 \
+  ci-early-narrow
 ci:
 	@mkdir -p $(CI_DIR)
 	@jobs=""; for chain in $(CI_CHAINS); do \
@@ -42,8 +43,8 @@ ci:
 ci-release1: ci-function ci-layout ci-early ci-checks
 	@echo "ci: release 1.0 and 1.1 passed"
 
-ci-release2: ci-function-1250 ci-early-1250
-	@echo "ci: releases 2.0 and 2.1 passed"
+ci-release2: ci-function-1250 ci-early-1250 ci-early-narrow
+	@echo "ci: releases 2.0, 2.1 and 3.0 passed"
 
 ci-function: eco-src
 	$(SIGNOFF) run signoff/adccal_part.toml --only $(CI_ONLY_PART) --out $(CI_DIR)/adccal_part -j 4
@@ -74,6 +75,13 @@ ci-early-1250: place-adccal_part_1250 synth-top-1250
 	  --out $(CI_DIR)/adccal_part_1250.early -j 4
 	$(SIGNOFF) run signoff/adccal_top_1250.toml --early build/adccal_top_1250/synth/adccal_top.v \
 	  --out $(CI_DIR)/adccal_top_1250.early -j 4
+
+# The release 3.0 top needs the routed 2.0 partition to be placed, so CI holds its
+# configuration to the lock and runs its early checks on the 2.1 reference netlist.
+ci-early-narrow: synth-top-1250-eco1
+	$(SIGNOFF) run signoff/adccal_top_narrow.toml --only lock --out $(CI_DIR)/adccal_top_narrow -j 4
+	$(SIGNOFF) run signoff/adccal_top_narrow.toml --early build/rel21/synth/adccal_top.v \
+	  --out $(CI_DIR)/adccal_top_narrow.early -j 4
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command on each, and the
@@ -125,16 +133,19 @@ signoff-checks-eco:
 	  check-clock-skew check-clock-skew-new-register-fault check-vt-share check-scan-shift check-utilization \
 	  check-eco-except-fault
 
-# Both 2.0 levels, the 2.0 top timed with the 2.0 partition's views, then the release
-# 2.1 ECO on the routed 2.0 top. Both tops read the partition's run, so they are
-# signed off side by side once the partition's run and both layouts are done.
+# Both 2.0 levels, the 2.0 top timed with the 2.0 partition's views, the release 2.1
+# ECO on the routed 2.0 top and the release 3.0 top on the 2.1 reference netlist. The
+# three tops read the partition's run, so they are signed off side by side once the
+# partition's run and their layouts are done.
 signoff-release2:
 	$(MAKE) --no-print-directory signoff-adccal_part_1250
 	$(MAKE) --no-print-directory final-adccal_top_1250 rel21-src synth-top-1250-eco1 eco-top-1250
-	$(MAKE) --no-print-directory -j 2 signoff-tops-1250
+	$(MAKE) --no-print-directory final-adccal_top_narrow place-adccal_top_narrow
+	$(MAKE) --no-print-directory -j 3 signoff-tops-1250 signoff-run-adccal_top_narrow
 	$(MAKE) --no-print-directory signoff-checks-1250
 	$(MAKE) --no-print-directory signoff-checks-1250-eco1
-	$(MAKE) --no-print-directory equiv-top-1250-eco1 equiv-eco-1250 check-bench21-faults
+	$(MAKE) --no-print-directory signoff-checks-narrow
+	$(MAKE) --no-print-directory equiv-top-1250-eco1 equiv-eco-1250 equiv-top-narrow check-bench21-faults
 
 .PHONY: signoff-eco21
 signoff-eco21: rel21-src synth-top-1250-eco1 eco-top-1250
@@ -148,6 +159,11 @@ signoff-run-adccal_top_1250:
 	$(SIGNOFF) run signoff/adccal_top_1250.toml -j 4 $(SIGNOFF_FLAGS)
 signoff-run-eco21:
 	$(SIGNOFF) run signoff/adccal_top_1250_eco1.toml -j 4 $(SIGNOFF_FLAGS)
+
+# The release 3.0 top reads the same partition run, and is signed off beside them.
+.PHONY: signoff-run-adccal_top_narrow
+signoff-run-adccal_top_narrow:
+	$(SIGNOFF) run signoff/adccal_top_narrow.toml -j 4 $(SIGNOFF_FLAGS)
 
 # The 2.0 layouts are held to the routed 1.0 layouts, which the other chain signs off.
 # make signoff routes them before either chain starts, so that no flow runs twice at
@@ -322,8 +338,9 @@ HANDOFF_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # folder 1.1/ inside the 1.0 folder, under the same file names, and hold the top only.
 # Release 2.0 has both levels of its own, in the folder 2.0/, with its own constraints.
 # Release 2.1 is the metal-only ECO top over the unchanged 2.0 partition, with the 2.0
-# constraints. Its folder 2.1/ holds the top only.
-HANDOFF_RELEASES := 1.0 1.1 2.0 2.1
+# constraints. Its folder 2.1/ holds the top only. Release 3.0 is the narrow-slot top
+# over the same partition and constraints, and its folder 3.0/ holds the top only.
+HANDOFF_RELEASES := 1.0 1.1 2.0 2.1 3.0
 1.0_HANDOFF_LEVELS := adccal_part adccal_top
 1.0_HANDOFF_DIR := $(HANDOFF_DIR)
 1.0_HANDOFF_WORK := $(HANDOFF_WORK)
@@ -336,6 +353,9 @@ HANDOFF_RELEASES := 1.0 1.1 2.0 2.1
 2.1_HANDOFF_LEVELS := adccal_top
 2.1_HANDOFF_DIR := $(HANDOFF_DIR)/2.1
 2.1_HANDOFF_WORK := $(HANDOFF_WORK)/2.1
+3.0_HANDOFF_LEVELS := adccal_top
+3.0_HANDOFF_DIR := $(HANDOFF_DIR)/3.0
+3.0_HANDOFF_WORK := $(HANDOFF_WORK)/3.0
 
 # The partition that each release's top holds, and the constraints of its levels.
 # The 2.1 GDS is held to the 2.0 partition's abstract itself, so that release 2.1 can
@@ -344,12 +364,15 @@ HANDOFF_RELEASES := 1.0 1.1 2.0 2.1
 1.1_PART_ABSTRACT := $(1.0_PART_ABSTRACT)
 2.0_PART_ABSTRACT := $(BUILD_DIR)/adccal_part_1250/abstract
 2.1_PART_ABSTRACT := $(2.0_PART_ABSTRACT)
+3.0_PART_ABSTRACT := $(2.0_PART_ABSTRACT)
 1.0_PART_VIEW := $(HANDOFF_DIR)/adccal_part.lef
 1.1_PART_VIEW := $(1.0_PART_VIEW)
 2.0_PART_VIEW := $(2.0_HANDOFF_DIR)/adccal_part.lef
 2.1_PART_VIEW := $(2.1_PART_ABSTRACT)/adccal_part.lef
+3.0_PART_VIEW := $(3.0_PART_ABSTRACT)/adccal_part.lef
 2.0_SDC_SUFFIX := _1250
 2.1_SDC_SUFFIX := _1250
+3.0_SDC_SUFFIX := _1250
 
 # Final layout, abstract and sign-off run of each level
 1.0_adccal_part_FINAL := $(BUILD_DIR)/adccal_part/final
@@ -370,6 +393,9 @@ HANDOFF_RELEASES := 1.0 1.1 2.0 2.1
 2.1_adccal_top_FINAL := $(ECO21_FINAL)
 2.1_adccal_top_ABSTRACT := $(ECO21_ABSTRACT)
 2.1_adccal_top_SIGNOFF := $(HANDOFF_SIGNOFF_ECO21)
+3.0_adccal_top_FINAL := $(BUILD_DIR)/adccal_top_narrow/final
+3.0_adccal_top_ABSTRACT := $(BUILD_DIR)/adccal_top_narrow/abstract
+3.0_adccal_top_SIGNOFF := $(HANDOFF_SIGNOFF)/adccal_top_narrow
 
 # What writes each release's parasitics
 1.0_adccal_part_SIGNOFF_RUN := make signoff-adccal_part
@@ -378,10 +404,11 @@ HANDOFF_RELEASES := 1.0 1.1 2.0 2.1
 2.0_adccal_part_SIGNOFF_RUN := make signoff-adccal_part_1250
 2.0_adccal_top_SIGNOFF_RUN := make signoff-adccal_top_1250
 2.1_adccal_top_SIGNOFF_RUN := make signoff-eco21
+3.0_adccal_top_SIGNOFF_RUN := make signoff-adccal_top_narrow
 
 .PHONY: handoff handoff-views handoff-sdc handoff-check pin-table test-handoff
 handoff: final-top abstract-part abstract-top eco-abstract abstract-adccal_part_1250 abstract-adccal_top_1250 \
-    eco21-abstract
+    eco21-abstract abstract-adccal_top_narrow
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-sdc
 	$(MAKE) --no-print-directory handoff-check
@@ -510,17 +537,22 @@ define handoff_gds_run
 
 endef
 
-# The later releases must keep every pin of 1.0, so their tables are compared with
-# the committed one and never copied to doc/.
-handoff_pin_fix = $(if $(filter 1.0,$(1)),run make pin-table,release $(1) must keep the pins of release 1.0)
+# Releases 1.1 to 2.1 must keep every pin of 1.0, so their tables are compared with
+# the committed one and never copied to doc/. Release 3.0 has a pin order of its own,
+# in a committed table of its own.
+PIN_TABLE := doc/top_pins.rst
+3.0_PIN_TABLE := doc/top_pins_3.0.rst
+pin_table_of = $(or $($(1)_PIN_TABLE),$(PIN_TABLE))
+handoff_pin_fix = $(if $(filter 1.0,$(1)),run make pin-table,$(if $(filter 3.0,$(1)),run make pin-table-3.0,\
+  release $(1) must keep the pins of release 1.0))
 
 # $(1): release
 define handoff_pins_run
 	@$(MAKE) --no-print-directory $($(1)_HANDOFF_WORK)/pins/top_pins.rst
-	@cmp -s $($(1)_HANDOFF_WORK)/pins/top_pins.rst doc/top_pins.rst \
-	  || { diff doc/top_pins.rst $($(1)_HANDOFF_WORK)/pins/top_pins.rst | head -8; \
-	       echo "doc/top_pins.rst is not the pin placement of the release $(1) layout: $(handoff_pin_fix)"; exit 1; }
-	@echo "doc/top_pins.rst matches the release $(1) layout"
+	@cmp -s $($(1)_HANDOFF_WORK)/pins/top_pins.rst $(call pin_table_of,$(1)) \
+	  || { diff $(call pin_table_of,$(1)) $($(1)_HANDOFF_WORK)/pins/top_pins.rst | head -8; \
+	       echo "$(call pin_table_of,$(1)) is not the pin placement of the release $(1) layout: $(handoff_pin_fix)"; exit 1; }
+	@echo "$(call pin_table_of,$(1)) matches the release $(1) layout"
 
 endef
 
@@ -542,13 +574,20 @@ $(1.0_HANDOFF_WORK)/pins/top_pins.rst: $(1.0_adccal_top_FINAL)/adccal_top.def
 $(1.1_HANDOFF_WORK)/pins/top_pins.rst: $(1.1_adccal_top_FINAL)/adccal_top.def
 $(2.0_HANDOFF_WORK)/pins/top_pins.rst: $(2.0_adccal_top_FINAL)/adccal_top.def
 $(2.1_HANDOFF_WORK)/pins/top_pins.rst: $(2.1_adccal_top_FINAL)/adccal_top.def
+$(3.0_HANDOFF_WORK)/pins/top_pins.rst: $(3.0_adccal_top_FINAL)/adccal_top.def
+3.0_PIN_TABLE_ARGS := --target pin-table-3.0 --release 3.0
+$(3.0_HANDOFF_WORK)/pins/top_pins.rst: PIN_TABLE_ARGS = $(3.0_PIN_TABLE_ARGS)
 $(HANDOFF_PIN_TABLES): $(HANDOFF_SCRIPTS)/pin_table.py
 	@mkdir -p $(@D)
 	@python3 $(HANDOFF_SCRIPTS)/pin_table.py --def $(filter %.def,$^) --buses $(HANDOFF_PIN_BUSES) \
-	  --source "the routed DEF of adccal_top" --out $@
+	  --source "the routed DEF of adccal_top" $(PIN_TABLE_ARGS) --out $@
 
 pin-table: $(1.0_HANDOFF_WORK)/pins/top_pins.rst
 	cp $< doc/top_pins.rst
+
+.PHONY: pin-table-3.0
+pin-table-3.0: $(3.0_HANDOFF_WORK)/pins/top_pins.rst
+	cp $< $(3.0_PIN_TABLE)
 
 # BAD INPUTS
 # Each case under tests/cases/handoff_* damages one hand-off file, and the check that
@@ -560,12 +599,15 @@ HANDOFF_FAULTS := $(HANDOFF_WORK)/faults
 HANDOFF_CASE_SDC := $(sort $(wildcard tests/cases/handoff_sdc_*.sed))
 1.0_HANDOFF_FAULT_LEVEL := adccal_part
 2.1_HANDOFF_FAULT_LEVEL := adccal_top
+3.0_HANDOFF_FAULT_LEVEL := adccal_top
 1.0_HANDOFF_CASE_LEF := tests/cases/handoff_lef_missing_pin.sed
 2.1_HANDOFF_CASE_LEF := tests/cases/handoff_top_lef_missing_pin.sed
+3.0_HANDOFF_CASE_LEF := tests/cases/handoff_top_lef_missing_pin.sed
 
 # A pin moved in a copy of an ECO top's DEF must change the pin table.
 1.1_HANDOFF_CASE_DEF := tests/cases/handoff_eco_pin_moved.sed
 2.1_HANDOFF_CASE_DEF := tests/cases/handoff_rel21_pin_moved.sed
+3.0_HANDOFF_CASE_DEF := tests/cases/handoff_rel30_pin_moved.sed
 
 # $(1): case, $(2): log, $(3): what was damaged; after the command, with its status
 handoff_expect = expect=$$(sed -n 's/^\# Expect: //p' $(1)); \
@@ -633,9 +675,9 @@ define handoff_def_fault
 	@case=$($(1)_HANDOFF_CASE_DEF); log=$($(1)_HANDOFF_WORK)/faults/pins.log; \
 	$(call handoff_damage,$$case,$($(1)_adccal_top_FINAL)/adccal_top.def,$($(1)_HANDOFF_WORK)/faults/adccal_top.def); \
 	python3 $(HANDOFF_SCRIPTS)/pin_table.py --def $($(1)_HANDOFF_WORK)/faults/adccal_top.def --buses $(HANDOFF_PIN_BUSES) \
-	  --source "the routed DEF of adccal_top" --out $($(1)_HANDOFF_WORK)/faults/top_pins.rst > $$log 2>&1 \
-	  && cmp $($(1)_HANDOFF_WORK)/faults/top_pins.rst doc/top_pins.rst >> $$log 2>&1; \
-	status=$$?; $(call handoff_expect,$$case,$$log,the release $(1) DEF against doc/top_pins.rst)
+	  --source "the routed DEF of adccal_top" $($(1)_PIN_TABLE_ARGS) --out $($(1)_HANDOFF_WORK)/faults/top_pins.rst > $$log 2>&1 \
+	  && cmp $($(1)_HANDOFF_WORK)/faults/top_pins.rst $(call pin_table_of,$(1)) >> $$log 2>&1; \
+	status=$$?; $(call handoff_expect,$$case,$$log,the release $(1) DEF against $(call pin_table_of,$(1)))
 
 endef
 
@@ -652,7 +694,7 @@ endef
 test-handoff:
 	$(foreach case,$(HANDOFF_CASE_SDC),$(foreach release,$(HANDOFF_RELEASES),$(foreach level,$($(release)_HANDOFF_LEVELS), \
 	  $(call handoff_sdc_fault,$(release),$(level),$(case)))))
-	$(foreach release,$(filter 1.0 2.1,$(HANDOFF_RELEASES)), \
+	$(foreach release,$(filter 1.0 2.1 3.0,$(HANDOFF_RELEASES)), \
 	  $(call handoff_view_faults,$(release),$($(release)_HANDOFF_FAULT_LEVEL)))
 	$(foreach release,$(filter 1.0,$(HANDOFF_RELEASES)),$(handoff_table_fault))
-	$(foreach release,$(filter 1.1 2.1,$(HANDOFF_RELEASES)),$(call handoff_def_fault,$(release)))
+	$(foreach release,$(filter 1.1 2.1 3.0,$(HANDOFF_RELEASES)),$(call handoff_def_fault,$(release)))
