@@ -113,3 +113,23 @@ adccal_top_1250-eco1,setup_slack_ns,0.057877
 adccal_top_1250-eco1,synth_cells,5358
 adccal_top_1250-eco1,timed_endpoints,10120
 adccal_top_1250-eco1,wire_length_um,143735
+adccal_top_narrow,bench_adc_to_dsp_cycles,7
+adccal_top_narrow,bench_cycles,6598
+adccal_top_narrow,bench_hold_last_load_cycles,9
+adccal_top_narrow,bench_ref_to_coef_cycles,6
+adccal_top_narrow,bench_samples_per_cycle,64
+adccal_top_narrow,bench_trim_to_adc_cycles,19
+adccal_top_narrow,cell_area_um2,1757.88
+adccal_top_narrow,core_area_um2,25492.8
+adccal_top_narrow,die_area_um2,26194.4
+adccal_top_narrow,excepted_endpoints,4100
+adccal_top_narrow,exceptions,8
+adccal_top_narrow,hold_slack_ns,0.004929
+adccal_top_narrow,max_delays_ns,0.4
+adccal_top_narrow,multicycles,3
+adccal_top_narrow,period_ns,0.8
+adccal_top_narrow,power_mw,108.575
+adccal_top_narrow,setup_slack_ns,0.036011
+adccal_top_narrow,synth_cells,5358
+adccal_top_narrow,timed_endpoints,10122
+adccal_top_narrow,wire_length_um,221361
