@@ -212,6 +212,13 @@ adccal_top_narrow_BEFORE = abstract-adccal_part_1250
 
 $(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
 
+# Pictures of the narrow top's M7 layer, whole and over the west column's crossing span
+.PHONY: narrow-pictures
+narrow-pictures:
+	QT_QPA_PLATFORM=offscreen $(adccal_top_narrow_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/adccal_top_narrow/crossing_picture.tcl \
+	  RUN_LOG_NAME_STEM=6_9_crossing_picture OPENROAD_EXE=$(PICTURE_EXE) FINAL_DIR=$(adccal_top_narrow_FINAL) \
+	  > $(adccal_top_narrow_FINAL)/crossing_picture.log 2>&1 || { tail -20 $(adccal_top_narrow_FINAL)/crossing_picture.log; exit 1; }
+
 # PARTITION ABSTRACT
 $(BUILD_DIR)/adccal_part/place/adccal_part.lef $(BUILD_DIR)/adccal_part/place/adccal_part.lib &: \
     $(BUILD_DIR)/adccal_part/place/adccal_part.odb $(FLOW_DIR)/scripts/abstract.tcl
