@@ -151,7 +151,7 @@ $$($(1)_ABSTRACT)/$$($(1)_DESIGN).lef $$($(1)_ABSTRACT)/$$($(1)_DESIGN)_slow.lib
 	@for corner in slow typical fast; do \
 	  echo "$(1): $$$$corner view"; \
 	  $$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/timing_view.tcl RUN_LOG_NAME_STEM=7_view_$$$$corner \
-	    VIEW_CORNER=$$$$corner VIEW_DIR=$$($(1)_ABSTRACT) FINAL_DIR=$$($(1)_FINAL) \
+	    VIEW_CORNER=$$$$corner VIEW_DIR=$$($(1)_ABSTRACT) FINAL_DIR=$$($(1)_FINAL) VIEW_SDC=$$($(1)_VIEW_SDC) \
 	    > $$($(1)_ABSTRACT)/$$$$corner.log 2>&1 || { tail -30 $$($(1)_ABSTRACT)/$$$$corner.log; exit 1; }; \
 	done
 	@ls -l $$($(1)_ABSTRACT)
@@ -207,6 +207,9 @@ adccal_top_narrow_DESIGN := adccal_top
 adccal_top_narrow_BASE := adccal_top_1250 adccal_top
 adccal_top_narrow_NETLIST ?= $(BUILD_DIR)/rel21/synth/adccal_top.v
 adccal_top_narrow_SDC ?= $(PROJECT_DIR)/constraints/adccal_top_narrow.sdc
+# Its timing views are written with the sign-off constraints, which the flow's own
+# file sources.
+adccal_top_narrow_VIEW_SDC ?= $(PROJECT_DIR)/constraints/adccal_top_1250.sdc
 adccal_top_narrow_EXTRA = $(adccal_top_1250_EXTRA)
 adccal_top_narrow_BEFORE = abstract-adccal_part_1250
 

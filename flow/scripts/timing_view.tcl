@@ -34,8 +34,13 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # VIEW CONSTRAINTS
 # The driving cell of the inputs is left out, because the view would count it into
-# every arc from the clock port.
-set source [open $::env(LEVEL_SDC)]
+# every arc from the clock port. A level whose flow reads constraints of its own
+# names the sign-off constraints in VIEW_SDC.
+set view_source $::env(LEVEL_SDC)
+if { [info exists ::env(VIEW_SDC)] && $::env(VIEW_SDC) ne "" } {
+  set view_source $::env(VIEW_SDC)
+}
+set source [open $view_source]
 set view_sdc $view_dir/$level.view.sdc
 set sink [open $view_sdc w]
 while { [gets $source line] >= 0 } {
