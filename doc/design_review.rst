@@ -360,6 +360,75 @@ above pass in the sign-off of the 2.1 configuration, and ``make check-bench21-fa
 shows the bench failing on RTL with the flag or the 2.0 ``ID`` taken back (findings 23
 and 24).
 
+Release 3.0
+-----------
+
+The findings below concern the narrow-slot derivative, with the partitions in two rows.
+They were worked by reading the requirements, the plan's release 3.0 section with the
+released sections around it, and the kit's technology and macro LEFs and wire RC. The
+area, track, pin, clock, boundary timing and IR budgets were computed again from these.
+The area outside the partitions, the trunk lengths and the boundary paths held, and
+three faults were shown. The check or run that covers each is named in its row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 8 34 21
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 25
+     - The middle channel carries more M7 wires than the strap rule left free. The top
+       has no horizontal layer over a partition, so a column's 128 sample wires and
+       256 DSP wires both keep their M7 tracks through the 10 um middle channel. That
+       is 384 wires over a pin span of about 528 tracks, where the plan first left
+       about 300 free and the 2.0 grid about 209. The aligner, planned near the
+       middle of the macros, sat inside that span.
+     - medium
+     - The M7 straps are respaced over each column's whole crossing span, middle
+       channel included, to at most 10 straps, which leaves at least 400 free tracks,
+       and the drop is checked against 2%. The aligner moves to the middle channel
+       between the west tiles' partitions and the east tiles' macros, outside both
+       spans.
+     - the floorplan check of ``adccal_top_narrow``, which counts the free M7 tracks
+       over each whole crossing span, the global-route overflow of the derivative's
+       run, and its static IR drop in sign-off
+   * - 26
+     - A 3.0 hand-off of only a LEF and pin orders cannot be integrated. The only top
+       GDS in it would be 2.1's, 276.0 by 93.7 um against a LEF of about 140 by
+       185 um, so chip DRC and LVS fail. The 2.1 Liberty also leaves about 90 um of
+       M7 (about 14 fF) out of the DSP arcs of groups 0 and 1.
+     - medium
+     - The 3.0 folder holds every view built from the derivative's run (GDS, LEF,
+       Liberty at each corner, netlist, SPEF, SDC of both modes) and integration notes
+       with the new outline and pin orders.
+     - ``make handoff``, which builds the 3.0 views and reads them back, and checks
+       the pin table against the 3.0 routed DEF
+   * - 27
+     - The macro columns are not free from M4 up. ``fakeregfile_128x64`` blocks M1
+       to M4 and has its supply pins on M4, so a bus routed over a macro column has
+       only M5 to M7, and the top's macro grid takes M5 and M6 of those.
+     - low
+     - The specification states that only M5 to M7 are open over the macros, and a
+       route there is counted on those layers.
+     - the floorplan check's track count and the global-route overflow of the
+       derivative's run
+
+In run r49 the floorplan check counts 449 and 448 free M7 tracks over the two
+crossing spans, each carrying its 384 crossing wires on tracks of their own. Global
+route ends with an overflow of 198 at the west edge of the aligner's region, none of
+it on M7, and the detailed route clears it with no violation. Sign-off gives a static
+drop of 1.91% on VDD and 1.98% on VSS (finding 25). Placement moved 110 of the 768
+crossing port buffers under the macro columns, and 97 crossing wires run part of
+their way on M7 over a macro column instead of on the track that the pin plan gave
+them. Those routes use M5 to M7 only, as finding 27 requires, and the global-route
+figures above include them (finding 27). ``make handoff`` builds the 3.0 folder and reads it back: the
+views hold the netlist's 1,704 ports, the GDS outline equals the LEF's, the Liberty
+arcs lie within 0.86 ps of the layout's timing, and the pin table equals the one
+generated from the 3.0 routed DEF (finding 26).
+
 Status at the RTL freeze
 ------------------------
 

@@ -287,6 +287,58 @@ the same 1 ps. The timing views are written again from the 2.1 layout, so the ch
 must time the 2.1 top with them. The pin placement table is generated again from the
 2.1 routed DEF, and the hand-off fails unless it equals the committed one.
 
+Release 3.0
+-----------
+
+Release 3.0 is release 2.1 in an outline for a slot at most 150 um wide. The function,
+ports, clocks, port budgets and constraints are those of release 2.1, and ``ID`` reads
+0xAC03 as in 2.1, so software sees no difference. The 2.0 partition is used as signed
+off. The top is laid out afresh in two rows, so every mask of the top is new, and the
+3.0 top does not take the place of a 2.x top.
+
+The top is 140.400 by 186.570 um, origin at the southwest corner. Groups 0 and 1 stand
+in the south row and groups 2 and 3 in the north row, west to east, each partition in
+R0 with its four buffer macros west of it. Signal routing uses M2 to M7, and the chip
+may route over the block on M8 and above, as for 2.x. The pin order is new:
+
+===== ==============================================================================
+edge  pins
+===== ==============================================================================
+south ``adc_data[255:0]`` (groups 0 and 1) on M5 below their partitions' sample pins,
+      and ``adc_data[511:256]`` (groups 2 and 3) on M7 in the same two spans, each
+      group's bits in order from west to east; the trim lanes ``trim_data``,
+      ``trim_load`` with ``trim_clk`` on M5 below group 1's macro column
+north ``dsp_data[1023:512]`` (groups 2 and 3) on M5 above their partitions' DSP pins,
+      and ``dsp_data[511:0]`` (groups 0 and 1) on M7 in the same two spans, each
+      group's bits in order from west to east; ``div_sync``
+west  ``ck_adc`` within the lowest 5% of the edge, then ``ck_scan``, ``rst_n``,
+      ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` and ``ref_*``, as in 2.x
+east  the configuration link ``cfg_*``, as in 2.x
+===== ==============================================================================
+
+The pin placement table of release 3.0 lists every ``adc_data``, ``dsp_data``,
+``trim_*`` and ``div_sync`` pin with its edge, layer and position. It is generated from
+the 3.0 routed DEF, and the hand-off fails unless the two agree.
+
+The samples of the north row and the DSP data of the south row cross the near
+partition on M7, about 95 um each. Their Liberty arcs carry that wire, so the 2.x
+timing views do not apply to the 3.0 top. The top's M7 straps are its supply pins, in
+VSS and VDD pairs every 2.7 um except over the two crossing spans, where five pairs
+stand about every 7.4 um. The chip's M8 straps feed them at the points that the
+sign-off configuration lists, every 21.6 um along each M8 strap on the nearest M7
+strap of the same net. The static drop was checked with those points only.
+
+The scan chains are stitched again by placement, so the four top chains (251, 251,
+251 and 250 flops in run r49) differ from those of 2.x, and a test program must take
+them from the 3.0 netlist. The partitions' chains are those of 2.0.
+
+``make handoff`` writes the 3.0 top's views to ``build/handoff/3.0/`` under the file
+names of the table in section Views: the GDS with the 2.0 partitions merged in, the
+LEF, the netlist, Liberty views at the three corners, which read the 2.0 partition's
+view of the same corner, parasitics at SS, TT and FF from the 3.0 sign-off run, and the
+six constraint files, written from the 2.0 constraints on the 3.0 layout. The
+partition's views are those in ``2.0/``.
+
 Estimates
 ---------
 

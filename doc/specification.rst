@@ -900,3 +900,256 @@ times the 2.0 partition's views. It compares the layout with the routed 2.0 top 
 layers, ports, pins, pin order, outline, clock tree, and every layer from V4 up), holds
 the change to no cell added, removed, moved or resized, and proves the final netlist
 equal to the synthesized 2.1 reference.
+
+Release 3.0: narrow-slot derivative
+-----------------------------------
+
+Another receiver places the ADC and its calibrator side by side in a slot at most
+150 um wide. Release 3.0 is a derivative of release 2.1 for that slot. Function,
+clocks, ports, constraints and limits are those of release 2.1. The signed-off 2.0
+partition is reused as it is, in R0, with its views, GDS and run. Only the top gets a
+new layout, with the partitions in two rows and its own outline, floorplan, pin order,
+power grid, clock tree and routing. Releases 1.0 to 2.1 stay buildable from the same
+checkout, and their DEFs stay those of their release runs.
+
+Sources
+^^^^^^^
+
+The RTL is the 2.1 RTL, that is the 1.0 RTL with the 1.1, 2.0 and 2.1 patches, with
+no change. It is synthesized with the 2.0 top settings, which gives the netlist that
+release 2.1 already synthesizes as its reference for equivalence. ``ID`` reads 0xAC03,
+because software sees the same registers and cycles as in 2.1. The outline and pin
+order matter only to the chip's integration, and the 3.0 integration notes give them.
+
+The constraints are those of the 2.0 top, since ports, clocks and budgets do not
+change. A constraint that has to differ goes into a file of the derivative's own, with
+its reason. The 2.1 testbench (the locked testbench with the 1.1 and 2.1 bench
+patches) must pass unchanged on the derivative's netlists.
+
+Arrangement
+^^^^^^^^^^^
+
+Every group keeps its 2.x tile. The partition stands in R0 with its four macros west
+of it, in two mirrored columns of two around a pin channel, level with the
+partition's north end. Two tiles stand in each row, and every partition keeps the
+pins and supply straps it was signed off with.
+
+======= ========== ========== ==========================
+row     west tile  east tile  channel on its south side
+======= ========== ========== ==========================
+north   group 2    group 3    middle, 12 um
+south   group 0    group 1    south, 6.27 um
+======= ========== ========== ==========================
+
+A north channel of 4 um runs along the north edge, and the decoder keeps its strip at
+the east edge. Each north tile stands straight above the south tile of its column, so
+a north partition's ``adc_data`` pins lie straight above the south partition's, and a
+south partition's ``corr_data`` pins straight below the north partition's.
+
+Outline
+^^^^^^^
+
+We derive the outline from the masters and the spacings of the 2.x top, with the same
+placing rules. Macro and partition places are rounded up to steps of 0.432 um, where
+the M5 tracks and the sites meet, which spreads the tiles to a pitch of 67.824 um.
+
+=================================================== ==========================================
+item                                                figure
+=================================================== ==========================================
+partition, from its 2.0 LEF                         43.308 by 81 um (3,507.9 um2)
+buffer macro ``fakeregfile_128x64``                 8.36 by 33.6 um
+macro pin channel                                   6.264 um
+macro column to partition                           1.08 um
+tile, 8.36 + 6.264 + 8.36 + 1.08 + 43.308 um        67.372 um wide, on a pitch of 67.824 um
+row, from the core edge to the east partition's end 135.54 um
+east strip                                          2.7 um at least
+core width                                          138.24 um
+core height, 6.27 + 81 + 12 + 81 + 4 um             184.27 um, 184.41 um in rows of 0.27 um
+core margin                                         1.08 um
+die                                                 140.40 by 186.57 um (26,194 um2)
+core outside the partitions                         11,461 um2
+goals                                               at most 150 um wide and 26,300 um2
+=================================================== ==========================================
+
+The partitions' lower left corners come to x 25.488 and 93.312 um, and y 7.392 um in
+the south row and 100.416 um in the north row. The middle channel is then 12.02 um high
+and the north channel 4.07 um.
+
+The plan's middle channel of 10 um (a die of 140.40 by 184.68 um, 25,929 um2) did not
+route with the aligner in its place. Global route left an overflow of 345 at the west
+edge of the aligner's region, where its wires to the west column's partitions leave
+the channel, and the detailed route ended with 100 faults (run r45). At 12 um it
+routes with no violation (runs r46 and r49), and the die stays 106 um2 below the
+goal.
+
+The east strip takes what the 52% top utilization leaves, and at least 2.7 um. Top
+utilization is the top's own placed cells plus the macros over the core area outside
+the partitions. The placed 2.0 top holds 52.3% of its 11,037 um2 (release run r34),
+about 5,770 um2 with the macros. The same cells fill about 50.3% of 11,461 um2, within
+the floorplan check's 3 points, so the strip stays at its least width. The die leaves
+9.6 um of width and 106 um2 of area below the goals.
+
+Crossing buses
+^^^^^^^^^^^^^^
+
+Each north group takes its samples from the south edge, and each south group sends
+its DSP data to the north edge. Partitions route up to M6. The top has no horizontal
+layer over a partition, since M6 is the partition's and M8 is above the top's limit,
+so these buses cross the partitions on M7, which runs north to south.
+
+* A north group's 128 sample wires run on M7 from the south edge, over the south
+  partition, to the north partition's ``adc_data`` pins in the middle channel.
+* A south group's 256 DSP wires rise to M7 from its ``corr_data`` pins in the middle
+  channel and run over the north partition to the north edge.
+
+Both keep their M7 tracks through the middle channel, so that 384 wires of a column
+pass there side by side. A column's crossing span reaches from the partition's first
+``adc_data`` pin to its last ``corr_data`` pin.
+
+============= ====== ===== ===== ===================== ===================================
+pins          edge   layer count x in the partition    pitch
+============= ====== ===== ===== ===================== ===================================
+``adc_data``  south  M5    128   6.588 to 42.300 um    0.192 to 0.336 um, mean 0.281 um,
+                                                       with 4.56 um between bits 63 and 64
+``corr_data`` north  M5    256   8.748 to 42.396 um    0.096 or 0.144 um, mean 0.132 um
+============= ====== ===== ===== ===================== ===================================
+
+================================================= ==========================
+M7 over one column's crossing span                figure
+================================================= ==========================
+span, x 6.588 to 42.396 um of the partition       35.808 um
+same in die x                                     32.08 to 67.88 um and
+                                                  99.90 to 135.71 um
+M7 tracks at a pitch of 0.064 um                  559
+wires through the middle channel                  384
+free tracks required                              400 at least
+top M7 straps over the span                       10 at most
+tracks blocked by one 0.64 um strap               about 12.75
+free tracks with 10 straps                        about 431
+free tracks with the 2.x straps                   about 220
+================================================= ==========================
+
+A crossing wire is about 100 um of unbuffered M7 (12.5 ohm and 0.15 fF a micrometre),
+under 30 ps with its driver at the slow corner. That fits the 80 ps that the 2.0
+partition's budgets leave to the top on each side, ``adc_data`` at 400 ps against the
+320 ps input delay and ``corr_data`` at 970 ps against the 890 ps output delay. Flat
+timing remains the reference for these paths.
+
+The macro blocks M1 to M4 and has its supply pins on M4, and the top's macro grid
+uses M5 and M6. Over a macro column only M5 to M7 are therefore open, and a part of a
+bus that is routed there is counted on those layers.
+
+Power grid
+^^^^^^^^^^
+
+* The partitions and macros are reached as in 2.x. The top's M7 straps are 0.64 um
+  wide.
+* Over each column's crossing span, from the south channel to the north channel, the
+  M7 straps are respaced to the count of section Crossing buses, about one VDD and VSS
+  pair every 7 um.
+* Elsewhere the M7 straps keep the 2.x pitch of 2.7 um.
+* The static drop must stay within the top's 2%, with the current of the partitions
+  and the macros.
+* The chip's M8 straps run east and west every 10.8 um, VDD and VSS in turn. A feed
+  point stands where an M8 strap crosses a top M7 strap of the same net, every 21.6 um
+  along each M8 strap and 10.8 um further east on the next strap of that net, so that
+  no two points of a net are closer than 20 um. Sign-off takes the drop from these
+  points, listed on the derivative's own straps.
+
+Pins
+^^^^
+
+====== ============================================ ===== ===========================================
+edge   pins                                         layer place
+====== ============================================ ===== ===========================================
+south  ``adc_data[255:0]``, groups 0 and 1          M5    straight below their partition's
+                                                          ``adc_data`` pins
+south  ``adc_data[511:256]``, groups 2 and 3        M7    below the same pins of the column, each on
+                                                          its wire's free M7 track
+south  ``trim_clk``, ``trim_data``, ``trim_load``   M5    outside the sample pins, by the trim writer
+north  ``dsp_data[1023:512]``, groups 2 and 3       M5    straight above their partition's
+                                                          ``corr_data`` pins
+north  ``dsp_data[511:0]``, groups 0 and 1          M7    above the same pins of the column, each on
+                                                          its wire's free M7 track
+north  ``div_sync``                                 M5    outside the DSP pins
+west   ``ck_adc``                                   M4    southwest corner
+west   reset, reference, ``ck_scan``, test and scan M4    above ``ck_adc``
+east   configuration                                M4    as in 2.x
+====== ============================================ ===== ===========================================
+
+Each column thus carries its 256 sample pins on the south edge and 512 DSP pins on the
+north edge, two groups on two layers over the same span, at the pitches of the
+partition's own pins. The pin order is new and is listed in the 3.0 integration notes.
+
+Clock structure
+^^^^^^^^^^^^^^^
+
+The trunk starts at the corner pin, passes the clock mux and runs east along the south
+channel to group 1's macro pin channel. It goes up that channel to a tap midway
+between the south and middle channels. Two equal branches leave the tap, one down to
+the south channel and one up to the middle channel, and each feeds the two partition
+clock pins of its row at equal length. The top's registers and the macros are fed
+from the same trunk and delayed to the partitions' internal insertion, as in 2.x.
+
+The longest path from the corner pin to a partition clock pin is about 205 um, against
+about 250 um along the 2.x row. We therefore expect insertion and skew to come out no
+worse than in 2.0.
+
+============================================================= ================== ========
+figure                                                        2.0, run r34       limit
+============================================================= ================== ========
+insertion from the corner pin, ck_adc                         469 ps             595 ps
+insertion from the corner pin, ck_div2                        468 ps             714 ps
+insertion from the corner pin, ck_div4                        538 ps             714 ps
+skew in each domain, all five instances                       90.1 ps            100 ps
+skew at crossing registers, all five instances                86.3 ps            100 ps
+============================================================= ================== ========
+
+``sync_rst_n`` and ``sync_phase`` reach the north row's partitions through the middle
+channel, with the same register stages as in 2.x, and all five dividers must be in
+phase within two ck_div4 cycles of reset release, as in 2.x. The longest of these wires, to group 3,
+is about 215 um, within the 250 um that the partition's 500 ps input budget allows.
+
+Logic placement
+^^^^^^^^^^^^^^^
+
+* The clock mux sits by the southwest corner and the reset synchronizer in the south
+  channel. The reference capture is part of the aligner and stands in its region, and
+  placement draws the reset block's phase registers into the middle channel over the
+  west column's crossing span (x 41 to 57 um in run r49), not by the corner.
+* The aligner sits in the middle channel between the west tiles' partitions and the
+  east tiles' macros, in a placement region from the west span's east end to the east
+  span's west end (x 68.4 to 99.4 um). It is clear of both crossing spans and next to
+  the macros of groups 1 and 3. Its clock gate stands in the region too.
+* The trim writer and the decoder are left to placement. Regions that held the trim
+  writer in the south channel and the decoder in the 2.7 um east strip overflowed
+  global route (runs r43 and r44). Placement puts the trim writer in the south
+  channel and under the macros of groups 0 and 1, and the decoder in the middle
+  channel by the partitions' register pins (x 87 to 129 um in run r49), partly over
+  the east column's crossing span, as it put the decoder of 2.x by those pins.
+* The top has about 30 spare groups of two flops, as in 2.0, denser by the decoder,
+  the trim writer and the aligner.
+* The top keeps 4 scan chains, and the partitions' chains stay on their own top ports.
+
+Sign-off
+^^^^^^^^
+
+The derivative's level and sign-off configuration are ``adccal_top_narrow``. Its
+locked limits are those of the 2.0 top (clocks, budgets, cells, IR drop, layers, macro
+power and the die area of at most 26,300 um2), with a die width of at most 150 um
+added. The configuration times the 2.0 partition's views, reads the 2.0 partition's
+run, and keeps the ports of the routed 2.1 top in its frozen table. The sign-off
+command's equivalence check compares the final netlist with the 2.1 reference
+netlist, and the equivalence checker proves the same pair and the reference against
+the 2.1 RTL. ``make signoff`` signs off seven configurations.
+
+The project's own checks run on the derivative as well: flat timing at both corners,
+clock insertion and skew across the five instances, scan shift through every chain,
+four-state reset and divider phase, the SLVT share, utilization, and the floorplan
+check with its pin sides, channels, macro places, spares and the free M7 tracks over
+each crossing span, middle channel included.
+
+No 2.x view fits the new outline, and the DSP arcs of groups 0 and 1 gain about 100 um
+of M7. The hand-off therefore gains a 3.0 folder with every view built from the
+derivative's run (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC of both modes),
+and integration notes with the new outline and pin orders.
