@@ -1095,15 +1095,21 @@ The longest path from the corner pin to a partition clock pin is about 205 um, a
 about 250 um along the 2.x row. We therefore expect insertion and skew to come out no
 worse than in 2.0.
 
-============================================================= ================== ========
-figure                                                        2.0, run r34       limit
-============================================================= ================== ========
-insertion from the corner pin, ck_adc                         469 ps             595 ps
-insertion from the corner pin, ck_div2                        468 ps             714 ps
-insertion from the corner pin, ck_div4                        538 ps             714 ps
-skew in each domain, all five instances                       90.1 ps            100 ps
-skew at crossing registers, all five instances                86.3 ps            100 ps
-============================================================= ================== ========
+============================================================= ================== ================== ========
+figure                                                        2.0, run r34       3.0, run r49       limit
+============================================================= ================== ================== ========
+insertion from the corner pin, ck_adc                         469 ps             446 ps             595 ps
+insertion from the corner pin, ck_div2                        468 ps             429 ps             714 ps
+insertion from the corner pin, ck_div4                        538 ps             454 ps             714 ps
+skew in each domain, all five instances                       90.1 ps            35.9 ps            100 ps
+skew at crossing registers, all five instances                86.3 ps            42.9 ps            100 ps
+============================================================= ================== ================== ========
+
+The 3.0 figures need the aligner's clock branch set again after routing: the balance
+step sets the top's branches from placement estimates, and extraction put the
+aligner's registers 93 ps after the partitions'. A post-route stage takes out the
+delay buffers of that branch and routes the changed nets again (run record of release
+3.0).
 
 ``sync_rst_n`` and ``sync_phase`` reach the north row's partitions through the middle
 channel, with the same register stages as in 2.x, and all five dividers must be in
