@@ -1027,6 +1027,7 @@ top M7 straps over the span                       10 at most
 tracks blocked by one 0.64 um strap               about 12.75
 free tracks with 10 straps                        about 431
 free tracks with the 2.x straps                   about 220
+as built, span with 0.5 um margins (run r49)      449 and 448 free of 576
 ================================================= ==========================
 
 A crossing wire is about 100 um of unbuffered M7 (12.5 ohm and 0.15 fF a micrometre),
