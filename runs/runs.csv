@@ -53,3 +53,15 @@ r40,2026-12-21,all,signoff,37.1,0,7.6,0,0,,,make signoff from a clean clone at 8
 r40,2026-12-21,adccal_top_1250-eco1,signoff,57.9,0,13.3,0,0,1801.5,57.0,the 2.1 top in r40: frozen 16 of 16; 0 cells changed; 25 nets rerouted; IR 1.55% VDD 1.38% VSS; 107.804 mW; read endpoints slow setup 110.2 fast hold 86.4 ps
 r40,2026-12-21,adccal_top_1250-eco1,release,57.9,0,13.3,0,0,1801.5,57.0,signoff run --release -j 4 on the r40 layout in its tree: SIGNOFF PASS 31 checks
 r40,2026-12-21,all,handoff,,,,,,,,make handoff in the r40 tree in 100 minutes: views of 1.0 1.1 2.0 and 2.1 built and read back; pin tables equal 1.0's; 2.1 Liberty arcs within 0.88 ps; 2.1 SDC within 0.001 ps; make test-handoff: 23 bad inputs fail (7 on 2.1)
+r41,2026-12-21,adccal_top_narrow,place,-20.7,-20.7,,,,1441.5,,first placement of the narrow top (10 um middle channel); repair put 4 max-length buffers on each long crossing net and pulled them off their M7 tracks; ck_adc -20.7 ps at placement
+r42,2026-12-21,adccal_top_narrow,signoff,76.0,0,4.3,1,0,1705.6,,crossing nets kept unbuffered from the port buffer; routed in 2 minutes; sign-off 30 pass and record missing; IR pass; clock skew check fails (ck_div4 116.1 ps); aligner and decoder placed over the crossing spans
+r43,2026-12-21,adccal_top_narrow,grt,,,,23608,,,,regions for the aligner (between the spans) the decoder (east strip) and the trim writer (south channel and under group 1's macros); global route fails in the south channel at x 65 to 69 um
+r44,2026-12-21,adccal_top_narrow,grt,,,,1196,,,,regions for the aligner and the decoder; global route fails in the east strip
+r45,2026-12-21,adccal_top_narrow,route,,,,345,100,,,aligner region alone with a 10 um middle channel; overflow at the region's west edge; 100 faults after detailed route and no parasitics
+r46,2026-12-21,adccal_top_narrow,signoff,61.3,0,11.8,99,0,,,aligner region with a 12 um middle channel; routes clean; sign-off slack fails shift hold at FF by 1.3 ps on two cfg_in_data paths to the decoder
+r47,2026-12-21,adccal_top_narrow,signoff,79.2,0,13.2,198,0,,,flow-only cfg minimum input delay 40 ps lower: slack passes; gate-level shift run fails (trim_load one ck_div4 cycle late in the reset after the scan shift); clock skew check fails (ck_div4 94.6 ps over all instances and 101.6 ps at a crossing)
+r48,2026-12-21,adccal_top_narrow,route,44.5,0,11.7,356,0,,,aligner's clock gate kept in the gate row: ck_div4 skew 110.3 ps; its delay cell drove the 85 um branch
+r49,2026-12-21,adccal_top_narrow,signoff,36.0,0,4.9,198,0,1757.9,,aligner gate in its region and its branch set again after routing (2 delay buffers out): ck_div4 skew 35.9 ps; SIGNOFF OPEN 29 pass with gatesim open; recorded; IR 1.91% VDD 1.98% VSS; 108.6 mW
+r50,2026-12-21,all,signoff,,,,,,,,make signoff from a clean clone at ad90850; SIGNOFF PASS adccal_part 28 adccal_top 30 adccal_top-eco1 31 adccal_part_1250 29 adccal_top_1250 31 adccal_top_1250-eco1 31; adccal_top_narrow FAIL on record (no row at ad90850) with gatesim open; the 2.0 chain stopped there and its checks were run by hand in the tree; DEFs of 1.0 to 2.1 equal r40
+r50,2026-12-21,adccal_top_narrow,signoff,36.0,0,4.9,198,0,1757.9,,the narrow top in the r50 tree at 1ae1648: SIGNOFF OPEN 30 pass with gatesim open; record within bounds of r49; DEF equals r49; project checks pass (ck_div4 skew 36.2 ps over all instances); equivalence proved
+r50,2026-12-21,adccal_top_narrow,handoff,,,,,,,,3.0 folder built and read back in the r50 tree: SDC within 0.002 ps; Liberty arcs within 0.96 ps; pin table equals doc/top_pins_3.0.rst; test-handoff 7 bad inputs fail
