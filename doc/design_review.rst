@@ -416,18 +416,18 @@ three faults were shown. The check or run that covers each is named in its row.
      - the floorplan check's track count and the global-route overflow of the
        derivative's run
 
-In run r49 the floorplan check counts 449 and 448 free M7 tracks over the two
-crossing spans, each carrying its 384 crossing wires on tracks of their own. Global
-route ends with an overflow of 198 at the west edge of the aligner's region, none of
-it on M7, and the detailed route clears it with no violation. Sign-off gives a static
+In run r49 the floorplan check counts 449 and 448 free M7 tracks over the two crossing
+spans, where the pin plan puts each column's 384 crossing pins on tracks of their own.
+Global route ends with an overflow of 198 at the west edge of the aligner's region, none
+of it on M7, and the detailed route clears it with no violation. Sign-off gives a static
 drop of 1.91% on VDD and 1.98% on VSS (finding 25). Placement moved 110 of the 768
-crossing port buffers under the macro columns, and 97 crossing wires run part of
-their way on M7 over a macro column instead of on the track that the pin plan gave
-them. Those routes use M5 to M7 only, as finding 27 requires, and the global-route
-figures above include them (finding 27). ``make handoff`` builds the 3.0 folder and reads it back: the
-views hold the netlist's 1,704 ports, the GDS outline equals the LEF's, the Liberty
-arcs lie within 0.86 ps of the layout's timing, and the pin table equals the one
-generated from the 3.0 routed DEF (finding 26).
+crossing port buffers under the macro columns, and 97 crossing wires run part of their
+way on M7 over a macro column instead of on the track that the pin plan gave them. Over
+a macro only M5 to M7 are open, as finding 27 states, and the global-route figures above
+include those routes (finding 27). In the tree of the release run r50, the 3.0 hand-off
+was built and read back: the views hold the netlist's 1,704 ports, the GDS outline
+equals the LEF's, the Liberty arcs lie within 0.96 ps of the layout's timing, and the
+pin table equals the one generated from the 3.0 routed DEF (finding 26).
 
 Status at the RTL freeze
 ------------------------
