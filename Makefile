@@ -284,6 +284,30 @@ check-bench21-faults: rel21-src
 	  else echo "fault caught: $$(basename $$case .sed)"; fi; \
 	done
 
+# RELEASE 3.0
+# Release 3.0 keeps the 2.1 RTL. Its bench is the 2.1 bench with the patches in eco/3.0/
+# applied after those of 2.1, in a copy of its own; the narrow top's design file reads
+# the 2.1 RTL from the 2.1 copy and the bench from this one.
+REL30_DIR := $(BUILD_DIR)/rel30
+REL30_SRC := $(REL30_DIR)/src
+REL30_PATCHES := $(sort $(wildcard eco/3.0/*.patch))
+
+.PHONY: rel30-src
+rel30-src: $(REL30_SRC)/applied
+
+$(REL30_DIR)/src.sha256: FORCE
+	$(call content_stamp,$(ECO_SOURCES) $(ECO_PATCHES) $(REL20_PATCHES) $(REL21_PATCHES) $(REL30_PATCHES),release 3.0 sources)
+
+$(REL30_SRC)/applied: $(REL30_DIR)/src.sha256
+	@rm -rf $(REL30_SRC) && mkdir -p $(REL30_SRC)
+	@cp -r rtl tb $(REL30_SRC)/
+	@for patch in $(ECO_PATCHES) $(REL20_PATCHES) $(REL21_PATCHES) $(REL30_PATCHES); do \
+	  patch -d $(REL30_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch \
+	    || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+	@echo "release 3.0 sources in $(REL30_SRC)"
+
 # PARTITION READ PATHS
 # The slack of every register input that a partition's reg_rdata reaches, on the
 # routed 2.0 top and on the 2.1 top, at both corners, each top read with the
