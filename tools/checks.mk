@@ -672,5 +672,115 @@ check-floorplan-narrow-fault:
 signoff-checks-narrow:
 	$(MAKE) --no-print-directory -k $(NARROW_CHECK_SETTINGS) check-reset-phase-netlist check-flat-timing \
 	  check-flat-relations check-clock-skew check-vt-share check-scan-shift check-utilization \
-	  check-floorplan-narrow check-reset-phase-netlist-fault check-flat-timing-fault check-flat-relations-fault \
-	  check-clock-skew-fault check-scan-shift-fault check-vt-share-fault check-floorplan-narrow-fault
+	  check-floorplan-narrow check-reset-offsets-netlist check-reset-phase-netlist-fault \
+	  check-reset-offsets-netlist-fault check-flat-timing-fault check-flat-relations-fault check-clock-skew-fault \
+	  check-scan-shift-fault check-vt-share-fault check-floorplan-narrow-fault
+
+# RESET FROM EVERY PHASE OFFSET
+# Each run starts from random registers, as a scan shift can leave them, sets the
+# master phase counter against each of the five dividers just before rst_n falls, with
+# no sync_phase pulse in flight and trim_load held high, and judges the reset by the
+# rule of a reset after power-up. A row gives the offsets of
+# the top's divider and of partitions 0 to 3, so that every divider meets every
+# offset. The RTL is that of release 2.1, which release 3.0 keeps. The netlist runs
+# take the netlists of the reset phase check, so they run on the narrow top through
+# narrow-check-reset-offsets-netlist.
+OFFSETS_DIR = $(CHECKS_DIR)/reset_offsets
+OFFSET_ROWS := 0,0,1,2,3 0,1,2,3,0 0,2,3,0,1 0,3,0,1,2 1,1,2,3,0 1,2,3,0,1 1,3,0,1,2 1,0,1,2,3 \
+  2,2,3,0,1 2,3,0,1,2 2,0,1,2,3 2,1,2,3,0 3,3,0,1,2 3,0,1,2,3 3,1,2,3,0 3,2,3,0,1
+OFFSETS_RTL_FILES = $(REL21_RTL_FILES) models/fakeregfile_128x64.sv $(SIM_CELL_MODELS)
+OFFSETS_RTL_START := --two-state=random:N --two-state-module adccal_top
+OFFSETS_NETLIST_START := -initreg random:N
+
+# $(1): folder, $(2): design files, $(3): start option (N stands for the run's number),
+# $(4): rule, $(5): simulator options
+define reset_offset_runs
+	@rm -rf $(1) && mkdir -p $(1)
+	@printf '%s\n' $(2) tests/reset_offsets_tb.sv > $(1)/files.f
+	@run=0; for row in $(OFFSET_ROWS); do \
+	  run=$$((run + 1)); \
+	  timeout 900 $(POPPY) sim -f $(1)/files.f $(5) --top reset_offsets_tb --seed $$run -nospecify \
+	    --threads 4 $(subst N,$$run,$(3)) +offsets=$$row +rule=$(4) > $(1)/run$$run.log 2>&1; \
+	  grep "^OFFSETS" $(1)/run$$run.log | sed "s/^OFFSETS/run$$run/" >> $(1)/offsets.txt; \
+	  last=$$(tail -1 $(1)/run$$run.log); \
+	  case "$$last" in "RESET OFFSETS PASS") result=pass;; "RESET OFFSETS FAIL"*) result=fail;; \
+	    *) result="no closing line: $$last";; esac; \
+	  echo "run$$run $$row $$result" >> $(1)/runs.txt; \
+	done; true
+endef
+
+# $(1): folder
+define reset_offset_result
+	@cat $(1)/offsets.txt 2>/dev/null || true
+	@grep -h "^FAIL" $(1)/run*.log | head -20 || true
+	@runs=$$(wc -l < $(1)/runs.txt); failed=$$(grep -vc " pass$$" $(1)/runs.txt); \
+	if [ $$runs -ne $(words $(OFFSET_ROWS)) ]; then echo "RESET OFFSETS FAIL: $$runs of $(words $(OFFSET_ROWS)) runs"; exit 1; \
+	elif [ $$failed -eq 0 ]; then echo "RESET OFFSETS PASS: $$runs runs"; \
+	else grep -v " pass$$" $(1)/runs.txt; echo "RESET OFFSETS FAIL: $$failed of $$runs runs"; exit 1; fi
+endef
+
+.PHONY: check-reset-offsets check-reset-offsets-netlist check-reset-offsets-netlist-fault
+check-reset-offsets: rel21-src
+	$(call reset_offset_runs,$(OFFSETS_DIR)/rtl,$(OFFSETS_RTL_FILES),$(OFFSETS_RTL_START),powerup,)
+	$(call reset_offset_result,$(OFFSETS_DIR)/rtl)
+
+check-reset-offsets-netlist:
+	@test -f $(RESET_TOP_NETLIST) && test -f $(RESET_PART_NETLIST) \
+	  || { echo "no netlist $(RESET_TOP_NETLIST) or $(RESET_PART_NETLIST)"; exit 1; }
+	@$(MAKE) --no-print-directory -s $(SCAN_VT_MODELS) > /dev/null
+	@echo "reset offsets on $(RESET_TOP_NETLIST) and $(RESET_PART_NETLIST)"
+	$(call reset_offset_runs,$(OFFSETS_DIR)/netlist,$(call reset_netlist_files,$(RESET_TOP_NETLIST),$(RESET_PART_NETLIST)),$(OFFSETS_NETLIST_START),powerup,+define+NETLIST)
+	$(call reset_offset_result,$(OFFSETS_DIR)/netlist)
+
+# The same runs with the partition's sync_phase register tied low in a copy of its
+# netlist must fail in every row.
+check-reset-offsets-netlist-fault:
+	@test -f $(RESET_TOP_NETLIST) && test -f $(RESET_PART_NETLIST) \
+	  || { echo "no netlist $(RESET_TOP_NETLIST) or $(RESET_PART_NETLIST)"; exit 1; }
+	@$(MAKE) --no-print-directory -s $(SCAN_VT_MODELS) > /dev/null
+	@mkdir -p $(OFFSETS_DIR)
+	@sed -f tests/cases/partition_no_phase_sync.sed $(RESET_PART_NETLIST) > $(OFFSETS_DIR)/adccal_part_no_sync.v
+	@cmp -s $(RESET_PART_NETLIST) $(OFFSETS_DIR)/adccal_part_no_sync.v && { echo "the tie matched nothing"; exit 1; } || true
+	$(call reset_offset_runs,$(OFFSETS_DIR)/netlist_fault,$(call reset_netlist_files,$(RESET_TOP_NETLIST),$(OFFSETS_DIR)/adccal_part_no_sync.v),$(OFFSETS_NETLIST_START),powerup,+define+NETLIST)
+	@runs=$$(wc -l < $(OFFSETS_DIR)/netlist_fault/runs.txt); failed=$$(grep -vc " pass$$" $(OFFSETS_DIR)/netlist_fault/runs.txt); \
+	echo "$$failed of $$runs runs fail ($$(grep -h -m1 "^FAIL" $(OFFSETS_DIR)/netlist_fault/run*.log | head -1))"; \
+	if [ $$runs -eq $(words $(OFFSET_ROWS)) ] && [ $$failed -eq $$runs ]; then echo "fault caught"; \
+	else echo "fault not caught"; exit 1; fi
+
+# The same rows under the rule of a later reset, which assumes counters in step, must
+# break it at the ck_div4 cycle from 3 edges after rst_n fell in some row, as the
+# narrow top's gate-level shift run did with the 2.1 bench.
+check-reset-offsets-later: rel21-src
+	$(call reset_offset_runs,$(OFFSETS_DIR)/rtl_later,$(OFFSETS_RTL_FILES),$(OFFSETS_RTL_START),later,)
+	@cat $(OFFSETS_DIR)/rtl_later/offsets.txt
+	@grep -c . $(OFFSETS_DIR)/rtl_later/runs.txt | grep -qx $(words $(OFFSET_ROWS)) \
+	  || { echo "not every row ran"; exit 1; }
+	@broken=$$(grep -l "^FAIL.*from 3 edges after rst_n fell" $(OFFSETS_DIR)/rtl_later/run*.log | wc -l); \
+	if [ $$broken -gt 0 ]; then echo "later-reset rule broken at edge 3 in $$broken of $(words $(OFFSET_ROWS)) runs"; \
+	else echo "later-reset rule not broken at edge 3 in any run"; exit 1; fi
+
+# Bad RTL copies must fail every row: a divider that never takes the master's phase,
+# and a trim writer that rst_n does not clear. The trim copy runs with trim frames on
+# the wire and a reset longer than a frame, so that a load falls inside the reset.
+OFFSET_FAULTS := clock_divider_no_sync.sv: trim_writer_no_reset.sed:+frames+low_cycles=48
+
+check-reset-offsets-fault: rel21-src
+	@for fault in $(OFFSET_FAULTS); do \
+	  case_file=tests/cases/$${fault%%:*}; name=$$(basename $${fault%%:*} | tr . _); \
+	  copy=$(OFFSETS_DIR)/faults/$$name; rm -rf $$copy && mkdir -p $$copy && cp -r $(REL21_SRC)/rtl $$copy/ || exit 1; \
+	  case $$case_file in \
+	    *.sv) target=$$(sed -n 's/^module \([a-z_]*\).*/\1/p' $$case_file | head -1).sv; cp $$case_file $$copy/rtl/$$target;; \
+	    *.sed) target=$$(sed -n '2s/^# File: //p' $$case_file); sed -i -f $$case_file $$copy/rtl/$$target;; \
+	  esac; \
+	  cmp -s $(REL21_SRC)/rtl/$$target $$copy/rtl/$$target && { echo "$$case_file changed nothing"; exit 1; }; \
+	  options=$$(echo "$${fault#*:}" | sed 's/+/ +/g'); \
+	  $(MAKE) --no-print-directory -s reset-offsets-fault-runs OFFSETS_FAULT_DIR=$$copy "OFFSETS_FAULT_OPTIONS=$$options"; \
+	  runs=$$(wc -l < $$copy/runs/runs.txt); failed=$$(grep -vc " pass$$" $$copy/runs/runs.txt); \
+	  echo "$$name: $$failed of $$runs runs fail ($$(grep -h -m1 "^FAIL" $$copy/runs/run*.log | head -1))"; \
+	  if [ $$runs -ne $(words $(OFFSET_ROWS)) ] || [ $$failed -ne $$runs ]; then echo "fault not caught: $$case_file"; exit 1; fi; \
+	  echo "fault caught: $$name"; \
+	done
+
+.PHONY: check-reset-offsets-later check-reset-offsets-fault reset-offsets-fault-runs
+reset-offsets-fault-runs:
+	$(call reset_offset_runs,$(OFFSETS_FAULT_DIR)/runs,$(patsubst $(REL21_SRC)/%,$(OFFSETS_FAULT_DIR)/%,$(OFFSETS_RTL_FILES)),$(OFFSETS_RTL_START),powerup,$(OFFSETS_FAULT_OPTIONS))
