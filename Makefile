@@ -25,7 +25,7 @@ CI_ONLY_ECO ?= lock,design,bench
 CI_ONLY_1250 ?= lock,design,bench
 
 .PHONY: ci $(addprefix ci-,$(CI_CHAINS)) ci-function ci-layout ci-early ci-checks ci-function-1250 ci-early-1250 \
-  ci-early-narrow
+  ci-early-narrow ci-checks-narrow
 ci:
 	@mkdir -p $(CI_DIR)
 	@jobs=""; for chain in $(CI_CHAINS); do \
@@ -43,7 +43,7 @@ ci:
 ci-release1: ci-function ci-layout ci-early ci-checks
 	@echo "ci: release 1.0 and 1.1 passed"
 
-ci-release2: ci-function-1250 ci-early-1250 ci-early-narrow
+ci-release2: ci-function-1250 ci-early-1250 ci-early-narrow ci-checks-narrow
 	@echo "ci: releases 2.0, 2.1 and 3.0 passed"
 
 ci-function: eco-src
@@ -63,6 +63,10 @@ ci-early: place-part synth-top
 ci-checks:
 	$(MAKE) --no-print-directory check-reset-phase check-reset-phase-fault check-mutant-proofs
 
+# The reset from every phase offset on the 2.1 RTL, under both rules, with its bad copies
+ci-checks-narrow:
+	$(MAKE) --no-print-directory check-reset-offsets check-reset-offsets-later check-reset-offsets-fault
+
 ci-function-1250: rel20-src rel21-src
 	$(SIGNOFF) run signoff/adccal_part_1250.toml --only $(CI_ONLY_1250) --out $(CI_DIR)/adccal_part_1250 -j 4
 	$(SIGNOFF) run signoff/adccal_top_1250.toml --only $(CI_ONLY_1250) --out $(CI_DIR)/adccal_top_1250 -j 4
@@ -77,9 +81,10 @@ ci-early-1250: place-adccal_part_1250 synth-top-1250
 	  --out $(CI_DIR)/adccal_top_1250.early -j 4
 
 # The release 3.0 top needs the routed 2.0 partition to be placed, so CI holds its
-# configuration to the lock and runs its early checks on the 2.1 reference netlist.
-ci-early-narrow: synth-top-1250-eco1
-	$(SIGNOFF) run signoff/adccal_top_narrow.toml --only lock --out $(CI_DIR)/adccal_top_narrow -j 4
+# configuration to the lock, runs its bench on the 2.1 RTL and its early checks on the
+# 2.1 reference netlist.
+ci-early-narrow: synth-top-1250-eco1 rel30-src
+	$(SIGNOFF) run signoff/adccal_top_narrow.toml --only lock,design,bench --out $(CI_DIR)/adccal_top_narrow -j 4
 	$(SIGNOFF) run signoff/adccal_top_narrow.toml --early build/rel21/synth/adccal_top.v \
 	  --out $(CI_DIR)/adccal_top_narrow.early -j 4
 
@@ -140,12 +145,14 @@ signoff-checks-eco:
 signoff-release2:
 	$(MAKE) --no-print-directory signoff-adccal_part_1250
 	$(MAKE) --no-print-directory final-adccal_top_1250 rel21-src synth-top-1250-eco1 eco-top-1250
-	$(MAKE) --no-print-directory final-adccal_top_narrow place-adccal_top_narrow
+	$(MAKE) --no-print-directory final-adccal_top_narrow place-adccal_top_narrow rel30-src
 	$(MAKE) --no-print-directory -j 3 signoff-tops-1250 signoff-run-adccal_top_narrow
 	$(MAKE) --no-print-directory signoff-checks-1250
 	$(MAKE) --no-print-directory signoff-checks-1250-eco1
 	$(MAKE) --no-print-directory signoff-checks-narrow
 	$(MAKE) --no-print-directory equiv-top-1250-eco1 equiv-eco-1250 equiv-top-narrow check-bench21-faults
+	$(MAKE) --no-print-directory check-bench30-faults check-reset-offsets check-reset-offsets-later \
+	  check-reset-offsets-fault
 
 .PHONY: signoff-eco21
 signoff-eco21: rel21-src synth-top-1250-eco1 eco-top-1250
@@ -307,6 +314,35 @@ $(REL30_SRC)/applied: $(REL30_DIR)/src.sha256
 	done
 	@touch $@
 	@echo "release 3.0 sources in $(REL30_SRC)"
+
+# The corrected bench's shift run on the 2.1 RTL with one fault planted must fail. A
+# case replaces a source file (.sv, named after it by its module) or edits one (.sed,
+# whose second line names the file). Each case runs in a copy of its own.
+BENCH30_CASES := tests/cases/clock_divider_no_sync.sv tests/cases/trim_writer_no_reset.sed
+
+.PHONY: check-bench30-faults
+check-bench30-faults: rel21-src rel30-src
+	@for case in $(BENCH30_CASES); do \
+	  copy=$(REL30_DIR)/faults/$$(basename $$case | tr . _); \
+	  rm -rf $$copy && mkdir -p $$copy/build/rel21 $$copy/build/rel30 \
+	    && cp -r constraints designs doc flow models signoff tb $$copy/ \
+	    && cp -r $(REL21_SRC) $$copy/build/rel21/ && cp -r $(REL30_SRC) $$copy/build/rel30/ || exit 1; \
+	  case $$case in \
+	    *.sv) target=$$(sed -n 's/^module \([a-z_]*\).*/\1/p' $$case | head -1).sv; \
+	      cp $$case $$copy/build/rel21/src/rtl/$$target;; \
+	    *.sed) target=$$(sed -n '2s/^# File: //p' $$case); \
+	      sed -i -f $$case $$copy/build/rel21/src/rtl/$$target;; \
+	  esac; \
+	  if cmp -s $(REL21_SRC)/rtl/$$target $$copy/build/rel21/src/rtl/$$target; then \
+	    echo "$$case changed nothing in $$target"; exit 1; fi; \
+	  (cd $$copy && $(SIGNOFF) run signoff/adccal_top_narrow.toml --only design,bench --out $$copy/out -j 4) \
+	    > $$copy/run.log 2>&1; \
+	  shift_log=$$copy/out/bench/run.test=shift.log; \
+	  if [ ! -f $$shift_log ]; then echo "$$case: no shift run (see $$copy/run.log)"; exit 1; \
+	  elif grep -q "^BENCH PASS" $$shift_log && ! grep -q "^BENCH FAIL" $$shift_log; then \
+	    echo "fault not caught: $$case"; exit 1; \
+	  else echo "fault caught: $$(basename $$case) ($$(grep -m1 -E '^ERROR|BENCH FAIL' $$shift_log))"; fi; \
+	done
 
 # PARTITION READ PATHS
 # The slack of every register input that a partition's reg_rdata reaches, on the

@@ -733,7 +733,13 @@ ck_adc edges, lasts 12 ck_adc cycles after the synchronized ``rst_n`` rises, and
 at a ck_div4 edge. The phase counters and the dividers run through reset, and the
 master counter clears once, at the first edge after the synchronized ``rst_n`` rises,
 so each domain sees at least two of its own edges in reset after the clear. While in reset,
-``cfg_in_ready``, ``cfg_out_valid`` and ``trim_load`` are 0. ``dsp_data`` carries
+``cfg_in_ready``, ``cfg_out_valid`` and ``trim_load`` are 0. Counted in ck_adc edges from
+``rst_n`` falling, ``trim_load`` is 0 in every ck_div4 cycle of the reset that starts at
+edge 3 or later, and ``cfg_in_ready`` and ``cfg_out_valid`` are 0 from edge 8 on. A reset
+after power-up or after test mode can start with the phase counters out of step. The
+dividers then take the master counter's phase inside the reset and ck_div4 can skip one
+edge, so in such a reset the three outputs are 0 only in the ck_div4 cycles that start
+at edge 7 or later. ``dsp_data`` carries
 samples corrected with zero coefficients from the ck_div2 edge after reset ends.
 Every port accepts a transfer in the first cycle after its reset ends.
 

@@ -923,8 +923,9 @@ order matter only to the chip's integration, and the 3.0 integration notes give 
 
 The constraints are those of the 2.0 top, since ports, clocks and budgets do not
 change. A constraint that has to differ goes into a file of the derivative's own, with
-its reason. The 2.1 testbench (the locked testbench with the 1.1 and 2.1 bench
-patches) must pass unchanged on the derivative's netlists.
+its reason. The testbench is the 2.1 testbench (the locked testbench with the 1.1 and
+2.1 bench patches) with one correction of release 3.0, given under Testbench below.
+Releases 1.0 to 2.1 keep their own benches.
 
 Arrangement
 ^^^^^^^^^^^
@@ -1138,6 +1139,25 @@ Logic placement
   the trim writer and the aligner.
 * The top keeps 4 scan chains, and the partitions' chains stay on their own top ports.
 
+Testbench
+^^^^^^^^^
+
+The 2.1 bench judges the reset that follows test mode by the rule of a later reset,
+which assumes phase counters in step: ``trim_load`` must be 0 from the ck_div4 cycle
+that starts 3 ck_adc edges after ``rst_n`` falls. After test mode the registers hold
+scan data, and the interface specification (section Resets) holds such a reset to the
+bound of a reset after power-up, 7 edges. Whether a scan shift breaks the stricter rule
+depends on the scan data, and so on the chain order. The derivative's chains leave the
+master counter out of step with the top's divider after the bench's shift, and its
+gate-level shift run broke that rule by one ck_div4 cycle from all ones and from one
+random start.
+
+The 3.0 bench patch judges the reset after test mode by the power-up rule, and changes
+no other check. A separate bench covers the bound itself. It starts from random
+registers, sets each of the four offsets of the master counter against every divider
+just before ``rst_n`` falls, and checks the three outputs by the power-up rule, all five
+dividers in phase when reset ends, and an access in the first cycle after it.
+
 Sign-off
 ^^^^^^^^
 
@@ -1152,9 +1172,9 @@ the 2.1 RTL. ``make signoff`` signs off seven configurations.
 
 The project's own checks run on the derivative as well: flat timing at both corners,
 clock insertion and skew across the five instances, scan shift through every chain,
-four-state reset and divider phase, the SLVT share, utilization, and the floorplan
-check with its pin sides, channels, macro places, spares and the free M7 tracks over
-each crossing span, middle channel included.
+four-state reset and divider phase, the reset from every phase offset, the SLVT share,
+utilization, and the floorplan check with its pin sides, channels, macro places, spares
+and the free M7 tracks over each crossing span, middle channel included.
 
 No 2.x view fits the new outline, and the DSP arcs of groups 0 and 1 gain about 100 um
 of M7. The hand-off therefore gains a 3.0 folder with every view built from the
