@@ -100,6 +100,12 @@ and chain ``j`` of the top from ``scan_in[32 + j]`` to ``scan_out[32 + j]``. Sca
 have inverting outputs, so a chain may invert the pattern. Capture runs on ck_scan
 with ``test_mode`` at 1 and ``scan_en`` at 0.
 
+After test mode the registers hold scan data, so functional operation starts with
+``rst_n`` low, as after power-up. The dividers can then take the master's phase inside
+that reset, and ``trim_load`` and the link's outputs are held at 0 only from the
+ck_div4 cycle that starts 7 ck_adc edges after ``rst_n`` falls, against 3 in a later
+reset (interface specification, section Resets).
+
 Power
 -----
 
