@@ -65,3 +65,6 @@ r49,2026-12-21,adccal_top_narrow,signoff,36.0,0,4.9,198,0,1757.9,,aligner gate i
 r50,2026-12-21,all,signoff,,,,,,,,make signoff from a clean clone at ad90850; SIGNOFF PASS adccal_part 28 adccal_top 30 adccal_top-eco1 31 adccal_part_1250 29 adccal_top_1250 31 adccal_top_1250-eco1 31; adccal_top_narrow FAIL on record (no row at ad90850) with gatesim open; the 2.0 chain stopped there and its checks were run by hand in the tree; DEFs of 1.0 to 2.1 equal r40
 r50,2026-12-21,adccal_top_narrow,signoff,36.0,0,4.9,198,0,1757.9,,the narrow top in the r50 tree at 1ae1648: SIGNOFF OPEN 30 pass with gatesim open; record within bounds of r49; DEF equals r49; project checks pass (ck_div4 skew 36.2 ps over all instances); equivalence proved
 r50,2026-12-21,adccal_top_narrow,handoff,,,,,,,,3.0 folder built and read back in the r50 tree: SDC within 0.002 ps; Liberty arcs within 0.96 ps; pin table equals doc/top_pins_3.0.rst; test-handoff 7 bad inputs fail
+r51,2026-12-21,adccal_top_narrow,signoff,36.0,0,4.9,198,0,1757.9,,the r49 layout with the 3.0 bench (reset after test mode judged by the power-up rule): gatesim passes from every start and the pending row is removed; SIGNOFF PASS 31; reset offsets 16 RTL and 16 netlist rows pass; the later rule broken at edge 3 in row 11; bad copies caught
+r52,2026-12-21,all,signoff,,,,,,,,make signoff from a clean clone at f5b80fd; SIGNOFF PASS adccal_part 28 adccal_top 30 adccal_top-eco1 31 adccal_part_1250 29 adccal_top_1250 31 adccal_top_1250-eco1 31 adccal_top_narrow 31; every project check passes and every planted fault is caught; DEFs of 1.0 to 2.1 equal r40 and the narrow DEF equals r49
+r52,2026-12-21,adccal_top_narrow,handoff,,,,,,,,in the r52 tree: signoff --release SIGNOFF PASS 31; 3.0 folder built and read back (SDC within 0.002 ps; Liberty arcs within 0.96 ps; pin table equals doc/top_pins_3.0.rst); test-handoff 7 bad inputs fail
