@@ -305,6 +305,11 @@ sign-off without that prerequisite.
   meets every offset of every divider but not every pairing of master value and
   offset; a probe of 128 more random starts passed. It catches a trim writer that
   `rst_n` does not clear only with trim frames running through a long reset.
+* In the r50 tree, `make handoff` rewrote the 1.0 partition's views with the same
+  content, and their newer dates made the flow route the 1.0 top again, to the same
+  DEF (`runs/19-release-3.0.rst`, section Release run r50). The views' rule still
+  follows dates, so releases 1.0 to 2.1 were not handed off again in r50 or r52; r40
+  built and read back their views from the same DEFs.
 * Release 3.0 margins are thin: hold +4.9 ps at the fast corner (ck_div4 registers of
   the top), static drop 1.91% on VDD and 1.98% on VSS against 2% (group 1's macro pin
   channel by the middle channel), and `cfg_clk` +20.6 ps from the mean ck_div4 arrival
