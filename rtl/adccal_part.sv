@@ -165,22 +165,26 @@ module adccal_part
 
   // ASSERTIONS
   // corr_data may change only in the ck_adc cycle after a ck_div2 edge. The top's
-  // two-cycle setup from corr_data to dsp_data rests on this. From a random power-up
-  // state the divider's enable flops and counter disagree until the first reset, so
-  // the check starts once a reset has lasted four edges, which a real reset
-  // always does. The flags feed only the assertion.
+  // two-cycle setup from corr_data to dsp_data rests on this in functional mode. In
+  // test mode ck_scan loads the gearbox at every edge, and from a random power-up state
+  // the divider's enable flops and counter disagree until the first reset. The check
+  // therefore starts once a reset has lasted four edges outside test mode, which a real
+  // reset always does. The flags feed only the assertion.
   logic [3:0] reset_history = '0;
   logic       reset_seen = 1'b0;
 
   always @(posedge ck_leaf) begin
-    reset_history <= {reset_history[2:0], rst};
-    if (&reset_history) begin
+    reset_history <= {reset_history[2:0], rst & ~test_mode};
+    if (test_mode) begin
+      reset_seen <= 1'b0;
+    end else if (&reset_history) begin
       reset_seen <= 1'b1;
     end
   end
 
   corr_data_stable: assert property (
-    @(posedge ck_leaf) disable iff (!reset_seen || rst !== 1'b0) phase[0] |-> $stable(corr_data)
+    @(posedge ck_leaf) disable iff (!reset_seen || rst !== 1'b0 || test_mode !== 1'b0)
+      phase[0] |-> $stable(corr_data)
   );
 
 endmodule

@@ -273,6 +273,7 @@ module adccal_top
     .phase            (phase),
     .rst              (local_rst),
     .scan_en          (scan_en),
+    .test_mode        (test_mode),
     .ck_align         (ck_align),
     .freeze           (freeze),
     .cal_reset        (cal_reset),

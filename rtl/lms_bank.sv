@@ -74,8 +74,10 @@ module lms_bank
   logic [SKEW_WIDTH-1:0]       send_trim;
 
   // INPUT STAGE
+  // A calibration reset drops the update that the aligner still holds at its clear
+  // edge, since that update would otherwise land after the fractions are cleared.
   always_ff @(posedge ck_div4) begin
-    update_q <= upd_valid & ~rst;
+    update_q <= upd_valid & ~rst & ~cal_reset;
     lane_q <= upd_lane;
     err_neg_q <= upd_err_neg;
     err_zero_q <= upd_err_zero;

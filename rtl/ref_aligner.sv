@@ -8,6 +8,7 @@ module ref_aligner
   input  logic [1:0]   phase,
   input  logic         rst,
   input  logic         scan_en,
+  input  logic         test_mode,
   output logic         ck_align,          // gated ck_div4, also the buffer's read clock
 
   // CONTROL FROM THE DECODER
@@ -183,21 +184,24 @@ module ref_aligner
   end
 
   // CHECKS
-  // From a random power-up state the update register holds any value until the first
-  // reset, so the check starts once a reset has lasted two ck_div4 edges, which a real
-  // reset always does. The flags feed only the assertion.
+  // Scan loads the update register at will, and from a random power-up state it holds
+  // any value until the first reset. The check therefore starts once a reset has
+  // lasted two ck_div4 edges outside test mode, which a real reset always does. The
+  // flags feed only the assertion.
   logic [1:0] reset_history = '0;
   logic       reset_seen = 1'b0;
 
   always @(posedge ck_align) begin
-    reset_history <= {reset_history[0], rst};
-    if (&reset_history) begin
+    reset_history <= {reset_history[0], rst & ~test_mode};
+    if (test_mode) begin
+      reset_seen <= 1'b0;
+    end else if (&reset_history) begin
       reset_seen <= 1'b1;
     end
   end
 
   update_single_partition : assert property (
-    @(posedge ck_align) disable iff (!reset_seen || rst !== 1'b0) $onehot0(upd_valid)
+    @(posedge ck_align) disable iff (!reset_seen || rst !== 1'b0 || test_mode !== 1'b0) $onehot0(upd_valid)
   );
 
 endmodule

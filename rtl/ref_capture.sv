@@ -34,6 +34,7 @@ module ref_capture
   logic                 first_in;
   logic [REF_WIDTH-1:0] data_in;
   logic                 usable_in;
+  logic [7:0]           latency_in;
   logic                 restart;
   logic                 anchored;
   logic [7:0]           elapsed;
@@ -55,13 +56,15 @@ module ref_capture
   assign div4_edge = (phase == 2'd3);
 
   // INPUT FLOPS
-  // The window is sampled with the pins, so that FREEZE and the wait are judged at the
-  // word's own capture edge.
+  // The window and REF_LATENCY are sampled with the pins, so that FREEZE, the wait and
+  // the instant are all judged at the word's own capture edge, also when that edge
+  // loads a new REF_LATENCY.
   always_ff @(posedge ck_adc) begin
     valid_in <= ref_valid;
     first_in <= ref_first;
     data_in <= ref_data;
     usable_in <= wait_over && !restart && !freeze;
+    latency_in <= ref_latency;
   end
 
   // WAIT AFTER REF_FIRST
@@ -105,7 +108,7 @@ module ref_capture
     end else if (valid_in && first_in) begin
       word_position <= '0;
       word_last <= 1'b0;
-      word_instant <= cycle_now - ref_latency;
+      word_instant <= cycle_now - latency_in;
     end else if (valid_in) begin
       word_position <= word_position + 6'd1;
       word_last <= word_position == 6'd62;
