@@ -139,7 +139,8 @@ Top ports
      - 1
      - ck_adc
      - north
-     - high in the ck_adc cycle that follows a ck_div4 edge
+     - high in the ck_adc cycle that follows a ck_div4 edge (in reset, also after an
+       edge that ck_div4 skips)
    * - ``trim_clk``
      - out
      - 1
@@ -315,7 +316,7 @@ where ``x`` is the sample, ``>>>`` shifts right arithmetically and ``sat8`` clam
 -128..127. ``offset`` is the lane's offset register as it stands in the cycle after
 the capture of ``x``, and ``gain`` the gain register as it stands in the cycle after
 that. When
-an update moves both, one sample can therefore see the new offset with the old gain.
+an update moves both, one sample can therefore see the old offset with the new gain.
 A change is counted as in use from the first sample that sees both new values.
 
 The latency figure ``adc_to_dsp_cycles`` counts ck_adc edges from the edge that
@@ -350,6 +351,13 @@ A word is used only when all of these hold at its capture edge:
   last write of ``REF_LATENCY``;
 * more than ``REF_LATENCY + 12`` ck_adc cycles have passed since the capture of the
   first such ``ref_first`` word, which itself is never used.
+
+A word captured at the ck_div4 edge that loads ``REF_LATENCY`` belongs before the
+write, so it is used if the old wait is over, its instant is counted with the old
+value, and the wait then starts again. Words captured in the ck_div4 cycle after that
+edge are not used. Of the ``ref_first`` words among them, only one captured at the
+ck_div4 edge that ends the cycle starts the new wait. One captured at an earlier edge
+sets the position and the instant but starts no wait.
 
 The ADC flags position 0 of every sweep. Later ``ref_first`` words re-anchor the
 instant and are used like any other word, and the wait does not start again.
@@ -431,8 +439,10 @@ The trim writer keeps a copy and a pending bit for each of the 64 sub-channels. 
 ``skew_valid`` from partition ``g`` writes the copy of ``(g, skew_lane)`` and sets its
 pending bit. Each group has its own serial lane, ``trim_data[g]`` and
 ``trim_load[g]``, which sends pending trims round-robin from the sub-converter after
-the one last sent. A frame takes 10 ck_div4 cycles: the sub-converter number
-``k[3:0]`` then the trim ``t[5:0]``, most significant bit first, one bit a cycle.
+the one last sent. After ``rst_n`` each lane starts at sub-converter 0. A frame cut by
+a calibration reset counts as the last one sent. A frame takes 10 ck_div4 cycles: the
+sub-converter number ``k[3:0]`` then the trim ``t[5:0]``, most significant bit first,
+one bit a cycle.
 ``trim_load[g]`` is high with the tenth bit, and the ADC applies the last ten bits at
 the ``trim_clk`` edge that samples it. The pending bit clears when the frame starts,
 and ``skew_busy[k]`` of partition ``g`` is high while the bit is set or the frame is on
@@ -440,7 +450,8 @@ the wire. Frames may follow each other without a gap.
 
 The figure ``trim_to_adc_cycles`` counts ck_div4 cycles from the edge that captured
 the reference word to the ``trim_clk`` edge that applies the resulting trim. With at
-most one other trim of the group pending it is at most 28. In release 1.1 the figure
+most one other trim of the group pending or on the wire from the capture of the word
+to the application of its trim, it is at most 28. In release 1.1 the figure
 holds for trims that see ``TRIM_CTRL.HOLD`` at 0 from the capture of their reference
 word to their application.
 
@@ -504,13 +515,22 @@ on ``cfg_out_data``, in request order.
      - read data, 0 for a write or a refused request
 
 A request is refused for an unknown ``OP`` or ``TARGET``, a read of target 4, an
-address that the map below lacks (``TRIM_CTRL`` is refused in release 1.0), a write to a read-only register, or a value out of
-its range (a ``REF_LATENCY`` above 203, or above 225 in release 2.0). In release 2.1
-every refused request sets ``STATUS.CFG_ERR`` (section Configuration error flag). The
-decoder takes one request at a time and holds two responses.
-``cfg_in_ready`` is 0 while a request is in progress, while both response slots are
-full, and in reset. With ``cfg_out_ready`` held at 1, a response is valid within 8
-ck_div4 cycles of its request.
+address that the map below lacks (``TRIM_CTRL`` is refused in release 1.0), a write to
+a read-only register, or a ``REF_LATENCY`` above 203 (225 from release 2.0), compared
+as a 16-bit value. Other writes take the bits of their field and ignore the rest (a
+write of 0xFF7F, which is -129, to ``GAIN[k]`` reads back 127, and a write of 32 to
+``OFFSET[k]`` reads back -32). In release 2.1 every refused request sets
+``STATUS.CFG_ERR`` (section Configuration error flag).
+
+The decoder takes one request at a time and holds two responses. ``cfg_in_ready`` is 0
+while a request is in progress, while both response slots are full, and in reset, and
+1 at every other time. A request may change or be withdrawn until the edge that takes
+it. With ``cfg_out_ready`` held at 1, a response is valid within 8 ck_div4 cycles of
+the edge that takes its request.
+
+A write to a top register takes effect at the ck_div4 edge that queues its response.
+A partition write takes effect, and a calibration reset acts in the aligner, the trim
+writer and every partition, two ck_div4 edges after that edge.
 
 Top registers (target 8)
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -617,7 +637,11 @@ Partition registers (targets 0 to 3, and 4 for writes)
      - 0
      - W1
      - 0
-     - calibration reset, written by the decoder for ``CTRL.CAL_RESET``
+     - calibration reset, written by the decoder for ``CTRL.CAL_RESET``. A write of 1
+       to a partition, or to target 4, clears the accumulator fractions of the
+       partitions written, as a calibration reset does there, and the update that they
+       sample at the edge at which the write takes effect is dropped. It does not reach
+       the aligner or the trim writer. Reads 0.
 
 A write of a coefficient sets its accumulator to the value with zero fraction. A write
 of ``SKEW[k]`` sends ``skew_valid`` for lane ``k`` whether or not the value changed.
@@ -655,8 +679,8 @@ Requests that meet
      - the write takes effect and that update is dropped whole
    * - register read of a coefficient in the cycle in which an update moves it
      - the value before the update
-   * - calibration reset while an update is in the aligner or the partition's input
-       stage
+   * - update in the aligner or in a partition's input stage when a calibration reset
+       acts
      - the update is dropped
    * - reference word while ``FREEZE`` is 1, in either reset, or inside the wait
      - counted for position and cycle, not used
@@ -739,8 +763,10 @@ edge 3 or later, and ``cfg_in_ready`` and ``cfg_out_valid`` are 0 from edge 8 on
 after power-up or after test mode can start with the phase counters out of step. The
 dividers then take the master counter's phase inside the reset and ck_div4 can skip one
 edge, so in such a reset the three outputs are 0 only in the ck_div4 cycles that start
-at edge 7 or later. ``dsp_data`` carries
-samples corrected with zero coefficients from the ck_div2 edge after reset ends.
+at edge 7 or later. A response can still be taken until ``cfg_out_valid`` falls.
+Every other request and response in flight when ``rst_n`` falls is lost. ``dsp_data``
+carries samples corrected with zero coefficients from the ck_div2 edge after reset
+ends.
 Every port accepts a transfer in the first cycle after its reset ends.
 
 Clocks and phase
