@@ -70,10 +70,10 @@ if { [llength $leaf_enables] != 5 } {
 }
 set_logic_dc $leaf_enables
 
-# The top constraints give corr_data and buf_data a two-cycle setup because the
-# partitions' timing views launch them on every ck_adc edge. Here they launch from the
-# partitions' own ck_div2, so the exception is overridden and they get one ck_div2
-# period, as the assertion corr_data_stable allows.
+# The top constraints give corr_data and buf_data two ck_adc periods of setup, one
+# ck_div2 period, because the partitions' timing views launch them on every ck_adc
+# edge. Here they launch from the partitions' own ck_div2, so the multiplier goes back
+# to one, which keeps the same budget, as the assertion corr_data_stable allows.
 set corr_pins [get_pins u_part*/corr_data*]
 set buf_pins [get_pins u_part*/buf_data*]
 set_multicycle_path 1 -setup -start -through $corr_pins -to [get_ports dsp_data*]

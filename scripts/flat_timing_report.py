@@ -12,13 +12,15 @@ CORNERS = ("slow", "fast")
 # Exceptions of the top constraints that reach flat paths, by launch and capture.
 EXCEPTIONS = {
     ("ck_div2", "partition", "ck_div2", "port dsp_data"):
-        "The top constraints give corr_data to dsp_data two ck_div2 periods of setup, because the "
-        "partition views launch corr_data on every ck_adc edge while it changes only in the ck_adc "
-        "cycle after a ck_div2 edge (assertion corr_data_stable). Here the launch is the partition's "
-        "own ck_div2, so the exception is overridden with one ck_div2 period.",
+        "The top constraints give corr_data to dsp_data two ck_adc periods, one ck_div2 period, of "
+        "setup, because the partition views launch corr_data on every ck_adc edge while it changes "
+        "only in the ck_adc cycle after a ck_div2 edge (assertion corr_data_stable). Here the launch "
+        "is the partition's own ck_div2, so the flat run sets the multiplier back to one and keeps "
+        "that budget.",
     ("ck_div2", "partition", "ck_div2", "top macro"):
-        "The same two-cycle setup is given to buf_data into the buffer macros, which the same "
-        "registers drive. It is overridden here with one ck_div2 period as well.",
+        "The same setup of two ck_adc periods, one ck_div2 period, is given to buf_data into the "
+        "buffer macros, which the same registers drive, and the flat run keeps that budget here as "
+        "well.",
 }
 
 
