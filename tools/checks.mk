@@ -597,11 +597,11 @@ signoff-checks-1250-eco1:
 # sign-off run, else from its own flow folders, timed with the 2.0 constraints. Its
 # results go to a folder of their own. As for release 2.0, no base netlist is given,
 # because the top is built afresh and every spare flop would count as a new register,
-# and the routed 1.0 top is the base of the utilization figure.
+# and the placed narrow top is the base of the utilization figure.
 NARROW_TOP_FINAL ?= $(BUILD_DIR)/adccal_top_narrow/final
 NARROW_TOP_PLACE ?= $(BUILD_DIR)/adccal_top_narrow/place
 NARROW_CHECK_DIR ?= $(CHECKS_DIR)/narrow
-NARROW_BASE_DEF ?= $(call level_def,adccal_top)
+NARROW_BASE_DEF ?= $(NARROW_TOP_PLACE)/adccal_top.def
 NARROW_CHECK_SETTINGS = PART_RUN=adccal_part_1250 PART_FINAL=$(REL20_PART_FINAL) PART_PLACE=$(REL20_PART_PLACE) \
   TOP_RUN=adccal_top_narrow TOP_FINAL=$(NARROW_TOP_FINAL) TOP_PLACE=$(NARROW_TOP_PLACE) \
   CHECKS_DIR=$(NARROW_CHECK_DIR) NARROW_CHECK_DIR=$(NARROW_CHECK_DIR) \
