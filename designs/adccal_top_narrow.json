@@ -56,13 +56,13 @@
       "+test=reset +then=hold_reset",
       "+test=cal_reset +then=hold_ctrl",
       "+test=registers +then=cfg_err",
-      "+test=latency",
-      "+test=converge",
+      "+test=latency +then=latency_write",
+      "+test=converge +then=shift_phases",
       "+test=freeze +then=hold_long",
       "+test=ref_first +then=saturate",
       "+test=overload +then=cfg_err_reset",
       "+test=trims +then=hold_frame",
-      "+test=windows",
+      "+test=windows +then=cal_reset_spacing",
       "+test=shift"
     ]
   },
