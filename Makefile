@@ -89,36 +89,32 @@ ci-early-narrow: synth-top-1250-eco1 rel30-src
 	  --out $(CI_DIR)/adccal_top_narrow.early -j 4
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, the sign-off command on each, and the
-# project's own checks on the results. Releases 1.0 and 1.1 share no layout with
-# release 2.0, so the two chains run side by side, each with a log of its own. In each
-# chain the partition's run comes first, since the top's levels check reads it.
+# The delivered design from a clean checkout to GDS: the 2.0 partition and the release
+# 3.0 top over it, the sign-off command on both and the project's own checks on the
+# results, with a log in build/signoff_logs. The layouts of releases 1.0 to 2.1 and
+# their ECO stages keep their targets, but make signoff builds none of them.
 SIGNOFF_LOGS := $(BUILD_DIR)/signoff_logs
-SIGNOFF_CHAINS := release1 release2
 
-.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_CHAINS)) signoff-checks signoff-checks-eco signoff-eco \
-  signoff-1250 signoff-checks-1250
+.PHONY: signoff signoff-release3 signoff-checks signoff-checks-eco signoff-eco \
+  signoff-1250 signoff-checks-1250 signoff-checks-part-1250
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "routed 1.0 levels, the frozen starts of 2.0, log in $(SIGNOFF_LOGS)/frozen_starts.log"
-	@$(MAKE) --no-print-directory frozen-starts > $(SIGNOFF_LOGS)/frozen_starts.log 2>&1 \
-	  || { tail -20 $(SIGNOFF_LOGS)/frozen_starts.log; exit 1; }
-	@echo "sign-off chains $(SIGNOFF_CHAINS), logs in $(SIGNOFF_LOGS)"
-	@jobs=""; for chain in $(SIGNOFF_CHAINS); do \
-	  $(MAKE) --no-print-directory signoff-$$chain > $(SIGNOFF_LOGS)/$$chain.log 2>&1 & jobs="$$jobs $$!"; \
-	done; \
-	failed=0; for job in $$jobs; do wait $$job || failed=$$((failed + 1)); done; \
-	for chain in $(SIGNOFF_CHAINS); do \
-	  echo "== $$chain"; grep -aE "^SIGNOFF |^[A-Z][A-Z ]+ (PASS|FAIL)|^fault (caught|not caught)|^make.*Error" \
-	    $(SIGNOFF_LOGS)/$$chain.log; \
-	done; \
-	if [ $$failed -ne 0 ]; then echo "sign-off: $$failed of $(words $(SIGNOFF_CHAINS)) chains failed"; exit 1; fi
+	@echo "release 3.0 levels and checks, log in $(SIGNOFF_LOGS)/release3.log"
+	@$(MAKE) --no-print-directory signoff-release3 > $(SIGNOFF_LOGS)/release3.log 2>&1; status=$$?; \
+	grep -aE "^SIGNOFF |^[A-Z][A-Z ]+ (PASS|FAIL)|^fault (caught|not caught)|^make.*Error" $(SIGNOFF_LOGS)/release3.log; \
+	if [ $$status -ne 0 ]; then echo "sign-off: the release 3.0 chain failed"; exit 1; fi
 
-# Both 1.0 levels, then the release 1.1 ECO on the routed 1.0 top
-signoff-release1: signoff-part signoff-top signoff-eco
-	$(MAKE) --no-print-directory signoff-checks
-	$(MAKE) --no-print-directory signoff-checks-eco
-	$(MAKE) --no-print-directory equiv-eco
+# The partition's run comes first, since the top's levels check reads it.
+signoff-release3:
+	$(MAKE) --no-print-directory frozen-starts
+	$(MAKE) --no-print-directory signoff-adccal_part_1250
+	$(MAKE) --no-print-directory final-adccal_top_narrow place-adccal_top_narrow rel21-src rel30-src
+	$(MAKE) --no-print-directory signoff-run-adccal_top_narrow
+	$(MAKE) --no-print-directory signoff-checks-part-1250
+	$(MAKE) --no-print-directory signoff-checks-narrow
+	$(MAKE) --no-print-directory equiv-top-narrow
+	$(MAKE) --no-print-directory -k check-bench30-faults check-reset-offsets \
+	  check-reset-offsets-later check-reset-offsets-fault check-mutant-proofs
 
 signoff-eco: signoff-part eco-src eco-top
 	$(SIGNOFF) run signoff/adccal_top_eco1.toml -j 4 $(SIGNOFF_FLAGS)
@@ -138,49 +134,47 @@ signoff-checks-eco:
 	  check-clock-skew check-clock-skew-new-register-fault check-vt-share check-scan-shift check-utilization \
 	  check-eco-except-fault
 
-# Both 2.0 levels, the 2.0 top timed with the 2.0 partition's views, the release 2.1
-# ECO on the routed 2.0 top and the release 3.0 top on the 2.1 reference netlist. The
-# three tops read the partition's run, so they are signed off side by side once the
-# partition's run and their layouts are done.
-signoff-release2:
-	$(MAKE) --no-print-directory signoff-adccal_part_1250
-	$(MAKE) --no-print-directory final-adccal_top_1250 rel21-src synth-top-1250-eco1 eco-top-1250
-	$(MAKE) --no-print-directory final-adccal_top_narrow place-adccal_top_narrow rel30-src
-	$(MAKE) --no-print-directory -j 3 signoff-tops-1250 signoff-run-adccal_top_narrow
-	$(MAKE) --no-print-directory signoff-checks-1250
-	$(MAKE) --no-print-directory signoff-checks-1250-eco1
-	$(MAKE) --no-print-directory signoff-checks-narrow
-	$(MAKE) --no-print-directory equiv-top-1250-eco1 equiv-eco-1250 equiv-top-narrow check-bench21-faults
-	$(MAKE) --no-print-directory check-bench30-faults check-reset-offsets check-reset-offsets-later \
-	  check-reset-offsets-fault
-
 .PHONY: signoff-eco21
 signoff-eco21: rel21-src synth-top-1250-eco1 eco-top-1250
 	$(SIGNOFF) run signoff/adccal_top_1250_eco1.toml -j 4 $(SIGNOFF_FLAGS)
 
-# The two tops' runs alone. Through their make targets a sub-make would run the
-# partition's sign-off again, which empties the folder that both tops read.
-.PHONY: signoff-tops-1250 signoff-run-adccal_top_1250 signoff-run-eco21
+# The tops' runs alone. Through their make targets a sub-make would run the
+# partition's sign-off again, which empties the folder that the tops read.
+.PHONY: signoff-tops-1250 signoff-run-adccal_top_1250 signoff-run-eco21 signoff-run-adccal_top_narrow
 signoff-tops-1250: signoff-run-adccal_top_1250 signoff-run-eco21
 signoff-run-adccal_top_1250:
 	$(SIGNOFF) run signoff/adccal_top_1250.toml -j 4 $(SIGNOFF_FLAGS)
 signoff-run-eco21:
 	$(SIGNOFF) run signoff/adccal_top_1250_eco1.toml -j 4 $(SIGNOFF_FLAGS)
-
-# The release 3.0 top reads the same partition run, and is signed off beside them.
-.PHONY: signoff-run-adccal_top_narrow
 signoff-run-adccal_top_narrow:
 	$(SIGNOFF) run signoff/adccal_top_narrow.toml -j 4 $(SIGNOFF_FLAGS)
 
-# The 2.0 layouts are held to the routed 1.0 layouts, which the other chain signs off.
-# make signoff routes them before either chain starts, so that no flow runs twice at
-# once.
+# FROZEN STARTS
+# Both levels keep the ports, pin shapes, pin order and outline of release 3.0 as
+# signed off at FROZEN_COMMIT. Its two levels are rebuilt through placement from that
+# commit, in a copy of its own with a build folder of its own.
+FROZEN_COMMIT := f5b80fd
+FROZEN_DIR := $(BUILD_DIR)/frozen
+FROZEN_SRC := $(FROZEN_DIR)/src
+
 .PHONY: frozen-starts
-frozen-starts: final-adccal_part final-adccal_top
+frozen-starts: $(FROZEN_DIR)/placed
+
+$(FROZEN_DIR)/placed:
+	@rm -rf $(FROZEN_SRC) && mkdir -p $(FROZEN_SRC)
+	git archive $(FROZEN_COMMIT) | tar -x -C $(FROZEN_SRC)
+	$(MAKE) --no-print-directory -C $(FROZEN_SRC) place-adccal_part_1250 place-adccal_top_narrow \
+	  BUILD_DIR=$(FROZEN_SRC)/build FLOW_CORES=$(FLOW_CORES) > $(FROZEN_DIR)/build.log 2>&1 \
+	  || { tail -20 $(FROZEN_DIR)/build.log; exit 1; }
+	@touch $@
 
 signoff-1250: signoff-adccal_part_1250 signoff-adccal_top_1250
 signoff-adccal_top_1250: signoff-adccal_part_1250
 signoff-adccal_part_1250 signoff-adccal_top_1250: frozen-starts
+
+# The partition's own floorplan check with its spares
+signoff-checks-part-1250:
+	$(MAKE) --no-print-directory check-floorplan-adccal_part_1250
 
 # The same checks on both 2.0 levels, with their floorplan checks and the locked
 # bench's REF_LATENCY runs on the synthesized and the routed netlists
@@ -315,10 +309,13 @@ $(REL30_SRC)/applied: $(REL30_DIR)/src.sha256
 	@touch $@
 	@echo "release 3.0 sources in $(REL30_SRC)"
 
-# The corrected bench's shift run on the 2.1 RTL with one fault planted must fail. A
-# case replaces a source file (.sv, named after it by its module) or edits one (.sed,
-# whose second line names the file). Each case runs in a copy of its own.
-BENCH30_CASES := tests/cases/clock_divider_no_sync.sv tests/cases/trim_writer_no_reset.sed
+# A run of the 3.0 bench on the 2.1 RTL with one fault planted must fail: the shift run
+# for a divider or trim writer fault, and for each of the three RTL mends taken back
+# the run that covers it. A case replaces a source file (.sv, named after it by its
+# module) or edits one (.sed, whose second line names the file and whose third line
+# may name the run). Each case runs in a copy of its own.
+BENCH30_CASES := tests/cases/clock_divider_no_sync.sv tests/cases/trim_writer_no_reset.sed \
+  $(sort $(wildcard tests/cases/mend_*.sed))
 
 .PHONY: check-bench30-faults
 check-bench30-faults: rel21-src rel30-src
@@ -337,11 +334,12 @@ check-bench30-faults: rel21-src rel30-src
 	    echo "$$case changed nothing in $$target"; exit 1; fi; \
 	  (cd $$copy && $(SIGNOFF) run signoff/adccal_top_narrow.toml --only design,bench --out $$copy/out -j 4) \
 	    > $$copy/run.log 2>&1; \
-	  shift_log=$$copy/out/bench/run.test=shift.log; \
-	  if [ ! -f $$shift_log ]; then echo "$$case: no shift run (see $$copy/run.log)"; exit 1; \
-	  elif grep -q "^BENCH PASS" $$shift_log && ! grep -q "^BENCH FAIL" $$shift_log; then \
+	  run=$$(sed -n '3s/^# Run: //p' $$case); run=$${run:-shift}; \
+	  run_log=$$(ls $$copy/out/bench/run.test=$$run.log $$copy/out/bench/run.test=*,then=$$run.log 2>/dev/null | head -1); \
+	  if [ -z "$$run_log" ]; then echo "$$case: no $$run run (see $$copy/run.log)"; exit 1; \
+	  elif grep -q "^BENCH PASS" $$run_log && ! grep -q "^BENCH FAIL" $$run_log; then \
 	    echo "fault not caught: $$case"; exit 1; \
-	  else echo "fault caught: $$(basename $$case) ($$(grep -m1 -E '^ERROR|BENCH FAIL' $$shift_log))"; fi; \
+	  else echo "fault caught: $$(basename $$case) ($$(grep -m1 -E '^ERROR|BENCH FAIL|Assertion failed' $$run_log))"; fi; \
 	done
 
 # PARTITION READ PATHS
@@ -399,8 +397,10 @@ HANDOFF_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # Release 2.0 has both levels of its own, in the folder 2.0/, with its own constraints.
 # Release 2.1 is the metal-only ECO top over the unchanged 2.0 partition, with the 2.0
 # constraints. Its folder 2.1/ holds the top only. Release 3.0 is the narrow-slot top
-# over the same partition and constraints, and its folder 3.0/ holds the top only.
-HANDOFF_RELEASES := 1.0 1.1 2.0 2.1 3.0
+# over the 2.0 partition, both laid out again with the mended RTL, with the 2.0
+# constraints, and its folder 3.0/ holds both levels. Only release 3.0 is built from
+# this checkout; the others are handed off from their own commits.
+HANDOFF_RELEASES := 3.0
 1.0_HANDOFF_LEVELS := adccal_part adccal_top
 1.0_HANDOFF_DIR := $(HANDOFF_DIR)
 1.0_HANDOFF_WORK := $(HANDOFF_WORK)
@@ -413,7 +413,7 @@ HANDOFF_RELEASES := 1.0 1.1 2.0 2.1 3.0
 2.1_HANDOFF_LEVELS := adccal_top
 2.1_HANDOFF_DIR := $(HANDOFF_DIR)/2.1
 2.1_HANDOFF_WORK := $(HANDOFF_WORK)/2.1
-3.0_HANDOFF_LEVELS := adccal_top
+3.0_HANDOFF_LEVELS := adccal_part adccal_top
 3.0_HANDOFF_DIR := $(HANDOFF_DIR)/3.0
 3.0_HANDOFF_WORK := $(HANDOFF_WORK)/3.0
 
@@ -429,7 +429,7 @@ HANDOFF_RELEASES := 1.0 1.1 2.0 2.1 3.0
 1.1_PART_VIEW := $(1.0_PART_VIEW)
 2.0_PART_VIEW := $(2.0_HANDOFF_DIR)/adccal_part.lef
 2.1_PART_VIEW := $(2.1_PART_ABSTRACT)/adccal_part.lef
-3.0_PART_VIEW := $(3.0_PART_ABSTRACT)/adccal_part.lef
+3.0_PART_VIEW := $(3.0_HANDOFF_DIR)/adccal_part.lef
 2.0_SDC_SUFFIX := _1250
 2.1_SDC_SUFFIX := _1250
 3.0_SDC_SUFFIX := _1250
@@ -453,6 +453,9 @@ HANDOFF_RELEASES := 1.0 1.1 2.0 2.1 3.0
 2.1_adccal_top_FINAL := $(ECO21_FINAL)
 2.1_adccal_top_ABSTRACT := $(ECO21_ABSTRACT)
 2.1_adccal_top_SIGNOFF := $(HANDOFF_SIGNOFF_ECO21)
+3.0_adccal_part_FINAL := $(2.0_adccal_part_FINAL)
+3.0_adccal_part_ABSTRACT := $(2.0_adccal_part_ABSTRACT)
+3.0_adccal_part_SIGNOFF := $(2.0_adccal_part_SIGNOFF)
 3.0_adccal_top_FINAL := $(BUILD_DIR)/adccal_top_narrow/final
 3.0_adccal_top_ABSTRACT := $(BUILD_DIR)/adccal_top_narrow/abstract
 3.0_adccal_top_SIGNOFF := $(HANDOFF_SIGNOFF)/adccal_top_narrow
@@ -464,11 +467,11 @@ HANDOFF_RELEASES := 1.0 1.1 2.0 2.1 3.0
 2.0_adccal_part_SIGNOFF_RUN := make signoff-adccal_part_1250
 2.0_adccal_top_SIGNOFF_RUN := make signoff-adccal_top_1250
 2.1_adccal_top_SIGNOFF_RUN := make signoff-eco21
-3.0_adccal_top_SIGNOFF_RUN := make signoff-adccal_top_narrow
+3.0_adccal_part_SIGNOFF_RUN := make signoff-adccal_part_1250
+3.0_adccal_top_SIGNOFF_RUN := make signoff-run-adccal_top_narrow
 
 .PHONY: handoff handoff-views handoff-sdc handoff-check pin-table test-handoff
-handoff: final-top abstract-part abstract-top eco-abstract abstract-adccal_part_1250 abstract-adccal_top_1250 \
-    eco21-abstract abstract-adccal_top_narrow
+handoff: abstract-adccal_part_1250 abstract-adccal_top_narrow
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-sdc
 	$(MAKE) --no-print-directory handoff-check

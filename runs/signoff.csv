@@ -22,18 +22,18 @@ adccal_part_1250,bench_hold_last_load_cycles,9
 adccal_part_1250,bench_ref_to_coef_cycles,6
 adccal_part_1250,bench_samples_per_cycle,64
 adccal_part_1250,bench_trim_to_adc_cycles,19
-adccal_part_1250,cell_area_um2,2054.32
+adccal_part_1250,cell_area_um2,2056.03
 adccal_part_1250,core_area_um2,3244.11
 adccal_part_1250,die_area_um2,3507.95
 adccal_part_1250,excepted_endpoints,0
 adccal_part_1250,exceptions,2
-adccal_part_1250,hold_slack_ns,0.00757
+adccal_part_1250,hold_slack_ns,0.008487
 adccal_part_1250,period_ns,0.8
-adccal_part_1250,power_mw,6.31622
-adccal_part_1250,setup_slack_ns,0.037086
-adccal_part_1250,synth_cells,11296
+adccal_part_1250,power_mw,6.40722
+adccal_part_1250,setup_slack_ns,0.039533
+adccal_part_1250,synth_cells,11275
 adccal_part_1250,timed_endpoints,12382
-adccal_part_1250,wire_length_um,65753.3
+adccal_part_1250,wire_length_um,65630.6
 adccal_top,bench_adc_to_dsp_cycles,7
 adccal_top,bench_cycles,6598
 adccal_top,bench_ref_to_coef_cycles,6
@@ -119,17 +119,17 @@ adccal_top_narrow,bench_hold_last_load_cycles,9
 adccal_top_narrow,bench_ref_to_coef_cycles,6
 adccal_top_narrow,bench_samples_per_cycle,64
 adccal_top_narrow,bench_trim_to_adc_cycles,19
-adccal_top_narrow,cell_area_um2,1757.88
+adccal_top_narrow,cell_area_um2,1813.56
 adccal_top_narrow,core_area_um2,25492.8
 adccal_top_narrow,die_area_um2,26194.4
 adccal_top_narrow,excepted_endpoints,4100
 adccal_top_narrow,exceptions,8
-adccal_top_narrow,hold_slack_ns,0.004929
+adccal_top_narrow,hold_slack_ns,0.009433
 adccal_top_narrow,max_delays_ns,0.4
 adccal_top_narrow,multicycles,3
 adccal_top_narrow,period_ns,0.8
-adccal_top_narrow,power_mw,108.575
-adccal_top_narrow,setup_slack_ns,0.036011
-adccal_top_narrow,synth_cells,5358
-adccal_top_narrow,timed_endpoints,10122
-adccal_top_narrow,wire_length_um,221361
+adccal_top_narrow,power_mw,109.102
+adccal_top_narrow,setup_slack_ns,0.049091
+adccal_top_narrow,synth_cells,5377
+adccal_top_narrow,timed_endpoints,10154
+adccal_top_narrow,wire_length_um,230604

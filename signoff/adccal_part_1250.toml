@@ -6,12 +6,11 @@ synth = "build/adccal_part_1250/synth/adccal_part.v"
 def = "build/adccal_part_1250/final/adccal_part.def"
 gds = "build/adccal_part_1250/final/adccal_part.gds"
 
-# RELEASE 1.0 LAYOUT
-# The 1.25 GHz base drops into the same chip floorplan as release 1.0.
+# RELEASE 3.0 LAYOUT
 [frozen]
-start = "build/adccal_part/final/adccal_part.def"
+start = "build/frozen/src/build/adccal_part_1250/place/adccal_part.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.0 keeps the ports, pin shapes, pin order and outline of release 1.0; placement, tree and routing are new"
+reason = "laid out again with the mended RTL, the partition keeps the ports, pin shapes, pin order and outline of the 2.0 partition that release 3.0 signed off at f5b80fd, rebuilt through placement from that commit; placement, tree and routing are new"
 
 # MODES
 [[mode]]
