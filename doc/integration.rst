@@ -298,9 +298,11 @@ Release 3.0
 
 Release 3.0 is release 2.1 in an outline for a slot at most 150 um wide. The function,
 ports, clocks, port budgets and constraints are those of release 2.1, and ``ID`` reads
-0xAC03 as in 2.1, so software sees no difference. The 2.0 partition is used as signed
-off. The top is laid out afresh in two rows, so every mask of the top is new, and the
-3.0 top does not take the place of a 2.x top.
+0xAC03 as in 2.1, so software sees no difference. The partition keeps the 2.0
+outline, pins and timing budgets, and the top is laid out afresh in two rows. Both
+levels are laid out with the three RTL mends of the specification's section Release
+3.0, so every mask of both levels is new, and the 3.0 top does not take the place of a
+2.x top. The outline, ports, pins and pin order are those of the first 3.0 layout.
 
 The top is 140.400 by 186.570 um, origin at the southwest corner. Groups 0 and 1 stand
 in the south row and groups 2 and 3 in the north row, west to east, each partition in
@@ -334,16 +336,17 @@ stand about every 7.4 um. The chip's M8 straps feed them at the points that the
 sign-off configuration lists, every 21.6 um along each M8 strap on the nearest M7
 strap of the same net. The static drop was checked with those points only.
 
-The scan chains are stitched again by placement, so the four top chains (251, 251,
-251 and 250 flops in run r49) differ from those of 2.x, and a test program must take
-them from the 3.0 netlist. The partitions' chains are those of 2.0.
+The scan chains are stitched again by placement at both levels, so the four top
+chains (253, 253, 253 and 252 flops in run r53) and the partitions' eight chains
+differ from those of 2.x, and a test program must take them from the 3.0 netlists.
 
-``make handoff`` writes the 3.0 top's views to ``build/handoff/3.0/`` under the file
-names of the table in section Views: the GDS with the 2.0 partitions merged in, the
-LEF, the netlist, Liberty views at the three corners, which read the 2.0 partition's
-view of the same corner, parasitics at SS, TT and FF from the 3.0 sign-off run, and the
-six constraint files, written from the 2.0 constraints on the 3.0 layout. The
-partition's views are those in ``2.0/``.
+``make handoff`` writes the 3.0 views of both levels to ``build/handoff/3.0/`` under
+the file names of the table in section Views: the top's GDS with the partitions merged
+in, the LEFs, the netlists, Liberty views at the three corners (the top's read the
+partition's view of the same corner), parasitics at SS, TT and FF from the two levels'
+3.0 sign-off runs, and the six constraint files of each level, written from the 2.0
+constraints on the 3.0 layouts. The views of earlier releases are built at their own
+commits and do not fit the 3.0 partition.
 
 Estimates
 ---------

@@ -622,7 +622,8 @@ for four changes before it: the writer's busy flags registered at the partition 
 only by the first flag after a restart, and the two design assertions judged only
 after the first reset (gate-level runs from random start states). Each later change
 of the RTL needs a reason from a report, a review or a failing test, written in its
-commit.
+commit. The three mends of section Release 3.0 are such changes, made in the 1.0
+sources; the releases' own changes are patches.
 
 Release 1.1: trim hold
 ----------------------
@@ -906,26 +907,45 @@ Release 3.0: narrow-slot derivative
 
 Another receiver places the ADC and its calibrator side by side in a slot at most
 150 um wide. Release 3.0 is a derivative of release 2.1 for that slot. Function,
-clocks, ports, constraints and limits are those of release 2.1. The signed-off 2.0
-partition is reused as it is, in R0, with its views, GDS and run. Only the top gets a
-new layout, with the partitions in two rows and its own outline, floorplan, pin order,
-power grid, clock tree and routing. Releases 1.0 to 2.1 stay buildable from the same
-checkout, and their DEFs stay those of their release runs.
+clocks, ports, constraints and limits are those of release 2.1. The partition keeps the
+2.0 settings, outline and pins and stands in R0. The top gets a new layout, with the
+partitions in two rows and its own outline, floorplan, pin order, power grid, clock
+tree and routing. Both levels are laid out from the RTL with the three mends of
+section Mends below, and keep the outline, ports, pins and pin order of the first 3.0
+layout. Releases 1.0 to 2.1 are built and signed off from their own commits.
 
 Sources
 ^^^^^^^
 
-The RTL is the 2.1 RTL, that is the 1.0 RTL with the 1.1, 2.0 and 2.1 patches, with
-no change. It is synthesized with the 2.0 top settings, which gives the netlist that
-release 2.1 already synthesizes as its reference for equivalence. ``ID`` reads 0xAC03,
+The RTL is the 2.1 RTL, that is the 1.0 RTL with the 1.1, 2.0 and 2.1 patches. It is
+synthesized with the 2.0 top settings, which gives the netlist that release 2.1
+synthesizes as its reference for equivalence. ``ID`` reads 0xAC03,
 because software sees the same registers and cycles as in 2.1. The outline and pin
 order matter only to the chip's integration, and the 3.0 integration notes give them.
 
 The constraints are those of the 2.0 top, since ports, clocks and budgets do not
 change. A constraint that has to differ goes into a file of the derivative's own, with
 its reason. The testbench is the 2.1 testbench (the locked testbench with the 1.1 and
-2.1 bench patches) with one correction of release 3.0, given under Testbench below.
+2.1 bench patches) with the release 3.0 patches, given under Testbench below.
 Releases 1.0 to 2.1 keep their own benches.
+
+Mends
+^^^^^
+
+Three defects of the RTL are mended in the 1.0 sources, which no release patch
+changes, so every release built from them carries the mends.
+
+* The LMS bank's input stage is masked with the partition's calibration reset, so
+  that an update still held by the aligner at the reset's clearing edge is dropped
+  and never lands after the fractions are cleared.
+* The reference capture samples ``REF_LATENCY`` with the reference pins, so that a
+  word's use and its instant are judged at the same capture edge. A word captured at
+  the edge that loads ``REF_LATENCY`` therefore falls before the write (interface
+  specification, section Reference words).
+* The design assertions ``corr_data_stable`` in the partition and
+  ``update_single_partition`` in the aligner stop while ``test_mode`` is 1 and start
+  again once the next reset has lasted as long as after power-up, since ck_scan loads
+  the gearbox and the update register at every edge in test mode.
 
 Arrangement
 ^^^^^^^^^^^
@@ -1028,7 +1048,7 @@ top M7 straps over the span                       10 at most
 tracks blocked by one 0.64 um strap               about 12.75
 free tracks with 10 straps                        about 431
 free tracks with the 2.x straps                   about 220
-as built, span with 0.5 um margins (run r49)      449 and 448 free of 576
+as built, span with 0.5 um margins (run r53)      449 and 448 free of 576
 ================================================= ==========================
 
 A crossing wire is about 100 um of unbuffered M7 (12.5 ohm and 0.15 fF a micrometre),
@@ -1098,20 +1118,20 @@ about 250 um along the 2.x row. We therefore expect insertion and skew to come o
 worse than in 2.0.
 
 ============================================================= ================== ================== ========
-figure                                                        2.0, run r34       3.0, run r49       limit
+figure                                                        2.0, run r34       3.0, run r53       limit
 ============================================================= ================== ================== ========
-insertion from the corner pin, ck_adc                         469 ps             446 ps             595 ps
+insertion from the corner pin, ck_adc                         469 ps             431 ps             595 ps
 insertion from the corner pin, ck_div2                        468 ps             429 ps             714 ps
-insertion from the corner pin, ck_div4                        538 ps             454 ps             714 ps
-skew in each domain, all five instances                       90.1 ps            35.9 ps            100 ps
-skew at crossing registers, all five instances                86.3 ps            42.9 ps            100 ps
+insertion from the corner pin, ck_div4                        538 ps             465 ps             714 ps
+skew in each domain, all five instances                       90.1 ps            56.1 ps            100 ps
+skew at crossing registers, all five instances                86.3 ps            49.8 ps            100 ps
 ============================================================= ================== ================== ========
 
 The 3.0 figures need the aligner's clock branch set again after routing: the balance
 step sets the top's branches from placement estimates, and extraction put the
-aligner's registers 93 ps after the partitions'. A post-route stage takes out the
-delay buffers of that branch and routes the changed nets again (run record of release
-3.0).
+aligner's registers 85 ps after the partitions' in run r53. A post-route stage takes
+out the delay buffers of that branch and routes the changed nets again (run record of
+release 3.0).
 
 ``sync_rst_n`` and ``sync_phase`` reach the north row's partitions through the middle
 channel, with the same register stages as in 2.x, and all five dividers must be in
@@ -1124,17 +1144,18 @@ Logic placement
 * The clock mux sits by the southwest corner and the reset synchronizer in the south
   channel. The reference capture is part of the aligner and stands in its region, and
   placement draws the reset block's phase registers into the middle channel over the
-  west column's crossing span (x 41 to 57 um in run r49), not by the corner.
+  west column's crossing span (x 47 to 59 um in run r53), not by the corner.
 * The aligner sits in the middle channel between the west tiles' partitions and the
   east tiles' macros, in a placement region from the west span's east end to the east
   span's west end (x 68.4 to 99.4 um). It is clear of both crossing spans and next to
   the macros of groups 1 and 3. Its clock gate stands in the region too.
 * The trim writer and the decoder are left to placement. Regions that held the trim
   writer in the south channel and the decoder in the 2.7 um east strip overflowed
-  global route (runs r43 and r44). Placement puts the trim writer in the south
-  channel and under the macros of groups 0 and 1, and the decoder in the middle
-  channel by the partitions' register pins (x 87 to 129 um in run r49), partly over
-  the east column's crossing span, as it put the decoder of 2.x by those pins.
+  global route (runs r43 and r44). Placement spreads the trim writer over the south
+  channel, the macro columns' pin channels of both rows and the west end of the
+  middle channel, and puts the decoder in the middle channel by the partitions'
+  register pins (x 90 to 124 um in run r53), partly over the east column's crossing
+  span, as it put the decoder of 2.x by those pins.
 * The top has about 30 spare groups of two flops, as in 2.0, denser by the decoder,
   the trim writer and the aligner.
 * The top keeps 4 scan chains, and the partitions' chains stay on their own top ports.
@@ -1158,17 +1179,39 @@ registers, sets each of the four offsets of the master counter against every div
 just before ``rst_n`` falls, and checks the three outputs by the power-up rule, all five
 dividers in phase when reset ends, and an access in the first cycle after it.
 
+A second patch adds three runs for the mends, each chained after an existing run in
+the narrow top's design file:
+
+* ``cal_reset_spacing`` writes one lane of group 2 so that its offset, gain and skew
+  each stand a quarter step above their whole values, sends a used word, and places a
+  calibration reset 0 to 12 ck_adc edges after the word's capture. Either legal order
+  leaves the same coefficients, and the next word must then move all three classes at
+  once, which holds only with zero fractions.
+* ``latency_write`` switches ``REF_LATENCY`` between 20 and 116 with the response
+  queued 0 to 8 edges before the capture of a ``ref_first`` word that lies midway
+  between the samples of the old and the new instant. It checks which instant is
+  used, if any, and which later words are used, by the rule of section Reference words
+  of the interface specification.
+* ``shift_phases`` enters test mode 16 times, from each of the four phases, with
+  ck_adc stopped or running and shift or capture first, with calibration traffic
+  before and a reset and traffic after, all with the design's assertions on.
+
+On the sources before the mends each run fails, and each of the three cases in
+``tests/cases/mend_*.sed`` takes one mend back and fails its own run alone.
+
 Sign-off
 ^^^^^^^^
 
 The derivative's level and sign-off configuration are ``adccal_top_narrow``. Its
 locked limits are those of the 2.0 top (clocks, budgets, cells, IR drop, layers, macro
 power and the die area of at most 26,300 um2), with a die width of at most 150 um
-added. The configuration times the 2.0 partition's views, reads the 2.0 partition's
-run, and keeps the ports of the routed 2.1 top in its frozen table. The sign-off
-command's equivalence check compares the final netlist with the 2.1 reference
-netlist, and the equivalence checker proves the same pair and the reference against
-the 2.1 RTL. ``make signoff`` signs off seven configurations.
+added. The configuration times the partition's views and reads the partition's run
+(``adccal_part_1250``). Each level's frozen table holds its ports, pin shapes, pin
+order and outline to release 3.0 as first signed off at ``f5b80fd``, whose two levels
+``make signoff`` rebuilds through placement from that commit. The sign-off command's
+equivalence check compares the final netlist with the 2.1 reference netlist, and the
+equivalence checker proves the same pair. ``make signoff`` lays out and signs off the
+two levels of release 3.0 and runs the project's checks on them.
 
 The project's own checks run on the derivative as well: flat timing at both corners,
 clock insertion and skew across the five instances, scan shift through every chain,
@@ -1177,6 +1220,6 @@ utilization, and the floorplan check with its pin sides, channels, macro places,
 and the free M7 tracks over each crossing span, middle channel included.
 
 No 2.x view fits the new outline, and the DSP arcs of groups 0 and 1 gain about 100 um
-of M7. The hand-off therefore gains a 3.0 folder with every view built from the
-derivative's run (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC of both modes),
+of M7. The hand-off therefore has a 3.0 folder with every view of both levels built
+from their runs (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC of both modes),
 and integration notes with the new outline and pin orders.
