@@ -68,3 +68,9 @@ r50,2026-12-21,adccal_top_narrow,handoff,,,,,,,,3.0 folder built and read back i
 r51,2026-12-21,adccal_top_narrow,signoff,36.0,0,4.9,198,0,1757.9,,the r49 layout with the 3.0 bench (reset after test mode judged by the power-up rule): gatesim passes from every start and the pending row is removed; SIGNOFF PASS 31; reset offsets 16 RTL and 16 netlist rows pass; the later rule broken at edge 3 in row 11; bad copies caught
 r52,2026-12-21,all,signoff,,,,,,,,make signoff from a clean clone at f5b80fd; SIGNOFF PASS adccal_part 28 adccal_top 30 adccal_top-eco1 31 adccal_part_1250 29 adccal_top_1250 31 adccal_top_1250-eco1 31 adccal_top_narrow 31; every project check passes and every planted fault is caught; DEFs of 1.0 to 2.1 equal r40 and the narrow DEF equals r49
 r52,2026-12-21,adccal_top_narrow,handoff,,,,,,,,in the r52 tree: signoff --release SIGNOFF PASS 31; 3.0 folder built and read back (SDC within 0.002 ps; Liberty arcs within 0.96 ps; pin table equals doc/top_pins_3.0.rst); test-handoff 7 bad inputs fail
+r53,2026-12-22,adccal_part_1250,signoff,39.5,0,8.5,0,0,2056.0,64.0,the 2.0 partition laid out again from the mended RTL; first run failed only frozen against the rebuilt 1.0 partition (one site narrower); with the frozen start rebuilt from f5b80fd SIGNOFF PASS 28 with --record
+r53,2026-12-22,adccal_top_narrow,signoff,49.1,0,9.4,94,0,1813.6,55.0,the narrow top laid out again from the mended RTL: 30 pass and record failed (cell area +3.2%; wire +4.2%); frozen 4 of 4 against f5b80fd; IR 1.91%; project checks pass (ck_div4 skew 56.1 ps; crossings 49.8 ps); equivalence proved
+r54,2026-12-22,adccal_top_narrow,signoff,49.1,0,9.4,94,0,1813.6,55.0,the r53 layout with the bench runs for the mends: SIGNOFF PASS 30 with --record; mutants 96.7% and 90% (survivors 7 102 103); check-bench30-faults catches all 5 cases
+r55,2026-12-22,adccal_part_1250,signoff,39.5,0,8.5,0,0,2056.0,64.0,make signoff from a clean clone at 38e098d; SIGNOFF PASS 29 with the record check; signoff --release PASS 29; DEF md5 6f374881
+r55,2026-12-22,adccal_top_narrow,signoff,49.1,0,9.4,94,0,1813.6,55.0,make signoff from a clean clone at 38e098d (42 minutes); SIGNOFF PASS 31 with the record check; every project check passes and every planted fault is caught; equivalence proved; signoff --release PASS 31; DEF md5 6565b034
+r55,2026-12-22,adccal_top_narrow,handoff,,,,,,,,in the r55 tree: 3.0 folder with both levels built and read back (SDC within 0.002 ps; Liberty arcs within 0.84 ps; pin table equals doc/top_pins_3.0.rst); test-handoff 9 bad inputs fail; DEFs unchanged
