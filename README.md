@@ -10,19 +10,17 @@ through serial trim frames to its delay lines. The design is SystemVerilog in AS
 hardened as four `adccal_part` partitions (one per track-and-hold group) in one
 `adccal_top` with 16 two-clock 128x64 SRAM macros as the alignment buffer.
 
-![Routed top: four partitions, each with its macro column to the west, 276 by 94 um](doc/images/adccal_top_routed.png)
+![Routed 3.0 top, 140.4 by 186.6 um: groups 0 and 1 in the south row, 2 and 3 in the north row](doc/images/adccal_top_narrow_routed.png)
 
-**Release 3.0, signed off at commit `f5b80fd`.** Release 3.0 is release 2.1 in a new
-top for a slot at most 150 um wide: the four tiles stand in two rows, the die is 140.4
-by 186.6 um (26,194 um2), and the signed-off 2.0 partition is used as it is. The RTL,
-ports, clocks and constraints are those of 2.1. Its bench is the 2.1 bench with one
-correction, which judges the reset after a scan shift by the interface
-specification's power-up rule (`eco/3.0/bench.patch`); the gate-level shift run that
-failed the stricter rule in r49 and r50 now passes from every start. One `make
-signoff` from a clean checkout of `f5b80fd`, with an empty build folder (run r52, 139
-minutes), gave SIGNOFF PASS for all seven configurations, every project check passed
-on every layout, and the DEFs are bit for bit those of r40 and, for the narrow top, of
-r49. See section Release runs. The later commits change documents and records only.
+**Release 3.0, signed off at commit `38e098d`.** Release 3.0 is release 2.1 in a new
+top for a slot at most 150 um wide, built from RTL with three mends (section What
+changed from 2.1 to 3.0). The four tiles stand in two rows, and the die is 140.4 by
+186.6 um (26,194 um2). Both levels are laid out from the mended RTL and keep the
+ports, pins, pin order and outline of the first 3.0 layout, signed off at `f5b80fd`,
+which this layout replaces. One `make signoff` from a clean checkout of `38e098d`, with
+an empty build folder (run r55, 42 minutes), gave SIGNOFF PASS for the partition and the
+top, and every project check passed. See section Release runs. The later commits
+change documents, pictures and records only.
 
 **Release 2.1, signed off at commit `881045f`.** Release 2.1 adds the sticky
 configuration error flag `STATUS.CFG_ERR` and reads `ID` as 0xAC03. It is a metal-only
@@ -43,49 +41,71 @@ levels for later metal-only changes. One `make signoff` from a clean checkout of
 configurations, with the release 1.0 and 1.1 chain and the release 2.0 chain side by
 side, and held each configuration's figures to `runs/signoff.csv`. See section Release
 runs for its verdicts. The 2.0 figures were recorded by run r34 in the work tree.
-The commits after `1d70300` change only the hand-off's folder listing and records.
 
 **Release 1.1, signed off at commit `715f1a7`.** Release 1.1 adds the trim hold
 (`TRIM_CTRL.HOLD` at top address 0x04, `ID` 0xAC02) as an ECO on the routed 1.0 top,
-with the 1.0 partition as it is (runs r32 and r33, `runs/15-release-1.1.rst`). Releases
-1.0 and 1.1 stay buildable from this checkout, and their DEFs in r36 are bit for bit
-those of r30 and r32.
+with the 1.0 partition as it is (runs r32 and r33, `runs/15-release-1.1.rst`). The 1.0
+and 1.1 DEFs in r36 are bit for bit those of r30 and r32.
+
+Releases 1.0 to 2.1 and the first 3.0 layout carry the three defects that release 3.0
+mends. `a36e88e` is the last commit at which `make signoff` builds and signs off them
+and `make handoff` writes their views. Their layout, ECO and metal-change scripts and
+patches stay in this tree, outside `make signoff` and CI, and run at that commit.
 
 ## What changed from 2.1 to 3.0
 
-* A new top layout, `flow/adccal_top_narrow`, with the 2.1 reference netlist (the 2.1
-  RTL synthesized with the 2.0 top settings) and the 2.0 partition's abstract and
-  views. Groups 0 and 1 stand in the south row and 2 and 3 in the north row, each
-  tile as in 2.x, with a 12 um middle channel between the rows (specification,
-  section Release 3.0). `ID` still reads 0xAC03.
+* Three defects of the RTL are mended in the 1.0 sources, which no release patch
+  changes (specification, section Release 3.0, Mends):
+  * the LMS bank's input stage is masked with the partition's calibration reset, so
+    an update that the aligner still holds at the reset's clearing edge is dropped
+    and never lands after the fractions are cleared (`lms_bank.sv`);
+  * the reference capture samples `REF_LATENCY` with the reference pins, so a word's
+    use and its instant are judged at the same capture edge (`ref_capture.sv`);
+  * the design assertions `corr_data_stable` (partition) and
+    `update_single_partition` (aligner) stop while `test_mode` is 1 and start again
+    once the next reset has lasted as after power-up; the aligner gains a `test_mode`
+    input that only its assertion reads.
+* The interface specification states when a write and a calibration reset act, and on
+  which side of a `REF_LATENCY` write a word captured at the loading edge falls
+  (sections Requests and responses, Requests that meet, Reference words).
+* The 3.0 bench is the 2.1 bench with `eco/3.0/bench.patch`, which judges the reset
+  after test mode by the power-up rule of the interface specification (section
+  Resets), and `eco/3.0/bench_mends.patch`, which adds the runs `cal_reset_spacing`,
+  `latency_write` and `shift_phases`. Each fails on the RTL before its mend, and
+  `make check-bench30-faults` runs the bench on a copy with each mend taken back
+  (`tests/cases/mend_*.sed`). A bench of its own (`tests/reset_offsets_tb.sv`) sets
+  every offset of the master phase counter against each divider before `rst_n` falls
+  and checks the power-up rule on the RTL and the narrow netlist.
+* Both levels are laid out from the mended RTL. The partition uses the 2.0 settings,
+  outline and pins. The top, `flow/adccal_top_narrow`, takes the 2.1 RTL synthesized
+  with the 2.0 top settings. Groups 0 and 1 stand in the south row and 2 and 3 in the
+  north row, each tile as in 2.x, with a 12 um middle channel between the rows
+  (specification, section Release 3.0). `ID` still reads 0xAC03. Both levels' frozen
+  checks hold the ports, pin shapes, pin order and outline of the first 3.0 layout
+  (`f5b80fd`), placed again from that commit by `make frozen-starts`.
 * A north group's 128 sample wires and a south group's 256 DSP wires cross the near
   partition on M7, each on a track of its own that the pin script picks, unbuffered
   from its port buffer to its partition pin. Over each column's crossing span the M7
   straps stand in five pairs, which leaves 449 and 448 free tracks for 384 wires.
-* The pin order is new (`doc/top_pins_3.0.rst`, `make pin-table-3.0`), and the chip's
-  feed points on the top's M7 straps are listed in `signoff/adccal_top_narrow.toml`,
+* The pin order is `doc/top_pins_3.0.rst` (`make pin-table-3.0`), and the chip's feed
+  points on the top's M7 straps are listed in `signoff/adccal_top_narrow.toml`,
   generated by `scripts/feed_points.py`.
 * The trunk runs from the corner east along the south channel, up group 1's macro pin
   channel to a tap, and down and up to the two rows' partition pins. After the
   detailed route, a scripted stage sets the aligner's clock branch again from
-  extraction (two delay buffers out), which brought ck_div4 skew from 94.6 ps to
-  35.9 ps over all five instances.
+  extraction; in run r55 it took out one delay buffer, and ck_div4 skew is
+  56.1 ps over all five instances.
 * The aligner keeps to a region between the two spans. The flow reads
   `constraints/adccal_top_narrow.sdc`, which is the 2.0 file with a flow-only hold
   budget on the configuration inputs; sign-off reads the 2.0 file.
-* `make signoff` signs off seven configurations, with the narrow top beside the 2.0
-  and 2.1 tops, its project checks (`make signoff-checks-narrow`, with a floorplan
-  check of the two rows that counts the free M7 tracks over each crossing span) and
-  its equivalence proof (`make equiv-top-narrow`). `make handoff` also writes the 3.0
-  views. Runs r41 to r50 are in `runs/19-release-3.0.rst`.
-* The 3.0 bench is the 2.1 bench with one correction (`eco/3.0/bench.patch`): the
-  reset that follows test mode is judged by the power-up rule of the interface
-  specification, section Resets, not by the stricter rule of a later reset. A bench
-  of its own (`tests/reset_offsets_tb.sv`) sets every offset of the master phase
-  counter against each divider before `rst_n` falls and checks that bound on the RTL
-  and the narrow netlist. Runs r51 and r52 are in `runs/20-release-3.0-signoff.rst`.
+* `make signoff` builds and signs off the two 3.0 levels only, with the project's
+  checks (`make signoff-checks-part-1250`, `make signoff-checks-narrow`) and the
+  equivalence proof of the top's netlist (`make equiv-top-narrow`). `make handoff`
+  writes the 3.0 views of both levels. Runs r53 to r55 are in
+  `runs/21-release-3.0-mends.rst`, and the first 3.0 layout's runs r41 to r52 in
+  `runs/19-release-3.0.rst` and `runs/20-release-3.0-signoff.rst`.
 
-![Routed 3.0 top, 140.4 by 186.6 um: groups 0 and 1 in the south row, 2 and 3 in the north row](doc/images/adccal_top_narrow_routed.png)
+![Routed 3.0 partition, 43.3 by 81.0 um](doc/images/adccal_part_3.0_routed.png)
 
 ![M7 over the west column, from the south edge to the north edge: five strap pairs and the crossing wires, 44 um wide](doc/images/adccal_top_narrow_crossing.png)
 
@@ -107,10 +127,10 @@ those of r30 and r32.
   (`runs/18-release-2.1.rst`).
 * 0 cells added, removed, moved or resized, 25 nets rerouted, 10 of 341 spare cells
   used. The specification's spare table marks them and what each now does.
-* `make signoff` signs off all six configurations, with the 2.0 and 2.1 tops side by
-  side once the 2.0 partition is done, and proves the ECO's netlist equal to the
-  synthesized 2.1 reference with the equivalence checker. `make handoff` also writes
-  the 2.1 views.
+* At `881045f`, `make signoff` signed off all six configurations, with the 2.0 and
+  2.1 tops side by side once the 2.0 partition was done, and proved the ECO's netlist
+  equal to the synthesized 2.1 reference with the equivalence checker; `make handoff`
+  also wrote the 2.1 views.
 
 ![Routed 2.1 top, 276 by 94 um: the 2.0 top with the change on M1 to M4](doc/images/adccal_top_1250_eco1_routed.png)
 
@@ -137,8 +157,8 @@ those of r30 and r32.
   spare flop is clocked from its area's domain, has D tied low and is chained. The
   specification lists them (section Spare cells), and the floorplan check holds
   their count and spread.
-* `make signoff` signs off all five configurations and the project's checks on the
-  1.0, 1.1 and 2.0 layouts. `make handoff` also writes the 2.0 views.
+* At `1d70300`, `make signoff` signed off all five configurations and the project's
+  checks on the 1.0, 1.1 and 2.0 layouts, and `make handoff` also wrote the 2.0 views.
 
 ![Routed 2.0 top, 276 by 94 um, in the 1.0 outline](doc/images/adccal_top_1250_routed.png)
 
@@ -161,14 +181,16 @@ those of r30 and r32.
 
 ## Targets and results
 
-Figures of 3.0 are from its sign-off in r49, which r51 and r52 repeated within the
-record check's bounds, and from its project checks in r52, which gave those of r50. Figures of 1.0 and 1.1 are from r32, which r33 and r36 repeated. Figures of 2.0 are
-from r34, which r36 repeated within the record check's 2%. The 2.1 sign-off figures
-are from r38, which r40 repeated, and the 2.1 project checks from r40. Sign-off figures are in
-`runs/signoff.csv`. `runs/17-release-2.0.rst` compares 1.1 with 2.0 level by level,
-and `runs/18-release-2.1.rst` compares 2.0 with 2.1.
+Figures of 3.0 are from the release run r55, which repeated those of r53 and r54 in the
+work tree. Figures of 1.0 and 1.1 are from r32, which r33 and r36 repeated. Figures of
+2.0 are from r34, which r36 repeated within the record check's 2%. The 2.1 sign-off
+figures are from r38, which r40 repeated, and the 2.1 project checks from r40. Columns
+1.0 to 2.1 are of the layouts signed off at their commits, from RTL without the 3.0
+mends. Sign-off figures are in `runs/signoff.csv`. `runs/17-release-2.0.rst` compares
+1.1 with 2.0 level by level, `runs/18-release-2.1.rst` compares 2.0 with 2.1, and
+`runs/21-release-3.0-mends.rst` compares the first 3.0 layout with this one.
 
-| target | specification | release 1.0 (r32) | release 1.1 (r32) | release 2.0 (r34) | release 2.1 (r38) | release 3.0 (r49, r52) |
+| target | specification | release 1.0 (r32) | release 1.1 (r32) | release 2.0 (r34) | release 2.1 (r38) | release 3.0 (r55) |
 |---|---|---|---|---|---|---|
 | clock | 1.125 GHz, 2.0: 1.25 GHz | 888.9 ps | 888.9 ps | 800 ps | 800 ps | 800 ps |
 | throughput | 64 samples per ck_adc cycle | 64 | 64 | 64 | 64 | 64 |
@@ -177,90 +199,48 @@ and `runs/18-release-2.1.rst` compares 2.0 with 2.1.
 | reference word to skew trim applied | at most 28 ck_div4 cycles (1.1: trims that never see the hold) | 19 | 19 | 19 | 19 | 19 |
 | last `trim_load` after the response to a hold | at most 10 ck_div4 cycles | | 9 | 9 | 9 | 9 |
 | `REF_LATENCY` range | up to 180 ns | 0 to 203 | 0 to 203 | 0 to 225 | 0 to 225 | 0 to 225 |
-| setup, slow corner, 30 ps uncertainty, 5% OCV | met | partition +62.0 ps, top +60.8 ps | top +60.8 ps | partition +37.1 ps, top +57.9 ps | top +57.9 ps; the 32 partition read endpoints +110.2 ps (2.0: +112.0 ps) | top +36.0 ps |
-| hold, fast corner, 8 ps uncertainty | met | partition +8.1 ps, top +10.8 ps | top +10.6 ps | partition +7.6 ps, top +13.3 ps | top +13.3 ps; read endpoints +86.4 ps (2.0: +86.2 ps) | top +4.9 ps |
-| flat timing across both levels | met at both corners | 45 groups, worst setup +60.8 ps, hold +10.5 ps (`runs/flat_timing.rst`) | 45 groups, worst setup +60.8 ps, hold +10.5 ps (`runs/flat_timing_eco1.rst`) | 46 groups, worst setup +37.1 ps, hold +7.2 ps (`runs/flat_timing_1250.rst`) | 46 groups, worst setup +37.1 ps, hold +7.2 ps (`runs/flat_timing_1250_eco1.rst`) | 44 groups, worst setup +36.0 ps, hold +4.9 ps (`runs/flat_timing_narrow.rst`) |
-| insertion from the corner pin | 595 ps ck_adc, 714 ps divided | 426, 424 and 465 ps (`runs/clock_skew.rst`) | 426, 424 and 465 ps (`runs/clock_skew_eco1.rst`) | 469, 468 and 538 ps (`runs/clock_skew_1250.rst`) | 469, 468 and 538 ps (`runs/clock_skew_1250_eco1.rst`) | 447, 431 and 458 ps (`runs/clock_skew_narrow.rst`) |
-| skew per domain and at crossings | 100 ps | at most 58.7 ps in a domain, 50.2 ps at crossings | at most 58.5 ps in a domain, 50.2 ps at crossings | at most 90.1 ps in a domain, 86.3 ps at crossings | at most 90.1 ps in a domain, 86.3 ps at crossings | at most 36.2 ps in a domain, 43.5 ps at crossings |
+| setup, slow corner, 30 ps uncertainty, 5% OCV | met | partition +62.0 ps, top +60.8 ps | top +60.8 ps | partition +37.1 ps, top +57.9 ps | top +57.9 ps; the 32 partition read endpoints +110.2 ps (2.0: +112.0 ps) | partition +39.5 ps, top +49.1 ps |
+| hold, fast corner, 8 ps uncertainty | met | partition +8.1 ps, top +10.8 ps | top +10.6 ps | partition +7.6 ps, top +13.3 ps | top +13.3 ps; read endpoints +86.4 ps (2.0: +86.2 ps) | partition +8.5 ps, top +9.4 ps |
+| flat timing across both levels | met at both corners | 45 groups, worst setup +60.8 ps, hold +10.5 ps (`runs/flat_timing.rst`) | 45 groups, worst setup +60.8 ps, hold +10.5 ps (`runs/flat_timing_eco1.rst`) | 46 groups, worst setup +37.1 ps, hold +7.2 ps (`runs/flat_timing_1250.rst`) | 46 groups, worst setup +37.1 ps, hold +7.2 ps (`runs/flat_timing_1250_eco1.rst`) | 44 groups, worst setup +39.5 ps, hold +10.3 ps (`runs/flat_timing_narrow.rst`) |
+| insertion from the corner pin | 595 ps ck_adc, 714 ps divided | 426, 424 and 465 ps (`runs/clock_skew.rst`) | 426, 424 and 465 ps (`runs/clock_skew_eco1.rst`) | 469, 468 and 538 ps (`runs/clock_skew_1250.rst`) | 469, 468 and 538 ps (`runs/clock_skew_1250_eco1.rst`) | 431, 429 and 465 ps (`runs/clock_skew_narrow.rst`) |
+| skew per domain and at crossings | 100 ps | at most 58.7 ps in a domain, 50.2 ps at crossings | at most 58.5 ps in a domain, 50.2 ps at crossings | at most 90.1 ps in a domain, 86.3 ps at crossings | at most 90.1 ps in a domain, 86.3 ps at crossings | at most 56.1 ps in a domain, 49.8 ps at crossings |
 | new register's ck_div4 arrival | within the ck_div4 spread | | 417.4 ps, within 406.1 to 464.6 ps | | flag flop `spare_14_flop1` 458.6 ps, within 448.0 to 538.1 ps | |
-| forwarded clocks against the mean ck_div4 arrival | 30 ps | +6.0 ps, -1.2 ps | +5.9 ps, -0.8 ps | +11.5 ps, -1.2 ps | +11.5 ps, -1.2 ps | +2.8 ps, +20.6 ps |
-| partition utilization | 58%; 2.0: placed cells within 1,978 um2 | 60.0% placed, 63.4% routed | unchanged | 60.2% placed (1,951.4 um2), 64.0% routed | 2.0 partition | 2.0 partition |
-| top utilization | 52% | 51.8% placed, 56.8% routed | 56.9% routed | 52.3% placed, 57.0% routed | 57.0% routed, no cell added | 50.2% placed, 54.6% routed |
-| die area goals | partition 3,630 um2, top 26,300 um2 | 3,508 um2, 25,863 um2 | 25,863 um2 | 3,508 um2, 25,863 um2 (1.0 outlines) | 25,863 um2 (1.0 outline) | 26,194 um2, 140.4 um wide (goal 150 um) |
-| size of the ECO | frozen outline, pins, pin order, placement | | 87 added, 75 removed, 0 moved, 0 resized, 321 nets rerouted | | 0 added, 0 removed, 0 moved, 0 resized, 25 nets rerouted, changes on M1 to M4 and V1 to V3 only | new layout |
-| frozen against the routed 1.0 DEFs | ports, pins, pin order, outline | | | unchanged at both levels | against the routed 2.0 top: base layers, ports, pins, pin order, outline, clock tree and V4 to M9 unchanged | against the routed 2.1 top: ports unchanged |
-| spare cells | about 10 groups in the partition, about 30 in the top | | | 10 groups of 1 flop (12.1 um2), 31 groups of 2 flops (48.8 um2) | 10 of 341 used (a flop and 9 gates), 331 free | 31 groups of 2 flops (48.8 um2) |
-| SLVT share | at most 35% of cells | partition 2.8%, top 2.6% | top 2.6% | partition 5.9%, top 3.5% | top 3.5% | top 7.0% |
-| static IR drop | partition 1%, top 2% | partition 0.27%, top 1.39% VDD and 1.23% VSS | 1.39% VDD, 1.23% VSS | partition 0.29%, top 1.55% VDD and 1.38% VSS | 1.55% VDD, 1.38% VSS | 1.91% VDD, 1.98% VSS |
-| power, workload at TT | | 98.1 mW with four partitions of 6.04 mW | 98.1 mW | 107.8 mW with four partitions of 6.32 mW, macros at 2.25 mW | 107.8 mW | 108.6 mW |
-| DRC and LVS | clean | clean at both levels | clean | clean at both levels | clean | clean |
-| coverage, lines and branches | 90% | 100% and 100% | 100% and 100% | top 99.5% and 99.4% | 100% and 100% | 100% and 100% |
-| mutants, all and control | 85% and 70% | partition 100% and 95%, top 96.7% and 85% | 96.7% and 90% | partition 100% and 95%, top 96.7% and 90% | 96.7% and 90% | 96.7% and 90% |
-| cells after synthesis | at most 23,000 and 11,000 | partition 11,402, top 5,576 | top 5,343 | partition 11,296, top 5,364 | top 5,358 (reference only) | top 5,358 (the 2.1 reference) |
+| forwarded clocks against the mean ck_div4 arrival | 30 ps | +6.0 ps, -1.2 ps | +5.9 ps, -0.8 ps | +11.5 ps, -1.2 ps | +11.5 ps, -1.2 ps | +10.9 ps, +9.1 ps |
+| partition utilization | 58%; 2.0: placed cells within 1,978 um2 | 60.0% placed, 63.4% routed | unchanged | 60.2% placed (1,951.4 um2), 64.0% routed | 2.0 partition | 59.8% placed (1,939.5 um2), 64.0% routed |
+| top utilization | 52% | 51.8% placed, 56.8% routed | 56.9% routed | 52.3% placed, 57.0% routed | 57.0% routed, no cell added | 50.2% placed, 55.0% routed |
+| die area goals | partition 3,630 um2, top 26,300 um2 | 3,508 um2, 25,863 um2 | 25,863 um2 | 3,508 um2, 25,863 um2 (1.0 outlines) | 25,863 um2 (1.0 outline) | 3,508 um2, 26,194 um2, 140.4 um wide (goal 150 um) |
+| size of the ECO | frozen outline, pins, pin order, placement | | 87 added, 75 removed, 0 moved, 0 resized, 321 nets rerouted | | 0 added, 0 removed, 0 moved, 0 resized, 25 nets rerouted, changes on M1 to M4 and V1 to V3 only | new layout of both levels |
+| frozen against the routed 1.0 DEFs | ports, pins, pin order, outline | | | unchanged at both levels | against the routed 2.0 top: base layers, ports, pins, pin order, outline, clock tree and V4 to M9 unchanged | against the first 3.0 layout (`f5b80fd`): ports, pins, pin order and outline unchanged at both levels |
+| spare cells | about 10 groups in the partition, about 30 in the top | | | 10 groups of 1 flop (12.1 um2), 31 groups of 2 flops (48.8 um2) | 10 of 341 used (a flop and 9 gates), 331 free | 10 groups of 1 flop, 31 groups of 2 flops |
+| SLVT share | at most 35% of cells | partition 2.8%, top 2.6% | top 2.6% | partition 5.9%, top 3.5% | top 3.5% | partition 5.8%, top 8.8% |
+| static IR drop | partition 1%, top 2% | partition 0.27%, top 1.39% VDD and 1.23% VSS | 1.39% VDD, 1.23% VSS | partition 0.29%, top 1.55% VDD and 1.38% VSS | 1.55% VDD, 1.38% VSS | partition 0.27%, top 1.88% VDD and 1.91% VSS |
+| power, workload at TT | | 98.1 mW with four partitions of 6.04 mW | 98.1 mW | 107.8 mW with four partitions of 6.32 mW, macros at 2.25 mW | 107.8 mW | 109.1 mW with four partitions of 6.41 mW |
+| DRC and LVS | clean | clean at both levels | clean | clean at both levels | clean | clean at both levels |
+| coverage, lines and branches | 90% | 100% and 100% | 100% and 100% | top 99.5% and 99.4% | 100% and 100% | top 100% and 100% |
+| mutants, all and control | 85% and 70% | partition 100% and 95%, top 96.7% and 85% | 96.7% and 90% | partition 100% and 95%, top 96.7% and 90% | 96.7% and 90% | partition 100% and 95%, top 96.7% and 90% |
+| cells after synthesis | at most 23,000 and 11,000 | partition 11,402, top 5,576 | top 5,343 | partition 11,296, top 5,364 | top 5,358 (reference only) | partition 11,275, top 5,377 |
 | reset and divider phase, four states | in phase within two ck_div4 cycles | 8 RTL and 12 netlist runs pass | 12 netlist runs pass | 12 netlist runs pass | 12 netlist runs pass | 12 netlist runs pass |
-| reset from every phase offset, power-up rule | outputs 0 from the ck_div4 cycle that starts 7 edges after `rst_n` falls, dividers in phase at reset end | | | | | 16 RTL rows (2.1 RTL) and 16 netlist rows pass |
-| scan shift through all 36 chains | every chain | pass | pass, top chain 3 235 flops | pass, spare flops included | pass, the flag flop at place 141 of top chain 34 | pass, top chains of 251, 251, 251 and 250 flops |
+| reset from every phase offset, power-up rule | outputs 0 from the ck_div4 cycle that starts 7 edges after `rst_n` falls, dividers in phase at reset end | | | | | 16 RTL rows (3.0 RTL) and 16 netlist rows pass |
+| scan shift through all 36 chains | every chain | pass | pass, top chain 3 235 flops | pass, spare flops included | pass, the flag flop at place 141 of top chain 34 | pass, top chains of 253, 253, 253 and 252 flops |
 | `REF_LATENCY_MAX` on the netlists | 225 taken, 226 refused | | | 24 runs pass on the synthesized and on the routed netlists |  | not run |
 
 ## Release runs
 
-Run r52 cloned `f5b80fd` into an empty work tree with an empty build folder and ran
-`make signoff` without flags. It ended after 139 minutes, with CI running beside it
-for the first 17:
+Run r55 cloned `38e098d` into an empty work tree with an empty build folder and ran
+`make signoff` without flags. It ended after 42 minutes:
 
-    SIGNOFF PASS adccal_part: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-    SIGNOFF PASS adccal_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-    SIGNOFF PASS adccal_top-eco1: 31 passed; not applicable: antenna, rebuilt, faults
     SIGNOFF PASS adccal_part_1250: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
-    SIGNOFF PASS adccal_top_1250: 31 passed; not applicable: antenna, rebuilt, faults
-    SIGNOFF PASS adccal_top_1250-eco1: 31 passed; not applicable: antenna, rebuilt, faults
     SIGNOFF PASS adccal_top_narrow: 31 passed; not applicable: antenna, rebuilt, faults
 
-Every project check passed on the 1.0, 1.1, 2.0, 2.1 and 3.0 layouts, and every
-planted fault failed as it must. On the narrow top these include the reset from every
-phase offset (16 RTL and 16 netlist rows under the power-up rule), the later-reset rule
-broken at edge 3 in one RTL row, and the bad copies, which fail the 3.0 bench's shift
-run and every row of the offsets bench. The DEFs of the 1.0 to 2.1 levels are bit for
-bit those of r40 (`a01eefc0`, `0ed8690d`, `aba1ff30`, `14a47aea`, `4a89103e` and
-`7fbeba3b`), and the narrow DEF is that of r49 (`0aa98db3`).
-In the same tree `signoff run signoff/adccal_top_narrow.toml --release` passed (31
-checks), `make abstract-adccal_top_narrow handoff-views handoff-sdc handoff-check
-HANDOFF_RELEASES=3.0` built and read back the 3.0 folder (constraints within
-0.002 ps, Liberty arcs within 0.96 ps, pin table equal to `doc/top_pins_3.0.rst`),
-and `make test-handoff HANDOFF_RELEASES=3.0` failed on all 7 of its bad inputs. The
-hand-off of releases 1.0 to 2.1 was not built again; r40 built and read it back from
-the same DEFs.
-Details are in `runs/20-release-3.0-signoff.rst`.
-
-Run r50 cloned `ad90850` into an empty work tree with an empty build folder and ran
-`make signoff` without flags:
-
-    SIGNOFF PASS adccal_part: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-    SIGNOFF PASS adccal_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-    SIGNOFF PASS adccal_top-eco1: 31 passed; not applicable: antenna, rebuilt, faults
-    SIGNOFF PASS adccal_part_1250: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
-    SIGNOFF PASS adccal_top_1250-eco1: 31 passed; not applicable: antenna, rebuilt, faults
-    SIGNOFF PASS adccal_top_1250: 31 passed; not applicable: antenna, rebuilt, faults
-    SIGNOFF FAIL adccal_top_narrow (not signed off): 29 passed; failed: record; open: gatesim; not applicable: antenna, rebuilt, faults
-
-The narrow top's record row had been written by r49 in the work tree after
-`ad90850`. The failure stopped the 2.0 chain before its project checks, which were
-then run by hand in the same tree with the same targets. With the row and the fix of
-the narrow top's timing views pulled in (`1ae1648`), the narrow top's sign-off in that
-tree gave
-
-    SIGNOFF OPEN adccal_top_narrow (not signed off): 30 passed; open: gatesim; not applicable: antenna, rebuilt, faults
-
-Every project check passed on the 1.0, 1.1, 2.0, 2.1 and 3.0 layouts, and every
-planted fault failed as it must. The equivalence checker proved the narrow top's
-netlist equal to the 2.1 reference, as well as the 2.1 proofs of r40. The DEFs of the
-1.0, 1.1, 2.0 and 2.1 levels are bit for bit those of r40, and the narrow DEF is that
-of r49. `make handoff-views handoff-sdc handoff-check HANDOFF_RELEASES=3.0` built and
-read back the 3.0 folder there (constraints within 0.002 ps, Liberty arcs within
-0.96 ps, pin table equal to `doc/top_pins_3.0.rst`), and `make test-handoff
-HANDOFF_RELEASES=3.0` failed on all 7 of its bad inputs. The hand-off of releases 1.0
-to 2.1 was not built again in r50; r40 built and read it back from the same DEFs.
-Details are in `runs/19-release-3.0.rst`.
+Both record checks passed against the figures of r53 and r54. Every project check
+passed on both levels, and every planted fault failed as it must, the 3.0 bench's
+five bad copies (the three mends taken back among them) included. The equivalence
+checker proved the top's netlist equal to the 2.1 reference. In the same tree `signoff run --release` passed both levels (29 and 31
+checks), `make handoff` built and read back the 3.0 views of both levels (constraints
+within 0.002 ps, Liberty arcs within 0.84 ps, pin table equal to
+`doc/top_pins_3.0.rst`), and `make test-handoff` failed on all 9 of its bad inputs.
+Details are in `runs/21-release-3.0-mends.rst`. The first 3.0 layout's release run,
+r52 at `f5b80fd`, is in `runs/20-release-3.0-signoff.rst`.
 
 Run r40 cloned `881045f` into an empty work tree with an empty build folder and ran
 `make signoff` without flags. It ended after 110 minutes:
@@ -295,32 +275,36 @@ sign-off without that prerequisite.
 
 ## Open items
 
+* Releases 1.0 to 2.1 and the first 3.0 layout carry the three defects that release
+  3.0 mends; they were not laid out again. `a36e88e` is the last commit at which
+  `make signoff` and `make handoff` build them.
+* The mend runs of the 3.0 bench have known limits. `cal_reset_spacing` is built so
+  that both legal orders of an update and the reset's clear leave the same
+  coefficients, so it does not show which order the RTL takes; only one lane in one
+  partition carries an update at the reset, and each spacing meets one capture phase.
+  `latency_write` classifies a directed word's use by the direction in which it moves
+  the offset, and the instant that a `ref_first` word sets in the ck_div4 cycle after
+  the write cannot be seen at the ports. The aligner's assertion cannot fire in RTL,
+  which has no scan chains, so `shift_phases` only shows that it stays quiet. Test
+  mode is switched only while ck_adc is low.
 * The locked bench of releases 1.0 to 2.1 judges the reset after a scan shift one
   ck_div4 cycle more strictly than the interface specification (section Resets): it
   holds that reset to the rule of a later reset, 3 ck_adc edges from `rst_n` falling,
   where the specification allows 7 after test mode. Their chain orders pass it, and
   their benches are kept as they are. Release 3.0 judges that reset by the power-up
-  rule (`runs/20-release-3.0-signoff.rst`).
+  rule.
 * The offsets bench draws one master counter value for each of its 16 rows, so it
   meets every offset of every divider but not every pairing of master value and
-  offset; a probe of 128 more random starts passed. It catches a trim writer that
-  `rst_n` does not clear only with trim frames running through a long reset.
-* In the r50 tree, `make handoff` rewrote the 1.0 partition's views with the same
-  content, and their newer dates made the flow route the 1.0 top again, to the same
-  DEF (`runs/19-release-3.0.rst`, section Release run r50). The views' rule still
-  follows dates, so releases 1.0 to 2.1 were not handed off again in r50 or r52; r40
-  built and read back their views from the same DEFs.
-* Release 3.0 margins are thin: hold +4.9 ps at the fast corner (ck_div4 registers of
-  the top), static drop 1.91% on VDD and 1.98% on VSS against 2% (group 1's macro pin
-  channel by the middle channel), and `cfg_clk` +20.6 ps from the mean ck_div4 arrival
-  against 30 ps.
-* The crossing port buffers are placed by global placement, which moved 110 of the
-  768 under the macro columns; 97 crossing wires then run part of their way on M7 over
-  a macro column instead of on the track that the pin plan gave them. They route
-  clean and meet timing, but the plan meant each to hold its track.
-* The narrow top's global route ends with an overflow of 198 at the west edge of the
-  aligner's region in the middle channel (x 68.4 to 69.5 um), which the detailed route
-  clears with no violation.
+  offset; a probe of 128 more random starts passed (run r52). It catches a trim writer
+  that `rst_n` does not clear only with trim frames running through a long reset.
+* The hand-off views are rebuilt by date: a view file newer than its layout makes the
+  flow route that level again (seen in run r50, to the same DEF).
+* The crossing port buffers are placed by global placement, so some stand under the
+  macro columns and their crossing wires run part of their way on M7 over a macro
+  column instead of on the track that the pin plan gave them. They route clean and
+  meet timing, but the plan meant each to hold its track.
+* The narrow top's global route ends with an overflow of 94 (run r53) at the aligner's
+  region in the middle channel, which the detailed route clears with no violation.
 * The plan's logic placement is met for the aligner only. The trim writer and the
   decoder are left to placement, because their regions overflowed global route; the
   decoder stands partly over the east column's crossing span, and the reset block's
@@ -330,42 +314,46 @@ sign-off without that prerequisite.
 * The narrow top's macro placement, power grid and pin scripts repeat blocks of the
   2.x top's, and its post-route clock stage repeats the reroute of changed nets of the
   forwarded-clock stage. The 2.x scripts were left as they are, so that their layouts
-  rebuild bit for bit.
+  rebuild bit for bit at their commits.
 * The narrow top's flow reads a constraint of its own, a minimum input delay 40 ps
   lower on the configuration inputs, so that its hold repair covers the shift-mode
   budget that sign-off applies.
-* Hold margins are thin: +8.1 ps in the 1.0 partition, +10.8 ps at the 1.0 top and
-  +10.6 ps at the 1.1 top, and +7.6 ps in the 2.0 partition (a scan path at the fast
-  corner), +7.2 ps in its flat timing; release 2.1 leaves them as they are.
-* The 2.0 top's ck_div4 registers spread over 90.1 ps of the 100 ps limit, and a
-  crossing takes 86.3 ps, in 2.1 as in 2.0. The aligner's branch arrives last (538 ps):
-  its clock gate stands in the row above the trunk, about 80 um south of its registers,
-  and the routed branch came out about 50 ps later than the tree builder's estimate.
-* Survivors that the sign-off command still counts: partition 103 and top 7, 101, 102
-  and 109 in release 1.0; 7, 102 and 103 in releases 1.1, 2.0 and 2.1. Each is proved
-  equivalent by `make check-mutant-proofs` (on the 2.0 copy too for 7 and 102) or shown
-  equivalent under a rule of the interface specification (`runs/14-surviving-mutants.rst`);
-  none has a test that kills it.
-* None of the sign-off command's 50 mutants of the 2.1 copy lies in the new logic.
-  Fourteen mutants of the flag, `STATUS` bit 2 and `ID` were written by hand and run once
-  outside the make targets: eleven fail the bench and three survive, which reading the
-  RTL shows equivalent (`runs/18-release-2.1.rst`, section The bench). They are not
-  kept as a check.
-* On the 2.0 RTL the top's bench leaves lines 28 and 29 of `lms_step.sv` and one branch
-  unreached (99.5% of lines). The 2.1 bench's run `saturate` reaches them on the 2.1 RTL
-  (100%); the locked 2.0 bench is unchanged.
-* In the 2.1 ECO, two nets that lose a pin had 5 shapes each redrawn where their wire
-  passed over the freed pin (`_03603_` and the tie net of spare group 19). Every net
-  that gains a pin keeps its 2.0 wiring.
-* The 1.1 ECO's new register arrives within the top's ck_div4 spread but 0.1 ps after
-  the latest decoder register on its leaf.
+* Hold margins are thin: +8.5 ps in the 3.0 partition and +9.4 ps at the 3.0 top
+  (run r53); static drop at the 3.0 top is 1.91% on VSS against 2%.
+* Survivors that the sign-off command still counts: 7, 102 and 103 in release 3.0
+  (lines 145 and 151 of `ref_capture.sv`). Each is proved equivalent by `make
+  check-mutant-proofs` or shown equivalent under a rule of the interface
+  specification (`runs/14-surviving-mutants.rst`); none has a test that kills it.
 * The buffer macro has a typical view only, so its timing, power and IR figures are
   estimates (integration notes, section Estimates).
 * The hand-off constraints were read back only in OpenSTA.
-* The equivalence checker proves the 1.1 and 2.1 ECO netlists and the 2.1 reference in
-  `make signoff`, each in its replace mode with registers not paired one to one; it has
-  proved no 2.0 netlist. The sign-off command's equivalence and RTL checks pass on every
-  layout.
+* The equivalence checker proves the 3.0 top's netlist equal to the 2.1 reference, in
+  its replace mode with registers not paired one to one; it proves no partition
+  netlist. The sign-off command's equivalence and RTL checks pass at both levels.
+* Of releases 1.0 to 2.1, as signed off at their commits:
+  * hold margins are thin: +8.1 ps in the 1.0 partition, +10.8 ps at the 1.0 top and
+    +10.6 ps at the 1.1 top, and +7.6 ps in the 2.0 partition (a scan path at the
+    fast corner), +7.2 ps in its flat timing; release 2.1 leaves them as they are;
+  * the 2.0 top's ck_div4 registers spread over 90.1 ps of the 100 ps limit, and a
+    crossing takes 86.3 ps, in 2.1 as in 2.0; the aligner's branch arrives last
+    (538 ps), since its clock gate stands in the row above the trunk, about 80 um
+    south of its registers;
+  * survivors that the sign-off command counts: partition 103 and top 7, 101, 102 and
+    109 in release 1.0; 7, 102 and 103 in releases 1.1, 2.0 and 2.1, each proved
+    equivalent or shown equivalent under a rule of the interface specification
+    (`runs/14-surviving-mutants.rst`);
+  * none of the sign-off command's 50 mutants of the 2.1 copy lies in the new logic;
+    fourteen mutants of the flag, `STATUS` bit 2 and `ID` were written by hand and run
+    once outside the make targets: eleven fail the bench and three survive, which
+    reading the RTL shows equivalent (`runs/18-release-2.1.rst`, section The bench);
+  * on the 2.0 RTL the top's bench leaves lines 28 and 29 of `lms_step.sv` and one
+    branch unreached (99.5% of lines); the locked 2.0 bench is unchanged;
+  * in the 2.1 ECO, two nets that lose a pin had 5 shapes each redrawn where their
+    wire passed over the freed pin (`_03603_` and the tie net of spare group 19);
+  * the 1.1 ECO's new register arrives within the top's ck_div4 spread but 0.1 ps
+    after the latest decoder register on its leaf;
+  * the equivalence checker proved the 1.1 and 2.1 ECO netlists and the 2.1
+    reference, and no 2.0 netlist.
 
 ## Building and testing
 
@@ -375,7 +363,9 @@ The project needs these installed tools:
 * the synthesis, place-and-route, simulation and equivalence tools named in
   `tools/README.rst`, which also lists their versions and which tool runs each step;
 * OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), OpenROAD, KLayout and
-  Verilator.
+  Verilator;
+* git, since `make signoff` places the first 3.0 layout again from `f5b80fd` as the
+  frozen checks' start.
 
 The test command, which CI runs through `.ci/run`, is
 
@@ -389,19 +379,25 @@ four-state reset and divider phase check with its planted fault and the mutant
 proofs. The second runs the lock, design and bench checks of both 2.0 levels and of
 the 2.1 top on its patched copy, places the 2.0 partition with its spares and its
 floorplan check, runs the early checks of both 2.0 levels, holds the 3.0 top's
-configuration to the lock, runs its design and bench checks with the 3.0 bench and its
-early checks on the 2.1 reference netlist, and runs the reset from every phase offset
-on the 2.1 RTL under both rules, with its bad copies. It took 17 minutes on a clean
-clone of `f5b80fd` with an empty HOME, beside the release run r52.
+configuration to the lock, runs its design and bench checks with the 3.0 bench (the
+mend runs included) and its early checks on the 2.1 reference netlist, and runs the
+reset from every phase offset on the 2.1 RTL under both rules, with its bad copies.
+All of these run on the mended RTL. It took 10 minutes (613 s) on a clean clone of
+`38e098d` with an empty HOME, beside the release run r55.
+
+At this commit the targets of releases 1.0 to 2.1 build from the mended RTL and are
+not run by `make signoff` or CI; their released layouts are rebuilt at `a36e88e`. The
+2.0 targets (`*_1250`) build the 3.0 partition, which keeps the 2.0 settings.
 
 | command | what it does |
 |---|---|
 | `make` | both 1.0 levels through placement, with equivalence of the placed netlists |
 | `make final-part`, `make final-top` | routed database, DEF, netlist and GDS of a 1.0 level |
-| `make final-adccal_part_1250`, `make final-adccal_top_1250` | the same for a 2.0 level |
-| `make final-adccal_top_narrow` | the same for the release 3.0 top, over the 2.0 partition |
-| `make signoff` | every level from a clean checkout to GDS, the release 1.1 and 2.1 ECOs and the release 3.0 top, the sign-off command on all seven configurations and the project's own checks, in two chains side by side with logs in `build/signoff_logs`; `SIGNOFF_FLAGS=--record` or `--release` is passed on |
-| `make signoff-1250`, `make signoff-checks-1250` | the 2.0 levels and their checks alone |
+| `make final-adccal_part_1250`, `make final-adccal_top_1250` | the same for the 3.0 partition and for the 2.0 top |
+| `make final-adccal_top_narrow` | the same for the release 3.0 top, over the 3.0 partition |
+| `make signoff` | both release 3.0 levels from a clean checkout to GDS, the sign-off command on both and the project's own checks, with a log in `build/signoff_logs/release3.log`; `SIGNOFF_FLAGS=--record` or `--release` is passed on |
+| `make frozen-starts` | the first 3.0 layout of both levels, placed again from `f5b80fd` in `build/frozen`, for the frozen checks |
+| `make signoff-1250`, `make signoff-checks-1250` | the 3.0 partition and the 2.0 top with their checks |
 | `make eco-top` | the release 1.1 ECO stage on the routed 1.0 top (`build/eco1/final`) |
 | `make eco-top-1250` | the release 2.1 metal-only ECO stage on the routed 2.0 top (`build/rel21/final`), with its wiring report in `build/rel21/eco/wiring.txt` |
 | `make signoff-eco21`, `make signoff-checks-1250-eco1` | the 2.1 top's sign-off and its project checks |
@@ -414,8 +410,8 @@ clone of `f5b80fd` with an empty HOME, beside the release run r52.
 | `make eco21-pictures` | pictures of the 2.1 top and of its change |
 | `make eco-size` | the change's size from the synthesized 1.0 and 1.1 netlists |
 | `make timing-800-base` | the 1.0 partition and 1.1 top timed with the 2.0 constraints |
-| `make spare-tables` | the specification's tables of spare cells, the top's from the routed 2.1 DEF with the spares it uses |
-| `make handoff` | GDS, LEF, Liberty, netlists, parasitics and stand-alone SDC of releases 1.0, 1.1, 2.0, 2.1 and 3.0 for chip integration, each read back |
+| `make spare-tables` | the specification's tables of spare cells, the top's from the routed 2.1 DEF with the spares it uses (at `a36e88e`) |
+| `make handoff` | GDS, LEF, Liberty, netlists, parasitics and stand-alone SDC of both release 3.0 levels for chip integration, each read back |
 | `make test-handoff` | the hand-off checks on their bad inputs |
 
 ## Layout of the repository
@@ -423,7 +419,7 @@ clone of `f5b80fd` with an empty HOME, beside the release run r52.
 | folder | contents |
 |---|---|
 | `rtl/`, `models/` | RTL, one module per file, and the simulation model of the buffer macro |
-| `eco/` | the release 1.1 changes of the RTL and testbench, as patches, in `eco/2.1/` those of release 2.1, and in `eco/3.0/` the release 3.0 bench correction |
+| `eco/` | the release 1.1 changes of the RTL and testbench, as patches, in `eco/2.1/` those of release 2.1, and in `eco/3.0/` the release 3.0 bench patches |
 | `release2/` | the release 2.0 change of the RTL, as a patch after those of 1.1 |
 | `tb/` | self-checking top-level testbench and bit-exact reference model |
 | `tests/` | the project's own check benches, and bad inputs in `tests/cases/` |
